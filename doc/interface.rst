@@ -202,7 +202,9 @@ an early walk and raises ``cmt_early``. The spine then starts a sequence as if
 counts it in ``EARLY_COUNT``. ``cmt_early`` during a sequence is held like a
 commit request. A marker is never dropped. A slice that is running an early
 walk when its marker leaves the queue finishes the early walk first, then
-changes its epoch again and walks the entries written since.
+changes its epoch again and walks the entries written since. Requests behind
+the marker wait until it has changed the epoch, so they belong to the new
+epoch.
 
 5 Media channels
 ================
@@ -221,7 +223,7 @@ after the port. At the slice port the first credit may come in the cycle after
 the slice's own ``rst_n`` is sampled high.
 
 5.2 Command word
----------------
+----------------
 
 The fields of the media command word are listed in this table. Page numbers are
 local page numbers of the slice's media.
@@ -300,7 +302,7 @@ shadow page for one epoch (section 8.2).
      - committing epoch
      - waits until the walker has cleared the entry, then as with none
      -
-   * - store
+   * - store, ``ENABLE`` = 1
      - none, set full
      - waits (section 9.6)
      -
@@ -309,7 +311,7 @@ shadow page for one epoch (section 8.2).
      - WRITE of the shadow page
      - unchanged
    * - store, ``ENABLE`` = 0
-     - otherwise
+     - none, or current epoch with the line bit clear
      - WRITE of the home page
      - unchanged
 
@@ -324,7 +326,7 @@ Each column carries a 576-bit bus from ``pt_west_in`` (``pt_east_in``) to
 ``pt_west_out`` (``pt_east_out``). It passes one register in the top's north
 station and exactly one register in each of the four slices of the column, so
 a word appears at the output five cycles after it is presented at the input.
-The bus is not reset and is not affected by any other port.
+The bus is not reset. In functional mode no other port affects it.
 
 7 AXI4-Lite slave and registers
 ===============================
@@ -577,14 +579,15 @@ line order:
 
 A read whose command follows the last command of an entry on the channel is
 steered as if the entry were cleared. The walker stops while the media queue is
-full. With ``C`` committed entries holding ``L`` commands in all, a walk ends
-within ``256*4 + 4*(L + C)`` cycles of media credit, when no store waits on
-the walker.
+full. With ``C`` committed entries that need ``L`` commands in all, a walk
+ends within ``4*(256 + L + 2*C)`` cycles when the media channel returns a
+credit every cycle and no store waits on the walker.
 
 9.6 Full set
 ------------
 
-A store that finds no match and no free way waits. If no walk is running in its
+A store that finds no match and no free way waits while ``ENABLE`` is 1
+(with ``ENABLE`` 0 it writes the home page). If no walk is running in its
 slice, the slice changes its epoch at that store (the store belongs to the new
 epoch), raises ``cmt_early`` for one cycle and starts a walk of the old epoch.
 If a walk is running, the store waits for it to clear a way of that set. When
