@@ -80,7 +80,9 @@ module spine_axil_slave (
     core_up_q <= core_rst_n;
   end
 
-  assign open           = csr_rst_n & core_up_q;
+  // The synchronized core reset asserts at once, and the sampled copy holds
+  // the readies low for the csr_clk cycle in which it is released.
+  assign open           = csr_rst_n & core_rst_n & core_up_q;
   assign s_axil_awready = ~aw_held_q & open;
   assign s_axil_wready  = ~w_held_q & open;
   assign s_axil_arready = ~ar_held_q & open;
