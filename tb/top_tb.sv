@@ -1,0 +1,2343 @@
+// ============================================================================
+// top_tb.sv : self-checking testbench of bonaire_top
+// ============================================================================
+
+module top_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import bonaire_pkg::*;
+
+  // --------------------------------------------------------------------------
+  // Constants
+  // --------------------------------------------------------------------------
+  localparam int          LANES          = 2;
+  localparam int          WATCHDOG       = 40000;
+  localparam int          ERROR_PRINTS   = 40;
+  localparam int          CLEAR_CYCLES   = 256;
+  localparam int          READY_LIMIT    = 400;
+  localparam int          CREDIT_DELAY   = 16;
+  localparam int          AXI_LIMIT      = 400;
+  localparam int          DRAIN_CYCLES   = 64;
+  localparam int          DRAIN_CREDITS  = 40;
+  localparam int          DRAIN_LIMIT    = 3000;
+  localparam int          WALK_MINIMUM   = 256;
+  localparam int          COMMIT_MARGIN  = 64;
+  localparam logic [30:0] BASE_DEFAULT   = 31'h4000_0000;
+  localparam logic [30:0] BASE_OTHER     = 31'h5000_0000;
+
+  localparam int MODE_NORMAL = 0;
+  localparam int MODE_PAUSED = 1;
+  localparam int MODE_FILL   = 2;
+
+  // --------------------------------------------------------------------------
+  // Device under test
+  // --------------------------------------------------------------------------
+  logic                    clk;
+  logic                    csr_clk;
+  logic                    rst_n;
+  logic                    csr_rst_n;
+  logic [LANES-1:0]        req_valid;
+  logic [LANES-1:0]        req_ready;
+  logic [REQ_W-1:0]        req_data [LANES];
+  logic                    commit_req;
+  logic                    commit_done;
+  logic [SLICES-1:0]       media_valid;
+  logic [CMD_W-1:0]        media_cmd [SLICES];
+  logic [SLICES-1:0]       media_credit;
+  logic [PT_W-1:0]         pt_west_in;
+  logic [PT_W-1:0]         pt_west_out;
+  logic [PT_W-1:0]         pt_east_in;
+  logic [PT_W-1:0]         pt_east_out;
+  logic                    s_axil_awvalid;
+  logic                    s_axil_awready;
+  logic [11:0]             s_axil_awaddr;
+  logic                    s_axil_wvalid;
+  logic                    s_axil_wready;
+  logic [31:0]             s_axil_wdata;
+  logic [3:0]              s_axil_wstrb;
+  logic                    s_axil_bvalid;
+  logic                    s_axil_bready;
+  logic [1:0]              s_axil_bresp;
+  logic                    s_axil_arvalid;
+  logic                    s_axil_arready;
+  logic [11:0]             s_axil_araddr;
+  logic                    s_axil_rvalid;
+  logic                    s_axil_rready;
+  logic [31:0]             s_axil_rdata;
+  logic [1:0]              s_axil_rresp;
+  logic                    scan_en;
+  logic [CHAINS+TOP_CHAINS-1:0] scan_in;
+  logic [CHAINS+TOP_CHAINS-1:0] scan_out;
+
+  bonaire_top dut (
+    .clk            (clk),
+    .csr_clk        (csr_clk),
+    .rst_n          (rst_n),
+    .csr_rst_n      (csr_rst_n),
+    .req0_valid     (req_valid[0]),
+    .req0_ready     (req_ready[0]),
+    .req0_data      (req_data[0]),
+    .req1_valid     (req_valid[1]),
+    .req1_ready     (req_ready[1]),
+    .req1_data      (req_data[1]),
+    .commit_req     (commit_req),
+    .commit_done    (commit_done),
+    .media0_valid   (media_valid[0]),
+    .media0_cmd     (media_cmd[0]),
+    .media0_credit  (media_credit[0]),
+    .media1_valid   (media_valid[1]),
+    .media1_cmd     (media_cmd[1]),
+    .media1_credit  (media_credit[1]),
+    .media2_valid   (media_valid[2]),
+    .media2_cmd     (media_cmd[2]),
+    .media2_credit  (media_credit[2]),
+    .media3_valid   (media_valid[3]),
+    .media3_cmd     (media_cmd[3]),
+    .media3_credit  (media_credit[3]),
+    .media4_valid   (media_valid[4]),
+    .media4_cmd     (media_cmd[4]),
+    .media4_credit  (media_credit[4]),
+    .media5_valid   (media_valid[5]),
+    .media5_cmd     (media_cmd[5]),
+    .media5_credit  (media_credit[5]),
+    .media6_valid   (media_valid[6]),
+    .media6_cmd     (media_cmd[6]),
+    .media6_credit  (media_credit[6]),
+    .media7_valid   (media_valid[7]),
+    .media7_cmd     (media_cmd[7]),
+    .media7_credit  (media_credit[7]),
+    .pt_west_in     (pt_west_in),
+    .pt_west_out    (pt_west_out),
+    .pt_east_in     (pt_east_in),
+    .pt_east_out    (pt_east_out),
+    .s_axil_awvalid (s_axil_awvalid),
+    .s_axil_awready (s_axil_awready),
+    .s_axil_awaddr  (s_axil_awaddr),
+    .s_axil_wvalid  (s_axil_wvalid),
+    .s_axil_wready  (s_axil_wready),
+    .s_axil_wdata   (s_axil_wdata),
+    .s_axil_wstrb   (s_axil_wstrb),
+    .s_axil_bvalid  (s_axil_bvalid),
+    .s_axil_bready  (s_axil_bready),
+    .s_axil_bresp   (s_axil_bresp),
+    .s_axil_arvalid (s_axil_arvalid),
+    .s_axil_arready (s_axil_arready),
+    .s_axil_araddr  (s_axil_araddr),
+    .s_axil_rvalid  (s_axil_rvalid),
+    .s_axil_rready  (s_axil_rready),
+    .s_axil_rdata   (s_axil_rdata),
+    .s_axil_rresp   (s_axil_rresp),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // --------------------------------------------------------------------------
+  // Bench state
+  // --------------------------------------------------------------------------
+  typedef struct packed {
+    logic [REQ_W-1:0] word;
+    int               seq;
+    int               cycle;
+    logic [31:0]      expect_value;
+  } request_t;
+
+  typedef struct packed {
+    int          seq;
+    logic [39:0] key;
+    logic [31:0] tag;
+  } store_t;
+
+  typedef struct packed {
+    int seq;
+    int cycle;
+  } commit_t;
+
+  typedef struct packed {
+    int                  seq;
+    int                  commit_cycle;
+    int                  done_cycle;
+    logic [7:0][31:0]    credit_base;
+  } drain_t;
+
+  typedef struct packed {
+    logic [30:0] shadow;
+    logic [3:0]  way;
+    logic [63:0] lines;
+    logic        walking;
+    int          created_seq;
+  } shadow_entry_t;
+
+  // Run control
+  real          period_ns;
+  real          half_ns;
+  string        test_name;
+  int           seed;
+  int           cycle;
+  int           error_count;
+  bit [63:0]    prng_stimulus;
+  bit [63:0]    prng_media;
+
+  // Reset tracking
+  bit           in_reset;
+  bit           checks_on;
+  int           reset_low_cycles;
+  int           release_cycle;
+  bit           ready_rose;
+  bit           ready_late_reported;
+  int           first_ready_cycle;
+  bit           lane_ready_seen [LANES];
+  int           lane_ready_cycle [LANES];
+  int           reset_count;
+
+  // Host lanes
+  logic [REQ_W-1:0] lane_queue [LANES][$];
+  int           stall_count [LANES];
+  int           slice_accepts [SLICES];
+  int           req_seq;
+  int           request_total;
+  logic [31:0]  next_tag;
+  int           accept_cycle_of [logic [31:0]];
+  int           command_cycle_of [logic [31:0]];
+
+  // Commit requests
+  int           commit_push;
+  commit_t      commit_pending [$];
+  drain_t       drain_pending [$];
+  int           commits_checked;
+  int           commit_done_total;
+  int           commit_accepted_total;
+  int           last_done_cycle;
+  bit           short_walk_noted;
+
+  // Scoreboard
+  request_t     expect_queue [SLICES][$];
+  logic [31:0]  host_mem [logic [39:0]];
+  store_t       store_log [$];
+  logic [39:0]  tag_key [logic [31:0]];
+  int           tag_seq [logic [31:0]];
+  int           command_total;
+
+  // Media model
+  logic [31:0]  frame_mem [logic [39:0]];
+  logic [30:0]  page_map [logic [33:0]];
+  int           buffer_size [SLICES];
+  int           held [SLICES];
+  int           slice_credits [SLICES];
+  int           credit_owed [SLICES];
+  int           credit_from [SLICES];
+  int           consume_mode [SLICES];
+  int           consume_percent [SLICES];
+  int           credit_percent [SLICES];
+  int           release_budget [SLICES];
+  int           credit_cycles [SLICES];
+  int           fill_deadline [SLICES];
+
+  // Steering model
+  shadow_entry_t entries [logic [33:0]];
+  logic [30:0]  way_owner [logic [14:0]];
+  bit           set_dirty [logic [10:0]];
+  logic [CMD_W-1:0] walk_commands [SLICES][$];
+  logic [33:0]  walk_entry [SLICES];
+  bit           walk_active [SLICES];
+  int           bench_shadow_reads [SLICES];
+  int           bench_allocations [SLICES];
+
+  // Configuration as written
+  bit           cfg_enable;
+  logic [6:0]   cfg_threshold;
+  logic [30:0]  cfg_shadow_base;
+
+  // Pass-through
+  bit           pt_random;
+  logic [PT_W-1:0] pt_west_history [8];
+  logic [PT_W-1:0] pt_east_history [8];
+  int           pt_count;
+  int           pt_checked;
+
+  // AXI4-Lite master
+  int           axi_accept_cycle;
+  int           axi_response_cycle;
+
+  // --------------------------------------------------------------------------
+  // Utilities
+  // --------------------------------------------------------------------------
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= ERROR_PRINTS) begin
+      $display("ERROR cycle %0d: %s", cycle, message);
+    end
+  endfunction
+
+  function automatic logic [31:0] random_stimulus();
+    prng_stimulus ^= prng_stimulus << 13;
+    prng_stimulus ^= prng_stimulus >> 7;
+    prng_stimulus ^= prng_stimulus << 17;
+    return prng_stimulus[31:0];
+  endfunction
+
+  function automatic logic [31:0] random_media();
+    prng_media ^= prng_media << 13;
+    prng_media ^= prng_media >> 7;
+    prng_media ^= prng_media << 17;
+    return prng_media[31:0];
+  endfunction
+
+  function automatic int below(int limit);
+    return int'(random_stimulus() % limit);
+  endfunction
+
+  function automatic logic [30:0] page_of(int tag_part, int set_index);
+    logic [22:0] tag_bits;
+    logic [7:0]  set_bits;
+    tag_bits = 23'(tag_part);
+    set_bits = 8'(set_index);
+    return {tag_bits, set_bits};
+  endfunction
+
+  function automatic logic [39:0] line_key(int slice, logic [30:0] page, logic [5:0] line);
+    logic [2:0] slice_bits;
+    slice_bits = 3'(slice);
+    return {slice_bits, page, line};
+  endfunction
+
+  function automatic logic [33:0] page_key(int slice, logic [30:0] page);
+    logic [2:0] slice_bits;
+    slice_bits = 3'(slice);
+    return {slice_bits, page};
+  endfunction
+
+  function automatic logic [14:0] way_key(int slice, logic [7:0] set_index, int way);
+    logic [2:0] slice_bits;
+    logic [3:0] way_bits;
+    slice_bits = 3'(slice);
+    way_bits = 4'(way);
+    return {slice_bits, set_index, way_bits};
+  endfunction
+
+  function automatic logic [CMD_W-1:0] command_word(logic [3:0] kind, logic [5:0] line,
+                                                    logic [30:0] page, logic [31:0] second);
+    return {kind, line, page, 7'd0, second};
+  endfunction
+
+  function automatic int popcount(logic [63:0] lines);
+    int total;
+    total = 0;
+    for (int index = 0; index < LINES; index++) begin
+      total += int'(lines[index]);
+    end
+    return total;
+  endfunction
+
+  function automatic void print_config();
+    $display("TRACE CFG %0d %0d %08h", cfg_enable, cfg_threshold, cfg_shadow_base);
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Media model
+  // --------------------------------------------------------------------------
+  // Unwritten lines hold a value that no tag can take and that names the frame
+  function automatic logic [31:0] initial_value(int slice, logic [30:0] frame, logic [5:0] line);
+    logic [2:0] slice_bits;
+    slice_bits = 3'(slice);
+    return {1'b1, slice_bits, frame[21:0], line};
+  endfunction
+
+  function automatic logic [30:0] frame_of(int slice, logic [30:0] page);
+    logic [33:0] key;
+    key = page_key(slice, page);
+    if (page_map.exists(key)) begin
+      return page_map[key];
+    end
+    return page;
+  endfunction
+
+  function automatic logic [31:0] line_value(int slice, logic [30:0] page, logic [5:0] line);
+    logic [30:0] frame;
+    logic [39:0] key;
+    frame = frame_of(slice, page);
+    key = line_key(slice, frame, line);
+    if (frame_mem.exists(key)) begin
+      return frame_mem[key];
+    end
+    return initial_value(slice, frame, line);
+  endfunction
+
+  function automatic void write_line(int slice, logic [30:0] page, logic [5:0] line, logic [31:0] value);
+    frame_mem[line_key(slice, frame_of(slice, page), line)] = value;
+  endfunction
+
+  function automatic void execute_walk(int slice, logic [CMD_W-1:0] cmd);
+    logic [5:0]  line;
+    logic [30:0] page;
+    logic [30:0] other;
+    logic [30:0] first_frame;
+    logic [30:0] second_frame;
+    line = cmd[MC_LINE_LO +: LINE_W];
+    page = cmd[MC_PAGE_LO +: PAGE_W];
+    other = cmd[MC_SECOND_LO +: PAGE_W];
+    if (cmd[MC_KIND_LO +: 4] == CMD_COPY) begin
+      write_line(slice, other, line, line_value(slice, page, line));
+    end else begin
+      first_frame = frame_of(slice, page);
+      second_frame = frame_of(slice, other);
+      page_map[page_key(slice, page)] = second_frame;
+      page_map[page_key(slice, other)] = first_frame;
+    end
+  endfunction
+
+  function automatic int host_value(int slice, logic [30:0] page, logic [5:0] line);
+    logic [39:0] key;
+    key = line_key(slice, page, line);
+    if (host_mem.exists(key)) begin
+      return int'(host_mem[key]);
+    end
+    return int'(initial_value(slice, page, line));
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Core reset of the bench model
+  // --------------------------------------------------------------------------
+  function automatic void model_reset();
+    reset_count++;
+    $display("TRACE RESET %0d", cycle);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      expect_queue[slice].delete();
+      walk_commands[slice].delete();
+      walk_active[slice] = 0;
+      held[slice] = 0;
+      slice_credits[slice] = 0;
+      credit_owed[slice] = buffer_size[slice];
+      credit_from[slice] = 32'h7fff_ffff;
+      bench_shadow_reads[slice] = 0;
+      bench_allocations[slice] = 0;
+    end
+    host_mem.delete();
+    store_log.delete();
+    tag_key.delete();
+    tag_seq.delete();
+    frame_mem.delete();
+    page_map.delete();
+    entries.delete();
+    way_owner.delete();
+    set_dirty.delete();
+    commit_pending.delete();
+    drain_pending.delete();
+    cfg_enable = 1'b0;
+    cfg_threshold = THRESHOLD_RESET;
+    cfg_shadow_base = '0;
+    print_config();
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Request acceptance
+  // --------------------------------------------------------------------------
+  function automatic void accept_request(logic [REQ_W-1:0] word);
+    request_t    record;
+    store_t      entry;
+    int          slice;
+    logic [30:0] page;
+    logic [5:0]  line;
+    logic [31:0] tag;
+    logic [39:0] key;
+    slice = int'(word[RQ_SLICE_LO +: 3]);
+    page = word[RQ_SET_LO +: PAGE_W];
+    line = word[RQ_LINE_LO +: LINE_W];
+    tag = word[RQ_HTAG_LO +: HTAG_W];
+    key = line_key(slice, page, line);
+    $display("TRACE REQ %0d %0d %h", cycle, slice, word);
+    record.word = word;
+    record.seq = req_seq;
+    record.cycle = cycle;
+    record.expect_value = '0;
+    if (word[RQ_STORE]) begin
+      host_mem[key] = tag;
+      tag_key[tag] = key;
+      tag_seq[tag] = req_seq;
+      entry.seq = req_seq;
+      entry.key = key;
+      entry.tag = tag;
+      store_log.push_back(entry);
+    end else begin
+      record.expect_value = 32'(host_value(slice, page, line));
+    end
+    expect_queue[slice].push_back(record);
+    accept_cycle_of[tag] = cycle;
+    slice_accepts[slice]++;
+    request_total++;
+    req_seq++;
+  endfunction
+
+  function automatic void accept_commit();
+    commit_t record;
+    $display("TRACE COMMIT %0d", cycle);
+    record.seq = req_seq;
+    record.cycle = cycle;
+    commit_pending.push_back(record);
+    commit_accepted_total++;
+  endfunction
+
+  function automatic void take_commit_done();
+    commit_t record;
+    drain_t  check;
+    $display("TRACE DONE %0d", cycle);
+    commit_done_total++;
+    last_done_cycle = cycle;
+    if (commit_pending.size() == 0) begin
+      fail("commit_done without an outstanding commit_req");
+      return;
+    end
+    record = commit_pending.pop_front();
+    if (cycle - record.cycle < WALK_MINIMUM && !short_walk_noted) begin
+      short_walk_noted = 1'b1;
+      $display("NOTE commit_done %0d cycles after its commit_req at cycle %0d, before a walk of all %0d sets",
+               cycle - record.cycle, record.cycle, SETS);
+    end
+    check.seq = record.seq;
+    check.commit_cycle = record.cycle;
+    check.done_cycle = cycle;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      check.credit_base[slice] = 32'(credit_cycles[slice]);
+    end
+    drain_pending.push_back(check);
+  endfunction
+
+  // Associative arrays are read only behind exists(), which keeps reads from adding keys
+  function automatic bit later_store(logic [31:0] value, logic [39:0] key, int seq);
+    if (!tag_key.exists(value)) begin
+      return 0;
+    end
+    return tag_key[value] == key && tag_seq[value] >= seq;
+  endfunction
+
+  function automatic bit entry_has_line(logic [33:0] key, logic [5:0] line);
+    if (!entries.exists(key)) begin
+      return 0;
+    end
+    return entries[key].lines[line];
+  endfunction
+
+  function automatic bit entry_with_shadow(logic [33:0] key, logic [30:0] shadow);
+    if (!entries.exists(key)) begin
+      return 0;
+    end
+    return entries[key].shadow == shadow;
+  endfunction
+
+  // Every line stored before the commit is home, unless a later store replaced it
+  function automatic void commit_home_check(drain_t check);
+    logic [31:0] snapshot [logic [39:0]];
+    logic [31:0] value;
+    int          slice;
+    int          lines_checked;
+    foreach (store_log[index]) begin
+      if (store_log[index].seq < check.seq) begin
+        snapshot[store_log[index].key] = store_log[index].tag;
+      end
+    end
+    lines_checked = 0;
+    foreach (snapshot[key]) begin
+      slice = int'(key[39:37]);
+      value = line_value(slice, key[36:6], key[5:0]);
+      lines_checked++;
+      if (value != snapshot[key] && !later_store(value, key, check.seq)) begin
+        fail($sformatf("commit at cycle %0d: slice %0d page %h line %0d holds %h at home, expected %h",
+                       check.commit_cycle, slice, key[36:6], key[5:0], value, snapshot[key]));
+      end
+    end
+    foreach (entries[key]) begin
+      if (entries[key].created_seq < check.seq) begin
+        fail($sformatf("commit at cycle %0d: entry of slice %0d page %h (shadow %h) was not walked",
+                       check.commit_cycle, int'(key[33:31]), key[30:0], entries[key].shadow));
+      end
+    end
+    $display("INFO commit at cycle %0d done at %0d: %0d lines found home", check.commit_cycle,
+             check.done_cycle, lines_checked);
+    commits_checked++;
+  endfunction
+
+  function automatic bit drain_ready(drain_t check);
+    if (cycle - check.done_cycle >= DRAIN_LIMIT) begin
+      return 1;
+    end
+    if (cycle - check.done_cycle < DRAIN_CYCLES) begin
+      return 0;
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (credit_cycles[slice] - int'(check.credit_base[slice]) < DRAIN_CREDITS) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Steering checks
+  // --------------------------------------------------------------------------
+  function automatic void check_read(int slice, request_t record, logic [30:0] page);
+    logic [30:0]   home;
+    logic [5:0]    line;
+    logic [33:0]   key;
+    shadow_entry_t entry;
+    home = record.word[RQ_SET_LO +: PAGE_W];
+    line = record.word[RQ_LINE_LO +: LINE_W];
+    key = page_key(slice, home);
+    if (entry_has_line(key, line)) begin
+      entry = entries[key];
+      if (page == entry.shadow) begin
+        bench_shadow_reads[slice]++;
+      end else if (!(page == home && entry.walking)) begin
+        fail($sformatf("slice %0d READ tag %h of page %h line %0d went to page %h, expected shadow %h",
+                       slice, record.word[RQ_HTAG_LO +: HTAG_W], home, line, page, entry.shadow));
+      end
+    end else if (page != home) begin
+      fail($sformatf("slice %0d READ tag %h of page %h line %0d went to page %h, expected home",
+                     slice, record.word[RQ_HTAG_LO +: HTAG_W], home, line, page));
+    end
+  endfunction
+
+  function automatic void check_write(int slice, request_t record, logic [30:0] page);
+    logic [30:0]   home;
+    logic [5:0]    line;
+    logic [7:0]    set_index;
+    logic [33:0]   key;
+    logic [30:0]   offset;
+    int            way;
+    int            lowest;
+    shadow_entry_t entry;
+    home = record.word[RQ_SET_LO +: PAGE_W];
+    line = record.word[RQ_LINE_LO +: LINE_W];
+    set_index = home[7:0];
+    key = page_key(slice, home);
+    if (entries.exists(key)) begin
+      entry = entries[key];
+      if (entry.walking) begin
+        fail($sformatf("slice %0d WRITE tag %h to page %h sent while its entry is being walked",
+                       slice, record.word[RQ_HTAG_LO +: HTAG_W], home));
+      end
+      if (cfg_enable || entry.lines[line]) begin
+        if (page != entry.shadow) begin
+          fail($sformatf("slice %0d WRITE tag %h of page %h line %0d went to page %h, expected shadow %h",
+                         slice, record.word[RQ_HTAG_LO +: HTAG_W], home, line, page, entry.shadow));
+        end
+        entry.lines[line] = 1'b1;
+        entries[key] = entry;
+      end else if (page != home) begin
+        fail($sformatf("slice %0d WRITE tag %h of page %h line %0d went to page %h, expected home",
+                       slice, record.word[RQ_HTAG_LO +: HTAG_W], home, line, page));
+      end
+      return;
+    end
+    if (!cfg_enable) begin
+      if (page != home) begin
+        fail($sformatf("slice %0d WRITE tag %h of page %h went to page %h with ENABLE 0, expected home",
+                       slice, record.word[RQ_HTAG_LO +: HTAG_W], home, page));
+      end
+      return;
+    end
+
+    // New entry
+    offset = page - cfg_shadow_base;
+    way = int'(offset[30:8]);
+    lowest = -1;
+    for (int index = WAYS - 1; index >= 0; index--) begin
+      if (!way_owner.exists(way_key(slice, set_index, index))) begin
+        lowest = index;
+      end
+    end
+    if (offset[7:0] != set_index || way >= WAYS) begin
+      fail($sformatf("slice %0d WRITE tag %h of page %h went to page %h, not a shadow slot of set %0d",
+                     slice, record.word[RQ_HTAG_LO +: HTAG_W], home, page, set_index));
+      return;
+    end
+    if (way_owner.exists(way_key(slice, set_index, way))) begin
+      fail($sformatf("slice %0d WRITE tag %h of page %h took way %0d of set %0d, which holds page %h",
+                     slice, record.word[RQ_HTAG_LO +: HTAG_W], home, way, set_index,
+                     way_owner[way_key(slice, set_index, way)]));
+    end else if (!set_dirty.exists({slice[2:0], set_index}) && way != lowest) begin
+      fail($sformatf("slice %0d WRITE tag %h of page %h took way %0d of set %0d, lowest free is %0d",
+                     slice, record.word[RQ_HTAG_LO +: HTAG_W], home, way, set_index, lowest));
+    end
+    entry.shadow = page;
+    entry.way = 4'(way);
+    entry.lines = '0;
+    entry.lines[line] = 1'b1;
+    entry.walking = 1'b0;
+    entry.created_seq = record.seq;
+    entries[key] = entry;
+    way_owner[way_key(slice, set_index, way)] = home;
+    bench_allocations[slice]++;
+  endfunction
+
+  // Commands that the walk of one entry sends, in order
+  function automatic void plan_walk(int slice, logic [33:0] key);
+    shadow_entry_t entry;
+    logic [30:0]   home;
+    int            count;
+    entry = entries[key];
+    home = key[30:0];
+    count = popcount(entry.lines);
+    walk_commands[slice].delete();
+    if (count <= int'(cfg_threshold)) begin
+      for (int line = 0; line < LINES; line++) begin
+        if (entry.lines[line]) begin
+          walk_commands[slice].push_back(command_word(CMD_COPY, 6'(line), entry.shadow, {1'b0, home}));
+        end
+      end
+    end else begin
+      for (int line = 0; line < LINES; line++) begin
+        if (!entry.lines[line]) begin
+          walk_commands[slice].push_back(command_word(CMD_COPY, 6'(line), home, {1'b0, entry.shadow}));
+        end
+      end
+      walk_commands[slice].push_back(command_word(CMD_SWAP, 6'd0, home, {1'b0, entry.shadow}));
+    end
+    entry.walking = 1'b1;
+    entries[key] = entry;
+    walk_entry[slice] = key;
+    walk_active[slice] = 1'b1;
+  endfunction
+
+  function automatic void check_walk(int slice, logic [CMD_W-1:0] cmd);
+    logic [3:0]    kind;
+    logic [30:0]   page;
+    logic [30:0]   other;
+    logic [33:0]   key;
+    logic [CMD_W-1:0] expected;
+    shadow_entry_t entry;
+    kind = cmd[MC_KIND_LO +: 4];
+    page = cmd[MC_PAGE_LO +: PAGE_W];
+    other = cmd[MC_SECOND_LO +: PAGE_W];
+    if (cmd[31] !== 1'b0) begin
+      fail($sformatf("slice %0d walk command %h has bit 31 set", slice, cmd));
+    end
+    if (kind == CMD_SWAP && cmd[MC_LINE_LO +: LINE_W] != 0) begin
+      fail($sformatf("slice %0d SWAP %h has a nonzero line", slice, cmd));
+    end
+    if (!walk_active[slice]) begin
+      key = '1;
+      if (kind == CMD_COPY && entry_with_shadow(page_key(slice, other), page)) begin
+        key = page_key(slice, other);
+      end else if (entry_with_shadow(page_key(slice, page), other)) begin
+        key = page_key(slice, page);
+      end
+      if (key == '1) begin
+        fail($sformatf("slice %0d walk command %h matches no live entry", slice, cmd));
+        return;
+      end
+      plan_walk(slice, key);
+    end
+    expected = walk_commands[slice].pop_front();
+    if (cmd != expected) begin
+      fail($sformatf("slice %0d walk command %h, expected %h", slice, cmd, expected));
+    end
+    if (walk_commands[slice].size() == 0) begin
+      key = walk_entry[slice];
+      entry = entries[key];
+      way_owner.delete(way_key(slice, key[7:0], int'(entry.way)));
+      set_dirty[{key[33:31], key[7:0]}] = 1'b1;
+      entries.delete(key);
+      walk_active[slice] = 1'b0;
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Media command intake
+  // --------------------------------------------------------------------------
+  function automatic void request_command(int slice, logic [CMD_W-1:0] cmd);
+    logic [3:0]  kind;
+    logic [5:0]  line;
+    logic [30:0] page;
+    logic [31:0] tag;
+    logic [31:0] value;
+    int          found;
+    request_t    record;
+    kind = cmd[MC_KIND_LO +: 4];
+    line = cmd[MC_LINE_LO +: LINE_W];
+    page = cmd[MC_PAGE_LO +: PAGE_W];
+    tag = cmd[MC_SECOND_LO +: 32];
+    found = -1;
+    for (int index = 0; index < expect_queue[slice].size(); index++) begin
+      if (found < 0 && expect_queue[slice][index].word[RQ_HTAG_LO +: HTAG_W] == tag) begin
+        found = index;
+      end
+    end
+    if (found < 0) begin
+      fail($sformatf("slice %0d command %h answers no outstanding request", slice, cmd));
+      if (kind == CMD_WRITE) begin
+        write_line(slice, page, line, tag);
+      end
+      return;
+    end
+    if (found > 0) begin
+      fail($sformatf("slice %0d command for tag %h came before the older request tag %h",
+                     slice, tag, expect_queue[slice][0].word[RQ_HTAG_LO +: HTAG_W]));
+    end
+    record = expect_queue[slice][found];
+    expect_queue[slice].delete(found);
+    command_cycle_of[tag] = cycle;
+    if ((kind == CMD_WRITE) != record.word[RQ_STORE]) begin
+      fail($sformatf("slice %0d command %h has the wrong kind for request %h", slice, cmd, record.word));
+    end
+    if (line != record.word[RQ_LINE_LO +: LINE_W]) begin
+      fail($sformatf("slice %0d command %h has the wrong line for request %h", slice, cmd, record.word));
+    end
+    if (kind == CMD_WRITE) begin
+      check_write(slice, record, page);
+      write_line(slice, page, line, tag);
+    end else begin
+      check_read(slice, record, page);
+      value = line_value(slice, page, line);
+      if (value != record.expect_value) begin
+        fail($sformatf("slice %0d READ tag %h page %h line %0d returned %h, expected %h",
+                       slice, tag, page, line, value, record.expect_value));
+      end
+    end
+  endfunction
+
+  function automatic void media_command(int slice, logic [CMD_W-1:0] cmd);
+    logic [3:0] kind;
+    $display("TRACE CMD %0d %0d %h", cycle, slice, cmd);
+    command_total++;
+    if ($isunknown(cmd)) begin
+      fail($sformatf("slice %0d command word %h is unknown", slice, cmd));
+      return;
+    end
+    if (slice_credits[slice] <= 0) begin
+      fail($sformatf("slice %0d sent a command without a media credit", slice));
+    end else begin
+      slice_credits[slice]--;
+    end
+    held[slice]++;
+    if (cmd[38:32] != 0) begin
+      fail($sformatf("slice %0d command %h has nonzero bits 38:32", slice, cmd));
+    end
+    kind = cmd[MC_KIND_LO +: 4];
+    if (kind == CMD_READ || kind == CMD_WRITE) begin
+      request_command(slice, cmd);
+    end else if (kind == CMD_COPY || kind == CMD_SWAP) begin
+      check_walk(slice, cmd);
+      execute_walk(slice, cmd);
+    end else begin
+      fail($sformatf("slice %0d command %h has an unknown kind", slice, cmd));
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Cycle monitor and drivers
+  // --------------------------------------------------------------------------
+  function automatic logic [PT_W-1:0] random_bus();
+    logic [PT_W-1:0] word;
+    for (int index = 0; index < PT_W / 32; index++) begin
+      word[index*32 +: 32] = random_media();
+    end
+    return word;
+  endfunction
+
+  task automatic monitor_step();
+    logic [PT_W-1:0] west_expect;
+    logic [PT_W-1:0] east_expect;
+    cycle++;
+    if (csr_clk === 1'b1) begin
+      axi_monitor();
+    end
+
+    // Pass-through, also in reset
+    if (pt_count >= 5) begin
+      west_expect = pt_west_history[(pt_count - 5) % 8];
+      east_expect = pt_east_history[(pt_count - 5) % 8];
+      if (pt_west_out !== west_expect || pt_east_out !== east_expect) begin
+        fail("pass-through output differs from the input of five cycles before");
+      end
+      pt_checked++;
+    end
+    pt_west_history[pt_count % 8] = pt_west_in;
+    pt_east_history[pt_count % 8] = pt_east_in;
+    pt_count++;
+
+    if (rst_n !== 1'b1) begin
+      if (!in_reset) begin
+        in_reset = 1'b1;
+        reset_low_cycles = 0;
+        ready_rose = 1'b0;
+        ready_late_reported = 1'b0;
+        lane_ready_seen[0] = 1'b0;
+        lane_ready_seen[1] = 1'b0;
+        model_reset();
+      end
+      reset_low_cycles++;
+      if (reset_low_cycles >= 10) begin
+        checks_on = 1'b1;
+      end
+      if (checks_on && req_ready !== 2'b00) begin
+        fail($sformatf("request ready %b while rst_n is asserted", req_ready));
+      end
+      stall_count[0] = 0;
+      stall_count[1] = 0;
+    end else begin
+      if (in_reset) begin
+        in_reset = 1'b0;
+        release_cycle = cycle;
+        for (int slice = 0; slice < SLICES; slice++) begin
+          credit_from[slice] = cycle + CREDIT_DELAY;
+        end
+      end
+
+      // Known outputs
+      if (checks_on) begin
+        if ($isunknown(req_ready) || $isunknown(commit_done) || $isunknown(media_valid)) begin
+          fail($sformatf("unknown output: ready %b commit_done %b media_valid %b", req_ready,
+                         commit_done, media_valid));
+        end
+      end
+
+      // Ready after reset
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (!lane_ready_seen[lane] && req_ready[lane] === 1'b1) begin
+          lane_ready_seen[lane] = 1'b1;
+          lane_ready_cycle[lane] = cycle;
+        end
+      end
+      if (!ready_rose && req_ready != 2'b00) begin
+        ready_rose = 1'b1;
+        first_ready_cycle = cycle;
+        if (cycle - release_cycle < CLEAR_CYCLES) begin
+          fail($sformatf("request ready %0d cycles after rst_n rose, before the SRAM clear",
+                         cycle - release_cycle));
+        end
+        for (int slice = 0; slice < SLICES; slice++) begin
+          fill_deadline[slice] = cycle + 150;
+        end
+      end
+      if (!ready_rose && !ready_late_reported && cycle - release_cycle > READY_LIMIT) begin
+        ready_late_reported = 1'b1;
+        fail($sformatf("request ready still low %0d cycles after rst_n rose", READY_LIMIT));
+      end
+
+      // Request transfers, lane 0 first
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (req_valid[lane] && req_ready[lane] === 1'b1) begin
+          accept_request(req_data[lane]);
+          if (lane_queue[lane].size() > 0) begin
+            void'(lane_queue[lane].pop_front());
+          end
+          stall_count[lane] = 0;
+        end else if (req_valid[lane]) begin
+          stall_count[lane]++;
+        end else begin
+          stall_count[lane] = 0;
+        end
+      end
+
+      // Commit request after the words of its cycle
+      if (commit_req) begin
+        accept_commit();
+      end
+
+      // Media commands, then the credits of this edge
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (media_valid[slice] === 1'b1) begin
+          media_command(slice, media_cmd[slice]);
+        end
+        if (media_credit[slice]) begin
+          slice_credits[slice]++;
+          if (slice_credits[slice] > buffer_size[slice]) begin
+            fail($sformatf("bench returned more credits than slice %0d buffers", slice));
+          end
+        end
+        if (slice_credits[slice] > 0) begin
+          credit_cycles[slice]++;
+        end
+      end
+
+      if (commit_done === 1'b1) begin
+        take_commit_done();
+      end
+
+      if (drain_pending.size() > 0) begin
+        if (drain_ready(drain_pending[0])) begin
+          commit_home_check(drain_pending.pop_front());
+        end
+      end
+    end
+
+    drive_step();
+  endtask
+
+  task automatic drive_step();
+    bit active;
+    active = (rst_n === 1'b1);
+
+    // Host lanes
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_queue[lane].size() > 0) begin
+        req_valid[lane] <= 1'b1;
+        req_data[lane] <= lane_queue[lane][0];
+      end else begin
+        req_valid[lane] <= 1'b0;
+      end
+    end
+
+    if (commit_push > 0) begin
+      commit_req <= 1'b1;
+      commit_push--;
+    end else begin
+      commit_req <= 1'b0;
+    end
+
+    // Media controllers
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (active) begin
+        case (consume_mode[slice])
+          MODE_NORMAL: begin
+            if (held[slice] > 0 && int'(random_media() % 100) < consume_percent[slice]) begin
+              held[slice]--;
+              credit_owed[slice]++;
+            end
+          end
+          MODE_PAUSED: begin
+            if (held[slice] > 0 && release_budget[slice] > 0) begin
+              held[slice]--;
+              credit_owed[slice]++;
+              release_budget[slice]--;
+            end
+          end
+          default: begin
+            if (held[slice] >= buffer_size[slice]) begin
+              consume_mode[slice] = MODE_NORMAL;
+            end else if (ready_rose && cycle > fill_deadline[slice]) begin
+              fail($sformatf("slice %0d used %0d of the %0d media credits returned after reset",
+                             slice, held[slice], buffer_size[slice]));
+              consume_mode[slice] = MODE_NORMAL;
+            end
+          end
+        endcase
+      end
+      if (active && credit_owed[slice] > 0 && cycle + 1 >= credit_from[slice]
+          && int'(random_media() % 100) < credit_percent[slice]) begin
+        media_credit[slice] <= 1'b1;
+        credit_owed[slice]--;
+      end else begin
+        media_credit[slice] <= 1'b0;
+      end
+    end
+
+    // Pass-through words
+    if (pt_random) begin
+      pt_west_in <= random_bus();
+      pt_east_in <= random_bus();
+    end
+  endtask
+
+  always @(posedge clk) begin
+    monitor_step();
+  end
+
+  // AXI4-Lite rules at each rising edge of csr_clk, which is also one of clk
+  function automatic void axi_monitor();
+    if (checks_on) begin
+      if ((csr_rst_n !== 1'b1 || rst_n !== 1'b1)
+          && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)) begin
+        fail($sformatf("AXI4-Lite ready high in reset (csr_rst_n %b rst_n %b): aw %b w %b ar %b",
+                       csr_rst_n, rst_n, s_axil_awready, s_axil_wready, s_axil_arready));
+      end
+      if (csr_rst_n === 1'b1 && ($isunknown(s_axil_bvalid) || $isunknown(s_axil_rvalid))) begin
+        fail("AXI4-Lite response valid is unknown");
+      end
+      if (s_axil_bvalid === 1'b1 && s_axil_bresp !== 2'b00) begin
+        fail($sformatf("write response %b, expected OKAY", s_axil_bresp));
+      end
+      if (s_axil_rvalid === 1'b1 && s_axil_rresp !== 2'b00) begin
+        fail($sformatf("read response %b, expected OKAY", s_axil_rresp));
+      end
+    end
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // Stimulus helpers
+  // --------------------------------------------------------------------------
+  task automatic tick(int count = 1);
+    repeat (count) @(negedge clk);
+  endtask
+
+  function automatic logic [REQ_W-1:0] request_word(int slice, logic [30:0] page, int line, bit store);
+    logic [45:0] address;
+    logic [31:0] tag;
+    logic [2:0]  slice_bits;
+    logic [5:0]  line_bits;
+    logic [5:0]  byte_bits;
+    slice_bits = 3'(slice);
+    line_bits = 6'(line);
+    byte_bits = 6'(random_stimulus());
+    address = {page, slice_bits, line_bits, byte_bits};
+    tag = next_tag;
+    next_tag++;
+    return {tag, 1'b0, store, address};
+  endfunction
+
+  function automatic logic [31:0] push(int lane, int slice, logic [30:0] page, int line, bit store);
+    logic [REQ_W-1:0] word;
+    word = request_word(slice, page, line, store);
+    lane_queue[lane].push_back(word);
+    return word[RQ_HTAG_LO +: HTAG_W];
+  endfunction
+
+  // Random request over a pool of pages. Draws are made one per statement, because simulators
+  // evaluate function arguments in different orders and the runs must match between them.
+  function automatic logic [31:0] push_random(int lane, int slice, int tag_first, int tag_count,
+                                               int set_first, int set_count, int line_count,
+                                               int store_percent);
+    int chosen;
+    int tag_part;
+    int set_index;
+    int line;
+    bit store;
+    chosen = (slice < 0) ? below(SLICES) : slice;
+    tag_part = tag_first + below(tag_count);
+    set_index = set_first + below(set_count);
+    line = below(line_count);
+    store = below(100) < store_percent;
+    return push(lane, chosen, page_of(tag_part, set_index), line, store);
+  endfunction
+
+  task automatic jitter_mode(int slice);
+    int consume;
+    int credit;
+    consume = 60 + below(40);
+    credit = 50 + below(50);
+    set_mode(slice, MODE_NORMAL, consume, credit);
+  endtask
+
+  function automatic int outstanding();
+    int total;
+    total = lane_queue[0].size() + lane_queue[1].size();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      total += expect_queue[slice].size();
+    end
+    return total;
+  endfunction
+
+  // Drop queued requests but keep the one on the lane, which may be taken at the next edge
+  task automatic trim_lane(int lane);
+    while (lane_queue[lane].size() > 1) begin
+      void'(lane_queue[lane].pop_back());
+    end
+  endtask
+
+  task automatic quiesce();
+    int waited;
+    waited = 0;
+    while (outstanding() > 0 && waited < 6000) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 6000) begin
+      fail($sformatf("%0d requests still outstanding after 6000 cycles", outstanding()));
+    end
+    tick(24);
+  endtask
+
+  task automatic wait_commits();
+    int waited;
+    waited = 0;
+    while ((commit_pending.size() > 0 || drain_pending.size() > 0) && waited < 8000) begin
+      tick();
+      waited++;
+    end
+    if (waited >= 8000) begin
+      fail($sformatf("%0d commit requests got no commit_done", commit_pending.size()));
+      commit_pending.delete();
+      drain_pending.delete();
+    end
+  endtask
+
+  // Stores that leave entries of a given size in one slice
+  task automatic load_slice(int slice, int tag_part, int entry_count, int line_count);
+    for (int index = 0; index < entry_count * line_count; index++) begin
+      void'(push(index % 2, slice, page_of(tag_part, 100 + index / line_count), index % line_count, 1'b1));
+    end
+    quiesce();
+  endtask
+
+  task automatic request_commit();
+    int count_before;
+    int waited;
+    count_before = commit_accepted_total;
+    commit_push++;
+    waited = 0;
+    while (commit_accepted_total == count_before && waited < 20) begin
+      tick();
+      waited++;
+    end
+    if (commit_accepted_total == count_before) begin
+      fail("commit_req was not taken");
+    end
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (!ready_rose && waited < READY_LIMIT + 600) begin
+      tick();
+      waited++;
+    end
+  endtask
+
+  task automatic set_mode(int slice, int mode, int consume = 100, int credit = 100);
+    consume_mode[slice] = mode;
+    consume_percent[slice] = consume;
+    credit_percent[slice] = credit;
+    release_budget[slice] = 0;
+  endtask
+
+  task automatic all_normal();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      set_mode(slice, MODE_NORMAL);
+    end
+  endtask
+
+  task automatic assert_core_reset(real fraction);
+    @(posedge clk);
+    #(period_ns * fraction);
+    rst_n = 1'b0;
+  endtask
+
+  task automatic release_core_reset();
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic core_reset(int hold_cycles);
+    assert_core_reset(0.4);
+    tick(hold_cycles);
+    release_core_reset();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // AXI4-Lite master
+  // --------------------------------------------------------------------------
+  task automatic axi_write(logic [11:0] address, logic [31:0] data);
+    bit address_pending;
+    bit data_pending;
+    int waited;
+    @(posedge csr_clk);
+    s_axil_awvalid <= 1'b1;
+    s_axil_awaddr <= address;
+    s_axil_wvalid <= 1'b1;
+    s_axil_wdata <= data;
+    s_axil_wstrb <= 4'hf;
+    address_pending = 1'b1;
+    data_pending = 1'b1;
+    waited = 0;
+    while (address_pending || data_pending) begin
+      @(posedge csr_clk);
+      if (address_pending && s_axil_awready === 1'b1) begin
+        address_pending = 1'b0;
+        s_axil_awvalid <= 1'b0;
+      end
+      if (data_pending && s_axil_wready === 1'b1) begin
+        data_pending = 1'b0;
+        s_axil_wvalid <= 1'b0;
+      end
+      waited++;
+      if (waited > AXI_LIMIT) begin
+        fail($sformatf("AXI4-Lite write to %h not accepted", address));
+        s_axil_awvalid <= 1'b0;
+        s_axil_wvalid <= 1'b0;
+        return;
+      end
+    end
+    axi_accept_cycle = cycle;
+    waited = 0;
+    do begin
+      @(posedge csr_clk);
+      waited++;
+    end while (s_axil_bvalid !== 1'b1 && waited <= AXI_LIMIT);
+    if (waited > AXI_LIMIT) begin
+      fail($sformatf("AXI4-Lite write to %h got no response", address));
+    end
+    axi_response_cycle = cycle;
+    @(negedge clk);
+  endtask
+
+  task automatic axi_read(logic [11:0] address, output logic [31:0] data);
+    int waited;
+    data = 'x;
+    @(posedge csr_clk);
+    s_axil_arvalid <= 1'b1;
+    s_axil_araddr <= address;
+    waited = 0;
+    do begin
+      @(posedge csr_clk);
+      waited++;
+    end while (s_axil_arready !== 1'b1 && waited <= AXI_LIMIT);
+    s_axil_arvalid <= 1'b0;
+    if (waited > AXI_LIMIT) begin
+      fail($sformatf("AXI4-Lite read of %h not accepted", address));
+      return;
+    end
+    axi_accept_cycle = cycle;
+    waited = 0;
+    do begin
+      @(posedge csr_clk);
+      waited++;
+    end while (s_axil_rvalid !== 1'b1 && waited <= AXI_LIMIT);
+    if (waited > AXI_LIMIT) begin
+      fail($sformatf("AXI4-Lite read of %h got no data", address));
+      return;
+    end
+    data = s_axil_rdata;
+    axi_response_cycle = cycle;
+    @(negedge clk);
+  endtask
+
+  task automatic axi_expect(logic [11:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+    logic [31:0] data;
+    axi_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
+    end
+  endtask
+
+  task automatic configure(bit enable, int threshold, logic [30:0] base);
+    axi_write(CSR_CTRL, 32'd0);
+    axi_write(CSR_SHADOW_BASE, {1'b0, base});
+    axi_write(CSR_THRESHOLD, 32'(threshold));
+    axi_write(CSR_CTRL, {31'd0, enable});
+    cfg_enable = enable;
+    cfg_threshold = 7'(threshold);
+    cfg_shadow_base = base;
+    print_config();
+    tick(16);
+  endtask
+
+  task automatic read_status(output logic [31:0] status);
+    axi_read(CSR_STATUS, status);
+    tick();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Power-on reset
+  // --------------------------------------------------------------------------
+  task automatic power_on_reset();
+    #(period_ns * 0.25);
+    rst_n = 1'b0;
+    csr_rst_n = 1'b0;
+    repeat (16) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    csr_rst_n = 1'b1;
+    wait_ready();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: workload
+  // --------------------------------------------------------------------------
+  task automatic measure_stream(int slice, bit store, output int percent);
+    int count_start;
+    int cycle_start;
+    int page_index;
+    int line;
+    page_index = 0;
+    line = 0;
+    count_start = 0;
+    cycle_start = 0;
+    for (int step = 0; step < 64 + 400; step++) begin
+      while (lane_queue[0].size() < 4) begin
+        if (store) begin
+          void'(push(0, slice, page_of(2, page_index), line, 1'b1));
+          line++;
+          if (line == LINES) begin
+            line = 0;
+            page_index++;
+          end
+        end else begin
+          void'(push_random(0, slice, 1, 1, 0, 16, LINES, 0));
+        end
+      end
+      if (step == 64) begin
+        count_start = slice_accepts[slice];
+        cycle_start = cycle;
+      end
+      tick();
+    end
+    percent = (slice_accepts[slice] - count_start) * 100 / (cycle - cycle_start);
+    trim_lane(0);
+    quiesce();
+  endtask
+
+  task automatic test_workload();
+    int read_rate;
+    int store_rate;
+    configure(1'b1, 32, BASE_DEFAULT);
+
+    // Shadow lines for the read stream
+    for (int index = 0; index < 48; index++) begin
+      void'(push_random(index % 2, 2, 1, 1, 0, 16, LINES, 100));
+    end
+    quiesce();
+
+    measure_stream(2, 1'b0, read_rate);
+    measure_stream(2, 1'b1, store_rate);
+    $display("FIGURE read_rate_pct %0d", read_rate);
+    $display("FIGURE store_rate_pct %0d", store_rate);
+    if (read_rate < 100) begin
+      fail($sformatf("read rate %0d%% is below 100%%", read_rate));
+    end
+    if (store_rate < 50) begin
+      fail($sformatf("store rate %0d%% is below 50%%", store_rate));
+    end
+
+    // Mixed traffic over all slices with a commit
+    for (int step = 0; step < 1500; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_queue[lane].size() < 2 && below(100) < 80) begin
+          void'(push_random(lane, -1, 8, 4, 0, 32, LINES, 50));
+        end
+      end
+      if (step == 500) begin
+        commit_push++;
+      end
+      tick();
+    end
+    quiesce();
+    wait_commits();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: lanes
+  // --------------------------------------------------------------------------
+  task automatic test_lanes();
+    logic [31:0] store_tag;
+    logic [31:0] read_tag;
+    logic [30:0] page;
+    int          tries;
+    int          steps;
+    configure(1'b1, 32, BASE_DEFAULT);
+
+    // Both lanes to slice 5 with its credits exhausted
+    set_mode(5, MODE_PAUSED);
+    steps = 0;
+    while (!(stall_count[0] > 30 && stall_count[1] > 30) && steps < 2000) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_queue[lane].size() < 2) begin
+          void'(push_random(lane, 5, 3, 1, 9, 1, 4, 50));
+        end
+      end
+      tick();
+      steps++;
+    end
+    if (steps >= 2000) begin
+      fail("lanes to slice 5 never stalled");
+    end
+    $display("INFO both lanes stalled on slice 5 after %0d cycles", steps);
+    set_mode(5, MODE_NORMAL, 30, 50);
+    for (int step = 0; step < 400; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_queue[lane].size() < 2) begin
+          void'(push_random(lane, 5, 3, 1, 9, 1, 4, 50));
+        end
+      end
+      tick();
+    end
+    quiesce();
+    set_mode(5, MODE_NORMAL);
+
+    // A store to slice 6 behind a stalled slice-1 request in lane 0
+    page = page_of(4, 17);
+    set_mode(1, MODE_PAUSED);
+    steps = 0;
+    while (stall_count[0] <= 30 && steps < 2000) begin
+      if (lane_queue[0].size() == 0) begin
+        void'(push_random(0, 1, 4, 1, 0, 8, LINES, 0));
+      end
+      tick();
+      steps++;
+    end
+    store_tag = push(0, 6, page, 5, 1'b1);
+    tries = 0;
+    while (!accept_cycle_of.exists(store_tag) && tries < 8) begin
+      release_budget[1]++;
+      tick(20);
+      tries++;
+    end
+    if (!accept_cycle_of.exists(store_tag)) begin
+      fail("the store behind the stalled request was never accepted");
+    end
+    read_tag = push(1, 6, page, 5, 1'b0);
+    tick(4);
+    if (command_cycle_of.exists(store_tag)) begin
+      fail("lane scenario not reached: the store left lane 0 before the read was accepted");
+    end else if (!accept_cycle_of.exists(read_tag)) begin
+      fail("lane 1 did not accept the read while lane 0 waited");
+    end
+    tick(40);
+    if (command_cycle_of.exists(read_tag)) begin
+      fail("the read on lane 1 overtook the older store in lane 0");
+    end
+    set_mode(1, MODE_NORMAL);
+    quiesce();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: commit
+  // --------------------------------------------------------------------------
+  task automatic test_commit();
+    logic [31:0] status;
+    int          steps;
+    int          start;
+    int          bound;
+    int          commands;
+    int          count;
+    int          lines_total;
+    int          entries_total;
+    int          dones;
+    configure(1'b1, 32, BASE_DEFAULT);
+
+    // Commit with slice 3 out of credits and stores waiting in lane 0
+    set_mode(3, MODE_PAUSED);
+    steps = 0;
+    while (stall_count[0] <= 30 && steps < 2000) begin
+      if (lane_queue[0].size() == 0) begin
+        void'(push(0, 3, page_of(5, steps % 16), (steps / 16) % LINES, 1'b1));
+      end
+      if (lane_queue[1].size() < 2) begin
+        void'(push_random(1, 4 + below(4), 5, 2, 0, 16, LINES, 70));
+      end
+      tick();
+      steps++;
+    end
+    request_commit();
+    tick(80);
+    if (commit_done_total != 0) begin
+      fail("commit_done while slice 3 still held stores of the epoch");
+    end
+    set_mode(3, MODE_NORMAL);
+    quiesce();
+    wait_commits();
+
+    // Host commit during an early commit of slice 2, set 5. Slice 6 holds more walk commands than
+    // its credits and queue take, and its paused controller keeps the early sequence running.
+    load_slice(6, 12, 4, 10);
+    set_mode(6, MODE_PAUSED);
+    dones = commit_done_total;
+    for (int index = 0; index <= WAYS; index++) begin
+      void'(push(0, 2, page_of(16 + index, 5), index, 1'b1));
+    end
+    quiesce();
+    steps = 0;
+    status = '0;
+    while (status[0] !== 1'b1 && steps < 10) begin
+      read_status(status);
+      steps++;
+    end
+    if (status[0] !== 1'b1) begin
+      fail("no sequence runs after the full set of slice 2");
+    end
+    for (int index = 0; index < 12; index++) begin
+      void'(push(index % 2, (index % 3) * 3 + 1, page_of(6, index), index, 1'b1));
+    end
+    quiesce();
+    request_commit();
+    tick(10);
+    read_status(status);
+    if (status[1] !== 1'b1 || status[0] !== 1'b1) begin
+      fail($sformatf("STATUS %h during the early commit, expected a held host commit", status));
+    end
+    tick(40);
+    if (commit_done_total != dones) begin
+      fail("commit_done while the early sequence still runs");
+    end
+    set_mode(6, MODE_NORMAL);
+    wait_commits();
+    axi_expect(CSR_EARLY, 32'd1);
+
+    // Commit under a saturated read stream to slice 4
+    for (int index = 0; index < 60; index++) begin
+      void'(push(index % 2, 4, page_of(7, index / 10), index % 10, 1'b1));
+    end
+    quiesce();
+    lines_total = 0;
+    entries_total = 0;
+    foreach (entries[key]) begin
+      if (int'(key[33:31]) == 4) begin
+        count = popcount(entries[key].lines);
+        entries_total++;
+        lines_total += (count <= int'(cfg_threshold)) ? count : LINES - count + 1;
+      end
+    end
+    bound = 256 * 4 + 4 * (lines_total + entries_total) + COMMIT_MARGIN;
+    start = 0;
+    commands = command_total;
+    for (int step = 0; step < 8000; step++) begin
+      while (lane_queue[0].size() < 4) begin
+        void'(push_random(0, 4, 7, 1, 0, 8, 12, 0));
+      end
+      if (step == 60) begin
+        start = cycle;
+        commit_push++;
+      end
+      tick();
+      if (step > 60 && commit_pending.size() == 0) begin
+        break;
+      end
+    end
+    $display("INFO commit under a saturated stream took %0d cycles, bound %0d (%0d entries, %0d commands)",
+             last_done_cycle - start, bound, entries_total, lines_total);
+    if (commit_pending.size() != 0 || last_done_cycle - start > bound) begin
+      fail($sformatf("commit under a saturated stream exceeded its bound of %0d cycles", bound));
+    end
+    trim_lane(0);
+    quiesce();
+    wait_commits();
+
+    // commit_req during a running sequence is held, slice 6 keeping the first one open
+    load_slice(6, 13, 4, 10);
+    for (int index = 0; index < 16; index++) begin
+      void'(push(index % 2, index % 6, page_of(8, index), index, 1'b1));
+    end
+    quiesce();
+    set_mode(6, MODE_PAUSED);
+    dones = commit_done_total;
+    request_commit();
+    tick(40);
+    read_status(status);
+    if (status[0] !== 1'b1) begin
+      fail($sformatf("STATUS %h 40 cycles after commit_req, expected a running sequence", status));
+    end
+    for (int index = 0; index < 16; index++) begin
+      void'(push(index % 2, index % 6, page_of(9, index), index, 1'b1));
+    end
+    quiesce();
+    request_commit();
+    tick(4);
+    read_status(status);
+    if (status[1] !== 1'b1) begin
+      fail($sformatf("STATUS %h after a second commit_req, expected a held host commit", status));
+    end
+    tick(40);
+    if (commit_done_total != dones) begin
+      fail("commit_done while the first sequence still runs");
+    end
+    set_mode(6, MODE_NORMAL);
+    wait_commits();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: core reset
+  // --------------------------------------------------------------------------
+  task automatic test_core_reset();
+    logic [31:0] status;
+    logic [31:0] first_tag;
+    configure(1'b1, 32, BASE_DEFAULT);
+    load_slice(6, 19, 4, 10);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      set_mode(slice, MODE_NORMAL, 25, 100);
+    end
+    for (int step = 0; step < 400; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_queue[lane].size() < 2) begin
+          void'(push_random(lane, -1, 10, 3, 0, 16, LINES, 60));
+        end
+      end
+      if (step == 300) begin
+        set_mode(6, MODE_PAUSED);
+        commit_push++;
+      end
+      tick();
+    end
+    read_status(status);
+    if (status[0] !== 1'b1) begin
+      fail($sformatf("STATUS %h: no sequence running before the core reset", status));
+    end
+
+    // Reset in mid-traffic, with fresh requests waiting on the lanes
+    assert_core_reset(0.3);
+    lane_queue[0].delete();
+    lane_queue[1].delete();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      buffer_size[slice] = 3;
+      set_mode(slice, MODE_FILL);
+    end
+    first_tag = push(0, 0, page_of(11, 1), 1, 1'b1);
+    for (int index = 0; index < 4 * SLICES; index++) begin
+      void'(push(index % 2, index % SLICES, page_of(11, 2 + index / SLICES), index, index % 3 != 0));
+    end
+    tick(20);
+    release_core_reset();
+
+    // Registers back at their reset values during the clear
+    tick(8);
+    axi_expect(CSR_CTRL, 32'd0, 32'h1);
+    axi_expect(CSR_THRESHOLD, 32'(THRESHOLD_RESET), 32'h7f);
+    axi_expect(CSR_SHADOW_BASE, 32'd0, 32'h7fff_ffff);
+    axi_expect(CSR_COMMITS, 32'd0);
+    axi_expect(CSR_STATUS, 32'd0, 32'hf);
+    configure(1'b1, 32, BASE_DEFAULT);
+    wait_ready();
+    if (!accept_cycle_of.exists(first_tag)) begin
+      fail("the request waiting through the reset was not taken");
+    end else if (accept_cycle_of[first_tag] != lane_ready_cycle[0]) begin
+      fail($sformatf("the request waiting through the reset was taken at cycle %0d, lane 0 ready at %0d",
+                     accept_cycle_of[first_tag], lane_ready_cycle[0]));
+    end
+    tick(4);
+    axi_expect(CSR_STATUS, 32'h8, 32'hf);
+
+    // Traffic against controllers of three buffers, then a commit
+    tick(160);
+    for (int step = 0; step < 600; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_queue[lane].size() < 2) begin
+          void'(push_random(lane, -1, 12, 3, 0, 16, LINES, 60));
+        end
+      end
+      if (step == 200) begin
+        commit_push++;
+      end
+      tick();
+    end
+    quiesce();
+    wait_commits();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: CSR reset
+  // --------------------------------------------------------------------------
+  task automatic test_csr_reset();
+    logic [31:0] data;
+    int          edges;
+    configure(1'b1, 40, BASE_OTHER);
+    for (int step = 0; step < 300; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_queue[lane].size() < 2) begin
+          void'(push_random(lane, -1, 13, 3, 0, 16, LINES, 60));
+        end
+      end
+      if (step == 20) begin
+        commit_push++;
+      end
+      tick();
+    end
+    wait_commits();
+
+    // CSR reset alone while traffic runs
+    fork
+      begin
+        for (int step = 0; step < 400; step++) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (lane_queue[lane].size() < 2) begin
+              void'(push_random(lane, -1, 14, 3, 0, 16, LINES, 60));
+            end
+          end
+          tick();
+        end
+      end
+      begin
+        tick(50);
+        @(posedge csr_clk);
+        #(period_ns * 0.5);
+        csr_rst_n = 1'b0;
+        repeat (6) @(posedge csr_clk);
+        @(negedge csr_clk);
+        csr_rst_n = 1'b1;
+
+        // Read in the first cycle after the reset
+        @(posedge csr_clk);
+        s_axil_arvalid <= 1'b1;
+        s_axil_araddr <= CSR_CTRL;
+        edges = 0;
+        do begin
+          @(posedge csr_clk);
+          edges++;
+        end while (s_axil_arready !== 1'b1 && edges < 50);
+        s_axil_arvalid <= 1'b0;
+        $display("INFO read accepted at csr_clk edge %0d after csr_rst_n rose", edges + 1);
+        if (edges + 1 > 4) begin
+          fail($sformatf("AXI4-Lite read accepted only at csr_clk edge %0d after its reset", edges + 1));
+        end
+        edges = 0;
+        do begin
+          @(posedge csr_clk);
+          edges++;
+        end while (s_axil_rvalid !== 1'b1 && edges < 50);
+        data = s_axil_rdata;
+        if (data[0] !== 1'b1) begin
+          fail($sformatf("CTRL reads %h after the CSR reset, ENABLE lost", data));
+        end
+        axi_expect(CSR_THRESHOLD, 32'd40, 32'h7f);
+        axi_expect(CSR_SHADOW_BASE, {1'b0, BASE_OTHER}, 32'h7fff_ffff);
+        axi_expect(CSR_COMMITS, 32'd1);
+      end
+    join
+    commit_push++;
+    quiesce();
+    wait_commits();
+    axi_expect(CSR_COMMITS, 32'd2);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: AXI4-Lite during a core reset
+  // --------------------------------------------------------------------------
+  task automatic test_axi_reset();
+    bit          address_pending;
+    bit          data_pending;
+    int          waited;
+    int          release_time;
+    logic [31:0] data;
+    configure(1'b1, 32, BASE_DEFAULT);
+    for (int index = 0; index < 40; index++) begin
+      void'(push_random(index % 2, -1, 15, 2, 0, 8, LINES, 60));
+    end
+    quiesce();
+
+    // Write accepted just before rst_n falls
+    @(posedge csr_clk);
+    s_axil_awvalid <= 1'b1;
+    s_axil_awaddr <= CSR_THRESHOLD;
+    s_axil_wvalid <= 1'b1;
+    s_axil_wdata <= 32'd77;
+    s_axil_wstrb <= 4'hf;
+    address_pending = 1'b1;
+    data_pending = 1'b1;
+    waited = 0;
+    while ((address_pending || data_pending) && waited < AXI_LIMIT) begin
+      @(posedge csr_clk);
+      if (address_pending && s_axil_awready === 1'b1) begin
+        address_pending = 1'b0;
+        s_axil_awvalid <= 1'b0;
+      end
+      if (data_pending && s_axil_wready === 1'b1) begin
+        data_pending = 1'b0;
+        s_axil_wvalid <= 1'b0;
+      end
+      waited++;
+    end
+    #(period_ns * 0.25);
+    rst_n = 1'b0;
+    fork
+      begin
+        tick(24);
+        release_core_reset();
+        release_time = cycle;
+      end
+      begin
+        waited = 0;
+        do begin
+          @(posedge csr_clk);
+          waited++;
+          if (s_axil_bvalid === 1'b1 && rst_n !== 1'b1) begin
+            fail("write response while rst_n is asserted");
+          end
+        end while (s_axil_bvalid !== 1'b1 && waited < AXI_LIMIT);
+        if (waited >= AXI_LIMIT) begin
+          fail("the write accepted before the core reset got no response");
+        end
+      end
+    join
+    cfg_threshold = 7'd77;
+    print_config();
+    axi_expect(CSR_THRESHOLD, 32'd77, 32'h7f);
+    axi_expect(CSR_CTRL, 32'd0, 32'h1);
+
+    // Read attempted during a second core reset
+    wait_ready();
+    assert_core_reset(0.6);
+    tick(4);
+    fork
+      begin
+        axi_read(CSR_THRESHOLD, data);
+      end
+      begin
+        tick(20);
+        release_core_reset();
+        release_time = cycle;
+      end
+    join
+    if (axi_accept_cycle < release_time) begin
+      fail("AXI4-Lite read accepted during the core reset");
+    end
+    if (data[6:0] !== 7'(THRESHOLD_RESET)) begin
+      fail($sformatf("SWAP_THRESHOLD reads %0d after the core reset, expected %0d", data[6:0],
+                     THRESHOLD_RESET));
+    end
+    wait_ready();
+    configure(1'b1, 32, BASE_DEFAULT);
+    for (int step = 0; step < 300; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_queue[lane].size() < 2) begin
+          void'(push_random(lane, -1, 16, 2, 0, 8, LINES, 60));
+        end
+      end
+      tick();
+    end
+    commit_push++;
+    quiesce();
+    wait_commits();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: reset edge
+  // --------------------------------------------------------------------------
+  task automatic test_reset_edge();
+    real fractions [3];
+    int  waited;
+    fractions[0] = 0.1;
+    fractions[1] = 0.5;
+    fractions[2] = 0.9;
+    for (int round = 0; round < 3; round++) begin
+      configure(1'b1, 32, BASE_DEFAULT);
+      waited = 0;
+      while (waited < 500) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          while (lane_queue[lane].size() < 3) begin
+            void'(push_random(lane, -1, 17, 2, 0, 8, LINES, 50));
+          end
+        end
+        @(posedge clk);
+        #(period_ns * fractions[round]);
+        if (waited > 50 && req_valid === 2'b11 && req_ready === 2'b11) begin
+          break;
+        end
+        waited++;
+      end
+      if (waited >= 500) begin
+        fail("never saw both lanes valid and ready");
+      end
+
+      // Both lanes hold valid and ready, and commit_req is high, when rst_n falls
+      commit_req = 1'b1;
+      rst_n = 1'b0;
+      tick(12);
+      lane_queue[0].delete();
+      lane_queue[1].delete();
+      release_core_reset();
+      wait_ready();
+      tick(4);
+    end
+
+    // CSR reset with a read address offered
+    @(posedge csr_clk);
+    s_axil_arvalid <= 1'b1;
+    s_axil_araddr <= CSR_STATUS;
+    #(period_ns * 0.5);
+    csr_rst_n = 1'b0;
+    @(posedge csr_clk);
+    s_axil_arvalid <= 1'b0;
+    repeat (4) @(posedge csr_clk);
+    @(negedge csr_clk);
+    csr_rst_n = 1'b1;
+    repeat (6) @(posedge csr_clk);
+    if (s_axil_rvalid === 1'b1) begin
+      fail("read data for an address offered during the CSR reset");
+    end
+    configure(1'b1, 32, BASE_DEFAULT);
+    for (int step = 0; step < 200; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_queue[lane].size() < 2) begin
+          void'(push_random(lane, -1, 18, 2, 0, 8, LINES, 50));
+        end
+      end
+      tick();
+    end
+    quiesce();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: registers
+  // --------------------------------------------------------------------------
+  task automatic check_counters();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      axi_expect(CSR_SHADOW_READS + 12'(4 * slice), 32'(bench_shadow_reads[slice]));
+      axi_expect(CSR_ALLOCATIONS + 12'(4 * slice), 32'(bench_allocations[slice]));
+    end
+  endtask
+
+  task automatic test_csr();
+    logic [11:0] unmapped [6];
+    logic [31:0] data;
+    unmapped[0] = 12'h018;
+    unmapped[1] = 12'h0fc;
+    unmapped[2] = 12'h120;
+    unmapped[3] = 12'h1a0;
+    unmapped[4] = 12'h400;
+    unmapped[5] = 12'hffc;
+
+    // Reset values
+    axi_expect(CSR_CTRL, 32'd0, 32'h1);
+    axi_expect(CSR_THRESHOLD, 32'(THRESHOLD_RESET), 32'h7f);
+    axi_expect(CSR_SHADOW_BASE, 32'd0, 32'h7fff_ffff);
+    axi_expect(CSR_STATUS, 32'h8, 32'hf);
+    axi_expect(CSR_COMMITS, 32'd0);
+    axi_expect(CSR_EARLY, 32'd0);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      axi_expect(CSR_SHADOW_READS + 12'(4 * slice), 32'd0);
+      axi_expect(CSR_ALLOCATIONS + 12'(4 * slice), 32'd0);
+      axi_expect(CSR_FULL_STALLS + 12'(4 * slice), 32'd0);
+    end
+
+    // Read and write
+    axi_write(CSR_THRESHOLD, 32'd5);
+    axi_expect(CSR_THRESHOLD, 32'd5, 32'h7f);
+    axi_write(CSR_THRESHOLD, 32'd127);
+    axi_expect(CSR_THRESHOLD, 32'd127, 32'h7f);
+    axi_write(CSR_SHADOW_BASE, 32'h7fff_ff00);
+    axi_expect(CSR_SHADOW_BASE, 32'h7fff_ff00, 32'h7fff_ffff);
+    axi_write(CSR_SHADOW_BASE, 32'h2aaa_5555);
+    axi_expect(CSR_SHADOW_BASE, 32'h2aaa_5555, 32'h7fff_ffff);
+    axi_write(CSR_CTRL, 32'd1);
+    axi_expect(CSR_CTRL, 32'd1, 32'h1);
+    axi_write(CSR_CTRL, 32'd0);
+    axi_expect(CSR_CTRL, 32'd0, 32'h1);
+    axi_expect(CSR_THRESHOLD | 12'h003, 32'd127, 32'h7f);
+    axi_write(CSR_STATUS, 32'hffff_ffff);
+    axi_expect(CSR_STATUS, 32'h8, 32'hf);
+
+    // Unmapped addresses read 0 and take no write
+    foreach (unmapped[index]) begin
+      axi_write(unmapped[index], 32'hffff_ffff);
+      axi_expect(unmapped[index], 32'd0);
+    end
+    axi_expect(CSR_CTRL, 32'd0, 32'h1);
+    axi_expect(CSR_THRESHOLD, 32'd127, 32'h7f);
+    axi_expect(CSR_SHADOW_BASE, 32'h2aaa_5555, 32'h7fff_ffff);
+
+    // Counters from traffic, with ENABLE on
+    configure(1'b1, 32, BASE_DEFAULT);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int index = 0; index <= slice; index++) begin
+        void'(push(index % 2, slice, page_of(20, index), index, 1'b1));
+        void'(push(index % 2, slice, page_of(20, index), index, 1'b0));
+        void'(push(index % 2, slice, page_of(20, index), index + 1, 1'b0));
+      end
+    end
+    quiesce();
+    check_counters();
+
+    // Early commit in slice 6
+    for (int index = 0; index <= WAYS; index++) begin
+      void'(push(0, 6, page_of(21 + index, 40), 3, 1'b1));
+    end
+    quiesce();
+    tick(600);
+    axi_expect(CSR_FULL_STALLS + 12'(4 * 6), 32'd1);
+    axi_expect(CSR_EARLY, 32'd1);
+    axi_expect(CSR_COMMITS, 32'd1);
+
+    // Host commit
+    request_commit();
+    wait_commits();
+    tick(20);
+    axi_expect(CSR_COMMITS, 32'd2);
+    axi_expect(CSR_EARLY, 32'd1);
+    check_counters();
+
+    // A write clears each counter
+    axi_write(CSR_COMMITS, 32'h1234_5678);
+    axi_expect(CSR_COMMITS, 32'd0);
+    axi_write(CSR_EARLY, 32'h0);
+    axi_expect(CSR_EARLY, 32'd0);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      axi_write(CSR_SHADOW_READS + 12'(4 * slice), 32'hffff_ffff);
+      axi_write(CSR_ALLOCATIONS + 12'(4 * slice), 32'h1);
+      axi_write(CSR_FULL_STALLS + 12'(4 * slice), 32'h0);
+      bench_shadow_reads[slice] = 0;
+      bench_allocations[slice] = 0;
+    end
+    check_counters();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      axi_expect(CSR_FULL_STALLS + 12'(4 * slice), 32'd0);
+    end
+
+    // ENABLE 0 steering and a new SHADOW_BASE for new entries only
+    for (int index = 0; index < 4; index++) begin
+      void'(push(0, 3, page_of(30, index), 1, 1'b1));
+    end
+    quiesce();
+    axi_write(CSR_CTRL, 32'd0);
+    cfg_enable = 1'b0;
+    print_config();
+    tick(16);
+    for (int index = 0; index < 4; index++) begin
+      void'(push(0, 3, page_of(30, index), 1, 1'b1));
+      void'(push(1, 3, page_of(30, index), 2, 1'b1));
+      void'(push(0, 3, page_of(31, index), 2, 1'b1));
+    end
+    quiesce();
+    for (int index = 0; index < 4; index++) begin
+      void'(push(0, 3, page_of(30, index), 1, 1'b0));
+      void'(push(1, 3, page_of(30, index), 2, 1'b0));
+      void'(push(0, 3, page_of(31, index), 2, 1'b0));
+    end
+    quiesce();
+    axi_write(CSR_SHADOW_BASE, {1'b0, BASE_OTHER});
+    axi_write(CSR_CTRL, 32'd1);
+    cfg_enable = 1'b1;
+    cfg_shadow_base = BASE_OTHER;
+    print_config();
+    tick(16);
+    for (int index = 0; index < 4; index++) begin
+      void'(push(0, 3, page_of(30, index), 3, 1'b1));
+      void'(push(1, 3, page_of(32, index), 3, 1'b1));
+    end
+    quiesce();
+    check_counters();
+    request_commit();
+    wait_commits();
+    axi_read(CSR_STATUS, data);
+    if (data[3:0] !== 4'h8) begin
+      fail($sformatf("STATUS %h when idle, expected 8", data));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: random
+  // --------------------------------------------------------------------------
+  task automatic test_random();
+    int          threshold;
+    int          pause_left [SLICES];
+    int          line_count;
+    logic [31:0] early;
+    logic [31:0] commits;
+    logic [31:0] status;
+    threshold = (seed % 2 == 0) ? 3 : 32;
+    configure(1'b1, threshold, BASE_DEFAULT);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      jitter_mode(slice);
+      pause_left[slice] = 0;
+    end
+    for (int step = 0; step < 3000; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_queue[lane].size() < 2 && below(100) < 75) begin
+          if (below(100) < 70) begin
+            line_count = (below(100) < 70) ? 4 : LINES;
+            void'(push_random(lane, -1, 40, 10, 2 + 7 * below(2), 1, line_count, 50));
+          end else begin
+            void'(push_random(lane, -1, 50, 4, 0, 256, LINES, 50));
+          end
+        end
+      end
+      for (int slice = 0; slice < SLICES; slice++) begin
+        if (pause_left[slice] > 0) begin
+          pause_left[slice]--;
+          if (pause_left[slice] == 0) begin
+            jitter_mode(slice);
+          end
+        end else if (below(1000) < 2) begin
+          pause_left[slice] = 20 + below(60);
+          set_mode(slice, MODE_PAUSED);
+        end
+      end
+      if (commit_pending.size() == 0 && below(1000) < 4) begin
+        commit_push++;
+      end
+      tick();
+    end
+    all_normal();
+    quiesce();
+    wait_commits();
+
+    // Sequence counters once no sequence runs or waits
+    status = '1;
+    for (int poll = 0; poll < 100 && status[2:0] != 3'b000; poll++) begin
+      read_status(status);
+      tick(20);
+    end
+    axi_read(CSR_EARLY, early);
+    axi_read(CSR_COMMITS, commits);
+    $display("INFO random: %0d early sequences, %0d sequences ended", early, commits);
+    if (status[2:0] != 3'b000) begin
+      fail($sformatf("STATUS %h, sequences still running at the end", status));
+    end else if (commits != early + commit_done_total) begin
+      fail($sformatf("COMMIT_COUNT %0d differs from %0d early and %0d host sequences", commits, early,
+                     commit_done_total));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: pass-through
+  // --------------------------------------------------------------------------
+  task automatic test_passthrough();
+    configure(1'b1, 32, BASE_DEFAULT);
+    pt_random = 1'b1;
+    for (int step = 0; step < 200; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (lane_queue[lane].size() < 2 && below(100) < 50) begin
+          void'(push_random(lane, -1, 60, 2, 0, 8, LINES, 50));
+        end
+      end
+      tick();
+    end
+    trim_lane(0);
+    trim_lane(1);
+    core_reset(20);
+    tick(30);
+    @(posedge csr_clk);
+    #(period_ns * 0.5);
+    csr_rst_n = 1'b0;
+    tick(10);
+    @(negedge csr_clk);
+    csr_rst_n = 1'b1;
+    wait_ready();
+    tick(100);
+    if (pt_checked < 300) begin
+      fail($sformatf("only %0d pass-through words checked", pt_checked));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // End of run
+  // --------------------------------------------------------------------------
+  task automatic end_bench();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL (%0d errors)", error_count);
+    end
+    $finish(0);
+  endtask
+
+  task automatic finish_run();
+    all_normal();
+    quiesce();
+    wait_commits();
+    tick(64);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      if (expect_queue[slice].size() != 0) begin
+        fail($sformatf("slice %0d: %0d requests gave no command", slice, expect_queue[slice].size()));
+      end
+    end
+    $display("INFO %s: %0d requests, %0d commands, %0d commits checked, %0d pass-through words, %0d cycles",
+             test_name, request_total, command_total, commits_checked, pt_checked, cycle);
+    end_bench();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Main
+  // --------------------------------------------------------------------------
+  task automatic run_clock();
+    forever begin
+      #(half_ns);
+      csr_clk = ~csr_clk;
+      clk = 1'b1;
+      #(half_ns);
+      clk = 1'b0;
+    end
+  endtask
+
+  initial begin
+    period_ns = 0.714;
+    test_name = "workload";
+    seed = 1;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    half_ns = period_ns / 2.0;
+    prng_stimulus = 64'h9e37_79b9_7f4a_7c15 ^ 64'(seed);
+    prng_media = 64'hc2b2_ae3d_27d4_eb4f ^ (64'(seed) << 7);
+
+    cycle = 0;
+    error_count = 0;
+    in_reset = 1'b0;
+    checks_on = 1'b0;
+    reset_low_cycles = 0;
+    release_cycle = 0;
+    ready_rose = 1'b0;
+    ready_late_reported = 1'b0;
+    first_ready_cycle = 0;
+    reset_count = 0;
+    req_seq = 0;
+    request_total = 0;
+    next_tag = 32'd1;
+    commit_push = 0;
+    commits_checked = 0;
+    commit_done_total = 0;
+    commit_accepted_total = 0;
+    last_done_cycle = 0;
+    short_walk_noted = 1'b0;
+    command_total = 0;
+    pt_random = 1'b0;
+    pt_count = 0;
+    pt_checked = 0;
+    axi_accept_cycle = 0;
+    axi_response_cycle = 0;
+    cfg_enable = 1'b0;
+    cfg_threshold = THRESHOLD_RESET;
+    cfg_shadow_base = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      stall_count[lane] = 0;
+      lane_queue[lane].delete();
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      slice_accepts[slice] = 0;
+      buffer_size[slice] = MEDIA_CREDITS;
+      held[slice] = 0;
+      slice_credits[slice] = 0;
+      credit_owed[slice] = 0;
+      credit_from[slice] = 32'h7fff_ffff;
+      consume_mode[slice] = MODE_NORMAL;
+      consume_percent[slice] = 100;
+      credit_percent[slice] = 100;
+      release_budget[slice] = 0;
+      credit_cycles[slice] = 0;
+      fill_deadline[slice] = 0;
+      walk_active[slice] = 1'b0;
+      walk_entry[slice] = '0;
+      bench_shadow_reads[slice] = 0;
+      bench_allocations[slice] = 0;
+    end
+
+    clk = 1'b0;
+    csr_clk = 1'b0;
+    rst_n = 1'b1;
+    csr_rst_n = 1'b1;
+    req_valid = '0;
+    req_data[0] = '0;
+    req_data[1] = '0;
+    commit_req = 1'b0;
+    media_credit = '0;
+    pt_west_in = '0;
+    pt_east_in = '0;
+    s_axil_awvalid = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_bready = 1'b1;
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_rready = 1'b1;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    $display("INFO test %s seed %0d period %0.3f ns", test_name, seed, period_ns);
+    fork
+      run_clock();
+    join_none
+    fork
+      begin
+        repeat (WATCHDOG) @(posedge clk);
+        fail($sformatf("watchdog: run not finished after %0d cycles", WATCHDOG));
+        end_bench();
+      end
+    join_none
+
+    power_on_reset();
+    case (test_name)
+      "workload":    test_workload();
+      "lanes":       test_lanes();
+      "commit":      test_commit();
+      "core_reset":  test_core_reset();
+      "csr_reset":   test_csr_reset();
+      "axi_reset":   test_axi_reset();
+      "reset_edge":  test_reset_edge();
+      "csr":         test_csr();
+      "random":      test_random();
+      "passthrough": test_passthrough();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
