@@ -36,3 +36,54 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
+
+# ----------------------------------------------------------------------------
+# Port budgets, version 1
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name   = "*"
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name     = ["rst_n", "sreq_valid", "sreq_data*", "cfg_*"]
+modes    = ["func"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name      = ["sreq_credit", "cmt_*", "stat_*"]
+modes     = ["func"]
+output_ns = [0.0, 0.200]
+load_ff   = 4
+
+[[timing.port]]
+name     = ["scan_en", "scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.300]
+load_ff   = 8
+
+[[timing.port]]
+name     = ["media_credit"]
+modes    = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["media_valid", "media_cmd*"]
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+load_ff   = 10
+
+[[timing.port]]
+name     = ["pt_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.365]
+
+[[timing.port]]
+name      = ["pt_out*"]
+modes     = ["func"]
+output_ns = [0.0, 0.340]
+load_ff   = 18
