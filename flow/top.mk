@@ -1,0 +1,96 @@
+# ============================================================================
+# top.mk : make targets of the bonaire_top layout
+# ============================================================================
+# From the repository root: make -f flow/top.mk synth-top floorplan-top place-top
+
+TOP_ROOT  := $(abspath .)
+TOP_BUILD := $(TOP_ROOT)/build/top
+TOP_RTL   ?= $(TOP_ROOT)/rtl/bonaire_top.f
+TOP_IMAGE ?= $(TOP_ROOT)/runs/top_placed.png
+
+include $(TOP_ROOT)/tools/tools.mk
+
+# ----------------------------------------------------------------------------
+# Slice views
+# ----------------------------------------------------------------------------
+# synth-top copies the slice build's abstract and timing views, so that every
+# stage of one run sees the same ones. Without them the stand-in LEF serves.
+TOP_SLICE_BUILD     = $(TOP_ROOT)/build/slice/views
+TOP_VIEWS           = $(TOP_BUILD)/slice_views
+TOP_SLICE_LEF      ?= $(firstword $(wildcard $(TOP_VIEWS)/bonaire_slice.lef) $(TOP_BUILD)/standin/bonaire_slice.lef)
+TOP_SLICE_SLOW_LIB ?= $(wildcard $(TOP_VIEWS)/bonaire_slice_slow.lib)
+TOP_SLICE_FAST_LIB ?= $(wildcard $(TOP_VIEWS)/bonaire_slice_fast.lib)
+
+# ----------------------------------------------------------------------------
+# Layout flow
+# ----------------------------------------------------------------------------
+TOP_CONFIG  = $(TOP_ROOT)/flow/top/config.mk
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/bonaire_top/base
+TOP_REPORTS = $(TOP_BUILD)/reports/asap7/bonaire_top/base
+TOP_NETLIST = $(TOP_BUILD)/synth/bonaire_top.v
+TOP_PLACED  = $(TOP_BUILD)/bonaire_top_placed.def
+
+# The flow takes the synthesized netlist as its own and redoes no synthesis.
+TOP_SETTINGS = TOP_SLICE_LEF="$(TOP_SLICE_LEF)" TOP_SLICE_SLOW_LIB="$(TOP_SLICE_SLOW_LIB)" \
+               TOP_SLICE_FAST_LIB="$(TOP_SLICE_FAST_LIB)" \
+               -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
+
+top_flow   = $(call pnr_flow,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_SETTINGS) $(1))
+top_report = $(call top_flow,run RUN_SCRIPT=$(TOP_ROOT)/flow/top/report_stage.tcl \
+               TOP_STAGE=$(1) TOP_STAGE_SDC=$(2) RUN_LOG_NAME_STEM=top_$(1))
+
+.PHONY: synth-top synth-top-netlist floorplan-top place-top check-top image-top early-top clean-top
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synth-top:
+	mkdir -p $(TOP_BUILD)/synth $(TOP_RESULTS) $(TOP_VIEWS)
+	for view in bonaire_slice.lef bonaire_slice_slow.lib bonaire_slice_fast.lib; do \
+	  if [ -f $(TOP_SLICE_BUILD)/$$view ]; then cp $(TOP_SLICE_BUILD)/$$view $(TOP_VIEWS)/; fi; \
+	done
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/top.mk synth-top-netlist
+
+synth-top-netlist:
+	NUM_CORES=$(TOOL_THREADS) $(call synth_script,$(TOP_ROOT)/tools/synth_top.tcl, \
+	  $(TOP_RTL) $(TOP_ROOT)/constraints/bonaire_top.func.sdc $(TOP_NETLIST) $(TOP_BUILD)/synth \
+	  "$(TOP_SLICE_SLOW_LIB)" "$(TOP_SLICE_LEF)",$(TOP_BUILD)/synth/synth.log)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_ROOT)/constraints/bonaire_top.func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	rm -f $(TOP_RESULTS)/1_synth.*
+	$(call top_flow,synth)
+
+# ----------------------------------------------------------------------------
+# Floorplan: die, slices, pins, taps, power grid
+# ----------------------------------------------------------------------------
+floorplan-top:
+	$(call top_flow,clean_floorplan floorplan)
+	$(call top_report,2_floorplan,2_floorplan.sdc)
+
+# ----------------------------------------------------------------------------
+# Placement: global, repair, detailed
+# ----------------------------------------------------------------------------
+place-top:
+	$(call top_flow,clean_place place)
+	$(call top_report,3_3_place_gp,2_floorplan.sdc)
+	$(call top_report,3_4_place_resized,2_floorplan.sdc)
+	$(call top_report,3_place,3_place.sdc)
+	cp $(TOP_RESULTS)/3_place.def $(TOP_PLACED)
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/top.mk check-top image-top
+
+check-top:
+	python3 $(TOP_ROOT)/scripts/check_top_floorplan.py $(TOP_PLACED) $(TOP_SLICE_LEF) $(TOP_CONFIG)
+
+image-top:
+	QT_QPA_PLATFORM=offscreen $(call top_flow,run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(TOP_ROOT)/flow/top/save_image.tcl RUN_LOG_NAME_STEM=top_image \
+	  TOP_IMAGE_DEF=$(TOP_PLACED) TOP_IMAGE_PNG=$(TOP_IMAGE))
+
+# ----------------------------------------------------------------------------
+# Early sign-off of the placed top
+# ----------------------------------------------------------------------------
+early-top:
+	signoff run signoff/bonaire_top.toml --early $(TOP_PLACED)
+
+clean-top:
+	rm -rf $(TOP_BUILD)/results $(TOP_BUILD)/logs $(TOP_BUILD)/reports $(TOP_BUILD)/objects
