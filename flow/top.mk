@@ -14,12 +14,12 @@ include $(TOP_ROOT)/tools/tools.mk
 # Slice views
 # ----------------------------------------------------------------------------
 # synth-top copies the slice build's abstract and timing views, so that every
-# stage of one run sees the same ones. Without them the stand-in LEF serves.
+# stage of one run sees the same ones.
 TOP_SLICE_BUILD     = $(TOP_ROOT)/build/slice/views
 TOP_VIEWS           = $(TOP_BUILD)/slice_views
-TOP_SLICE_LEF      ?= $(firstword $(wildcard $(TOP_VIEWS)/bonaire_slice.lef) $(TOP_BUILD)/standin/bonaire_slice.lef)
-TOP_SLICE_SLOW_LIB ?= $(wildcard $(TOP_VIEWS)/bonaire_slice_slow.lib)
-TOP_SLICE_FAST_LIB ?= $(wildcard $(TOP_VIEWS)/bonaire_slice_fast.lib)
+TOP_SLICE_LEF      ?= $(TOP_VIEWS)/bonaire_slice.lef
+TOP_SLICE_SLOW_LIB ?= $(TOP_VIEWS)/bonaire_slice_slow.lib
+TOP_SLICE_FAST_LIB ?= $(TOP_VIEWS)/bonaire_slice_fast.lib
 
 # ----------------------------------------------------------------------------
 # Layout flow
@@ -28,7 +28,7 @@ TOP_CONFIG  = $(TOP_ROOT)/flow/top/config.mk
 TOP_RESULTS = $(TOP_BUILD)/results/asap7/bonaire_top/base
 TOP_REPORTS = $(TOP_BUILD)/reports/asap7/bonaire_top/base
 TOP_NETLIST = $(TOP_BUILD)/synth/bonaire_top.v
-TOP_PLACED  = $(TOP_BUILD)/bonaire_top_placed.def
+TOP_PLACED  = $(TOP_BUILD)/placed/bonaire_top.def
 
 # The flow takes the synthesized netlist as its own and redoes no synthesis.
 TOP_SETTINGS = TOP_SLICE_LEF="$(TOP_SLICE_LEF)" TOP_SLICE_SLOW_LIB="$(TOP_SLICE_SLOW_LIB)" \
@@ -46,9 +46,8 @@ top_report = $(call top_flow,run RUN_SCRIPT=$(TOP_ROOT)/flow/top/report_stage.tc
 # ----------------------------------------------------------------------------
 synth-top:
 	mkdir -p $(TOP_BUILD)/synth $(TOP_RESULTS) $(TOP_VIEWS)
-	for view in bonaire_slice.lef bonaire_slice_slow.lib bonaire_slice_fast.lib; do \
-	  if [ -f $(TOP_SLICE_BUILD)/$$view ]; then cp $(TOP_SLICE_BUILD)/$$view $(TOP_VIEWS)/; fi; \
-	done
+	cp $(TOP_SLICE_BUILD)/bonaire_slice.lef $(TOP_SLICE_BUILD)/bonaire_slice_slow.lib \
+	   $(TOP_SLICE_BUILD)/bonaire_slice_fast.lib $(TOP_VIEWS)/
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/top.mk synth-top-netlist
 
 synth-top-netlist:
@@ -75,6 +74,7 @@ place-top:
 	$(call top_report,3_3_place_gp,2_floorplan.sdc)
 	$(call top_report,3_4_place_resized,2_floorplan.sdc)
 	$(call top_report,3_place,3_place.sdc)
+	mkdir -p $(dir $(TOP_PLACED))
 	cp $(TOP_RESULTS)/3_place.def $(TOP_PLACED)
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/top.mk check-top image-top
 

@@ -83,6 +83,12 @@ module spine_axil_slave (
   // The synchronized core reset asserts at once, and the sampled copy holds
   // the readies low for the csr_clk cycle in which it is released.
   assign open           = csr_rst_n & core_rst_n & core_up_q;
+
+  // The constraints false-path clk to the readies, which holds only while
+  // the sampled copy is still low when the core reset is released.
+  always @(posedge core_rst_n) begin
+    assert (!core_up_q);
+  end
   assign s_axil_awready = ~aw_held_q & open;
   assign s_axil_wready  = ~w_held_q & open;
   assign s_axil_arready = ~ar_held_q & open;

@@ -1,0 +1,58 @@
+# ============================================================================
+# config.mk : ORFS design settings of bonaire_top
+# ============================================================================
+
+export TOP_FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+TOP_ROOT            := $(abspath $(TOP_FLOW_DIR)/../..)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+export DESIGN_NAME     = bonaire_top
+export DESIGN_NICKNAME = bonaire_top
+export PLATFORM        = asap7
+
+# The first Vt gives the clock buffers; the platform's default corner is FF.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+export SDC_FILE = $(TOP_ROOT)/constraints/bonaire_top.func.sdc
+export TOP_SDC  = $(SDC_FILE)
+
+# Slice views, copied from the slice build by top.mk
+export ADDITIONAL_LEFS = $(TOP_SLICE_LEF)
+export ADDITIONAL_LIBS = $(TOP_SLICE_SLOW_LIB)
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_FAST_LIB)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+export PRE_FLOORPLAN_TCL    = $(TOP_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
+export TAPCELL_TCL          = $(TOP_FLOW_DIR)/tapcell.tcl
+export PDN_TCL              = $(TOP_FLOW_DIR)/pdn.tcl
+
+export MACRO_PLACE_HALO  = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY   = 0.60
+export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/resize.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+# Port budgets follow the built tree, so the SDC is read again after it.
+export HOLD_SLACK_MARGIN      = 10
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl

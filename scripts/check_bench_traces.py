@@ -1,0 +1,42 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_bench_traces.py : replays every bench run's trace through the model
+# ============================================================================
+
+import subprocess
+import sys
+from pathlib import Path
+
+CHECKER = Path(__file__).resolve().parent.parent / "model" / "check_trace.py"
+
+
+def main(folders):
+    if not folders:
+        print("check_bench_traces: no bench folder given")
+        return 1
+
+    failures = 0
+    passed = 0
+    for folder in map(Path, folders):
+        logs = sorted(folder.glob("run.*.log"))
+        if not logs:
+            print(f"check_bench_traces: FAIL no run logs in {folder}")
+            failures += 1
+            continue
+        for log in logs:
+            result = subprocess.run([sys.executable, str(CHECKER), str(log)],
+                                    capture_output=True, text=True, timeout=900)
+            last = (result.stdout.strip().splitlines() or ["(no output)"])[-1]
+            verdict = "pass" if result.returncode == 0 else "FAIL"
+            print(f"{verdict:4}  {log.parent.parent.name}/{log.name}: {last}")
+            if result.returncode != 0:
+                failures += 1
+            else:
+                passed += 1
+
+    print(f"{passed} passed, {failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
