@@ -67,6 +67,7 @@
       "+test=reset_edge",
       "+test=csr",
       "+test=random +seed=1",
+      "+test=random +seed=2",
       "+test=passthrough"
     ]
   },

@@ -614,8 +614,10 @@ sent and a running commit sequence, including its ``commit_done``. All credit
 counters restart at 0. The configuration registers and counters return to
 their reset values. After the reset each slice clears its SRAMs and returns its
 credits, and the request ports accept again when every slice has done so. An
-AXI4-Lite access accepted before the core reset completes after it, and the
-AXI4-Lite ready outputs are 0 while the core is in reset.
+AXI4-Lite access that has not been answered when the core reset asserts waits
+and completes after it. A write answered before the reset is undone by it, as
+every configuration register is. The AXI4-Lite ready outputs are 0 while the
+core is in reset.
 
 A CSR reset alone stops the AXI4-Lite slave and cancels an access that has not
 reached the core registers. The configuration, the counters and the traffic are

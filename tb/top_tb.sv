@@ -186,7 +186,6 @@ module top_tb;
   int           release_cycle;
   bit           ready_rose;
   bit           ready_late_reported;
-  int           first_ready_cycle;
   bit           lane_ready_seen [LANES];
   int           lane_ready_cycle [LANES];
   int           reset_count;
@@ -256,9 +255,11 @@ module top_tb;
   int           pt_count;
   int           pt_checked;
 
+  // Host words with the marker bit set, in percent
+  int           marker_percent;
+
   // AXI4-Lite master
   int           axi_accept_cycle;
-  int           axi_response_cycle;
 
   // --------------------------------------------------------------------------
   // Utilities
@@ -433,7 +434,8 @@ module top_tb;
   // --------------------------------------------------------------------------
   // Request acceptance
   // --------------------------------------------------------------------------
-  function automatic void accept_request(logic [REQ_W-1:0] word);
+  // The spine clears the marker bit of a host word, so the slice sees a plain request
+  function automatic void accept_request(logic [REQ_W-1:0] presented);
     request_t    record;
     store_t      entry;
     int          slice;
@@ -441,6 +443,9 @@ module top_tb;
     logic [5:0]  line;
     logic [31:0] tag;
     logic [39:0] key;
+    logic [REQ_W-1:0] word;
+    word = presented;
+    word[RQ_MARKER] = 1'b0;
     slice = int'(word[RQ_SLICE_LO +: 3]);
     page = word[RQ_SET_LO +: PAGE_W];
     line = word[RQ_LINE_LO +: LINE_W];
@@ -901,7 +906,6 @@ module top_tb;
       end
       if (!ready_rose && req_ready != 2'b00) begin
         ready_rose = 1'b1;
-        first_ready_cycle = cycle;
         if (cycle - release_cycle < CLEAR_CYCLES) begin
           fail($sformatf("request ready %0d cycles after rst_n rose, before the SRAM clear",
                          cycle - release_cycle));
@@ -1067,13 +1071,15 @@ module top_tb;
     logic [2:0]  slice_bits;
     logic [5:0]  line_bits;
     logic [5:0]  byte_bits;
+    logic        marker;
     slice_bits = 3'(slice);
     line_bits = 6'(line);
     byte_bits = 6'(random_stimulus());
     address = {page, slice_bits, line_bits, byte_bits};
     tag = next_tag;
     next_tag++;
-    return {tag, 1'b0, store, address};
+    marker = (marker_percent > 0) && (below(100) < marker_percent);
+    return {tag, marker, store, address};
   endfunction
 
   function automatic logic [31:0] push(int lane, int slice, logic [30:0] page, int line, bit store);
@@ -1257,7 +1263,6 @@ module top_tb;
     if (waited > AXI_LIMIT) begin
       fail($sformatf("AXI4-Lite write to %h got no response", address));
     end
-    axi_response_cycle = cycle;
     @(negedge clk);
   endtask
 
@@ -1288,7 +1293,6 @@ module top_tb;
       return;
     end
     data = s_axil_rdata;
-    axi_response_cycle = cycle;
     @(negedge clk);
   endtask
 
@@ -1488,7 +1492,6 @@ module top_tb;
     int          steps;
     int          start;
     int          bound;
-    int          commands;
     int          count;
     int          lines_total;
     int          entries_total;
@@ -1569,7 +1572,6 @@ module top_tb;
     end
     bound = 256 * 4 + 4 * (lines_total + entries_total) + COMMIT_MARGIN;
     start = 0;
-    commands = command_total;
     for (int step = 0; step < 8000; step++) begin
       while (lane_queue[0].size() < 4) begin
         void'(push_random(0, 4, 7, 1, 0, 8, 12, 0));
@@ -1622,6 +1624,31 @@ module top_tb;
     end
     set_mode(6, MODE_NORMAL);
     wait_commits();
+
+    // A full set in slice 2 while a host sequence runs gives a held early commit
+    load_slice(6, 14, 4, 10);
+    set_mode(6, MODE_PAUSED);
+    request_commit();
+    tick(40);
+    for (int index = 0; index <= WAYS; index++) begin
+      void'(push(0, 2, page_of(24 + index, 77), index, 1'b1));
+    end
+    quiesce();
+    read_status(status);
+    if (status[2] !== 1'b1 || status[0] !== 1'b1) begin
+      fail($sformatf("STATUS %h after a full set during a sequence, expected a held early commit", status));
+    end
+    set_mode(6, MODE_NORMAL);
+    wait_commits();
+    status = '1;
+    for (int poll = 0; poll < 50 && status[2:0] != 3'b000; poll++) begin
+      read_status(status);
+      tick(20);
+    end
+    if (status[2:0] != 3'b000) begin
+      fail($sformatf("STATUS %h, the held early commit never ended", status));
+    end
+    axi_expect(CSR_EARLY, 32'd2);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1783,63 +1810,93 @@ module top_tb;
   task automatic test_axi_reset();
     bit          address_pending;
     bit          data_pending;
+    bit          response_seen;
+    bit          answered_early;
+    bit          reset_started;
+    string       when;
     int          waited;
     int          release_time;
     logic [31:0] data;
+    logic [31:0] expected_threshold;
     configure(1'b1, 32, BASE_DEFAULT);
     for (int index = 0; index < 40; index++) begin
       void'(push_random(index % 2, -1, 15, 2, 0, 8, LINES, 60));
     end
     quiesce();
 
-    // Write accepted just before rst_n falls
-    @(posedge csr_clk);
-    s_axil_awvalid <= 1'b1;
-    s_axil_awaddr <= CSR_THRESHOLD;
-    s_axil_wvalid <= 1'b1;
-    s_axil_wdata <= 32'd77;
-    s_axil_wstrb <= 4'hf;
-    address_pending = 1'b1;
-    data_pending = 1'b1;
-    waited = 0;
-    while ((address_pending || data_pending) && waited < AXI_LIMIT) begin
+    // Writes accepted 0 to 11 cycles before rst_n falls. A write answered before the reset is undone
+    // by it. With no delay the reset comes before any clk edge could have taken the write, so it
+    // must land after the reset. With a longer delay it may have landed before the reset and been
+    // lost, so either value is accepted then. No write is answered while rst_n is asserted.
+    for (int delay = 0; delay < 12; delay++) begin
       @(posedge csr_clk);
-      if (address_pending && s_axil_awready === 1'b1) begin
-        address_pending = 1'b0;
-        s_axil_awvalid <= 1'b0;
-      end
-      if (data_pending && s_axil_wready === 1'b1) begin
-        data_pending = 1'b0;
-        s_axil_wvalid <= 1'b0;
-      end
-      waited++;
-    end
-    #(period_ns * 0.25);
-    rst_n = 1'b0;
-    fork
-      begin
-        tick(24);
-        release_core_reset();
-        release_time = cycle;
-      end
-      begin
-        waited = 0;
-        do begin
-          @(posedge csr_clk);
-          waited++;
-          if (s_axil_bvalid === 1'b1 && rst_n !== 1'b1) begin
-            fail("write response while rst_n is asserted");
-          end
-        end while (s_axil_bvalid !== 1'b1 && waited < AXI_LIMIT);
-        if (waited >= AXI_LIMIT) begin
-          fail("the write accepted before the core reset got no response");
+      s_axil_awvalid <= 1'b1;
+      s_axil_awaddr <= CSR_THRESHOLD;
+      s_axil_wvalid <= 1'b1;
+      s_axil_wdata <= 32'(70 + delay);
+      s_axil_wstrb <= 4'hf;
+      address_pending = 1'b1;
+      data_pending = 1'b1;
+      waited = 0;
+      while ((address_pending || data_pending) && waited < AXI_LIMIT) begin
+        @(posedge csr_clk);
+        if (address_pending && s_axil_awready === 1'b1) begin
+          address_pending = 1'b0;
+          s_axil_awvalid <= 1'b0;
         end
+        if (data_pending && s_axil_wready === 1'b1) begin
+          data_pending = 1'b0;
+          s_axil_wvalid <= 1'b0;
+        end
+        waited++;
       end
-    join
-    cfg_threshold = 7'd77;
-    print_config();
-    axi_expect(CSR_THRESHOLD, 32'd77, 32'h7f);
-    axi_expect(CSR_CTRL, 32'd0, 32'h1);
+      response_seen = 1'b0;
+      answered_early = 1'b0;
+      reset_started = 1'b0;
+      fork
+        begin
+          repeat (delay) @(posedge clk);
+          #(period_ns * 0.25);
+          reset_started = 1'b1;
+          rst_n = 1'b0;
+          tick(12);
+          release_core_reset();
+        end
+        begin
+          waited = 0;
+          do begin
+            @(posedge csr_clk);
+            // Sample after the edge, so a response raised on it is seen before a reset that follows
+            #(period_ns * 0.1);
+            waited++;
+            if (s_axil_bvalid === 1'b1) begin
+              response_seen = 1'b1;
+              answered_early = !reset_started;
+              if (rst_n !== 1'b1) begin
+                fail("write response while rst_n is asserted");
+              end
+            end
+          end while (!response_seen && waited < AXI_LIMIT);
+          if (!response_seen) begin
+            fail("the write accepted before the core reset got no response");
+          end
+        end
+      join
+      tick(8);
+      expected_threshold = answered_early ? 32'(THRESHOLD_RESET) : 32'(70 + delay);
+      when = answered_early ? "before" : "after";
+      axi_read(CSR_THRESHOLD, data);
+      $display("INFO write %0d cycles before the core reset answered %s it, SWAP_THRESHOLD %0d", delay,
+               when, data[6:0]);
+      if (data[6:0] !== expected_threshold[6:0]
+          && !(delay > 0 && !answered_early && data[6:0] === 7'(THRESHOLD_RESET))) begin
+        fail($sformatf("SWAP_THRESHOLD %0d after a write answered %s the core reset, expected %0d",
+                       data[6:0], when, expected_threshold[6:0]));
+      end
+      cfg_threshold = data[6:0];
+      print_config();
+      axi_expect(CSR_CTRL, 32'd0, 32'h1);
+    end
 
     // Read attempted during a second core reset
     wait_ready();
@@ -2103,6 +2160,7 @@ module top_tb;
     logic [31:0] status;
     threshold = (seed % 2 == 0) ? 3 : 32;
     configure(1'b1, threshold, BASE_DEFAULT);
+    marker_percent = 10;
     for (int slice = 0; slice < SLICES; slice++) begin
       jitter_mode(slice);
       pause_left[slice] = 0;
@@ -2192,10 +2250,11 @@ module top_tb;
   task automatic end_bench();
     if (error_count == 0) begin
       $display("BENCH PASS");
+      $finish(0);
     end else begin
       $display("BENCH FAIL (%0d errors)", error_count);
+      $fatal(1);
     end
-    $finish(0);
   endtask
 
   task automatic finish_run();
@@ -2245,7 +2304,6 @@ module top_tb;
     release_cycle = 0;
     ready_rose = 1'b0;
     ready_late_reported = 1'b0;
-    first_ready_cycle = 0;
     reset_count = 0;
     req_seq = 0;
     request_total = 0;
@@ -2258,10 +2316,10 @@ module top_tb;
     short_walk_noted = 1'b0;
     command_total = 0;
     pt_random = 1'b0;
+    marker_percent = 0;
     pt_count = 0;
     pt_checked = 0;
     axi_accept_cycle = 0;
-    axi_response_cycle = 0;
     cfg_enable = 1'b0;
     cfg_threshold = THRESHOLD_RESET;
     cfg_shadow_base = '0;
