@@ -8,11 +8,12 @@ include flow/top.mk
 include tools/equiv.mk
 include tools/fourstate.mk
 include murphi/model.mk
+include tools/own_checks.mk
 
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 3
 LEVELS       := bonaire_slice bonaire_top
 
-.PHONY: all ci test bench mutants model-test trace-check flow-slice flow-top \
+.PHONY: all ci ci-bench ci-layout ci-quick own-checks own-checks-signoff test bench mutants model-test trace-check flow-slice flow-top \
         floorplan-checks early equiv fourstate signoff clean
 
 all: flow-slice flow-top
@@ -21,11 +22,11 @@ all: flow-slice flow-top
 # Benches and models
 # ----------------------------------------------------------------------------
 # The bench logs of these runs also feed the trace check.
-bench:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
-	    --out build/signoff/$$level.bench || exit 1; \
-	done
+bench: bench-bonaire_slice bench-bonaire_top
+
+bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	  --out build/signoff/$*.bench
 
 model-test:
 	python3 -m pytest -q tests
@@ -52,22 +53,51 @@ early:
 
 equiv: equiv-slice equiv-top
 
+# ----------------------------------------------------------------------------
+# The project's own checks
+# ----------------------------------------------------------------------------
+own-checks:
+	python3 scripts/check_utilization.py
+	python3 scripts/check_slvt_share.py $(SLICE_PLACED) build/top/placed/bonaire_top.def
+	python3 scripts/check_pass_through.py $(SLICE_PLACED) build/top/placed/bonaire_top.def \
+	  --lib $(SLICE_VIEWS)/bonaire_slice_slow.lib
+
+own-checks-signoff: own-checks flat-timing
+	python3 scripts/clock_report.py
+	python3 scripts/sram_power.py
+
 fourstate: fourstate-slice fourstate-top
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: bench model-test trace-check flow-top floorplan-checks early equiv fourstate
+# Benches and layout run side by side: the layout on its pinned cores, the
+# sign-off command's simulations on the rest.
+ci:
+	$(MAKE) --no-print-directory -j 4 ci-bench ci-layout ci-quick
+
+ci-bench:
+	$(MAKE) --no-print-directory -j 2 bench
+	$(MAKE) --no-print-directory trace-check
+
+ci-layout: flow-top
+	$(MAKE) --no-print-directory floorplan-checks own-checks early equiv
+
+ci-quick: model-test fourstate
 
 test: ci
 
 # ----------------------------------------------------------------------------
 # Sign-off, outside CI
 # ----------------------------------------------------------------------------
+# Every level is judged, and the own checks run, even after a failure.
 signoff: model flow-top equiv fourstate
+	status=0; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || exit 1; \
-	done
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory own-checks-signoff || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/*

@@ -1,0 +1,196 @@
+# ============================================================================
+# test_scripts.py : the project's own measurement scripts on small cases
+# ============================================================================
+
+import glob
+import os
+import pathlib
+import shutil
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+SCRIPTS = ROOT / "scripts"
+CASES = ROOT / "tests" / "cases"
+PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+
+sys.path.insert(0, str(SCRIPTS))
+import clock_report  # noqa: E402
+
+
+def run(script, *arguments, environment=None):
+    return subprocess.run([sys.executable, str(SCRIPTS / script), *map(str, arguments)],
+                          capture_output=True, text=True, check=False, cwd=ROOT,
+                          env=dict(os.environ, **(environment or {})))
+
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+def test_slvt_share_counts_both_copies_and_fails_over_the_limit():
+    result = run("check_slvt_share.py", CASES / "check_slvt_share_good.v", CASES / "check_slvt_share_bad.v")
+    assert result.returncode == 1
+    assert "ok    level: SLVT 22.2% (2 of 9 cells, LVT 2, RVT 5)" in result.stdout
+    assert "1 tap and fill cells, 1 fakeram_64x20" in result.stdout
+    assert "FAIL  level: SLVT 66.7% (2 of 3 cells" in result.stdout
+    assert result.stdout.rstrip().endswith("1 passed, 1 failed")
+
+
+def test_slvt_share_fails_on_a_file_that_is_no_netlist():
+    result = run("check_slvt_share.py", CASES / "check_pass_through_block.lib")
+    assert result.returncode == 1
+    assert "neither a DEF nor a Verilog netlist" in result.stdout
+    assert "0 passed, 1 failed" in result.stdout
+
+
+# ----------------------------------------------------------------------------
+# Pass-through registers
+# ----------------------------------------------------------------------------
+def pass_through(name):
+    return run("check_pass_through.py", "--bits", 2, "--lib", CASES / "check_pass_through_block.lib",
+               CASES / f"check_pass_through_{name}.v")
+
+
+def test_pass_through_slice_with_one_register_per_bit_passes():
+    result = pass_through("slice_good")
+    assert result.returncode == 0, result.stdout
+    assert "ok    bonaire_slice pt_in[0] -> pass0 -> pt_out[0]" in result.stdout
+    assert "ok    bonaire_slice pt_in[1] -> pass1 -> pt_out[1], also scan_out[0]" in result.stdout
+    assert "2 passed, 0 failed" in result.stdout
+
+
+def test_pass_through_slice_with_two_registers_or_none_fails():
+    result = pass_through("slice_bad")
+    assert result.returncode == 1
+    assert "FAIL  bonaire_slice stage0: output reaches ['stage1/D']" in result.stdout
+    assert "FAIL  bonaire_slice pt_in[1]: no register D pin through buffers" in result.stdout
+    assert "0 passed, 2 failed" in result.stdout
+
+
+def test_pass_through_top_columns_pass():
+    result = pass_through("top_good")
+    assert result.returncode == 0, result.stdout
+    assert ("ok    bonaire_top pt_west_in[1] -> west_station1 -> u_slice0 -> u_slice1 -> u_slice2 -> u_slice3 "
+            "-> pt_west_out[1]") in result.stdout
+    assert "4 passed, 0 failed" in result.stdout
+
+
+def test_pass_through_top_with_an_extra_register_or_a_missing_slice_fails():
+    result = pass_through("top_bad")
+    assert result.returncode == 1
+    assert "after u_slice1: reaches west_between/D" in result.stdout
+    assert "u_slice4 -> u_slice6 -> u_slice7 -> pt_east_out[0]: crosses 3 slices" in result.stdout
+    assert "1 passed, 3 failed" in result.stdout
+
+
+# ----------------------------------------------------------------------------
+# Utilization and channels
+# ----------------------------------------------------------------------------
+def utilization(floorplan, placed, top):
+    return run("check_utilization.py", "--floorplan", CASES / floorplan, "--placed", CASES / placed,
+               "--top", CASES / top, "--slice-lef", CASES / "check_utilization_slice.lef")
+
+
+def test_utilization_at_the_start_and_channels_of_10_um_pass():
+    result = utilization("check_utilization_floorplan.def", "check_utilization_floorplan_bad.def",
+                         "check_utilization_top_good.def")
+    assert "ok    slice floorplan utilization 62.8% (20 cells of 7.3 um2 and 59.6 um2 of macros" in result.stdout
+    assert "ok    channel u_slice6 to u_slice7: 10.000 um" in result.stdout
+    assert "FAIL  slice placed utilization 88.0%" in result.stdout
+    assert "7 cells unplaced" in result.stdout
+    assert result.returncode == 1
+
+
+def test_low_utilization_and_wide_or_overlapping_channels_fail():
+    result = utilization("check_utilization_floorplan_bad.def", "check_utilization_floorplan.def",
+                         "check_utilization_top_bad.def")
+    assert result.returncode == 1
+    assert "FAIL  slice floorplan utilization 88.0%" in result.stdout
+    assert "FAIL  channel u_slice0 to u_slice1: 20.000 um" in result.stdout
+    assert "FAIL  channel u_slice5 to u_slice6: -5.000 um" in result.stdout
+    assert "3 passed, 5 failed" in result.stdout
+
+
+# ----------------------------------------------------------------------------
+# Clock report
+# ----------------------------------------------------------------------------
+def test_clock_report_fails_while_a_database_is_missing():
+    result = run("clock_report.py", "--slice-def", CASES / "clock_report_no_tree.def",
+                 "--top-def", CASES / "clock_report_top_missing.def", "--views", CASES)
+    assert result.returncode == 1
+    assert "FAIL  missing top database with a clock tree" in result.stdout
+    assert "clock_report_top_missing.def" in result.stdout
+
+
+def test_clock_report_fails_on_a_layout_without_a_tree():
+    assert shutil.which("openroad"), "openroad is not installed"
+    libraries = sorted(glob.glob(str(PLATFORM / "lib" / "NLDM" / "asap7sc7p5t_*_RVT_SS_nldm_*.lib*")))
+    environment = dict(os.environ, FLOW_HOME=str(PLATFORM.parent.parent),
+                       CLOCK_DEF=str(CASES / "clock_report_no_tree.def"),
+                       CLOCK_LEFS=f"{PLATFORM}/lef/asap7_tech_1x_201209.lef {PLATFORM}/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+                       CLOCK_LIBS=" ".join(libraries), CLOCK_SDC=str(CASES / "clock_report.sdc"),
+                       CLOCK_OUT="/dev/null")
+    result = subprocess.run(["openroad", "-no_splash", "-exit", str(SCRIPTS / "clock_report.tcl")],
+                            capture_output=True, text=True, check=False, env=environment, timeout=300)
+    assert result.returncode == 1
+    assert "CLOCK_REPORT_ERROR no clock tree" in result.stdout
+    assert "clk drives 10 clock pins directly" in result.stdout
+
+
+def test_clock_report_judges_port_registers_insertion_and_skew(capsys):
+    tally = clock_report.Tally()
+    top = clock_report.read_table(CASES / "clock_report_top.tsv")
+    block = clock_report.read_table(CASES / "clock_report_slice.tsv")
+    clock_report.judge("func", "slow", top, block, tally)
+    output = capsys.readouterr().out
+    assert "FAIL  func slow slice port registers: 2 within 32.5 ps of the mean 257.5 ps (worst port_late/CLK)" in output
+    assert "ok    func slow top registers: 560.0 to 575.0 ps (2 registers)" in output
+    assert "ok    func slow u_slice0: clock pin 330.0 ps, registers 560.0 to 620.0 ps" in output
+    assert "FAIL  func slow u_slice7: clock pin 380.0 ps, registers 610.0 to 670.0 ps" in output
+    assert "ok    func slow skew across both levels: 110.0 ps" in output
+    assert (tally.passed, tally.failed) == (9, 2)
+
+
+# ----------------------------------------------------------------------------
+# Flat timing
+# ----------------------------------------------------------------------------
+def test_flat_timing_fails_without_sign_off_outputs():
+    result = run("flat_timing.py", "--top-signoff", CASES / "flat_timing" / "top",
+                 "--slice-signoff", CASES / "flat_timing" / "missing", "--corners", "slow")
+    assert result.returncode == 1
+    assert "FAIL  missing " in result.stdout
+    assert "flat_timing/missing/layout/final.v, which needs a sign-off run of a routed level" in result.stdout
+
+
+def test_flat_timing_reports_negative_setup_at_each_slice(tmp_path):
+    assert shutil.which("sta"), "sta is not installed"
+    result = run("flat_timing.py", "--top-signoff", CASES / "flat_timing" / "top",
+                 "--slice-signoff", CASES / "flat_timing" / "slice", "--sdc", CASES / "flat_timing" / "top.sdc",
+                 "--corners", "slow", "--out", tmp_path)
+    assert result.returncode == 1, result.stdout
+    for index in range(8):
+        assert f"FAIL  slow u_slice{index}: setup -138.9 ps at d_in, hold +62.6 ps at q_out (2 ports" in result.stdout
+    table = (tmp_path / "flat_slack.tsv").read_text().splitlines()
+    assert table[1] == "context\tport\tdirection\tsetup_slow_ps\thold_slow_ps"
+    assert "u_slice3\tq_out\toutput\t-50.7\t62.6" in table
+
+
+# ----------------------------------------------------------------------------
+# SRAM power
+# ----------------------------------------------------------------------------
+def test_sram_power_over_the_assumption_or_zero_fails():
+    result = run("sram_power.py", CASES / "sram_power_instances.tsv")
+    assert result.returncode == 1
+    assert "ok    " in result.stdout and "g_way[0].u_way/u_sram.u_macro (fakeram_256x128): 2.530 mW" in result.stdout
+    assert "FAIL  " in result.stdout and "g_way[1].u_way/u_sram.u_macro (fakeram_256x128): 3.930 mW" in result.stdout
+    assert "g_way[2].u_way/u_sram.u_macro (fakeram_256x128): 0.000 mW" in result.stdout
+    assert "SDFHx1" not in result.stdout
+    assert "1 passed, 2 failed" in result.stdout
+
+
+def test_sram_power_fails_on_an_unknown_table_or_a_missing_run():
+    result = run("sram_power.py", CASES / "sram_power_bad_columns.tsv", "no_such_level")
+    assert result.returncode == 1
+    assert "does not start with the columns" in result.stdout
+    assert "FAIL  no_such_level: no power report" in result.stdout
+    assert "0 passed, 2 failed" in result.stdout
