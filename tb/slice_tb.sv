@@ -13,6 +13,8 @@ package slice_tb_pkg;
   // --------------------------------------------------------------------------
   localparam int ERROR_LIMIT = 12;
   localparam int DONE_SLACK  = MEDIA_DEPTH + 2;
+  localparam int FULL_MARGIN = 48;
+  localparam int LATENCY_LIMIT = 7;
 
   localparam int WALK_NONE   = 0;
   localparam int WALK_EARLY  = 1;
@@ -48,6 +50,7 @@ package slice_tb_pkg;
     bit [THRESH_W-1:0] threshold;
     bit [PAGE_W-1:0]   base;
     bit                unstalled;
+    bit                lone;
   } request_t;
 
   typedef struct {
@@ -56,8 +59,8 @@ package slice_tb_pkg;
     longint         cycle;
   } event_t;
 
-  // Steering state of the slice as the specification defines it. A copy is
-  // replayed for each place of a deferred epoch change (see resolve).
+  // Steering state of the slice as seen at its ports. A copy is replayed for
+  // each place of a deferred epoch change (see resolve).
   class steer_state;
     model_entry_t entries [SETS][WAYS];
     bit [31:0]    epoch;
@@ -83,7 +86,10 @@ package slice_tb_pkg;
     int           allocs;
     int           shadow_reads;
     int           full_candidates;
+    int           full_definite;
+    int           early_store;
     longint       full_since [SETS];
+    longint       full_from  [SETS];
     longint       full_until [SETS];
     int           completed [$];
     string        error;
@@ -92,6 +98,7 @@ package slice_tb_pkg;
       foreach (entries[set, way]) entries[set][way] = '0;
       foreach (full_since[set]) begin
         full_since[set] = -1;
+        full_from[set]  = -1;
         full_until[set] = -1;
       end
       epoch               = 1;
@@ -116,6 +123,8 @@ package slice_tb_pkg;
       allocs              = 0;
       shadow_reads        = 0;
       full_candidates     = 0;
+      full_definite       = 0;
+      early_store         = -1;
       error               = "";
     endfunction
 
@@ -145,7 +154,10 @@ package slice_tb_pkg;
       copy.allocs              = allocs;
       copy.shadow_reads        = shadow_reads;
       copy.full_candidates     = full_candidates;
+      copy.full_definite       = full_definite;
+      copy.early_store         = early_store;
       copy.full_since          = full_since;
+      copy.full_from           = full_from;
       copy.full_until          = full_until;
       copy.completed           = completed;
       copy.error               = error;
@@ -153,7 +165,7 @@ package slice_tb_pkg;
   endclass
 
   // --------------------------------------------------------------------------
-  // Field helpers
+  // Field access
   // --------------------------------------------------------------------------
   function automatic bit [SET_W-1:0]  req_set (bit [REQ_W-1:0] word); return word[RQ_SET_LO  +: SET_W];  endfunction
   function automatic bit [TAG_W-1:0]  req_tag (bit [REQ_W-1:0] word); return word[RQ_TAG_LO  +: TAG_W];  endfunction
@@ -181,7 +193,7 @@ package slice_tb_pkg;
   endfunction
 
   // --------------------------------------------------------------------------
-  // Scoreboard: request log, steering model, media memory and data checks
+  // Scoreboard with request log, steering model and media memory
   // --------------------------------------------------------------------------
   class scoreboard;
     request_t        requests [$];
@@ -260,7 +272,7 @@ package slice_tb_pkg;
       observe(event_in);
     endfunction
 
-    // A request that meets no stall: nothing in flight and no walk known.
+    // A request meets no stall when nothing is in flight and no walk is known.
     function bit idle_for(bit [REQ_W-1:0] word);
       if (model_broken || window_open || data_pending() != 0) return 0;
       if (model.walk_kind != WALK_NONE || model.walk_list.size() != 0 || model.next_request != requests.size()) return 0;
@@ -276,7 +288,7 @@ package slice_tb_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Media memory: frames behind a page map
+    // Media memory of frames behind a page map
     // ------------------------------------------------------------------------
     function bit [PAGE_W-1:0] frame_of(bit [PAGE_W-1:0] page);
       return page_map.exists(page) ? page_map[page] : page;
@@ -438,6 +450,7 @@ package slice_tb_pkg;
       if (find_page(state, word) >= 0 || !set_full(state, req_set(word))) return;
       start_walk(state, WALK_EARLY, requests[state.next_request].threshold);
       state.early_walks++;
+      state.early_store = state.next_request;
       if (state.early_seen < state.early_walks)
         model_fail(state, $sformatf("early walk for %s sent a command before cmt_early", request_text(state.next_request)));
     endfunction
@@ -448,7 +461,7 @@ package slice_tb_pkg;
         model_fail(state, $sformatf("%s went to page %h, expected %h (%s)", request_text(index), page, expect_page, why));
     endfunction
 
-    // One READ or WRITE against the steering table of the specification.
+    // One READ or WRITE against the steering table.
     function void steer(steer_state state, int index, bit [CMD_W-1:0] cmd, longint at_cycle);
       request_t        request  = requests[index];
       bit [SET_W-1:0]  set      = req_set(request.word);
@@ -502,6 +515,13 @@ package slice_tb_pkg;
         model_fail(state, $sformatf("%s wrote page %h while its set was full", request_text(index), page));
         return;
       end
+
+      // A store alone in the slice, whose set was full when it was sent and
+      // stayed full well past its lookup, found its set full for certain.
+      if (request.lone && index != state.early_store && state.full_from[set] >= 0
+          && state.full_from[set] <= request.cycle && state.full_until[set] - request.cycle >= FULL_MARGIN)
+        state.full_definite++;
+
       shadow = request.base + PAGE_W'(SETS * free_way) + PAGE_W'(set);
       check_page(state, index, page, shadow, $sformatf("new entry in way %0d", free_way));
       entry.valid                  = 1;
@@ -512,7 +532,10 @@ package slice_tb_pkg;
       entry.lines[line]            = 1;
       state.entries[set][free_way] = entry;
       state.allocs++;
-      if (set_full(state, set)) state.full_since[set] = at_cycle;
+      if (set_full(state, set)) begin
+        state.full_since[set] = at_cycle;
+        state.full_from[set]  = at_cycle;
+      end
     endfunction
 
     function bit take_access(steer_state state, event_t event_in);
@@ -592,7 +615,7 @@ package slice_tb_pkg;
     endfunction
 
     // ------------------------------------------------------------------------
-    // Data checks: order, fields and values of every command
+    // Data checks of every command
     // ------------------------------------------------------------------------
     function int data_pending();
       int n = 0;
@@ -645,6 +668,8 @@ package slice_tb_pkg;
           if (request.unstalled) begin
             latency_count++;
             if (int'(at_cycle - request.cycle) > latency_max) latency_max = int'(at_cycle - request.cycle);
+            if (at_cycle - request.cycle > LATENCY_LIMIT)
+              fail($sformatf("%s met no stall and took %0d cycles", request_text(index), at_cycle - request.cycle));
           end
           if (kind == CMD_WRITE) begin
             media_write(page, line, second_field);
@@ -778,7 +803,7 @@ package slice_tb_pkg;
       report_state();
     endfunction
 
-    // Checks at a quiet point: every walk ended and the event counts agree.
+    // At a quiet point every walk has ended and the event counts agree.
     function void settle();
       event_t none [$];
       if (model_broken) return;
@@ -807,8 +832,9 @@ package slice_tb_pkg;
         fail($sformatf("stat_alloc pulsed %0d times for %0d new entries", n_alloc, model.allocs));
       if (n_shadow_read != model.shadow_reads)
         fail($sformatf("stat_shadow_read pulsed %0d times for %0d shadow reads", n_shadow_read, model.shadow_reads));
-      if (n_full < model.early_walks || n_full > model.full_candidates)
-        fail($sformatf("stat_full pulsed %0d times, expected %0d to %0d", n_full, model.early_walks, model.full_candidates));
+      if (n_full < model.early_walks + model.full_definite || n_full > model.full_candidates)
+        fail($sformatf("stat_full pulsed %0d times, expected %0d to %0d",
+                       n_full, model.early_walks + model.full_definite, model.full_candidates));
     endfunction
 
   endclass
@@ -825,19 +851,19 @@ module slice_tb;
   // --------------------------------------------------------------------------
   // Bench settings
   // --------------------------------------------------------------------------
-  localparam longint WATCHDOG    = 60000;
-  localparam int     DRAIN_LIMIT = 12000;
-  localparam int     QUIET       = 12;
-  localparam int     CLEAR_MIN   = SETS - 1;
-  localparam int     COMMIT_SLACK   = 48;
-  localparam int     RATE_WINDOW = 256;
+  localparam longint WATCHDOG     = 60000;
+  localparam int     DRAIN_LIMIT  = 12000;
+  localparam int     QUIET        = 12;
+  localparam int     CLEAR_MIN    = SETS - 1;
+  localparam int     COMMIT_SLACK = 48;
+  localparam int     RATE_WINDOW  = 256;
 
-  localparam int SEND_REQUEST  = 0;
-  localparam int SEND_MARKER = 1;
-  localparam int SEND_GAP  = 2;
+  localparam int SEND_REQUEST = 0;
+  localparam int SEND_MARKER  = 1;
+  localparam int SEND_GAP     = 2;
 
-  localparam bit [PAGE_W-1:0] BASE_A      = 31'h0010_0000;
-  localparam bit [PAGE_W-1:0] BASE_B      = 31'h0023_4500;
+  localparam bit [PAGE_W-1:0] BASE_A      = 31'h2aaa_aaaa;
+  localparam bit [PAGE_W-1:0] BASE_B      = 31'h5555_5555;
   localparam bit [PAGE_W-1:0] BASE_WRAP   = 31'h7fff_ff00;
   localparam bit [REQ_W-1:0]  MARKER_WORD = REQ_W'(1) << RQ_MARKER;
 
@@ -918,7 +944,7 @@ module slice_tb;
   event      stepped;
   bit [31:0] seed_state = 32'h1234_5678;
   bit [31:0] bus_state  = 32'h9e37_79b9;
-  bit [31:0] next_htag  = 1;
+  bit [31:0] next_host_tag  = 1;
 
   // reset
   int     reset_left         = 0;
@@ -941,6 +967,9 @@ module slice_tb;
   bit          early_held       = 0;
   longint      marker_cycle     = 0;
   longint      sequence_length  = 0;
+  bit          walk_timed       = 0;
+  bit          stores_in_walk   = 0;
+  longint      credit_cycles    = 0;
   int          sequences        = 0;
   int          host_commits     = 0;
   int          sent_reads       = 0;
@@ -981,8 +1010,9 @@ module slice_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Random numbers (own generator, so both simulators see one sequence)
+  // Random numbers
   // --------------------------------------------------------------------------
+  // An own generator is used so that both simulators draw one sequence.
   function automatic bit [31:0] random_word();
     seed_state ^= seed_state << 13;
     seed_state ^= seed_state >> 17;
@@ -1040,6 +1070,14 @@ module slice_tb;
     return board.idle_for(item.word);
   endfunction
 
+  // Walk bound of a marker that found the slice idle and had no store behind it.
+  function automatic void check_walk_time();
+    int bound = SETS * 4 + 4 * (board.model.walk_commands + board.model.walk_entries) + COMMIT_SLACK;
+    if (!walk_timed || stores_in_walk || board.window_open || board.model_broken) return;
+    if (credit_cycles > bound)
+      fail($sformatf("walk took %0d cycles of media credit, bound %0d", credit_cycles, bound));
+  endfunction
+
   function automatic void start_sequence();
     spine_item_t marker_item;
     marker_item.kind = SEND_MARKER;
@@ -1062,18 +1100,24 @@ module slice_tb;
     request.threshold = cfg_threshold;
     request.base      = cfg_shadow_base;
     request.unstalled = unstalled_now(item);
+    request.lone      = board.data_pending() == 0 && !media_hold && media_trickle == 0
+                        && media_given - media_taken >= 2;
     req_credits--;
     sreq_valid = 1'b1;
     sreq_data  = item.word;
     if (first_send_cycle < 0) first_send_cycle = cycle;
     if (request.marker) begin
       $display("TRACE MARK %0d 0", cycle);
-      marker_sent  = 1;
-      marker_cycle = cycle;
+      marker_sent    = 1;
+      marker_cycle   = cycle;
+      walk_timed     = board.data_pending() == 0;
+      credit_cycles  = 0;
+      stores_in_walk = 0;
     end else begin
       $display("TRACE REQ %0d 0 %h", cycle, item.word);
       if (item.word[RQ_STORE]) sent_stores++;
-      else                   sent_reads++;
+      else                     sent_reads++;
+      if (item.word[RQ_STORE] && sequence_running) stores_in_walk = 1;
     end
     board.add(request);
   endfunction
@@ -1116,7 +1160,7 @@ module slice_tb;
   endfunction
 
   // --------------------------------------------------------------------------
-  // One cycle: sample the outputs of this cycle, then drive the inputs
+  // Cycle process, outputs sampled before inputs are driven
   // --------------------------------------------------------------------------
   function automatic void sample();
     credit_in = 1'b0;
@@ -1138,6 +1182,7 @@ module slice_tb;
       return;
     end
 
+    if (sequence_running && marker_sent && media_given - media_taken > 0) credit_cycles++;
     if (stat_shadow_read === 1'b1) board.n_shadow_read++;
     if (stat_alloc === 1'b1)       board.n_alloc++;
     if (stat_full === 1'b1)        board.n_full++;
@@ -1170,6 +1215,7 @@ module slice_tb;
         if (sequence_host) host_commits++;
       end
       board.port_event(EVENT_DONE, cycle);
+      check_walk_time();
     end
 
     if (media_valid === 1'b1) begin
@@ -1230,17 +1276,17 @@ module slice_tb;
   endtask
 
   // --------------------------------------------------------------------------
-  // Traffic helpers
+  // Traffic generation
   // --------------------------------------------------------------------------
   function automatic bit [REQ_W-1:0] req_word(bit store, int tag, int set, int line);
     bit [REQ_W-1:0] word = '0;
-    word[RQ_HTAG_LO +: HTAG_W] = next_htag;
+    word[RQ_HTAG_LO +: HTAG_W] = next_host_tag;
     word[RQ_STORE]             = store;
     word[RQ_TAG_LO  +: TAG_W]  = TAG_W'(tag);
     word[RQ_SET_LO  +: SET_W]  = SET_W'(set);
     word[RQ_LINE_LO +: LINE_W] = LINE_W'(line);
     word[5:0]                  = 6'(random_word());
-    next_htag++;
+    next_host_tag++;
     return word;
   endfunction
 
@@ -1304,11 +1350,11 @@ module slice_tb;
     media_hold = 0;
     spine_hold = 0;
     forever begin
-      bit calm = spine_queue.size() == 0 && !sequence_running && !host_held && !early_held && board.data_pending() == 0
-                 && media_given - media_taken == media_buffers && media_due.size() == 0
+      bit calm = spine_queue.size() == 0 && !sequence_running && !host_held && !early_held
+                 && board.data_pending() == 0 && media_given - media_taken == media_buffers && media_due.size() == 0
                  && (board.model_broken || board.window_open || board.model.walk_list.size() == 0);
       quiet = (calm && cycle - media_last_cmd > 1) ? quiet + 1 : 0;
-      if (quiet >= QUIET) break;
+      if (quiet >= QUIET && (req_credits == REQ_DEPTH || quiet >= QUIET + 2 * REQ_DEPTH)) break;
       if (cycle - t0 > DRAIN_LIMIT) begin
         fail($sformatf("slice did not drain in %0d cycles (queued %0d, unanswered %0d, sequence %0d, credits held %0d)",
                        DRAIN_LIMIT, spine_queue.size(), board.data_pending(), sequence_running, media_given - media_taken));
@@ -1316,6 +1362,8 @@ module slice_tb;
       end
       step();
     end
+    if (rst_n && req_credits != REQ_DEPTH)
+      fail($sformatf("spine holds %0d request credits with the slice idle, %0d expected", req_credits, REQ_DEPTH));
     board.settle();
   endtask
 
@@ -1444,8 +1492,8 @@ module slice_tb;
     commit();
     mixed_traffic(300, 32);
     drain();
-    foreach (board.last_store[key]) push_read(int'(key >> (LINE_W + SET_W)), int'((key >> LINE_W) & (SETS - 1)),
-                                        int'(key & (LINES - 1)));
+    foreach (board.last_store[key])
+      push_read(int'(key >> (LINE_W + SET_W)), int'((key >> LINE_W) & (SETS - 1)), int'(key & (LINES - 1)));
     drain();
     latency_probes(110);
     drain();
@@ -1456,7 +1504,8 @@ module slice_tb;
     if (store_pct < 50) fail($sformatf("store rate %0d%%, the specification asks for 50%%", store_pct));
     if (board.latency_count < 20)
       fail($sformatf("only %0d requests met no stall, latency not measured", board.latency_count));
-    else if (board.latency_max > 7) fail($sformatf("latency %0d cycles, the specification allows 7", board.latency_max));
+    else if (board.latency_max > 7)
+      fail($sformatf("latency %0d cycles, the specification allows 7", board.latency_max));
   endtask
 
   // --------------------------------------------------------------------------
@@ -1467,7 +1516,7 @@ module slice_tb;
     int tag = 200;
     configure(1, 32, BASE_A);
 
-    // pairs one and two cycles apart: line, page and set
+    // pairs one and two cycles apart on a line, a page and a set
     for (int existing = 0; existing < 2; existing++)
       for (int second = 0; second < 2; second++)
         for (int rel = 0; rel < 3; rel++)
@@ -1530,6 +1579,46 @@ module slice_tb;
     for (int i = 0; i < 8; i++) push_store(tag + 40 + i, 60, i);
     for (int i = 0; i < 8; i++) push_read(tag + 40 + i, 60, i);
     drain();
+
+    // three and four in flight on one page or one set
+    for (int existing = 0; existing < 2; existing++)
+      for (int pattern = 0; pattern < 6; pattern++)
+        for (int spacing = 0; spacing < 2; spacing++) begin
+          int other = pattern % 2 == 0 ? tag + 1 : tag;
+          if (existing) begin
+            push_store(tag, set, 50);
+            push_store(other, set, 51);
+            push_gap(10);
+          end
+          push_store(tag, set, 0);
+          push_gap(spacing);
+          push_store(other, set, 1);
+          if (pattern >= 2) push_store(pattern >= 4 ? other : tag, set, 2);
+          push_read(tag, set, 0);
+          push_read(other, set, 1);
+          push_read(tag, set, 2);
+          push_read(other, set, 0);
+          push_gap(10);
+          set++;
+          tag += 2;
+        end
+    drain();
+
+    // dense bursts on one set while walks clear its ways
+    for (int burst = 0; burst < 120; burst++) begin
+      int count = random_range(4, 10);
+      if (burst % 6 == 3) commit();
+      for (int i = 0; i < count; i++) begin
+        bit store = random_range(0, 2) != 0;
+        int page  = random_range(0, 5);
+        int line  = random_range(0, 2);
+        push_req(store, 500 + page, 90, line);
+        if (random_range(0, 4) == 0) push_gap(1);
+      end
+      push_gap(random_range(0, 6));
+      while (spine_queue.size() > 4) step();
+    end
+    drain();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1563,6 +1652,17 @@ module slice_tb;
     drain();
     for (int line = 0; line < 16; line++) push_read(30, 200, line);
     drain();
+
+    // a lone store to a full set while the walker works through lower sets
+    for (int i = 0; i < WAYS; i++) push_store(60 + i, 251, i);
+    for (int p = 0; p < 4; p++) fill_page(80 + p, 10 + p, 0, 20);
+    drain();
+    commit();
+    push_store(68, 251, 0);
+    push_read(68, 251, 0);
+    push_read(60, 251, 0);
+    drain();
+    if (board.model.full_definite == 0) fail("lone store to a full set was not seen waiting on the walker");
 
     // commits with traffic, one requested during another
     for (int i = 0; i < 400; i++) begin
@@ -1622,8 +1722,10 @@ module slice_tb;
     if (n_early != 1 || sequences != 1)
       fail($sformatf("%0d cmt_early and %0d sequences for one full set", n_early, sequences));
 
-    // set refilled with new-epoch entries during a commit
+    // set refilled with new-epoch entries during a commit, the walker kept
+    // busy in lower sets first
     for (int i = 0; i < WAYS; i++) push_store(90 + i, 90, i);
+    for (int p = 0; p < 4; p++) fill_page(140 + p, 20 + p, 0, 24);
     drain();
     commit();
     for (int i = 0; i < WAYS; i++) push_store(100 + i, 90, i);
@@ -1722,7 +1824,7 @@ module slice_tb;
     idle(20);
     if (req_credits != REQ_DEPTH) fail($sformatf("%0d request credits after reset, %0d expected", req_credits, REQ_DEPTH));
 
-    // cleared ways: new pages of a full set take way 0 on
+    // cleared ways after reset
     configure(1, 32, BASE_A);
     for (int i = 0; i < WAYS; i++) push_read(160 + i, 40, 0);
     for (int i = 0; i < 4; i++) push_store(180 + i, 40, i);
@@ -1730,7 +1832,30 @@ module slice_tb;
     for (int i = 0; i < 4; i++) push_read(180 + i, 40, i);
     drain();
 
-    // first credits used at once: 4 buffers, first credit in the first cycle
+    // reset while stores wait on a stalled walk, then the same waits after it
+    for (int i = 0; i < WAYS; i++) fill_page(200 + i, 47, 0, 10);
+    drain();
+    media_hold = 1;
+    commit();
+    push_store(200, 47, 30);
+    push_store(210, 47, 0);
+    push_read(201, 47, 2);
+    idle(40);
+    do_reset(3, 0);
+    wait_credits();
+    configure(1, 32, BASE_A);
+    for (int i = 0; i <= WAYS; i++) push_store(220 + i, 47, i);
+    push_read(220, 47, 0);
+    drain();
+    for (int i = 0; i < WAYS; i++) push_store(230 + i, 48, 2 * i);
+    drain();
+    commit();
+    push_store(230, 48, 1);
+    push_store(240, 48, 0);
+    push_read(230, 48, 1);
+    drain();
+
+    // four media credits from the first cycle after reset
     media_buffers = 4;
     media_first   = 0;
     media_delay   = 100000;
@@ -1810,7 +1935,7 @@ module slice_tb;
   // Test: ENABLE = 0
   // --------------------------------------------------------------------------
   task automatic test_disabled();
-    // disabled from reset: everything goes home
+    // disabled from reset
     configure(0, 32, BASE_A);
     for (int i = 0; i < 60; i++) begin
       bit store = random_range(0, 1);
@@ -1840,7 +1965,7 @@ module slice_tb;
     push_read(51, 9, 3);
     drain();
 
-    // commit while disabled: a store to a committing page waits, then goes home
+    // store to a committing page while disabled
     commit();
     push_store(40, 9, 2);
     push_store(41, 9, 30);
@@ -1888,8 +2013,9 @@ module slice_tb;
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
-    $display("slice_tb: %0d cycles, %0d requests, %0d sequences, %0d early walks, %0d credits",
-             cycle, board.requests.size(), sequences, n_early, media_given);
+    $display("slice_tb: %0d cycles, %0d requests, %0d sequences, %0d early walks, stat_full %0d of %0d to %0d",
+             cycle, board.requests.size(), sequences, n_early, board.n_full,
+             board.model.early_walks + board.model.full_definite, board.model.full_candidates);
     finish_run();
   end
 
