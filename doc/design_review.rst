@@ -10,122 +10,148 @@ Each case below is a failure that the first plan of Bonaire-SRE allowed,
 worked through step by step from the ports, the budgets or the floorplan. The
 plan was then fixed, and the fix stands in Bonaire-SRE specification and
 Bonaire-SRE interface. R1 to R15 come from the first reading and R16 to R21
-from a second one. The last column names the testbench run, sign-off check or
-script written to cover the case. It says what the case is exercised by, not
-whether that run passes.
+from a second one. The failures that the protocol models found are listed as
+rules in Bonaire-SRE specification, section 10.
+
+The column "Covered by" names the testbench runs, models, sign-off checks and
+scripts that cover each case, and the column "Status" says whether they have
+been run and with what result. A bench run is named by the bench and the test
+it runs (``+test=`` of the bench). Every run of both benches passes in both
+simulators at the time of writing: slice runs ``workload``, ``hazards``,
+``commit``, ``fullset``, ``backpressure``, ``reset``, ``random`` and
+``disabled``, and top runs ``workload``, ``lanes``, ``commit``,
+``core_reset``, ``csr_reset``, ``axi_reset``, ``reset_edge``, ``csr``,
+``random`` and ``passthrough``. R9, R13 and R15 depend on the layout and are
+covered in part so far.
 
 The cases are listed in this table.
 
 .. csv-table::
-   :header: "ID", "Failing case", "Severity", "Fix, or reason for none", "Covered by"
-   :widths: 5, 34, 8, 31, 22
+   :header: "ID", "Failing case", "Severity", "Fix, or reason for none", "Covered by", "Status"
+   :widths: 4, 28, 7, 25, 18, 18
 
    "R1","The kit's SRAM model ORs each write into the stored word and starts
    unknown. The clear after reset leaves it unknown, so the first lookup gives
    an unknown hit and ``media_valid``, and walker clears and entry reuse have
    no effect.","serious","The project's own model writes whole words and is
    unknown until written. It is used in every simulation and named as the
-   macro's model in sign-off.","Four-state reset simulation script. Slice
-   bench, run hazards (entry reuse after a commit)."
+   macro's model in sign-off.","Four-state reset check of both levels. Slice
+   bench, run ``hazards`` (entry reuse after a commit).","Run. Both pass."
    "R2","Stores to lines 0 and 1 of a new page in back-to-back cycles. The
    second reads the page table and the SRAM before the first has written them,
    both take way 0, and the second's whole-word write drops the first bit. Two
    first stores to two pages of one set collide the same way.","serious","The
-   way select compares each request's set with the two older requests not yet
-   written and takes their entries from the in-flight page table, with no
-   stall.","Slice bench, run hazards. Murphi pipeline model."
+   way select takes the three older entries that the lookup's SRAM read has
+   not seen from the in-flight page table, with no stall.","Slice bench, run
+   ``hazards``. Murphi pipeline model.","Run. The bench run passes. The model
+   finds no error, with the two older requests of the plan's depth."
    "R3","During a commit, a set full of unwalked committing-epoch entries
    counts as free. A new store overwrites one, whose lines are then not
    copied home.","serious","A way is free only when its valid bit is clear.
    Reads match either epoch, and stores to a committing page or a full set wait
-   for the walker.","Slice bench, run commit. Murphi pipeline model."
+   for the walker.","Slice bench, run ``commit``. Murphi pipeline
+   model.","Run. Passes, and the model finds no error."
    "R4","A store accepted before ``commit_req`` waits for a credit in the skid
    buffer while an out-of-band commit start overtakes it. The store lands in
    the new epoch and ``commit_done`` is asserted without it.","serious","The
    commit is a marker in each slice's request stream, behind every request
-   accepted before ``commit_req``.","Top bench, run commit (a slice without
-   credits). Murphi message model."
+   accepted before ``commit_req``.","Top bench, run ``commit`` (a slice
+   without credits). Murphi message model.","Run. Passes, and the model finds
+   no error."
    "R5","An early commit ends while the host's commit waits, and
    ``commit_done`` answers the host for uncommitted stores. A second start in
    mid-walk leaves three epochs live.","serious","One sequence at a time, later
    starts held, and ``commit_done`` only for a sequence that began after its
-   ``commit_req``.","Top bench, run commit (``commit_req`` during an early
-   commit). Murphi message model."
+   ``commit_req``.","Top bench, run ``commit`` (``commit_req`` during an early
+   commit). Murphi message model.","Run. Passes, and the model finds no
+   error."
    "R6","Under a sustained read stream to one slice no lookup cycle is idle,
    the walker makes no progress and ``commit_done`` does
    not come.","serious","During a commit the walker takes one lookup cycle in
    four. Rates are measured outside commits, and the commit time is
-   bounded.","Slice bench and top bench, run commit (saturated stream, bound on
-   its length)."
+   bounded.","Slice bench and top bench, run ``commit`` (saturated stream,
+   bound on its length).","Run. Both pass, the slice in 1,740 cycles of 2,780
+   and the top in 305 of 1,352."
    "R7","A core reset alone while a media controller holds all credits. The
    counter restarts full, the returned credits overflow it, and acknowledged
    requests and a running commit vanish unstated.","serious","Credit counters
    reset to 0, the far ends share ``rst_n`` and return their credit after it,
-   and the specification states what is dropped.","Top bench, run core_reset.
-   Slice bench, run reset."
+   and the specification states what is dropped.","Top bench, run
+   ``core_reset``. Slice bench, run ``reset``.","Run. Both pass."
    "R8","A CSR reset alone in mid-traffic sets the shadow base and the enable
    back to their defaults under a live epoch, and a new shadow page lands on a
    live home page.","serious","Configuration and counters are core-domain
    registers reset by ``rst_n`` alone. ``csr_rst_n`` resets only the
-   slave.","Top bench, run csr_reset."
+   slave.","Top bench, run ``csr_reset``.","Run. Passes."
    "R9","Two way units of 408 um2 in a 14 x 84 um column fill it to 69%, and to
    97% with 2 um macro halos, before the SRAM hold buffers.","serious","Columns
-   of 20 um (49%), a 12 um middle channel, outline 147 x 180 um.","Floorplan
-   check script on the placed slice, and the column density at the first
-   placement."
+   of 20 um, a 12.09 um middle channel, outline 156.816 x 180.090
+   um.","Floorplan check script on the placed slice, and the column density at
+   the first placement.","Partly run. The floorplan check passes on the placed
+   slice (columns of 20.00 um, no cell inside a halo). The column density has
+   not been measured."
    "R10","The walker in the east strip needs each entry for hundreds of cycles,
    but the read words stay in the way units and are overwritten by every
    lookup.","minor","Each way unit holds the entry under commit and finds its
    next line. A 61-bit walker bus is selected by way.","Slice bench, runs
-   commit and workload."
+   ``commit`` and ``workload``.","Run. Both pass."
    "R11","A registered ready that is high on the reset edge completes a
    transfer that the reset then drops.","minor","Every ready and credit is
    gated by the synchronized reset, which asserts at once.","Top bench, run
-   reset_edge. Slice bench, run reset."
+   ``reset_edge``. Slice bench, run ``reset``.","Run. Both pass."
    "R12","``csr_clk`` made by dividing a 10 ns shift clock has a 20 ns period,
    against 10 ns in the clock table.","minor","In test mode the divider is
    bypassed, and the shift SDC defines ``csr_clk`` as a 10 ns clock.","Sign-off
-   timing of the top in shift mode."
+   timing of the top in shift mode.","Not run, since the top is not routed.
+   The early sign-off, which reads the shift SDC of the top, passes."
    "R13","40 ps of slice skew and 40 ps between slice clock pins let port
    registers fall outside the 36 ps allowed around the mean.","minor","Port
    registers within 15 ps of the slice's mean, slice clock pins within 15 ps of
    each other.","Sign-off clock checks at both levels. Flat timing script
-   (skew at port registers)."
+   (skew at port registers).","Partly run. A trial clock tree of the placed
+   slice has 12.1 ps of skew. The top tree is not built, so the clock checks
+   and the skew at port registers have not run."
    "R14","Both lane heads wait on one slice and the later request is sent
    first, so a read overtakes an earlier store to its address.","minor","The
    earlier accepted goes first, and lane 0 first within a cycle.","Top bench,
-   run lanes."
+   run ``lanes``.","Run. Passes."
    "R15","A macro power of 3 mW added to the SRAM's own Liberty power of about
    3.9 mW counts each SRAM at 6.9 mW.","minor","No power is added for the
    SRAMs, whose Liberty figure is above the 3 mW assumed.","Sign-off IR-drop
-   check of the slice, with the power of each SRAM instance."
+   check of the slice, with the power of each SRAM instance.","Partly run. The
+   power report of the placed slice gives 3.9 mW for each SRAM, an estimate.
+   The IR-drop check and the check of each SRAM's power wait for a whole
+   sign-off run of the slice."
    "R16","A page committed by a swap is read later from its old home frame,
    because no structure keeps the mapping once the entry is
    cleared.","serious","A SWAP media command, sent before the entry is cleared,
    exchanges the two pages in the media controller's persistent page
-   map.","Slice bench, run commit (reads after a swap). Top bench, run commit."
+   map.","Slice bench, run ``commit`` (reads after a swap). Top bench, run
+   ``commit``. Reference model hand case ``model_swap_read``.","Run. All
+   pass."
    "R17","A store ahead of the marker finds its set full, the slice drops the
    marker, and ``commit_done`` is asserted while stores accepted before
    ``commit_req`` are uncommitted.","serious","A marker is never dropped. After
    an early walk it changes the epoch again and walks, and ``cmt_done`` answers
-   only the marker's walk.","Slice bench, run fullset (marker during an early
-   walk). Top bench, run commit."
+   only the marker's walk.","Slice bench, run ``fullset`` (marker during an
+   early walk). Top bench, run ``commit``.","Run. Both pass."
    "R18","A younger request overtakes an older one to the same slice through
    the other lane while the older waits behind a lane head held for
    credit.","serious","A lane head waits while an older request to the same
-   slice is anywhere in the other lane's skid buffer.","Top bench, run lanes
-   (read behind a held store)."
+   slice is anywhere in the other lane's skid buffer.","Top bench, run
+   ``lanes`` (read behind a held store).","Run. Passes."
    "R19","A set filled with new-epoch entries during a commit holds a store
    that the walker cannot serve, and the slice stalls for
    good.","serious","A store waiting on a full set while no walk runs starts an
-   early walk, also when a walk ends.","Slice bench, run fullset (set refilled
-   during a commit)."
+   early walk, also when a walk ends.","Slice bench, run ``fullset`` (set
+   refilled during a commit).","Run. Passes."
    "R20","Media credits returned just after reset are lost while a slice is
    still in reset.","serious","Media controllers return their first credit no
    earlier than Bonaire-SRE interface, section 5.1 allows, which is after
-   every slice has left reset.","Top bench, run core_reset (three-buffer
-   controller at the earliest cycle). Slice bench, run reset."
+   every slice has left reset.","Top bench, run ``core_reset`` (three-buffer
+   controller at the earliest cycle). Slice bench, run ``reset``.","Run. Both
+   pass."
    "R21","AXI4-Lite accepts and loses a configuration write during a core
    reset.","serious","The AXI4-Lite readies are 0 while the core is in reset,
    and an access already accepted completes after it.","Top bench, run
-   axi_core_reset."
+   ``axi_reset``.","Run. Passes."

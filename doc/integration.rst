@@ -10,10 +10,10 @@ Bonaire-SRE integration notes
 ==================
 
 Bonaire-SRE enters the chip as the block ``bonaire_top``, a die area of
-364 x 790 um in ASAP7 that holds eight placements of the hardened partition
-``bonaire_slice`` around the spine. The partition routes on M1 to M6 and the
-top on M1 to M7. M8 and M9 carry the top's power grid. The views handed over
-for each level are listed in this table.
+383.67 x 790.56 um in ASAP7 that holds eight placements of the hardened
+partition ``bonaire_slice`` around the spine. The partition routes on M1 to
+M6 and the top on M1 to M7. M8 and M9 carry the top's power grid. The views
+handed over for each level are listed in this table.
 
 ============  ==========================================  ==========================================
 View          ``bonaire_slice``                           ``bonaire_top``
@@ -54,11 +54,13 @@ Instance       Column  Row  Orientation  Media channel
 ``u_slice7``   east    3    MY           ``media7_*``
 =============  ======  ===  ===========  ===============
 
-The rows are 12 um apart. The slice outline is set at RTL freeze to a whole
-number of sites and rows, with a width that is a whole number of M5 and M7
-pitches, so that the mirrored copies stay on the top's grids. Each slice's pass-through pins lie straight
-below those of the slice north of it. The media ports of a slice lie on the
-die edge beside it.
+The slice outline is 156.816 x 180.090 um, which is 2,904 sites by 667 rows
+and 3,267 M5 pitches wide, so that the mirrored copies stay on the top's
+grids. It is fixed at RTL freeze, which is still ahead, and until then the
+outline and the die follow each new synthesis. The channels between the rows
+are 11.862 um and 11.910 um. Each slice's pass-through pins lie straight below
+those of the slice north of it. The media ports of a slice lie on the die edge
+beside it.
 
 3 Clocks and resets
 ===================
@@ -77,7 +79,9 @@ to the same arrival for the budgets to hold.
 inside the block. It must also reset the far ends of the request, commit and
 media channels, which share it. Each media controller returns its first credit
 no earlier than Bonaire-SRE interface, section 5.1 allows, since a slice leaves
-reset some cycles after the port. ``csr_rst_n`` may be asserted alone and
+reset some cycles after the port. The request ports accept again about 271
+cycles after the release of ``rst_n``, once every slice has cleared its SRAMs
+and returned its first credit. ``csr_rst_n`` may be asserted alone and
 resets only the AXI4-Lite slave. The outcome of each reset is specified in
 Bonaire-SRE interface, section 10.
 

@@ -365,7 +365,9 @@ reset is asserted (section 10).
 ----------------
 
 The registers are listed in this table. All are core-domain registers reset by
-``rst_n`` alone. The counters wrap at 2^32 and are cleared by any write.
+``rst_n`` alone. The counters wrap at 2^32. A write of any value to a counter
+clears it, and an event in the cycle of that write is counted after the clear,
+so the counter then reads 1.
 
 .. list-table::
    :header-rows: 1
@@ -490,7 +492,10 @@ The spine-facing edge is east in the netlist.
 
 A request word may be sent only against a credit. After a reset the slice
 clears every set of every way (256 cycles) and then returns 16 credits, one
-per cycle. Each request or marker returns its credit when it leaves the queue.
+per cycle, the first 258 cycles after it samples ``rst_n`` high. Each request
+or marker returns its credit the first time it is looked up, at the earliest
+two cycles after its ``sreq_valid``. A lookup that a wait sends back to the
+queue returns no second credit.
 
 8.2 Entries
 -----------
@@ -536,10 +541,11 @@ two cycles when each store sets a new line bit.
 ----------------------------
 
 Requests of one slice take effect in the order in which the slice received
-them, whatever their distance. A read one or two cycles behind a store to the
-same line is steered by that store's entry. Two stores to new lines of one page
-in consecutive cycles give one entry with both bits set. Two first stores to
-two pages of one set take two different ways (the lowest free way first).
+them, whatever their distance. A read in the cycle right after a store to the
+same line, or in any later cycle, is steered by that store's entry. Two stores
+to new lines of one page in consecutive cycles give one entry with both bits
+set. Two first stores to two pages of one set take two different ways (the
+lowest free way first).
 
 9.2 Both lanes to one slice
 ---------------------------
@@ -553,9 +559,12 @@ buffer, so a younger request never overtakes an older one to its slice.
 ---------------------------
 
 Every request accepted before or in the cycle of ``commit_req`` reaches its
-slice before that commit's marker and belongs to the committing epoch. Later
-requests belong to the new epoch. The order in which the eight slices finish
-is free.
+slice before that commit's marker and belongs to the committing epoch. A
+``commit_req`` that arrives during a sequence is held (section 4), and its
+marker follows every request accepted before its own sequence begins, so the
+requests accepted while it is held belong to the committing epoch as well.
+Requests accepted after the sequence has begun belong to the new epoch. The
+order in which the eight slices finish is free.
 
 9.4 Requests during a commit
 ----------------------------
@@ -567,10 +576,12 @@ full set waits (section 9.6).
 9.5 Commit walk
 ---------------
 
-The walker reads one set per idle lookup cycle, and takes one lookup cycle in
-four when none is idle. It visits sets 0 to 255 and, within a set, ways in
-ascending order. For each entry of the committing epoch it sends, in ascending
-line order:
+The walker reads only the sets that took a new entry in the committing epoch,
+in ascending set order, and within a set it takes the ways in ascending order.
+Every entry of an epoch is created in that epoch, so the commands are exactly
+those of a walk of sets 0 to 255. The walker reads a set in an idle lookup
+cycle, and takes one lookup cycle in four when none is idle. For each entry of
+the committing epoch it sends, in ascending line order:
 
 - when the number of set lines is at most ``SWAP_THRESHOLD``, a COPY from the
   shadow page to the home page for each set line, then clears the entry;
@@ -579,9 +590,12 @@ line order:
 
 A read whose command follows the last command of an entry on the channel is
 steered as if the entry were cleared. The walker stops while the media queue is
-full. With ``C`` committed entries that need ``L`` commands in all, a walk
-ends within ``4*(256 + L + 2*C)`` cycles when the media channel returns a
-credit every cycle and no store waits on the walker.
+full. ``cmt_done`` is 1 for one cycle, never before every command of the walk
+has been sent on ``media_valid``. With ``C`` committed entries that need ``L``
+commands in all, ``cmt_done`` comes within ``4*(256 + L + 2*C) + 48`` cycles
+of the cycle in which the marker is presented on ``sreq_valid``, when the
+media channel returns a credit every cycle and no store waits on the
+walker.
 
 9.6 Full set
 ------------

@@ -27,36 +27,58 @@ same netlist faces the spine on its east edge in four places and on its west
 edge in four. Ports, word formats, registers and the order of events at the
 ports are given in Bonaire-SRE interface.
 
-The planned sizes are listed in this table.
+The sizes of the design are listed in this table. The cell counts are those of
+the first synthesis.
 
 ========================  ===================================================
-Item                      Plan
+Item                      Value
 ========================  ===================================================
 Slices                    8, interleaved on address bits 14:12
-Ways per slice            ``WAYS`` = 8, accepted range 4 to 12
+Ways per slice            ``WAYS`` = 8 (accepted range 4 to 12)
 SRAM per way              one ``fakeram_256x128``, 256 x 128 bits,
                           16.72 x 84.00 um
 SRAMs                     64
-Shadow slots              256 per way and slice, 64 MB per epoch at 8 ways
+Shadow slots              256 per way and slice, 64 MB per epoch
 Address                   46 bits, 4 KB pages of 64 lines of 64 bytes
+Cells of a slice          38,089, of which 10,228 are registers
+Cells of the top level    12,795 besides the slices, 4,402 registers
+Cells of the design       317,507
 ========================  ===================================================
 
-``WAYS`` is the sizing parameter. It is set once, after the first synthesis,
+``WAYS`` is the sizing parameter. It was set once, after the first synthesis,
 to the value between 4 and 12 that brings the whole design nearest 315,000
-cells. Two thirds of a slice's cells are in its way units, about 3,000 a way,
-so each way more or less changes the design by about 24,000 cells. The cell
-counts are listed in this table. Those of the first synthesis, and the
-``WAYS`` value chosen from them, are entered when that synthesis has run, and
-until then the sizes in this document are the plan for 8 ways.
+cells. In the synthesized slice the eight way units hold 61% of the cells
+(2,872 to 2,965 each, the SRAM counted as one), and the rest of the slice
+holds 14,762. One way more or less therefore changes a slice by about 2,920
+cells and the design by about 23,400. The design size at 7, 8 and 9 ways is
+compared in this table, with the top level at its measured 12,795 cells.
+
+======  ===========  ============  ================
+WAYS    Slice        Design        From 315,000
+======  ===========  ============  ================
+7       35,170       294,155       -20,845
+8       38,089       317,507       +2,507
+9       41,010       340,875       +25,875
+======  ===========  ============  ================
+
+The figures for 7 and 9 ways are the measured slice less or plus one way unit
+of 2,920 cells, and 8 x 35,170 + 12,795 = 294,155 shows the arithmetic. Eight
+ways is nearest, so ``WAYS`` = 8. The planned and measured sizes of each level
+are compared in this table.
 
 =======================  ===========  =================
 Level                    Plan         First synthesis
 =======================  ===========  =================
-``bonaire_slice``        36,000       not yet run
-``bonaire_top`` (own)    25,000       not yet run
-Design                   313,000      not yet run
-``WAYS``                 8            not yet decided
+``bonaire_slice``        36,000       38,089
+``bonaire_top`` (own)    25,000       12,795
+Design                   313,000      317,507
 =======================  ===========  =================
+
+The spine came to about half its planned size, so its planned size is
+corrected to about 13,000 cells. The slice is 6% above its estimate. Its
+Liberty area is 16,771.6 um2, of which 11,007.5 um2 are the eight SRAMs and
+5,764.0 um2 are standard cells. The synthesis runs are recorded in
+Bonaire-SRE trial synthesis.
 
 2 Clocks, resets and modes
 ==========================
@@ -82,22 +104,30 @@ uncertainty, and hold is also checked at FF (0.77 V, 0 C).
 
 Each domain has its own reset, ``rst_n`` for the core and ``csr_rst_n`` for
 the AXI4-Lite slave. Each is asserted asynchronously and released through a
-two-flop synchronizer at the north end of the spine. All other registers use
-synchronous reset, because no ASAP7 scan flop has an asynchronous reset. The
-synchronized core reset passes one register per row down the spine. Each
-ready and credit output is gated by its domain's synchronized reset, which
-asserts at once, and no port accepts a transfer while the logic behind it is
-in reset. The configuration registers and counters are core-domain registers
-reset by ``rst_n`` alone. A core reset also resets the far ends of the
-request, commit and media channels, which share ``rst_n`` in the chip. A core
-reset alone drops the traffic and a running commit, and a CSR reset alone
+two-flop synchronizer at the north end of the spine. A third synchronizer of
+``rst_n`` drives only the gate of ``req0_ready``, ``req1_ready`` and
+``commit_done``, so that the load of the wide reset net does not delay these
+outputs. These six flops are the only ones with an asynchronous reset. All
+other registers use synchronous reset, because no ASAP7 scan flop has an
+asynchronous reset. The synchronized core reset passes one register per row
+down the spine and reaches the ``rst_n`` pin of a slice in row r 3 + r clock
+edges after it rises at the port. Each unit of the slice registers it once
+more. Each ready and credit output is gated by its domain's synchronized
+reset, which asserts at once, and no port accepts a transfer while the logic
+behind it is in reset. At the slice, ``sreq_credit`` is a register ANDed with
+``rst_n``, the one path through a single gate from an input pin to an output
+pin of the slice. The configuration registers and counters are core-domain
+registers reset by ``rst_n`` alone. A core reset also resets the far ends of
+the request, commit and media channels, which share ``rst_n`` in the chip. A
+core reset alone drops the traffic and a running commit, and a CSR reset alone
 stops only the AXI4-Lite slave, with the outcomes that Bonaire-SRE interface,
 section 10 specifies.
 
 There are two modes. ``func`` is the functional mode. ``shift`` is scan shift
 at 100 MHz with ``scan_en`` held at 1 by case analysis. Each slice has 16 scan
-chains, and the top has 4 chains of top-level registers, one of which holds the
-``csr_clk`` registers alone so that no chain mixes clocks.
+chains of 639 or 640 flops, 10,228 in all, stitched in the layout. The top has
+4 chains of top-level registers, one of which holds the ``csr_clk`` registers
+alone so that no chain mixes clocks.
 
 3 Slice
 =======
@@ -109,23 +139,24 @@ mask. The units of the slice are listed in this table.
 =====================  ======================================================
 Unit                   Function
 =====================  ======================================================
-Request queue          Takes request words and commit markers from the spine
-                       and returns a credit for each word that leaves it.
-                       It is sized for 16 credits (section 8.8).
-Request pipeline       Splits the address into tag, set and line, looks up
-                       the in-flight page table, issues the SRAM read or
-                       write.
-Way unit (one a way)   Wraps one SRAM. Registers the read word, compares the
-                       tag, selects the line bit, builds the write word. For
-                       the walker it holds the entry under commit, counts its
-                       set lines and finds the next line to copy.
-Way select             Picks the hit or the lowest free way and decides
-                       between home and shadow.
-In-flight page table   Flops holding each entry decided but not yet written
-                       to its SRAM, and the entry under the walker. The way
-                       select takes these in place of stale SRAM words.
-Commit walker          Walks the sets during a commit, sends the COPY and
-                       SWAP commands of each committed entry and clears it.
+Request queue          Takes request words and commit markers from the spine,
+                       holds the lookups that a wait sends back, and returns
+                       a credit at the first lookup of each word. It has 20
+                       places (section 8.8).
+Request pipeline       Chooses each cycle between a request, a walker read, a
+                       way write and the SRAM clear after reset, and loads
+                       the SRAM inputs.
+Way unit (one a way)   Wraps one SRAM with registered inputs. Compares the
+                       tag and the epoch, selects the line bit, keeps the
+                       read word and builds the write word. For the walker it
+                       holds the entry under commit and finds its next line.
+Way select             Picks the hit or the lowest free way, decides between
+                       home and shadow, and decides waits.
+In-flight page table   Records of the three entries decided before a lookup's
+                       way select, which its SRAM read has not seen.
+Commit walker          Walks the sets that took an entry in the committing
+                       epoch, sends the COPY and SWAP commands of each
+                       committed entry and clears it.
 Media command queue    Holds 8 commands of the pipeline and the walker and
                        sends them on the credit-based media channel.
 Pass-through register  One register on each bit of the 576-bit bus, with no
@@ -140,73 +171,151 @@ committing epoch, and at most these two epochs are live in a slice.
 The kit's simulation model of the SRAM ORs each write into the stored word,
 and its output is unknown while the chip enable is low. The project's own
 model, with whole-word writes and contents unknown until written, is used in
-every simulation and named as the macro's model in sign-off. The way unit
-registers the read word, because the SRAM output is not held.
+every simulation and named as the macro's model in sign-off.
 
-The pipeline is shown in this table. Cycle 0 is the cycle in which the word is
-presented at the slice port.
+3.1 Pipeline
+------------
+
+The pipeline is shown in this table. Cycle 0 is the cycle in which
+``sreq_valid`` is 1 at the slice port, and a request that meets no stall
+gives ``media_valid`` in cycle 6.
 
 =====  ====================================================================
 Cycle  Work
 =====  ====================================================================
-0      Port register into the request queue
-1      Dequeue, split the address, look up the page table, register the
-       SRAM address, reserve a media queue place
-2      SRAM read, tag compare and line-bit select, registered in each way
-       unit
-3      Way select with page-table entries in place of stale SRAM words,
-       hit or free way, home or shadow, page-table update
-4      Media command into the queue, way write issued for a new bit or
-       entry
-5      Queue head to the output register at the media port
+0      Port register
+1      Queue head, which is the port register while the queue is empty.
+       Choice between a request, a walker read, a way write and the SRAM
+       clear. Each way unit's SRAM input registers are loaded, and a media
+       queue place is reserved
+2      The SRAM samples its registered inputs at the end of the cycle
+3      Tag compare, epoch compare and line-bit select. Each way unit
+       registers 35 bits (valid, hit, current epoch, line bit and shadow
+       page)
+4      Way select with the in-flight entries. The command and the entry
+       decision are registered
+5      The way unit builds the write word. The command enters the media
+       queue, or goes straight to the output register while the queue is
+       empty
+6      ``media_valid`` and ``media_cmd`` at the port
 =====  ====================================================================
 
-Cycle 2 rests on the SRAM's clock-to-output of 218 ps in its typical-only
-view, 240 ps with the 10% derate of such a view, an estimate. A request in
-cycle 3 compares its set with the two older requests whose way writes its
-SRAM read did not see, and takes their entries from the in-flight page table.
-Back-to-back stores to one page or one set then keep all their bits and run at
-one store every two cycles with no further stall.
+Cycle 3 carries the SRAM's clock-to-output of 218 ps in its typical-only
+view, 240 ps with the 10% derate of such a view, so its timing is an estimate.
+The 128-bit read words stay in their way units. Each way unit keeps its read
+word for cycles 3 and 4 and merges its own recent writes into it, and only the
+35 registered bits of each way reach the way select.
 
-The 128-bit read words stay in their way units. Only the hit bit, the line
-bit, the free flag and the shadow page (about 34 bits a way) reach the way
-select. The walker reads the held entry of one way at a time over a bus of
-about 61 bits (tag, shadow page and line index).
+Because the SRAM inputs are registered, a lookup's read misses the way writes
+of the three entries decided before its way select. The in-flight page table
+holds these three. Each record holds only the change it made (a new entry, an
+added line or a clear) with its set, way, shadow page and current-epoch bit,
+and the tag, set and line matches against the lookup are compared a cycle
+ahead. Back-to-back stores to one page or one set then keep all their bits and
+run at one store every two cycles with no further stall. After an epoch
+change, the one lookup that compared against the old epoch takes its current
+entries as committing, so a marker needs no flush of the pipeline.
+
+3.2 Waits and replay
+--------------------
+
+A store to a page whose entry is committing, a store to a full set, and a
+marker that arrives during a walk wait at the way select. The waiting lookup
+and every younger lookup behind it are sent back to the request queue. The
+waiting lookup is looked up again after the walker has cleared an entry of its
+set, or when no walk runs, and each lookup sent back reads its set again before
+it decides. The request queue has 4 places for these lookups besides the 16 of
+the credits, so a wait never drops a word. A credit is returned the first time
+a word enters the lookup pipeline, two cycles after the word is at the port,
+and a lookup that is sent back returns no second credit. While ``ENABLE`` is
+0 a store to a full set does not wait and writes its home page at once.
+
+3.3 Commit walker
+-----------------
+
+The walker keeps a map of the 256 sets, with a bit set for each set that took
+a new entry in the current epoch. At an epoch change this map becomes the map
+of the walk. Every entry of an epoch was created in that epoch, so the walker
+reads only the marked sets, in ascending set order and with the ways of a set
+in ascending order, and gives exactly the commands of a walk of all 256 sets.
+Each command takes two cycles in the way unit, one to find the next line and
+one to advance. The walker queues a command only in a cycle in which no
+request leaves the way select, and it stops while the media queue is full.
+
+A read takes the walker's entry as cleared once the entry's last command is
+queued. A store takes that way only after the clear has been written to the
+SRAM. ``cmt_done`` is asserted only after every command of the walk has left
+the media queue, together with every command queued ahead of them, so a core
+reset after ``cmt_done`` cannot drop a command of a reported commit. A walk
+with no entries and an empty media queue ends 3 cycles after the epoch change.
+
+3.4 Media channel
+-----------------
 
 The pipeline and the walker share the media command queue. A request enters
 the pipeline only when a queue place is reserved for its command, and no
-request is lost while the channel has no credit. The walker stops while the
-queue is full. A command is sent only while the slice holds a media credit.
-The credit counter is 0 after reset and holds up to 16 credits.
+request is lost while the channel has no credit. A command is sent only while
+the slice holds a media credit. The credit counter is 0 after reset and holds
+up to 16 credits.
 
 4 Spine
 =======
 
-Each request port has a two-entry skid buffer, so ``req0_ready`` and
-``req1_ready`` are registered. The spine forces the marker bit of host
-requests to 0. The slice is decoded from address bits 14:12, and one credit
-counter per slice at the north end gates each word sent to it.
+Each request port has a skid buffer of two slots, used as a circular buffer.
+``req0_ready`` and ``req1_ready`` are registered. A ready is 1 when every
+slice has returned its first credit after reset and the buffer is not full
+after the pop and the acceptance of the cycle, and it is ANDed with the port
+reset gate of section 2. The spine clears the marker bit (bit 47) of each host
+request as it enters the buffer and decodes the target slice from address bits
+14:12 to one-hot.
 
-Requests reach each slice in the order in which they were accepted, and of two
-requests accepted in one cycle lane 0's goes first. A lane head waits while an
-older request to the same slice is anywhere in the other lane's skid buffer.
-A request held for lack of credit therefore holds back the younger requests
-to its slice on both lanes.
+The north end decides in the cycle after acceptance, from registers to
+registers, and loads its dispatch register at the end of that cycle. Each
+lane head is checked against the credits of its slice, its age and the commit
+fence. The credit counter of each slice is a 16-bit thermometer, so whether a
+slice has a credit is read from a flop. Each buffered request stores a 2-bit
+mask naming the slots of the other lane that held older requests when it was
+written, and a bit clears when that slot pops. Of two requests accepted in one
+cycle, lane 1's marks lane 0's as older. A lane head waits while any marked
+slot that is still valid targets its slice. Requests therefore reach each
+slice in the order in which they were accepted, lane 0 first within a cycle,
+and a request held for lack of credit holds back the younger requests to its
+slice on both lanes.
 
-The north end decides and registers up to two words a cycle. Both lanes are
-carried down the spine through one register station per row. Each row station
-registers the word chosen for each of its two slices, and registers their
-credits, ``cmt_done``, ``cmt_early`` and counter events on the way back north.
-Configuration and the core reset are carried down through the same stations.
+Both lanes are carried down the spine through one register station per row.
+Each row station registers the broadcast to the next row, the request word
+for each of its two slices, the configuration and the core reset. On the way
+north it registers the credits, ``cmt_done``, ``cmt_early`` and the three
+counter events of its slices. The north strip holds one register station on
+each column's pass-through bus. The cycle counts of the spine are listed in
+this table, with r the row of the slice (0 to 3) and acceptance in cycle 0.
 
-The commit sequencer at the north end runs the protocol of section 5. The
-AXI4-Lite slave runs on ``csr_clk`` and reaches the core-domain registers
-through a four-phase handshake. Its ready outputs are 0 while either reset is
-asserted, and an access accepted before a core reset completes after it.
+=============================================  ==============================
+Event                                          Cycle or cycles
+=============================================  ==============================
+``sreq_valid`` at a slice                      3 + r
+Request at ``media_valid``, no stall           9 + r, at most 12
+Credit raised by a slice in cycle c            at the north end in
+                                               c + 1 + r, usable in c + 2 + r
+Credit loop of a row 3 slice                   12 (10 in the spine, 2 in
+                                               the slice)
+Write response to the new configuration        3
+at every slice
+Pass-through, ``pt_*_in`` to ``pt_*_out``      5
+``req0_ready`` after the release of            271, measured
+``rst_n``
+=============================================  ==============================
 
-The north strip holds one register station on each column's pass-through bus,
-and with the register in each slice a word crosses ``bonaire_top`` in five
-cycles.
+The AXI4-Lite slave runs on ``csr_clk``. It holds one write and one read and
+serves them one at a time, the write first. For each access it raises a level
+request to the register file, which registers the request and the decoded
+address for one cycle, makes the access and raises an acknowledge. The slave
+completes the access only when it sees the acknowledge while the core's
+synchronized reset is released. A write answered before a core reset is undone
+by the reset, and an access not yet answered is served after it. Each AXI4-Lite
+ready is 1 only while the slave holds no access of its kind and both
+synchronized resets are released, and while the core reset, sampled once more
+on ``csr_clk``, is released as well.
 
 5 Commit protocol
 =================
@@ -215,13 +324,17 @@ cycles.
 ----------
 
 A commit is a marker in each slice's request stream, a request word with bit
-47 set, and it takes one credit like a request. For each sequence the north
-end sends the marker to every slice behind every request accepted before the
-sequence began, on either lane. A request accepted in the same cycle as
-``commit_req`` counts as earlier. A store accepted before ``commit_req``
-therefore belongs to the committing epoch in its slice, whatever the state of
-the credits and lanes. A slice changes its epoch when the marker leaves its
-queue, and its walker starts once the older stores have written their ways.
+47 set, and it takes one credit like a request. ``commit_req`` is registered,
+and a sequence for a ``commit_req`` of cycle t starts in cycle t + 1. At the
+start every request in the skid buffers is marked as before the marker, and
+every request accepted from cycle t + 1 on waits behind it. A request accepted
+in the same cycle as ``commit_req`` therefore counts as earlier, and a store
+accepted before ``commit_req`` belongs to the committing epoch in its slice,
+whatever the state of the credits and lanes. The sequence drains the marked
+requests, sends the eight markers as credits allow, releases the fence, and
+ends when all eight ``cmt_done`` have been seen. A slice changes its epoch
+when the marker reaches its way select, and its walker starts once the older
+stores have written their ways.
 
 5.2 Early commit
 ----------------
@@ -230,17 +343,18 @@ A store that finds its set full while no walk runs in its slice changes the
 slice's epoch at itself, and the store belongs to the new epoch. It raises
 ``cmt_early`` for one cycle and starts a walk of the old epoch, an early walk.
 The spine starts a sequence for it as for ``commit_req``, without
-``commit_done`` at its end, and counts it in ``EARLY_COUNT``. The same rule
-applies when a walk ends while a store still waits on a full set, so a set
-filled with new-epoch entries during a commit is walked in turn and cannot
-stall its slice for good.
+``commit_done`` at its end. ``EARLY_COUNT`` counts at the start of a sequence
+started by ``cmt_early`` alone, and ``COMMIT_COUNT`` counts at the end of every
+sequence. The same rule applies when a walk ends while a store still waits on
+a full set, so a set filled with new-epoch entries during a commit is walked
+in turn and cannot stall its slice for good.
 
 5.3 Markers are never dropped
 -----------------------------
 
-A marker that leaves the queue while an early walk runs waits for that walk to
-end. The slice then changes its epoch again and walks the entries written
-since. Requests behind the marker wait with it, so that they belong to the new
+A marker that arrives while an early walk runs waits for that walk to end.
+The slice then changes its epoch again and walks the entries written since.
+Requests behind the marker wait with it, so that they belong to the new
 epoch. ``cmt_done`` answers only a marker's walk. The spine therefore cannot
 assert ``commit_done`` while a store accepted before ``commit_req`` is still
 uncommitted.
@@ -250,15 +364,15 @@ uncommitted.
 
 The spine runs one commit sequence at a time. A ``commit_req`` or
 ``cmt_early`` that arrives during a sequence is held, and all that are held
-start one sequence when the current one ends. A sequence ends when all eight
-slices have reported ``cmt_done``. ``commit_done`` is asserted for one cycle
-at the end of a sequence that began after a ``commit_req`` was accepted, and
-an early sequence that was already running cannot answer the host.
+start one sequence when the current one ends. ``commit_done`` is registered
+and is 1 for one cycle at the end of a sequence only if a ``commit_req`` was
+among the requests that started it, so an early sequence that was already
+running cannot answer the host.
 
 5.5 Walk and swap
 -----------------
 
-The walker reads one set per idle lookup cycle, and takes one lookup cycle in
+The walker reads the marked sets (section 3.3) and takes one lookup cycle in
 four when none is idle, so that a commit ends in bounded time (section 8.12).
 For each entry of the committing epoch it compares the number of set lines
 with ``SWAP_THRESHOLD``. At or below the threshold it copies each set line from
@@ -288,36 +402,36 @@ Bonaire-SRE interface, sections 5.2 and 9.5.
 6.1 Slice
 ---------
 
-The slice outline is a tall rectangle of 147 x 180 um (1.22:1, section 8.1).
-It routes on M1 to M6. The west part holds the SRAMs in two rows, ways 0 to 3
-on the north edge and ways 4 to 7 on the south edge. Each row is two facing
-pairs, an SRAM flipped so that its pins face east (MY) and an SRAM with its
-pins to the west (R0), with the two way units in a 20 um column between them.
-The SRAM pins then enter their way units on M4 without crossing a macro, and
-the column has room for the hold buffers of both SRAMs. The east strip of
-40 um, on the spine-facing side, holds the request pipeline, the way select,
-the page table and the commit walker. The 12 um channel between the SRAM rows
-holds the pass-through registers, with the media command queue at its outer
-end next to the media pins.
+The slice outline is a tall rectangle of 156.816 x 180.090 um (1.15:1,
+section 8.1). It routes on M1 to M6. The west part holds the SRAMs in two
+rows, ways 0 to 3 on the north edge and ways 4 to 7 on the south edge. Each row
+is two facing pairs, an SRAM flipped so that its pins face east (MY) and an
+SRAM with its pins to the west (R0), with the two way units in a 20 um column
+between them. The SRAM pins then enter their way units on M4 without crossing
+a macro, and the column has room for the hold buffers of both SRAMs. The east
+strip of 49.9 um, on the spine-facing side, holds the request queue and
+pipeline, the way select, the page table and the commit walker. The 12.09 um
+channel between the SRAM rows holds the pass-through registers, and the media
+command queue is fenced at its west end next to the media pins.
 
 The request, commit, configuration, status, scan, clock and reset pins lie on
 the spine-facing edge, which is east in the netlist, and the media pins on the
-outer edge. The 576-bit bus enters on M5 along the whole north edge, one pin
-every 0.255 um, and runs over the north SRAMs to its registers and over the
-south SRAMs to the south edge. Its north and south pins have equal x
-positions, so the bus runs straight through each 12 um channel of the column.
+outer edge. The 576-bit bus enters on M5 along the north edge, one pin every
+0.255 um, and runs over the north SRAMs to its registers and over the south
+SRAMs to the south edge. Its north and south pins have equal x positions, so
+the bus runs straight through each channel of the column.
 
 6.2 Top
 -------
 
-The top holds two columns of four slices with 12 um channels between the rows
-and the spine between the columns. Slices 0 to 3 form the west column from
-north to south in orientation R0, and slices 4 to 7 the east column in MY, so
-row r holds slices r and r + 4. The north strip holds the two pass-through
-stations and the north end of the spine with its ports. Strips of 8 um along
-the west, east and south edges hold the top's port buffers. The die is
-364 x 790 um (section 8.3). The top routes on M1 to M7, with power on M8 and
-M9.
+The top holds two columns of four slices with channels of at most 12 um
+between the rows and the spine between the columns. Slices 0 to 3 form the
+west column from north to south in orientation R0, and slices 4 to 7 the east
+column in MY, so row r holds slices r and r + 4. The north strip holds the two
+pass-through stations and the north end of the spine with its ports. Strips of
+8 um along the west, east and south edges hold the top's port buffers. The die
+is 383.67 x 790.56 um (section 8.3). The top routes on M1 to M7, with power on
+M8 and M9.
 
 The top's port groups are listed in this table with their edges and budgets,
 the input or output delay after the mean clock arrival at the registers. These
@@ -353,9 +467,11 @@ section 8.4.
 The supply nets are ``VDD`` and ``VSS``. The slice grid has M1 and M2 rails
 and M5 and M6 straps, with M5 straps over the SRAMs to take their M4 supply
 pins, and its supply pins are the M6 straps. The top grid has M8 and M9 straps
-over the whole die, joined to the slices' M6 straps and to the top-level M5
-and M6 straps by via stacks. The top is fed from bump points on M9, placed as
-a flip-chip array would place them.
+over the whole die. M7 straps of 0.544 um at a pitch of 21.6 um carry the via
+stacks from M6, the slices' supply pins and the top's own M6 straps, to M8.
+The cut pitch of these vias is 0.078 um from M6 to M8 and 0.114 um from M8 to
+M9. The top is fed from bump points on M9, placed as a flip-chip array would
+place them.
 
 8 Sizes and margins
 ===================
@@ -363,77 +479,88 @@ a flip-chip array would place them.
 8.1 Partition outline
 ---------------------
 
-The outline follows from the starting utilization of 63%, as this table
-shows. The cell area is an estimate of 0.136 um2 a cell after scan and repair.
+The outline follows from the starting utilization of 63%, counted with the
+SRAMs as part of the placed area. The first synthesis gives 6,510.0 um2 of
+standard cells once every flop is counted at the size of its scan twin, which
+replaces it before placement. The derivation is shown in this table.
 
-=====================  ==========================  ==============
-Item                   Arithmetic                  Area (um2)
-=====================  ==========================  ==============
-SRAMs                  8 x 16.72 x 84.00           11,236
-Standard cells         36,000 x 0.136              4,896
-Macros and cells                                   16,132
-Area at 63%            16,132 / 0.63               25,606
-Outline                147 x 180                   26,460
-Utilization            16,132 / 26,460             61%
-=====================  ==========================  ==============
+=====================  ===========================================  ==============
+Item                   Arithmetic                                   Value
+=====================  ===========================================  ==============
+SRAMs                  8 x 16.72 x 84.00                            11,235.8 um2
+Standard cells         first synthesis, after the scan swap         6,510.0 um2
+Macros and cells                                                    17,745.8 um2
+Area at 63%            17,745.8 / 0.63                              28,168 um2
+Height                 84 + 12 + 84 = 180, rounded up to 667        180.090 um
+                       rows of 0.27 um
+Width                  28,168 / 180.090 = 156.41, rounded up to a   156.816 um
+                       multiple of 0.432 um
+Outline                156.816 x 180.090                            28,241.0 um2
+Utilization            17,745.8 / 28,241.0                          62.8%
+=====================  ===========================================  ==============
 
-A 1.2:1 rectangle of 25,606 um2 would be about 146 x 175 um. The height is set
-by the SRAM rows at 84 + 12 + 84 = 180 um. The width is set by two facing
-pairs of 16.72 + 20 + 16.72 = 53.44 um and the east strip of 40 um, which
-give 2 x 53.44 + 40 = 146.88 um. A wide outline of 180 x 147 um cannot hold the
-SRAMs, because two rows need 180 um of height and one row of eight with four
-way-unit columns needs 8 x 16.72 + 4 x 20 = 214 um of width. The middle
-channel has 106.88 x 12 = 1,283 um2 west of the east strip, and the 576
-pass-through scan flops (1.35 x 0.27 um each) take 210 um2 of it.
+The height is set by the two SRAM rows and the channel between them. A step of
+0.432 um is the least common multiple of the 0.054 um site and the 0.048 um M5
+pitch, so the width of 156.816 um is 2,904 sites and 3,267 M5 pitches, and the
+mirrored copies stay on the top's sites and tracks. The SRAM part of the width
+is 4 x 16.72 + 2 x 20 = 106.88 um, which leaves an east strip of 49.94 um. A
+wide outline of 180 x 157 um cannot hold the SRAMs, because two rows need
+180 um of height and one row of eight with four way-unit columns needs
+8 x 16.72 + 4 x 20 = 214 um of width.
 
-The outline is set on the placement grid at RTL freeze, so that the mirrored
-copies stay on the top's sites and tracks. A width of 146.88 um is 2,720 sites
-of 0.054 um, 3,060 M5 pitches and 2,295 M7 pitches, and a height of 180.09 um
-is 667 rows of 0.27 um. The outline is derived again from the cell area of the
-first synthesis and entered here when it is frozen.
+The plan estimated 0.136 um2 a cell. The first synthesis gives 0.151 um2 a
+cell, and 0.171 um2 after the scan swap. Placement gives 44,332 cells of
+7,013 um2 and 4,287 tap cells, 64.6% with the SRAMs counted.
+
+The outline is fixed at RTL freeze, which is still ahead. Until then the
+floorplan step derives it again from each synthesis.
 
 8.2 Way-unit column
 -------------------
 
-The way units hold two thirds of the slice's cells, 24,000 cells or 3,000 a
-way, which is 408 um2 a way unit at 0.136 um2 a cell. Two way units share a
-column, 816 um2 on a height of 84 um. The density at two widths is shown in
-this table, with 2 um of macro halo on either side.
+A way unit of the first synthesis holds 424 to 432 um2 of standard cells and
+705 flops, about 480 um2 after the scan swap. Two way units share a column of
+20 x 84 um. The density is shown in this table, with the 1 um macro halo on
+either side.
 
 ======  ==========  ===========  =========  =====================
 Width   Area        Less halos   Density    Density less halos
 ======  ==========  ===========  =========  =====================
-14 um   1,176 um2   840 um2      69%        97%
-20 um   1,680 um2   1,344 um2    49%        61%
+20 um   1,680 um2   1,512 um2    57%        63%
 ======  ==========  ===========  =========  =====================
 
-The column is 20 um wide. Each SRAM has 138 inputs (128 data, 8 address,
-write and chip enable), and each may need about five hold buffers of 0.073 um2
-(BUFx2). The two SRAMs of a column can then add 101 um2, which brings the
-column to 68% less halos.
+The way units are not fenced to their columns, so these are the densities if
+each way unit is placed in its column. Each SRAM has 138 inputs (128 data, 8
+address, write and chip enable), and the hold buffers at these inputs go into
+the same column. The column density of the placed slice has not been measured
+yet.
 
 8.3 Die and channels
 --------------------
 
-The die follows from the slice outline, as this table shows.
+The die follows from the slice outline, as this table shows. The slice origins
+are snapped to the sites and rows of the top, and each channel is rounded down
+to the row grid, which gives channels of 11.862 um and 11.910 um.
 
-===========  ============================================  ==========
-Dimension    Arithmetic                                    Size (um)
-===========  ============================================  ==========
-Width        8 + 147 + 54 + 147 + 8                        364
-Height       26 + 4 x 180 + 3 x 12 + 8                     790
-===========  ============================================  ==========
+===========  =============================================================  ==========
+Dimension    Arithmetic                                                     Size (um)
+===========  =============================================================  ==========
+Width        8.064 + 156.816 + 53.928 + 156.816 + 8.046                     383.670
+Height       8.112 + 4 x 180.090 + 11.910 + 11.862 + 11.862 + 26.454        790.560
+===========  =============================================================  ==========
 
-The channels between rows are 12 um, the largest allowed. The 8 um strips at
-the west, east and south edges hold a buffer for each switching port (82 for
-each media channel, 576 for each pass-through output). The north strip of
-26 um holds the two pass-through stations (576 scan flops, 210 um2, a column)
-and the north end. The pass-through inputs take the north edge above both
-columns (576 x 0.255 = 147 um each), and the other 317 top ports enter on the
-spine's 54 um of north edge, about 0.17 um each on M5 and M7 together. The
-top's 25,000 cells (about 3,400 um2) fill the north strip and the spine to
-under 10%, and the spine's width is set by pins and wires. The die measures
-0.288 mm2.
+The die is wider than the plan's 364 um because the slice is 156.8 um wide. The
+8 um strips at the west, east and south edges hold a buffer for each switching
+port (82 for each media channel, 576 for each pass-through output). The north
+strip of 26.5 um holds the two pass-through stations (576 scan flops, 210 um2,
+a column) and the north end. The pass-through inputs take the north edge above
+both columns (576 x 0.255 = 147 um each), and the other 317 top ports enter on
+the spine's 53.9 um of north edge, about 0.17 um each on M5 and M7 together.
+Placement gives the top 20,267 standard cells besides the slices, of which
+7,468 are buffers and 3,277 of those are port buffers, and 21,065 tap and end
+cap cells. The standard cells take 2,664 um2, which fills the north strip and
+the spine to under 10%, so the spine's width is set by pins and wires. The die
+measures 0.303 mm2.
 
 8.4 Clock insertion and skew
 ----------------------------
@@ -462,6 +589,11 @@ late derate of 5% on one and an early derate of 5% on the other give 0.05 x
 (400 + 400) = 40 ps. The port registers within 15 ps of the slice's mean also
 keep within the 36 ps (5% of the period) allowed at port registers.
 
+A trial clock tree of the placed slice, before routing, reached its registers
+257.3 to 269.4 ps after the clock pin, with 12.1 ps of skew. The top tree has
+not been built yet, so the spread at the slice pins and the skew across both
+levels are not measured.
+
 8.5 Static IR drop
 ------------------
 
@@ -474,10 +606,11 @@ to the slices. The slice grid carries only the slice's current, over at most
 
 The SRAM's Liberty gives 1.345 pJ on each clock edge and 0.13 mW of leakage,
 which is 1.345 x 2 x 1.4 + 0.13 = 3.9 mW at 1.4 GHz, about 250 mW for the 64
-SRAMs. That is above the 3 mW per SRAM that the power analysis must assume,
-so no power is added for the SRAMs. Adding 3 mW to the Liberty figure would
-count each SRAM at 6.9 mW. The figure rests on the typical-only SRAM view and
-is an estimate.
+SRAMs. The power report of the placed slice gives 31.4 mW for its eight SRAMs,
+3.9 mW each. That is above the 3 mW per SRAM that the power analysis must
+assume, so no power is added for the SRAMs. Adding 3 mW to the Liberty figure
+would count each SRAM at 6.9 mW. The figure rests on the typical-only SRAM
+view and is an estimate.
 
 8.6 Pass-through wire
 ---------------------
@@ -492,7 +625,9 @@ BUFx6f beside the register and 5% derate. With 95 ps of skew (section 8.4), 20
 ps of uncertainty and about 120 ps of setup at the slow slew of an unbuffered
 wire, the path needs 390 + 95 + 20 + 120 = 625 ps of the 714 ps period. Each
 pass-through pin has 0.255 um of edge, 5.3 M5 tracks of 0.048 um, so the bus
-takes about a fifth of the M5 tracks along the north and south edges.
+takes about a fifth of the M5 tracks along the north and south edges. The
+project's check of the placed layouts finds exactly one register in each
+slice and one in the north station on every pass-through bit.
 
 8.7 Port budgets
 ----------------
@@ -551,6 +686,14 @@ longest link, from slice 3 to slice 4 up the spine, is about 650 um and is
 estimated at 400 ps with repeaters. Out + in must then be at least
 9,980 + 400 + 95 = 10,475 ps, which 6,500 + 4,000 = 10,500 ps meets.
 
+The first constraint set of the slice differs from this table on two groups.
+It budgets ``pt_in`` at 365 ps and ``pt_out`` at 340 ps, each counting only
+the 102 um of wire and the delays outside its own pin. These add up to 705 ps
+and do not meet the 814 ps of the rule above. It budgets ``scan_in`` and
+``scan_out`` at 300 ps in shift mode as in functional mode. Both levels were
+synthesized and placed with these values. The rebudget below sets both groups
+again.
+
 After the first full build, flat timing with extracted parasitics rebudgets
 each port once. Both budgets are recorded with their flat slack per port in
 each of the eight placements.
@@ -566,30 +709,33 @@ listed in this table, one cycle each.
 ========  ============================================================
 Stages    Registers
 ========  ============================================================
-1         North end dispatch register
+1         North end dispatch register, loaded in the cycle of the
+          credit check
 2 to 4    Forward registers of the row 0, 1 and 2 stations
 5         Row 3 station register to the slice (``sreq_valid``,
           ``sreq_data``)
-6         Slice port register into the request queue
-7         Slice count of credits owed, raised at the first lookup
-8         Slice credit register (``sreq_credit``)
-9 to 12   Return registers of the row 3, 2, 1 and 0 stations
-13        North end credit counter
+6         Slice port register, its word looked up in the next cycle
+7         Slice credit register (``sreq_credit``)
+8 to 11   Return registers of the row 3, 2, 1 and 0 stations
+12        North end credit counter
 ========  ============================================================
 
-A credit spent at the north end can be spent again 13 cycles later, so 13
+A credit spent at the north end can be spent again 12 cycles later, so 12
 credits keep a stream to a row 3 slice at one word per cycle. The slice
-returns 16 credits (``REQ_DEPTH``), three more than the loop needs, and its
-queue has room for 16 words besides those that a waiting lookup sends back.
+returns 16 credits (``REQ_DEPTH``), four more than the loop needs. The queue
+has 20 places, 16 for the credited words and 4 for the lookups in flight in
+cycles 1 to 4, which a wait sends back after their credits have been returned.
 
 8.9 Media queue and credits
 ---------------------------
 
-A media queue place is reserved when a request leaves the request queue
-(cycle 1) and freed when its command moves to the output register (cycle 5),
-so five places are in use at one command per cycle. The queue holds 8
-(``MEDIA_DEPTH``), and the other three take the walker's commands and cover
-short gaps in the media credit. A slice holds at most 16 media credits
+A media queue place is reserved when a request is looked up (cycle 1) and
+freed when its command moves to the output register, so about five places are
+in use at one command per cycle. The queue holds 8 (``MEDIA_DEPTH``). It must
+also be deeper than the requests that can hold a place behind a store that
+waits for the walker, three at most, or the walker cannot queue the command
+that the store waits for. The other places take the walker's commands and
+cover short gaps in the media credit. A slice holds at most 16 media credits
 (``MEDIA_CREDITS``), the largest buffer count that a media controller may
 return. A controller keeps the channel at one command per cycle only if each
 credit comes back within 16 cycles of its command.
@@ -598,10 +744,11 @@ credit comes back within 16 cycles of its command.
 ------------
 
 A request that meets no stall is presented in cycle 0 and gives its command on
-``media_valid`` in cycle 6 (section 3), one cycle inside the limit of 7 cycles
-(Bonaire-SRE interface, section 8.3). The spare cycle is kept for one more
-pipeline register, should the SRAM read or the way select, which rest on the
-typical-only SRAM view, not close in one cycle after layout.
+``media_valid`` in cycle 6 (section 3.1), one cycle inside the limit of 7
+cycles (Bonaire-SRE interface, section 8.3). The slice bench measures 6
+cycles. The spare cycle is kept for one more pipeline register, should the
+SRAM read or the way select, which rest on the typical-only SRAM view, not
+close in one cycle after layout.
 
 8.11 Throughput
 ---------------
@@ -612,20 +759,27 @@ and such stores run at one every two cycles (50%). A store to a line whose
 bit is already set writes no way and runs at one per cycle. Each lane accepts
 one request per cycle, and a stream to one slice is limited by the slice. The
 rates are measured outside commits, because during a commit the walker takes
-one lookup cycle in four.
+one lookup cycle in four. Both benches measure 100% for reads and 50% for
+stores.
 
 8.12 Commit time
 ----------------
 
-A walk reads 256 sets. Under a stream with no idle lookup cycle the walker
-gets one cycle in four, and the reads take at most 256 x 4 = 1,024 cycles.
-Each command and each entry clear also waits at most four cycles for its turn.
-A walk of C entries with L commands in all therefore ends within
-1,024 + 4 x (L + C) cycles while the media channel has credit, which is the
-bound of Bonaire-SRE interface, section 9.5. At the reset threshold of 32 an
-entry gives at most 32 commands, so a slice full of committed entries
+The walker reads at most 256 sets, and only those that took an entry in the
+committing epoch. Under a stream with no idle lookup cycle the walker gets one
+cycle in four, and the reads take at most 256 x 4 = 1,024 cycles. Each command
+and each entry clear waits at most four cycles for its turn, and the walk ends
+only when its last command has left the media queue. The bound that follows
+is given in Bonaire-SRE interface, section 9.5. At the reset threshold of 32
+an entry gives at most 32 commands, so a slice full of committed entries
 (C = 2,048 at 8 ways, L at most 65,536) ends its walk within
-1,024 + 4 x (65,536 + 2,048) = 271,360 cycles, about 194 us at 1.4 GHz.
+4 x (256 + 65,536 + 2 x 2,048) + 48 = 279,600 cycles, about 200 us at 1.4 GHz.
+
+Both benches check the bound under a saturated read stream, each with a
+bound of its own derived from this one. The slice bench run
+``commit`` took 1,740 cycles against 2,780. The top bench run ``commit`` took
+305 cycles for 6 entries and 60 commands against 1,352, and 307 to 311 cycles
+for two slices at a time against 1,376.
 
 9 Hazards
 =========
@@ -636,17 +790,20 @@ section of Bonaire-SRE interface that gives their outcome.
 ==========================================================  ===============
 Hazard                                                      Outcome
 ==========================================================  ===============
-Read or store one or two cycles behind a store to the       9.1
+Read or store one to three cycles behind a store to the     9.1
 same line, page or set, two first stores to one set
 Both lanes to one slice, a lane head held for credit        9.2
-``commit_req`` with requests in the skid buffers            4, 9.3
-Read of a committing line, store to a committing page       9.4
+``commit_req`` with requests in the skid buffers, and       4, 9.3
+during a sequence
+Read of a committing line, store to a committing page,      9.4
+a wait with younger lookups behind it
 Read after the last command of an entry, swap above the     9.5
 threshold, commit under a saturated stream
 ``commit_req`` or ``cmt_early`` during a sequence,          4
 marker during an early walk
 Full set, and a set filled again during a commit            9.6
-Media backpressure during a commit                          9.7
+Media backpressure during a commit, a store waiting on      9.7
+the walker while the media queue fills
 Each reset alone in mid-traffic, and an access in the       10
 first cycle after it
 AXI4-Lite access during a core reset                        7.1, 10
@@ -659,33 +816,59 @@ Change of ``SHADOW_BASE`` with entries live                 5.3, 7.2
 ==================
 
 The request, commit and media-command protocol and the slice pipeline are
-model-checked in Murphi by ``make model``, outside continuous integration. The
-two models are listed in this table with the sizes they are written for.
+model-checked in Murphi by ``make model``, outside continuous integration.
+Each model runs with 4 threads and must end within five minutes. The two
+models and their runs are listed in this table.
 
-==========  ====================================================  ==============
-Model       Scope                                                 Size
-==========  ====================================================  ==============
-Messages    Spine, slices and media controllers as messages:      2 slices,
-            request words and markers against credits,            2 requests,
-            ``cmt_early``, ``cmt_done``, ``commit_req``,          1 set of 1 or
-            ``commit_done``, media credits. A message that a      2 ways, 1 or 2
-            state does not expect is an error.                    credits
-Pipeline    The slice cycle by cycle with its request queue,      1 set, 2 ways,
-            in-flight page table and its bypass of the two        2 lines,
-            older requests, the walker with one lookup cycle in   2 pages
-            four, and the media queue. Only the stalls and
-            bypasses stated here are modelled.
-==========  ====================================================  ==============
+==========  ==================================================  ===========  ======  ==========
+Model       Size                                                States       Time    Result
+==========  ==================================================  ===========  ======  ==========
+Messages    2 slices, 2 lanes with skid buffers of one entry,   4,190,850    98 s    no error
+            2 requests, 2 commit requests, 1 set of 1 way
+            with 2 home pages per slice, 2 request credits,
+            1 media credit, media queue of 2
+Pipeline    1 slice, 1 set of 2 ways, 2 lines, 2 home pages,    5,196,572    144 s   no error
+            4 requests and 1 marker, request queue of 2,
+            media queue of 4, 1 media credit, threshold 1
+==========  ==================================================  ===========  ======  ==========
 
 Both check ownership (one owner for each shadow slot), data (a read returns
 the last store), order (each slice keeps the accepted order, and a commit
-covers exactly the requests accepted before it) and deadlock. Neither models
-more sets, ways, lines or pages than these, the AXI4-Lite slave and the
-registers, the pass-through bus, scan, or timing finer than a cycle. The
-message model has no pipeline, and the pipeline model has one slice. What the
-runs found, the decisions taken while writing the models, and any cut made to
-keep a run under five minutes are entered in this section when both models
-have run.
+covers exactly the requests accepted before it) and deadlock, and that every
+state can still reach the end. Both runs end inside the time limit, so nothing
+was cut for time. The models found five failures of the plan, four in their
+runs and the one behind the fourth rule while the pipeline model was written.
+The failures became the rules below. Each rule is built into the slice RTL
+and has a passing and a failing hand case in ``tests/cases``.
+
+1. ``cmt_done`` is asserted only after the last command of the walk has left
+   the media queue. Otherwise a core reset just after ``commit_done`` drops
+   commands of a reported commit.
+2. The walker queues a command only in a cycle in which no request leaves the
+   way select. Otherwise a read steered to the shadow page can land behind its
+   entry's SWAP and read the old frame.
+3. A store that waits, and each request held behind it, reads its set again
+   before it decides. Otherwise it decides on an SRAM word that the in-flight
+   records no longer cover and takes a way in use.
+4. A read takes the walker's entry as cleared once its last command is queued,
+   and a store takes that way only after the clear is written. Otherwise the
+   late clear removes a new entry on that way.
+5. The media queue must be deeper than the requests that can hold a place
+   behind a waiting store, three at most. Depth 8 is enough. The model has 4
+   places, and with 3 it deadlocks.
+
+Each rule was also checked by a run of the model without it, on a copy outside
+the repository, and each such run failed. The models leave out the core reset,
+``ENABLE`` at 0 and the configuration. The pipeline model has one marker and
+no full set, so the full set and the early walks are checked in the message
+model alone. The pipeline model also has the stage depth of the plan, with the
+two older requests bypassed, where the built slice bypasses three. The three
+records, the replay and the walker's set map are covered by the slice bench
+alone. In the message model one way per set means that a marker taken during
+an early walk gives the same states as one that waits, so the rule of section
+5.3 is not checked there. Neither model has more sets, ways, lines or pages
+than listed, the AXI4-Lite slave and the registers, the pass-through bus, scan,
+or timing finer than a cycle.
 
 11 Sign-off names
 =================
@@ -696,14 +879,14 @@ clocks ``clk`` and ``csr_clk`` and the modes ``func`` and ``shift``. The
 figures that the benches print are listed in this table. They are measured
 outside commits, and ``latency_max`` is printed by the slice bench alone.
 
-=====================  ============  ======================================
-Figure                 Limit         Meaning
-=====================  ============  ======================================
-``read_rate_pct``      at least 100  cycles in which one slice accepts a
+=====================  ============  ======================================  ==========
+Figure                 Limit         Meaning                                 Measured
+=====================  ============  ======================================  ==========
+``read_rate_pct``      at least 100  cycles in which one slice accepts a     100
                                      read in a sustained read stream, in
                                      percent
-``store_rate_pct``     at least 50   the same for stores that each set a
+``store_rate_pct``     at least 50   the same for stores that each set a     50
                                      new line bit
-``latency_max``        at most 7     most cycles from the slice port to the
+``latency_max``        at most 7     most cycles from the slice port to the  6
                                      media port for a request with no stall
-=====================  ============  ======================================
+=====================  ============  ======================================  ==========

@@ -1,0 +1,97 @@
+.. ===========================================================================
+.. README.rst : table of the Bonaire-SRE runs that decided something
+.. ===========================================================================
+
+================
+Bonaire-SRE runs
+================
+
+1 Runs
+======
+
+Each run of the Bonaire-SRE flow that decided something, a failed one too,
+has a row in the table below and a record in this folder. The rows follow the
+order of the flow, and the runs of the clock tree, routing and sign-off are
+added after those of placement.
+
+The figures are taken at the stage that the run reached. WNS and TNS are the
+setup figures at SS, and hold is the worst hold slack at FF, with ideal clocks
+before a clock tree exists. Synthesis times its netlist with ideal clocks and
+wire loads from fan-out alone, before any repair. Overflow is the final
+overflow of global placement, DRC the count of the router's violations, and
+area the standard-cell area of the level without its SRAMs, slices and tap
+cells. "n/a" marks a figure that the stage does not give, and "not kept" one
+that the run's reports no longer held when it was recorded. Every slack that
+crosses an SRAM rests on the SRAM's typical-only timing view and is an
+estimate. Where a run reports a WNS of 0, the table gives its worst slack,
+which is positive. The runs are listed in this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 12 12 12 12 8 6 10
+
+   * - Run
+     - Record
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Slice, first synthesis (38,089 cells, ``WAYS`` = 8)
+     - Bonaire-SRE trial synthesis
+     - synthesis
+     - -50.0
+     - -4,773.2
+     - n/a
+     - n/a
+     - n/a
+     - 5,764.0
+   * - Top, first synthesis (12,795 cells besides the slices)
+     - Bonaire-SRE trial synthesis
+     - synthesis
+     - -319.7
+     - -138,610.2
+     - n/a
+     - n/a
+     - n/a
+     - 2,005.9
+   * - Slice placement, first runs, no setup repair before detailed
+       placement
+     - Bonaire-SRE slice placement
+     - detailed placement
+     - about -19 to -35
+     - not kept
+     - not kept
+     - not kept
+     - n/a
+     - not kept
+   * - Slice placement with setup repair after global placement
+     - Bonaire-SRE slice placement
+     - detailed placement
+     - +16.3
+     - 0
+     - -5.1
+     - 0.097
+     - n/a
+     - 7,012.9
+   * - Top placement, earlier run (-61.3 ps and -621.5 ps after global
+       placement)
+     - Bonaire-SRE top placement
+     - detailed placement
+     - +31.5
+     - 0
+     - -0.9
+     - 0.098
+     - n/a
+     - 2,648.0
+   * - Top placement
+     - Bonaire-SRE top placement
+     - detailed placement
+     - +21.8
+     - 0
+     - -0.9
+     - 0.099
+     - n/a
+     - 2,663.8
