@@ -24,7 +24,9 @@ synth_script = $(PINNED) $(SYNTH) --run-record $(basename $(3)).json $(1) $(2) >
 PNR_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*Qx4_ASAP7* DFFASRHQN*
 
 # Stock layout flow on the router: $(call pnr_flow,CONFIG,WORK,TARGETS)
-pnr_flow = $(PINNED) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The stock flow makes some files as side effects of others, so its stages
+# run one at a time even under a parallel make.
+pnr_flow = $(PINNED) $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
              DESIGN_CONFIG=$(1) WORK_HOME=$(2) FLOW_HOME=$(FLOW_HOME) \
              OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
              DONT_USE_CELLS="$(PNR_DONT_USE)" $(3)
