@@ -68,7 +68,8 @@
       "+test=csr",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=passthrough"
+      "+test=passthrough",
+      "+test=steering"
     ]
   },
   "spec": "doc/specification.rst",

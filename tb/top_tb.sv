@@ -258,8 +258,17 @@ module top_tb;
   // Host words with the marker bit set, in percent
   int           marker_percent;
 
-  // AXI4-Lite master
+  // AXI4-Lite master and protocol monitor
   int           axi_accept_cycle;
+  int           axi_hold;
+  int           axi_reads_open;
+  int           axi_addresses_open;
+  int           axi_data_open;
+  bit           axi_read_stalled;
+  bit           axi_write_stalled;
+  logic [31:0]  axi_held_rdata;
+  logic [1:0]   axi_held_rresp;
+  logic [1:0]   axi_held_bresp;
 
   // --------------------------------------------------------------------------
   // Utilities
@@ -1058,6 +1067,69 @@ module top_tb;
     end
   endfunction
 
+  // The channels are sampled just before each rising edge of csr_clk. The master tasks drive them
+  // with nonblocking assignments at that edge, which an always block at the edge can already see.
+  always @(negedge clk) begin
+    if (csr_clk === 1'b0) begin
+      #(half_ns * 0.9);
+      axi_protocol();
+    end
+  end
+
+  // Each response answers one accepted access, and stays unchanged while the master holds it
+  function automatic void axi_protocol();
+    if (csr_rst_n !== 1'b1) begin
+      axi_reads_open = 0;
+      axi_addresses_open = 0;
+      axi_data_open = 0;
+      axi_read_stalled = 1'b0;
+      axi_write_stalled = 1'b0;
+      return;
+    end
+
+    // Held responses
+    if (checks_on && axi_read_stalled
+        && (s_axil_rvalid !== 1'b1 || s_axil_rdata !== axi_held_rdata || s_axil_rresp !== axi_held_rresp)) begin
+      fail($sformatf("read response changed while rready was low: rvalid %b rdata %h, held %h",
+                     s_axil_rvalid, s_axil_rdata, axi_held_rdata));
+    end
+    if (checks_on && axi_write_stalled && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== axi_held_bresp)) begin
+      fail($sformatf("write response changed while bready was low: bvalid %b bresp %b", s_axil_bvalid,
+                     s_axil_bresp));
+    end
+
+    // Responses against open accesses
+    if (checks_on && s_axil_rvalid === 1'b1 && axi_reads_open == 0) begin
+      fail("read response with no read address outstanding");
+    end
+    if (checks_on && s_axil_bvalid === 1'b1 && (axi_addresses_open == 0 || axi_data_open == 0)) begin
+      fail("write response with no write address and data outstanding");
+    end
+
+    // Transfers of this edge
+    if (s_axil_arvalid === 1'b1 && s_axil_arready === 1'b1) begin
+      axi_reads_open++;
+    end
+    if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1) begin
+      axi_addresses_open++;
+    end
+    if (s_axil_wvalid === 1'b1 && s_axil_wready === 1'b1) begin
+      axi_data_open++;
+    end
+    if (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1 && axi_reads_open > 0) begin
+      axi_reads_open--;
+    end
+    if (s_axil_bvalid === 1'b1 && s_axil_bready === 1'b1 && axi_addresses_open > 0 && axi_data_open > 0) begin
+      axi_addresses_open--;
+      axi_data_open--;
+    end
+    axi_read_stalled = (s_axil_rvalid === 1'b1) && (s_axil_rready !== 1'b1);
+    axi_write_stalled = (s_axil_bvalid === 1'b1) && (s_axil_bready !== 1'b1);
+    axi_held_rdata = s_axil_rdata;
+    axi_held_rresp = s_axil_rresp;
+    axi_held_bresp = s_axil_bresp;
+  endfunction
+
   // --------------------------------------------------------------------------
   // Stimulus helpers
   // --------------------------------------------------------------------------
@@ -1223,11 +1295,20 @@ module top_tb;
   // --------------------------------------------------------------------------
   // AXI4-Lite master
   // --------------------------------------------------------------------------
+  // A change that these tasks make at a csr_clk edge can reach the slave's registers at that
+  // same edge in some simulators, so a change that the slave must see only at the next edge
+  // waits for this delay after the edge.
+  task automatic past_edge();
+    #(period_ns * 0.2);
+  endtask
+
   task automatic axi_write(logic [11:0] address, logic [31:0] data);
     bit address_pending;
     bit data_pending;
     int waited;
+    int held;
     @(posedge csr_clk);
+    s_axil_bready <= (axi_hold == 0);
     s_axil_awvalid <= 1'b1;
     s_axil_awaddr <= address;
     s_axil_wvalid <= 1'b1;
@@ -1255,21 +1336,38 @@ module top_tb;
       end
     end
     axi_accept_cycle = cycle;
+
+    // Response, with bready held low for axi_hold edges once bvalid is seen
     waited = 0;
+    held = 0;
     do begin
       @(posedge csr_clk);
       waited++;
-    end while (s_axil_bvalid !== 1'b1 && waited <= AXI_LIMIT);
+      if (s_axil_bvalid === 1'b1 && s_axil_bready === 1'b1) begin
+        break;
+      end
+      if (s_axil_bvalid === 1'b1) begin
+        held++;
+        if (held >= axi_hold) begin
+          past_edge();
+          s_axil_bready <= 1'b1;
+        end
+      end
+    end while (waited <= AXI_LIMIT);
     if (waited > AXI_LIMIT) begin
       fail($sformatf("AXI4-Lite write to %h got no response", address));
     end
+    past_edge();
+    s_axil_bready <= (axi_hold == 0);
     @(negedge clk);
   endtask
 
   task automatic axi_read(logic [11:0] address, output logic [31:0] data);
     int waited;
+    int held;
     data = 'x;
     @(posedge csr_clk);
+    s_axil_rready <= (axi_hold == 0);
     s_axil_arvalid <= 1'b1;
     s_axil_araddr <= address;
     waited = 0;
@@ -1283,16 +1381,32 @@ module top_tb;
       return;
     end
     axi_accept_cycle = cycle;
+
+    // Data, with rready held low for axi_hold edges once rvalid is seen
     waited = 0;
+    held = 0;
     do begin
       @(posedge csr_clk);
       waited++;
-    end while (s_axil_rvalid !== 1'b1 && waited <= AXI_LIMIT);
+      if (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1) begin
+        break;
+      end
+      if (s_axil_rvalid === 1'b1) begin
+        held++;
+        if (held >= axi_hold) begin
+          past_edge();
+          s_axil_rready <= 1'b1;
+        end
+      end
+    end while (waited <= AXI_LIMIT);
+    data = s_axil_rdata;
+    past_edge();
+    s_axil_rready <= (axi_hold == 0);
     if (waited > AXI_LIMIT) begin
       fail($sformatf("AXI4-Lite read of %h got no data", address));
+      data = 'x;
       return;
     end
-    data = s_axil_rdata;
     @(negedge clk);
   endtask
 
@@ -1302,6 +1416,150 @@ module top_tb;
     if ((data & mask) !== (expected & mask)) begin
       fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
     end
+  endtask
+
+  // Reads offered back to back. The next address is offered at the edge that takes the previous
+  // one, and rready is held low for zero to three edges of each response.
+  task automatic axi_read_series(logic [11:0] addresses [$], logic [31:0] expected [$],
+                                 logic [31:0] masks [$]);
+    int count;
+    count = addresses.size();
+    @(posedge csr_clk);
+    fork
+      begin
+        int waited;
+        for (int index = 0; index < count; index++) begin
+          past_edge();
+          s_axil_arvalid <= 1'b1;
+          s_axil_araddr <= addresses[index];
+          waited = 0;
+          do begin
+            @(posedge csr_clk);
+            waited++;
+          end while (s_axil_arready !== 1'b1 && waited <= AXI_LIMIT);
+          if (waited > AXI_LIMIT) begin
+            fail($sformatf("AXI4-Lite read of %h in a series not accepted", addresses[index]));
+            break;
+          end
+        end
+        past_edge();
+        s_axil_arvalid <= 1'b0;
+      end
+      begin
+        int waited;
+        int hold;
+        int held;
+        for (int index = 0; index < count; index++) begin
+          hold = below(4);
+          past_edge();
+          s_axil_rready <= (hold == 0);
+          held = 0;
+          waited = 0;
+          do begin
+            @(posedge csr_clk);
+            waited++;
+            if (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1) begin
+              break;
+            end
+            if (s_axil_rvalid === 1'b1) begin
+              held++;
+              if (held >= hold) begin
+                past_edge();
+                s_axil_rready <= 1'b1;
+              end
+            end
+          end while (waited <= 2 * AXI_LIMIT);
+          if (waited > 2 * AXI_LIMIT) begin
+            fail($sformatf("AXI4-Lite read of %h in a series got no data", addresses[index]));
+            break;
+          end
+          if ((s_axil_rdata & masks[index]) !== (expected[index] & masks[index])) begin
+            fail($sformatf("register %h reads %h in a series (rready held %0d), expected %h (mask %h)",
+                           addresses[index], s_axil_rdata, hold, expected[index], masks[index]));
+          end
+        end
+        past_edge();
+        s_axil_rready <= 1'b1;
+      end
+    join
+    @(negedge clk);
+  endtask
+
+  // Writes offered back to back, with bready held low for zero to three edges of each response
+  task automatic axi_write_series(logic [11:0] addresses [$], logic [31:0] values [$]);
+    int count;
+    count = addresses.size();
+    @(posedge csr_clk);
+    fork
+      begin
+        bit address_pending;
+        bit data_pending;
+        int waited;
+        for (int index = 0; index < count; index++) begin
+          past_edge();
+          s_axil_awvalid <= 1'b1;
+          s_axil_awaddr <= addresses[index];
+          s_axil_wvalid <= 1'b1;
+          s_axil_wdata <= values[index];
+          s_axil_wstrb <= 4'hf;
+          address_pending = 1'b1;
+          data_pending = 1'b1;
+          waited = 0;
+          while ((address_pending || data_pending) && waited <= AXI_LIMIT) begin
+            @(posedge csr_clk);
+            waited++;
+            if (address_pending && s_axil_awready === 1'b1) begin
+              address_pending = 1'b0;
+              s_axil_awvalid <= 1'b0;
+            end
+            if (data_pending && s_axil_wready === 1'b1) begin
+              data_pending = 1'b0;
+              s_axil_wvalid <= 1'b0;
+            end
+          end
+          if (waited > AXI_LIMIT) begin
+            past_edge();
+            fail($sformatf("AXI4-Lite write to %h in a series not accepted", addresses[index]));
+            s_axil_awvalid <= 1'b0;
+            s_axil_wvalid <= 1'b0;
+            break;
+          end
+        end
+      end
+      begin
+        int waited;
+        int hold;
+        int held;
+        for (int index = 0; index < count; index++) begin
+          hold = below(4);
+          past_edge();
+          s_axil_bready <= (hold == 0);
+          held = 0;
+          waited = 0;
+          do begin
+            @(posedge csr_clk);
+            waited++;
+            if (s_axil_bvalid === 1'b1 && s_axil_bready === 1'b1) begin
+              break;
+            end
+            if (s_axil_bvalid === 1'b1) begin
+              held++;
+              if (held >= hold) begin
+                past_edge();
+                s_axil_bready <= 1'b1;
+              end
+            end
+          end while (waited <= 2 * AXI_LIMIT);
+          if (waited > 2 * AXI_LIMIT) begin
+            fail($sformatf("AXI4-Lite write to %h in a series got no response", addresses[index]));
+            break;
+          end
+        end
+        past_edge();
+        s_axil_bready <= 1'b1;
+      end
+    join
+    @(negedge clk);
   endtask
 
   task automatic configure(bit enable, int threshold, logic [30:0] base);
@@ -1649,6 +1907,110 @@ module top_tb;
       fail($sformatf("STATUS %h, the held early commit never ended", status));
     end
     axi_expect(CSR_EARLY, 32'd2);
+
+    threshold_commit();
+    for (int pair = 0; pair < SLICES / 2; pair++) begin
+      commit_under_streams(2 * pair, 2 * pair + 1, 26 + pair);
+    end
+  endtask
+
+  // Entries on both sides of a threshold of 3 in four ways of every slice: 4 set lines swap,
+  // 3 copy home, 64 swap with no copy, 1 copies home. Each slice starts the list at another way.
+  task automatic threshold_commit();
+    int counts [4];
+    int count;
+    counts[0] = 4;
+    counts[1] = 3;
+    counts[2] = LINES;
+    counts[3] = 1;
+    configure(1'b1, 3, BASE_DEFAULT);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      for (int way = 0; way < 4; way++) begin
+        count = counts[(way + slice) % 4];
+        for (int line = 0; line < count; line++) begin
+          void'(push((slice + line) % 2, slice, page_of(30 + way, 33 + slice), (line * 5) % LINES, 1'b1));
+        end
+      end
+    end
+    quiesce();
+    request_commit();
+    wait_commits();
+    configure(1'b1, 32, BASE_DEFAULT);
+  endtask
+
+  // Walk bound of one slice from its live entries (Bonaire-SRE interface, section 9.5)
+  function automatic int walk_bound(int slice);
+    int count;
+    int commands;
+    int entry_count;
+    commands = 0;
+    entry_count = 0;
+    foreach (entries[key]) begin
+      if (int'(key[33:31]) == slice) begin
+        count = popcount(entries[key].lines);
+        entry_count++;
+        commands += (count <= int'(cfg_threshold)) ? count : LINES - count + 1;
+      end
+    end
+    return 4 * (SETS + commands + 2 * entry_count);
+  endfunction
+
+  // Commit while each lane keeps one slice's lookups busy with reads
+  task automatic commit_under_streams(int first, int second, int tag_part);
+    int slices [LANES];
+    int bound;
+    int start;
+    int accepts [LANES];
+    int limit;
+    slices[0] = first;
+    slices[1] = second;
+    for (int index = 0; index < 60; index++) begin
+      void'(push(0, first, page_of(tag_part, index / 10), index % 10, 1'b1));
+      void'(push(1, second, page_of(tag_part, index / 10), (index * 7) % LINES, 1'b1));
+    end
+    quiesce();
+    bound = walk_bound(first);
+    if (walk_bound(second) > bound) begin
+      bound = walk_bound(second);
+    end
+    bound += COMMIT_MARGIN;
+    limit = bound + 400;
+    start = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      accepts[lane] = 0;
+    end
+    for (int step = 0; step < 60 + limit; step++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        while (lane_queue[lane].size() < 4) begin
+          void'(push_random(lane, slices[lane], tag_part, 1, 0, 6, 12, 0));
+        end
+      end
+      if (step == 60) begin
+        start = cycle;
+        for (int lane = 0; lane < LANES; lane++) begin
+          accepts[lane] = slice_accepts[slices[lane]];
+        end
+        commit_push++;
+      end
+      tick();
+      if (step > 60 && commit_pending.size() == 0) begin
+        break;
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      accepts[lane] = slice_accepts[slices[lane]] - accepts[lane];
+    end
+    $display("INFO commit under streams to slices %0d and %0d took %0d cycles, bound %0d, %0d and %0d reads taken",
+             first, second, (commit_pending.size() == 0) ? last_done_cycle - start : cycle - start, bound,
+             accepts[0], accepts[1]);
+    if (commit_pending.size() != 0 || last_done_cycle - start > bound) begin
+      fail($sformatf("commit under streams to slices %0d and %0d exceeded its bound of %0d cycles",
+                     first, second, bound));
+    end
+    trim_lane(0);
+    trim_lane(1);
+    quiesce();
+    wait_commits();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2146,6 +2508,189 @@ module top_tb;
     if (data[3:0] !== 4'h8) begin
       fail($sformatf("STATUS %h when idle, expected 8", data));
     end
+    held_responses();
+    distinct_counters();
+  endtask
+
+  // Responses held by the master, and accesses back to back
+  task automatic held_responses();
+    logic [31:0] patterns [4];
+    logic [31:0] commits;
+    logic [11:0] addresses [$];
+    logic [31:0] values [$];
+    logic [31:0] masks [$];
+    patterns[0] = 32'h2aaa_5555;
+    patterns[1] = 32'h5555_2aaa;
+    patterns[2] = 32'h0000_4000;
+    patterns[3] = 32'h7fff_bfff;
+    axi_write(CSR_CTRL, 32'd0);
+    cfg_enable = 1'b0;
+    print_config();
+    axi_read(CSR_COMMITS, commits);
+
+    // Every response held for one to three edges
+    for (int hold = 1; hold <= 3; hold++) begin
+      axi_hold = hold;
+      foreach (patterns[index]) begin
+        axi_write(CSR_SHADOW_BASE, patterns[index]);
+        axi_expect(CSR_SHADOW_BASE, patterns[index], 32'h7fff_ffff);
+        axi_write(CSR_THRESHOLD, patterns[index] >> (8 * index));
+        axi_expect(CSR_THRESHOLD, patterns[index] >> (8 * index), 32'h7f);
+      end
+      axi_expect(CSR_STATUS, 32'h8, 32'hf);
+      axi_expect(CSR_COMMITS, commits);
+      axi_expect(12'h018, 32'd0);
+    end
+    axi_hold = 0;
+
+    // Back to back, with random holds
+    addresses = {CSR_SHADOW_BASE, CSR_THRESHOLD, CSR_SHADOW_BASE, CSR_THRESHOLD, CSR_CTRL};
+    values = {32'h1555_4aaa, 32'd17, 32'h6aaa_3555, 32'd99, 32'd0};
+    axi_write_series(addresses, values);
+    addresses = {CSR_SHADOW_BASE, CSR_THRESHOLD, CSR_CTRL, CSR_STATUS, CSR_SHADOW_BASE, 12'h018,
+                 CSR_THRESHOLD, CSR_COMMITS, CSR_SHADOW_BASE, CSR_SHADOW_BASE, CSR_THRESHOLD};
+    values = {32'h6aaa_3555, 32'd99, 32'd0, 32'h8, 32'h6aaa_3555, 32'd0,
+              32'd99, commits, 32'h6aaa_3555, 32'h6aaa_3555, 32'd99};
+    masks = {32'h7fff_ffff, 32'h7f, 32'h1, 32'hf, 32'h7fff_ffff, 32'hffff_ffff,
+             32'h7f, 32'hffff_ffff, 32'h7fff_ffff, 32'h7fff_ffff, 32'h7f};
+    for (int round = 0; round < 3; round++) begin
+      axi_read_series(addresses, values, masks);
+    end
+    addresses = {CSR_SHADOW_BASE, CSR_SHADOW_BASE, CSR_SHADOW_BASE};
+    values = {32'h1555_4aaa, 32'h0000_4000, 32'h7fff_bfff};
+    axi_write_series(addresses, values);
+    axi_expect(CSR_SHADOW_BASE, 32'h7fff_bfff, 32'h7fff_ffff);
+    configure(1'b1, 32, BASE_DEFAULT);
+  endtask
+
+  task automatic clear_counters();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      axi_write(CSR_SHADOW_READS + 12'(4 * slice), 32'd0);
+      axi_write(CSR_ALLOCATIONS + 12'(4 * slice), 32'd0);
+      axi_write(CSR_FULL_STALLS + 12'(4 * slice), 32'd0);
+      bench_shadow_reads[slice] = 0;
+      bench_allocations[slice] = 0;
+    end
+    axi_write(CSR_COMMITS, 32'd0);
+    axi_write(CSR_EARLY, 32'd0);
+  endtask
+
+  task automatic check_full_stalls(int full_stalls [SLICES]);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      axi_expect(CSR_FULL_STALLS + 12'(4 * slice), 32'(full_stalls[slice]));
+    end
+  endtask
+
+  task automatic wait_idle(string where);
+    logic [31:0] status;
+    status = '1;
+    for (int poll = 0; poll < 100 && status[2:0] != 3'b000; poll++) begin
+      read_status(status);
+      tick(20);
+    end
+    if (status[2:0] != 3'b000) begin
+      fail($sformatf("STATUS %h, sequences still running %s", status, where));
+    end
+  endtask
+
+  // Counters that differ between slices and between tables. Allocations of slice N are 2 + 8N
+  // and its shadow reads 4 + 8(7 - N), so neither table's value hides inside the other's.
+  task automatic distinct_counters();
+    int          full_stalls [SLICES];
+    int          pages [SLICES];
+    int          full_slices [3];
+    int          target;
+    logic [11:0] unmapped [$];
+    full_slices[0] = 1;
+    full_slices[1] = 4;
+    full_slices[2] = 6;
+    clear_counters();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      full_stalls[slice] = 0;
+      pages[slice] = 0;
+    end
+
+    // One full set at a time, each giving one early sequence
+    foreach (full_slices[index]) begin
+      for (int way = 0; way <= WAYS; way++) begin
+        void'(push(0, full_slices[index], page_of(40 + way, 60 + index), 2, 1'b1));
+      end
+      quiesce();
+      wait_idle("after a full set");
+      full_stalls[full_slices[index]]++;
+    end
+
+    // Allocations, then shadow reads of the new entries
+    for (int slice = 0; slice < SLICES; slice++) begin
+      target = 2 + 8 * slice;
+      while (bench_allocations[slice] + pages[slice] < target) begin
+        void'(push(pages[slice] % 2, slice, page_of(50, 150 + pages[slice]), 7, 1'b1));
+        pages[slice]++;
+      end
+    end
+    quiesce();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      target = 4 + 8 * (7 - slice);
+      for (int index = 0; index < target; index++) begin
+        void'(push(index % 2, slice, page_of(50, 150 + index % pages[slice]), 7, 1'b0));
+      end
+    end
+    quiesce();
+    for (int slice = 0; slice < SLICES; slice++) begin
+      $display("INFO slice %0d: %0d shadow reads, %0d allocations, %0d full stalls", slice,
+               bench_shadow_reads[slice], bench_allocations[slice], full_stalls[slice]);
+    end
+    check_counters();
+    check_full_stalls(full_stalls);
+    axi_expect(CSR_EARLY, 32'd3);
+    axi_expect(CSR_COMMITS, 32'd3);
+
+    // Unmapped offsets beside and between the tables read 0 with the counters nonzero
+    unmapped = {12'h018, 12'h01c, 12'h020, 12'h03c, 12'h0fc, 12'h120, 12'h13c, 12'h160, 12'h17c,
+                12'h1a0, 12'h1c0, 12'h1fc, 12'h500, 12'h540, 12'h580, 12'h900, 12'hffc};
+    foreach (unmapped[index]) begin
+      axi_expect(unmapped[index], 32'd0);
+    end
+
+    // Writes to other registers leave the counters
+    axi_write(CSR_CTRL, 32'd1);
+    axi_write(CSR_THRESHOLD, 32'd32);
+    axi_write(CSR_STATUS, 32'hffff_ffff);
+    foreach (unmapped[index]) begin
+      axi_write(unmapped[index], 32'hffff_ffff);
+    end
+    check_counters();
+    check_full_stalls(full_stalls);
+
+    // A write clears its own counter alone
+    for (int slice = 0; slice < SLICES; slice++) begin
+      axi_write(CSR_SHADOW_READS + 12'(4 * slice), 32'hffff_ffff);
+      bench_shadow_reads[slice] = 0;
+      axi_expect(CSR_SHADOW_READS + 12'(4 * slice), 32'd0);
+      axi_expect(CSR_ALLOCATIONS + 12'(4 * slice), 32'(bench_allocations[slice]));
+      axi_expect(CSR_FULL_STALLS + 12'(4 * slice), 32'(full_stalls[slice]));
+      axi_write(CSR_ALLOCATIONS + 12'(4 * slice), 32'h0000_4000);
+      bench_allocations[slice] = 0;
+      axi_expect(CSR_ALLOCATIONS + 12'(4 * slice), 32'd0);
+      axi_expect(CSR_FULL_STALLS + 12'(4 * slice), 32'(full_stalls[slice]));
+      if (slice + 1 < SLICES) begin
+        axi_expect(CSR_SHADOW_READS + 12'(4 * (slice + 1)), 32'(bench_shadow_reads[slice + 1]));
+        axi_expect(CSR_ALLOCATIONS + 12'(4 * (slice + 1)), 32'(bench_allocations[slice + 1]));
+      end
+      axi_write(CSR_FULL_STALLS + 12'(4 * slice), 32'd1);
+      full_stalls[slice] = 0;
+      axi_expect(CSR_FULL_STALLS + 12'(4 * slice), 32'd0);
+    end
+    axi_expect(CSR_EARLY, 32'd3);
+    axi_expect(CSR_COMMITS, 32'd3);
+    axi_write(CSR_EARLY, 32'd0);
+    axi_expect(CSR_EARLY, 32'd0);
+    axi_expect(CSR_COMMITS, 32'd3);
+    request_commit();
+    wait_commits();
+    tick(20);
+    axi_expect(CSR_COMMITS, 32'd4);
+    axi_expect(CSR_EARLY, 32'd0);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2211,6 +2756,107 @@ module top_tb;
       fail($sformatf("COMMIT_COUNT %0d differs from %0d early and %0d host sequences", commits, early,
                      commit_done_total));
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: steering
+  // --------------------------------------------------------------------------
+  // Stores that each set a new line bit, two to a page, so that every second store takes an entry.
+  // The pages go round 16 sets, so the entries fill every way of each set without filling it
+  // within the 120 pairs that the run can take.
+  task automatic measure_pairs(int slice, int tag_part, output int percent);
+    int count_start;
+    int cycle_start;
+    int pair;
+    int line;
+    pair = 0;
+    line = 0;
+    count_start = 0;
+    cycle_start = 0;
+    for (int step = 0; step < 64 + 400; step++) begin
+      while (lane_queue[0].size() < 4) begin
+        void'(push(0, slice, page_of(tag_part + pair / 16, pair % 16), 2 * line + 1, 1'b1));
+        line++;
+        if (line == 2) begin
+          line = 0;
+          pair++;
+        end
+      end
+      if (step == 64) begin
+        count_start = slice_accepts[slice];
+        cycle_start = cycle;
+      end
+      tick();
+    end
+    percent = (slice_accepts[slice] - count_start) * 100 / (cycle - cycle_start);
+    trim_lane(0);
+    quiesce();
+  endtask
+
+  task automatic test_steering();
+    logic [30:0] bases [3];
+    int          sets [4];
+    int          lane;
+    int          rate;
+    logic [30:0] page;
+    bases[0] = 31'h2000_0000;
+    bases[1] = 31'h2000_1000;
+    bases[2] = 31'h7fff_fe80;
+    sets[0] = 0;
+    sets[1] = 127;
+    sets[2] = 128;
+    sets[3] = 255;
+
+    // Entries under three bases: bit 12 of the shadow page clear, then set, then carried into
+    // from the set and way and wrapped at 2^31. Each base takes the next way of each set.
+    for (int round = 0; round < 3; round++) begin
+      configure(1'b1, 32, bases[round]);
+      for (int slice = 0; slice < SLICES; slice++) begin
+        foreach (sets[index]) begin
+          lane = (slice + index) % 2;
+          page = page_of(90 + round, sets[index]);
+          void'(push(lane, slice, page, 5, 1'b1));
+          void'(push(lane, slice, page, 5, 1'b0));
+          void'(push(lane, slice, page, 9, 1'b1));
+          void'(push(lane, slice, page, 10, 1'b1));
+          void'(push(lane, slice, page, 10, 1'b0));
+          void'(push(lane, slice, page, 9, 1'b0));
+          void'(push(lane, slice, page, 6, 1'b0));
+          void'(push(lane, slice, page, 6, 1'b1));
+          void'(push(lane, slice, page, 6, 1'b0));
+        end
+      end
+      quiesce();
+
+      // Lines of this and every earlier base read back, and stored again
+      for (int older = 0; older <= round; older++) begin
+        for (int slice = 0; slice < SLICES; slice++) begin
+          foreach (sets[index]) begin
+            lane = (slice + index + older) % 2;
+            page = page_of(90 + older, sets[index]);
+            void'(push(lane, slice, page, 10, 1'b0));
+            void'(push(lane, slice, page, 5, 1'b1));
+            void'(push(lane, slice, page, 5, 1'b0));
+            void'(push(lane, slice, page, 11, 1'b0));
+          end
+        end
+      end
+      quiesce();
+    end
+    request_commit();
+    wait_commits();
+
+    // Store rate with new entries in every slice
+    configure(1'b1, 32, BASE_DEFAULT);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      measure_pairs(slice, 100, rate);
+      $display("INFO slice %0d: %0d%% of cycles with a store, two new lines to a page", slice, rate);
+      if (rate < 50) begin
+        fail($sformatf("slice %0d store rate %0d%% with new entries, below 50%%", slice, rate));
+      end
+    end
+    request_commit();
+    wait_commits();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2320,6 +2966,12 @@ module top_tb;
     pt_count = 0;
     pt_checked = 0;
     axi_accept_cycle = 0;
+    axi_hold = 0;
+    axi_reads_open = 0;
+    axi_addresses_open = 0;
+    axi_data_open = 0;
+    axi_read_stalled = 1'b0;
+    axi_write_stalled = 1'b0;
     cfg_enable = 1'b0;
     cfg_threshold = THRESHOLD_RESET;
     cfg_shadow_base = '0;
@@ -2392,6 +3044,7 @@ module top_tb;
       "reset_edge":  test_reset_edge();
       "csr":         test_csr();
       "random":      test_random();
+      "steering":    test_steering();
       "passthrough": test_passthrough();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
