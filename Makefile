@@ -38,10 +38,14 @@ trace-check:
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
-flow-slice: synth-slice floorplan-slice place-slice views-slice
+flow-slice:
+	$(MAKE) --no-print-directory -j 1 views-slice TOOL_CPUS=$(TOOL_CPUS)
 
+# The top's stages share one flow folder, so they run one after another.
 flow-top: flow-slice
-	$(MAKE) --no-print-directory synth-top floorplan-top place-top TOOL_CPUS=$(TOOL_CPUS)
+	$(MAKE) --no-print-directory synth-top TOOL_CPUS=$(TOOL_CPUS)
+	$(MAKE) --no-print-directory floorplan-top TOOL_CPUS=$(TOOL_CPUS)
+	$(MAKE) --no-print-directory place-top TOOL_CPUS=$(TOOL_CPUS)
 
 floorplan-checks:
 	python3 scripts/check_floorplan.py $(SLICE_PLACED)
