@@ -87,3 +87,51 @@ name      = ["pt_out*"]
 modes     = ["func"]
 output_ns = [0.0, 0.340]
 load_ff   = 18
+
+# ----------------------------------------------------------------------------
+# Port budgets in scan shift, the functional ones kept
+# ----------------------------------------------------------------------------
+[[timing.port]]
+name     = ["rst_n", "sreq_valid", "sreq_data*", "cfg_*"]
+modes    = ["shift"]
+input_ns = [0.0, 0.200]
+
+[[timing.port]]
+name      = ["sreq_credit", "cmt_*", "stat_*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.200]
+load_ff   = 4
+
+[[timing.port]]
+name     = ["scan_en", "scan_in*"]
+modes    = ["shift"]
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name      = ["scan_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.300]
+load_ff   = 8
+
+[[timing.port]]
+name     = ["media_credit"]
+modes    = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["media_valid", "media_cmd*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.400]
+load_ff   = 10
+
+[[timing.port]]
+name     = ["pt_in*"]
+modes    = ["shift"]
+input_ns = [0.0, 0.365]
+
+[[timing.port]]
+name      = ["pt_out*"]
+modes     = ["shift"]
+output_ns = [0.0, 0.340]
+load_ff   = 18
+
