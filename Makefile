@@ -25,7 +25,7 @@ all: flow-slice flow-top
 bench: bench-bonaire_slice bench-bonaire_top
 
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) \
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/$*.bench
 
 model-test:
