@@ -135,3 +135,12 @@ modes     = ["shift"]
 output_ns = [0.0, 0.340]
 load_ff   = 18
 
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["sreq_data[0]", "sreq_data[1]", "sreq_data[2]", "sreq_data[3]", "sreq_data[4]",
+          "sreq_data[5]", "sreq_data[12]", "sreq_data[13]", "sreq_data[14]"]
+reason = "the byte offset (address bits 5:0) is ignored, and the slice bits (14:12) were decoded by the spine, which sends a slice only its own pages"

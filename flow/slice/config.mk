@@ -64,7 +64,18 @@ export POST_RESIZE_TCL     = $(SLICE_FLOW_DIR)/resize.tcl
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
+export SLICE_CLOCK_SKEW    = 20
+export PRE_CTS_TCL         = $(SLICE_FLOW_DIR)/tree.tcl
+export CTS_ARGS            = -apply_ndr none -max_skew $(SLICE_CLOCK_SKEW)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(SLICE_FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN   = 10
 export SETUP_SLACK_MARGIN  = 0
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(SLICE_FLOW_DIR)/grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(SLICE_FLOW_DIR)/grt_check.tcl
+export POST_DETAIL_ROUTE_TCL = $(SLICE_FLOW_DIR)/route.tcl
+export POST_FINAL_REPORT_TCL = $(SLICE_FLOW_DIR)/clock_report.tcl

@@ -107,18 +107,21 @@ foreach name $media {
 # ----------------------------------------------------------------------------
 # Pass-through bus (north and south, M5)
 # ----------------------------------------------------------------------------
-# Each bit enters and leaves at the same x, on an M5 track clear of the straps.
-set clearance [expr {double([$layer_v getSpacing]) / $dbu + double([$layer_v getWidth]) / $dbu / 2.0}]
+# Each bit enters and leaves at the same x, on an M5 track clear of the straps
+# by the spacing of wide metal, or the pin placer moves one end of the bit.
 set straps {}
+set strap_width 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
       if {[$wire getTechLayer] ne $layer_v} continue
       lappend straps [list [expr {double([$wire xMin]) / $dbu}] [expr {double([$wire xMax]) / $dbu}]]
+      set strap_width [expr {max($strap_width, [$wire getDX])}]
     }
   }
 }
+set clearance [expr {double([$layer_v getSpacing $strap_width]) / $dbu + double([$layer_v getWidth]) / $dbu / 2.0}]
 
 set free {}
 foreach x [layer_tracks $block M5 x] {

@@ -1,5 +1,5 @@
 # ============================================================================
-# views.tcl : abstract and timing view of the placed slice
+# views.tcl : abstract and timing view of the routed slice
 # ============================================================================
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
@@ -16,10 +16,12 @@ foreach vt $::env(ASAP7_USE_VT) {
 }
 read_liberty $lib_dir/fakeram_256x128.lib
 
+# The port budgets count from the built tree, as in the flow after it.
 read_db $::env(VIEW_ODB)
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-source $platform_dir/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $::env(VIEW_SPEF)
 
 # The top supplies the real arrival at the clock pin, so the view carries none.
 set_clock_latency -source 0 [all_clocks]
