@@ -29,16 +29,18 @@ EQUIV_LEFS     := $(EQUIV_PLATFORM)/lef/asap7_tech_1x_201209.lef \
 # ----------------------------------------------------------------------------
 # Netlists
 # ----------------------------------------------------------------------------
-# The last stage that exists is checked: the placed layout with its scan
-# flops, else the synthesized netlist. Set EQUIV_SLICE_NETLIST or
+# The last stage that exists is checked: the routed layout, else the placed
+# one with its scan flops, else the synthesized netlist. Set EQUIV_SLICE_NETLIST or
 # EQUIV_TOP_NETLIST to check another one.
 EQUIV_SLICE_FILES   ?= $(EQUIV_ROOT)/rtl/bonaire_slice.f
-EQUIV_SLICE_LAST    := $(EQUIV_ROOT)/build/slice/placed/bonaire_slice.def \
+EQUIV_SLICE_LAST    := $(EQUIV_ROOT)/build/slice/final/bonaire_slice.def \
+                       $(EQUIV_ROOT)/build/slice/placed/bonaire_slice.def \
                        $(EQUIV_ROOT)/build/slice/synth/bonaire_slice.v
 EQUIV_SLICE_NETLIST ?= $(firstword $(wildcard $(EQUIV_SLICE_LAST)) $(lastword $(EQUIV_SLICE_LAST)))
 
 EQUIV_TOP_FILES     ?= $(EQUIV_ROOT)/rtl/bonaire_top.f
-EQUIV_TOP_LAST      := $(EQUIV_ROOT)/build/top/results/asap7/bonaire_top/base/3_place.def \
+EQUIV_TOP_LAST      := $(EQUIV_ROOT)/build/top/final/bonaire_top.def \
+                       $(EQUIV_ROOT)/build/top/results/asap7/bonaire_top/base/3_place.def \
                        $(EQUIV_ROOT)/build/top/synth/bonaire_top.v
 EQUIV_TOP_NETLIST   ?= $(firstword $(wildcard $(EQUIV_TOP_LAST)) $(lastword $(EQUIV_TOP_LAST)))
 
