@@ -52,9 +52,10 @@ def main():
             if not re.search(args.cell, fields[1]):
                 continue
             found += 1
-            # No power at all means no activity reached the macro, so nothing was measured.
-            tally.item(0.0 < total <= args.assumed, f"{level} {fields[0]} ({fields[1]}): {total:.3f} mW "
-                                                    f"(leakage {leakage:.3f} mW), assumed {args.assumed:g} mW")
+            # The drop limit assumes 3 mW per SRAM. Liberty's own figure counts in
+            # the drop run, so it must be at least that, or power has to be added.
+            tally.item(total >= args.assumed, f"{level} {fields[0]} ({fields[1]}): {total:.3f} mW "
+                                                    f"(leakage {leakage:.3f} mW), at least the {args.assumed:g} mW assumed")
         if not found:
             tally.item(False, f"{level}: no instance of a cell matching {args.cell} in {path}")
 

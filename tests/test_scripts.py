@@ -178,11 +178,13 @@ def test_flat_timing_reports_negative_setup_at_each_slice(tmp_path):
 # ----------------------------------------------------------------------------
 # SRAM power
 # ----------------------------------------------------------------------------
-def test_sram_power_over_the_assumption_or_zero_fails():
+def test_sram_power_under_the_assumption_or_zero_fails():
     result = run("sram_power.py", CASES / "sram_power_instances.tsv")
     assert result.returncode == 1
-    assert "ok    " in result.stdout and "g_way[0].u_way/u_sram.u_macro (fakeram_256x128): 2.530 mW" in result.stdout
-    assert "FAIL  " in result.stdout and "g_way[1].u_way/u_sram.u_macro (fakeram_256x128): 3.930 mW" in result.stdout
+    assert any(line.startswith("FAIL") and "g_way[0].u_way/u_sram.u_macro (fakeram_256x128): 2.530 mW" in line
+               for line in result.stdout.splitlines())
+    assert any(line.startswith("ok") and "g_way[1].u_way/u_sram.u_macro (fakeram_256x128): 3.930 mW" in line
+               for line in result.stdout.splitlines())
     assert "g_way[2].u_way/u_sram.u_macro (fakeram_256x128): 0.000 mW" in result.stdout
     assert "SDFHx1" not in result.stdout
     assert "1 passed, 2 failed" in result.stdout
