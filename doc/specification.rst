@@ -512,8 +512,11 @@ The plan estimated 0.136 um2 a cell. The first synthesis gives 0.151 um2 a
 cell, and 0.171 um2 after the scan swap. Placement gives 44,332 cells of
 7,013 um2 and 4,287 tap cells, 64.6% with the SRAMs counted.
 
-The outline is fixed at RTL freeze, which is still ahead. Until then the
-floorplan step derives it again from each synthesis.
+RTL freeze is declared at commit ``8dd158f``, the last commit that changed
+the RTL, after the slice's whole sign-off run passed on it. The outline of
+156.816 x 180.090 um is frozen with it. The floorplan step still derives an
+outline from each synthesis, reports it, and uses the frozen one. A later RTL
+change needs a reason from a report, a review finding or a failing test.
 
 8.2 Way-unit column
 -------------------

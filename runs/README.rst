@@ -95,3 +95,40 @@ which is positive. The runs are listed in this table.
      - 0.099
      - n/a
      - 2,663.8
+   * - Slice back end, first routed layout (shift mode without port
+       budgets)
+     - Bonaire-SRE slice back end
+     - sign-off timing
+     - +27.2
+     - 0
+     - +4.6
+     - 0
+     - 0
+     - not kept
+   * - Slice back end, second routed layout
+     - Bonaire-SRE slice back end
+     - sign-off timing
+     - n/a
+     - 0
+     - -2.3
+     - 0
+     - 0
+     - not kept
+   * - Slice back end, third routed layout (signed off)
+     - Bonaire-SRE slice back end
+     - whole sign-off, SIGNOFF PASS
+     - +19.9
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 7,641.8
+   * - Top back end, routed on the routed slice's views
+     - Bonaire-SRE top back end
+     - whole sign-off
+     - +9.1
+     - 0
+     - +8.5
+     - 0
+     - 9,216
+     - 3,785

@@ -34,6 +34,7 @@ export NUM_CORES           = 8
 # Floorplan
 # ----------------------------------------------------------------------------
 export SLICE_UTILIZATION   = 0.63
+export SLICE_OUTLINE       = 156.816 180.090
 export SLICE_CHANNEL       = 12.0
 export SLICE_COLUMN        = 20.0
 export SRAM_MASTER         = fakeram_256x128

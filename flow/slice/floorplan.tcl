@@ -62,6 +62,15 @@ set grid      [expr {double($step) / $dbu}]
 set width     [format %.3f [expr {ceil($width / $grid - 1e-6) * $grid}]]
 set height    [format %.3f $height]
 
+# The outline is frozen with the RTL. A new synthesis only reports how far
+# its own derivation has moved from it.
+if {[info exists ::env(SLICE_OUTLINE)]} {
+  lassign $::env(SLICE_OUTLINE) frozen_width frozen_height
+  puts "Slice outline derived: $width x $height um, frozen: $frozen_width x $frozen_height um"
+  set width  $frozen_width
+  set height $frozen_height
+}
+
 set ::env(DIE_AREA)  "0 0 $width $height"
 set ::env(CORE_AREA) "0 0 $width $height"
 

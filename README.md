@@ -8,45 +8,60 @@ back into the media. It is built in ASAP7 at 1.4 GHz as one hardened partition
 (`bonaire_slice`, one per DDR5 subchannel) placed eight times, mirrored in two
 columns around a spine (`bonaire_top`), with 64 SRAMs of 256 x 128 bits.
 
-![Placed top level: two columns of four slices around the spine](runs/top_placed.png)
+![Routed top level: two columns of four slices around the spine](runs/top_routed.png)
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size on the designed floorplan. Clock trees, routing, GDS and the whole
-sign-off runs are the next work (see Status).
+**The design is not signed off.** The partition `bonaire_slice` is signed off
+(SIGNOFF PASS). The top level is routed to GDS and meets setup and hold at
+sign-off, but its whole sign-off run fails, and the own clock check finds the
+insertion delay 3 ps over its limit. Every open item stands in
+`signoff/pending` with its figure.
 
 ## Targets and results
 
-The measured figures below come from the runs named in the last column, all at
-commit `8dd158f` or later. SRAM timing rests on the macro's typical-only view
-with a 10% derate, so every slack that crosses an SRAM is an estimate.
+The figures come from the runs named in the last column, at the commit that
+adds this table or the one before it. Every slack that crosses an SRAM rests on
+the macro's typical-only timing view with a 10% derate and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 714 ps at SS 0.63 V 100 C, 5% OCV | placed slice WNS +16 ps, placed top WNS +21.8 ps (ideal clocks) | `make place-slice`, `make place-top` |
-| Cells, whole design | about 315,000 | 317,507 synthesized (8 x 38,089 + 12,795) | `make synth-slice synth-top` |
-| Ways per slice | 4 to 12, planned 8 | 8 (nearest to 315,000 cells) | same |
+| Core clock, slice | 714 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +19.9 ps, hold +14.3 ps, SIGNOFF PASS | whole sign-off of the slice, `runs/signoff_slice.txt` |
+| Core clock, top | same | setup +9.1 ps, hold +8.5 ps | sign-off timing of the routed top, `runs/top_backend.rst` |
+| Cells, whole design | about 315,000 | 317,507 synthesized (8 x 38,089 + 12,795) | first synthesis, `runs/trial_synthesis.rst` |
+| Ways per slice | 4 to 12, planned 8 | 8, nearest to 315,000 cells | same |
 | SRAMs | 64 | 64 (8 per slice) | same |
 | Read rate, one slice | 100% | 100% (slice and top benches) | `make bench` |
 | Store rate, new line bit | 50% | 50% (slice and top benches) | `make bench` |
 | Slice port to media port | 7 cycles at most | 6 cycles | slice bench, run workload |
-| Partition starting utilization | 63% | 62.8% at the floorplan, 65.1% placed | `make place-slice` |
-| Partition outline | about 1.2:1 | 156.8 x 180.1 um (1.15:1) | `make floorplan-slice` |
-| Channels between partitions | 12 um at most | 11.86 to 11.91 um | `scripts/check_top_floorplan.py` |
+| Partition starting utilization | 63% | 62.8% at the floorplan, SRAMs counted | `scripts/check_utilization.py` |
+| Partition outline | about 1.2:1, fixed at RTL freeze | 156.816 x 180.090 um (1.15:1), frozen | `make floorplan-slice` |
+| Channels between partitions | 12 um at most | 11.86 to 11.91 um | `scripts/check_utilization.py` |
 | Die | | 383.7 x 790.6 um | `make floorplan-top` |
-| Pass-through registers | exactly one per partition | one per slice in RTL | top bench, run passthrough |
-| Insertion delay, skew | 650 ps, 120 ps across both levels | not measured yet (no clock tree) | |
-| Static IR drop | 1% slice, 2% top (3% in all) | not measured yet | |
-| SLVT share | 35% per level | not measured yet | |
-| Setup and hold, flat | clean in all eight contexts | not run yet (no routed layout) | |
+| Insertion delay, both levels | 650 ps at most | 653.1 ps at SS (u_slice1), 427 ps at FF | `scripts/clock_report.py` |
+| Skew, both levels | 120 ps at most | 35.1 ps at SS, 55.4 ps at FF | same |
+| Slice port registers | within 15 ps of the mean | 13.9 ps (SS), 10.8 ps (FF) | same |
+| Static IR drop | 1% slice, 2% top | slice 0.37% | whole sign-off of the slice |
+| SRAM power | 3 mW assumed | 3.93 to 3.97 mW each (Liberty), no power added | `scripts/sram_power.py` |
+| SLVT share | 35% per level | slice 8.0%, top 5.7% (placed) | `scripts/check_slvt_share.py` |
+| Pass-through registers | exactly one per partition | one on each of 1,728 bits | `scripts/check_pass_through.py` |
+| Mutants | 26 of 30 and 14 of 20 | slice 28 and 18, top 29 and 19 | `make bench` |
+| Coverage | 90% of lines and branches | passes at both levels | `make bench` |
+| Flat timing, eight contexts | clean | not run on both routed levels yet | `make flat-timing` |
 
 ## Status
 
-Closed at both levels: `signoff run --only lock,design,bench` and mutants
-(slice), the four-state reset check, equivalence of the placed netlists with
-the RTL, and the early sign-off of constraints and taps on the placed layouts.
-Coverage passes at the slice. Open: clock trees, routing, GDS, the whole
-sign-off runs, flat timing and the budget rework. Every open item stands in
-`signoff/pending`.
+RTL freeze is declared at commit `8dd158f`, the last commit that changed
+`rtl/`. The partition outline is frozen with it (`SLICE_OUTLINE` in
+`flow/slice/config.mk`). Later RTL changes need a reason from a report, a
+review finding or a failing test.
+
+Closed: the slice's whole sign-off (SIGNOFF PASS, figures in
+`runs/signoff.csv`); benches, mutants and coverage at both levels; the
+four-state reset check; equivalence of the routed slice and the routed top
+with their RTL; the early sign-off of both placed levels; the Murphi models.
+
+Open: the top's whole sign-off run, the insertion delay across both levels
+(3 ps over), flat timing with extracted parasitics across both levels and the
+rebudget that follows it. See `signoff/pending` and `runs/`.
 
 ## Building and testing
 
@@ -54,19 +69,20 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the benches and mutants through the sign-off command, the reference
-model's tests and its replay of every bench trace, the flow of both levels at
-full size as far as it goes, the floorplan checks, the early sign-off, the
+It runs the benches, mutants and coverage through the sign-off command, the
+reference model's tests and its replay of every bench trace, the flow of both
+levels at full size, the floorplan and own checks, the early sign-off, the
 equivalence checks and the four-state reset check. `make signoff` rebuilds
-every level from a clean checkout and runs the whole sign-off command on each.
-`make model` runs the Murphi models of the protocol and the slice pipeline
-(outside CI).
+every level from a clean checkout to GDS and runs the whole sign-off command on
+each, then the own checks. `make model` runs the Murphi models of the protocol
+and of the slice pipeline (outside CI, about four minutes).
 
 Required tools: the installed `signoff` command (sign-off of every level; only
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with the ASAP7
-platform, Verilator, Python 3 with pytest, and rumur for `make model`. The
-synthesis, layout, simulation and equivalence tools, their versions and the
-step each one runs are listed in [tools/README.rst](tools/README.rst).
+platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and rumur for
+`make model`. The synthesis, layout, simulation and equivalence tools, their
+versions and the step each one runs are listed in
+[tools/README.rst](tools/README.rst).
 
 ## Contents
 
@@ -81,5 +97,5 @@ step each one runs are listed in [tools/README.rst](tools/README.rst).
 | `signoff/` | Sign-off configurations, locked limits and the pending list |
 | `scripts/` | The project's own checks |
 | `doc/` | Specification, interface, design review and integration notes |
-| `runs/` | Run table, run records and layout pictures |
+| `runs/` | Run table, run records, sign-off excerpts and layout pictures |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools |
