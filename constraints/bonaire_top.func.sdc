@@ -113,8 +113,11 @@ set_false_path -from [get_clocks clk] -to [get_ports {s_axil_awready s_axil_wrea
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$csr_clock  0 [get_ports csr_rst_n]
+# The resets count from the clock source, not from the registers' mean
+# arrival, because the bound below ignores clock latency at its far end and
+# would else lose the whole tree's latency.
+set_input_delay -clock clk     0 [get_ports rst_n]
+set_input_delay -clock csr_clk 0 [get_ports csr_rst_n]
 
 set reset_ports [get_ports {rst_n csr_rst_n}]
 

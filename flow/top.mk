@@ -13,13 +13,14 @@ include $(TOP_ROOT)/tools/tools.mk
 # ----------------------------------------------------------------------------
 # Slice views
 # ----------------------------------------------------------------------------
-# synth-top copies the slice build's abstract and timing views, so that every
-# stage of one run sees the same ones.
+# synth-top copies the slice build's abstract, timing views and layout, so
+# that every stage of one run sees the same ones.
 TOP_SLICE_BUILD     = $(TOP_ROOT)/build/slice/views
 TOP_VIEWS           = $(TOP_BUILD)/slice_views
 TOP_SLICE_LEF      ?= $(TOP_VIEWS)/bonaire_slice.lef
 TOP_SLICE_SLOW_LIB ?= $(TOP_VIEWS)/bonaire_slice_slow.lib
 TOP_SLICE_FAST_LIB ?= $(TOP_VIEWS)/bonaire_slice_fast.lib
+TOP_SLICE_GDS      ?= $(TOP_VIEWS)/bonaire_slice.gds
 
 # ----------------------------------------------------------------------------
 # Layout flow
@@ -32,14 +33,14 @@ TOP_PLACED  = $(TOP_BUILD)/placed/bonaire_top.def
 
 # The flow takes the synthesized netlist as its own and redoes no synthesis.
 TOP_SETTINGS = TOP_SLICE_LEF="$(TOP_SLICE_LEF)" TOP_SLICE_SLOW_LIB="$(TOP_SLICE_SLOW_LIB)" \
-               TOP_SLICE_FAST_LIB="$(TOP_SLICE_FAST_LIB)" \
+               TOP_SLICE_FAST_LIB="$(TOP_SLICE_FAST_LIB)" TOP_SLICE_GDS="$(TOP_SLICE_GDS)" \
                -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 top_flow   = $(call pnr_flow,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_SETTINGS) $(1))
 top_report = $(call top_flow,run RUN_SCRIPT=$(TOP_ROOT)/flow/top/report_stage.tcl \
                TOP_STAGE=$(1) TOP_STAGE_SDC=$(2) RUN_LOG_NAME_STEM=top_$(1))
 
-.PHONY: synth-top synth-top-netlist floorplan-top place-top check-top image-top early-top clean-top
+.PHONY: synth-top synth-top-netlist floorplan-top place-top cts-top grt-top route-top final-top check-top image-top image-routed-top early-top clean-top
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -48,6 +49,8 @@ synth-top:
 	mkdir -p $(TOP_BUILD)/synth $(TOP_RESULTS) $(TOP_VIEWS)
 	cp $(TOP_SLICE_BUILD)/bonaire_slice.lef $(TOP_SLICE_BUILD)/bonaire_slice_slow.lib \
 	   $(TOP_SLICE_BUILD)/bonaire_slice_fast.lib $(TOP_VIEWS)/
+	cp $(TOP_ROOT)/build/slice/final/bonaire_slice.gds $(TOP_VIEWS)/
+	python3 $(TOP_ROOT)/flow/top/clip_obstructions.py $(TOP_VIEWS)/bonaire_slice.lef M5
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/top.mk synth-top-netlist
 
 synth-top-netlist:
@@ -55,7 +58,7 @@ synth-top-netlist:
 	  $(TOP_RTL) $(TOP_ROOT)/constraints/bonaire_top.func.sdc $(TOP_NETLIST) $(TOP_BUILD)/synth \
 	  "$(TOP_SLICE_SLOW_LIB)" "$(TOP_SLICE_LEF)",$(TOP_BUILD)/synth/synth.log)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
-	cp $(TOP_ROOT)/constraints/bonaire_top.func.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_ROOT)/constraints/bonaire_top.flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	rm -f $(TOP_RESULTS)/1_synth.*
 	$(call top_flow,synth)
 
@@ -77,6 +80,49 @@ place-top:
 	mkdir -p $(dir $(TOP_PLACED))
 	cp $(TOP_RESULTS)/3_place.def $(TOP_PLACED)
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/top.mk check-top image-top
+
+# ----------------------------------------------------------------------------
+# Clock tree: spine trunk, register trees, repair
+# ----------------------------------------------------------------------------
+cts-top:
+	$(call top_flow,clean_cts cts)
+	$(call top_report,4_cts,4_cts.sdc)
+
+# ----------------------------------------------------------------------------
+# Routing: global route judged before the detailed route
+# ----------------------------------------------------------------------------
+# Detailed routing starts only from a global route that the router takes as
+# routable, with setup and hold within TOP_GRT_SLACK (ps) of met.
+TOP_GRT_SLACK ?= -10
+
+grt-top:
+	$(call top_flow,clean_route grt)
+
+route-top:
+	python3 $(TOP_ROOT)/flow/top/judge_grt.py $(TOP_REPORTS)/5_grt_judge.txt $(TOP_GRT_SLACK)
+	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
+	$(call top_flow,route)
+
+# ----------------------------------------------------------------------------
+# Final DEF, netlist and merged GDS
+# ----------------------------------------------------------------------------
+# The flow writes the DEF and netlist before extraction, which drops the
+# router's patches.
+TOP_FINAL = $(TOP_BUILD)/final
+
+final-top:
+	$(call top_flow,clean_finish finish)
+	mkdir -p $(TOP_FINAL)
+	cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/bonaire_top.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/bonaire_top.v
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/bonaire_top.gds
+	python3 $(TOP_ROOT)/flow/top/check_chains.py $(TOP_FINAL)/bonaire_top.v
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/top.mk image-routed-top
+
+image-routed-top:
+	QT_QPA_PLATFORM=offscreen $(call top_flow,run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(TOP_ROOT)/flow/top/save_routed.tcl RUN_LOG_NAME_STEM=top_routed_image \
+	  TOP_IMAGE_DEF=$(TOP_FINAL)/bonaire_top.def TOP_IMAGE_PNG=$(TOP_ROOT)/runs/top_routed.png)
 
 check-top:
 	python3 $(TOP_ROOT)/scripts/check_top_floorplan.py $(TOP_PLACED) $(TOP_SLICE_LEF) $(TOP_CONFIG)

@@ -16,8 +16,9 @@ export PLATFORM        = asap7
 export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 
-export SDC_FILE = $(TOP_ROOT)/constraints/bonaire_top.func.sdc
-export TOP_SDC  = $(SDC_FILE)
+export TOP_CONSTRAINTS = $(TOP_ROOT)/constraints
+export SDC_FILE        = $(TOP_CONSTRAINTS)/bonaire_top.flow.sdc
+export TOP_SDC         = $(SDC_FILE)
 
 # Slice views, copied from the slice build by top.mk
 export ADDITIONAL_LEFS = $(TOP_SLICE_LEF)
@@ -31,6 +32,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_FAST_LIB)
 # Floorplan
 # ----------------------------------------------------------------------------
 export PRE_FLOORPLAN_TCL    = $(TOP_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL   = $(TOP_FLOW_DIR)/scan.tcl
 export MACRO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TOP_FLOW_DIR)/pins.tcl
 export TAPCELL_TCL          = $(TOP_FLOW_DIR)/tapcell.tcl
@@ -47,12 +49,34 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 # ----------------------------------------------------------------------------
 export PLACE_DENSITY   = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/resize.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair
 # ----------------------------------------------------------------------------
+# The tree builder works only below the register roots; the trunk to the
+# slices is built by PRE_CTS_TCL. Arrivals in ps.
+export TOP_SLICE_ARRIVAL      = 330
+export TOP_REGISTER_LEAD      = 0
+export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/tree.tcl
+export CTS_ARGS               = -clk_nets {clk_registers csr_clk_registers} -apply_ndr none -max_skew 20
+
 # Port budgets follow the built tree, so the SDC is read again after it.
+# Repair aims 10 ps past setup, which the global route and extraction
+# then take back in part.
+export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 10
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW_DIR)/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Routing and finish
+# ----------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_check.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_route.tcl
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW_DIR)/final.tcl
+
+# The GDS merge takes the routed slice's layout, copied by top.mk with its views.
+export ADDITIONAL_GDS = $(TOP_SLICE_GDS)

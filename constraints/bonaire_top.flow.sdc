@@ -1,0 +1,13 @@
+# ============================================================================
+# bonaire_top.flow.sdc : functional timing as the layout flow reads it
+# ============================================================================
+
+# The flow reads a copy of this file from its results, so the functional
+# constraints are found through the flow's settings.
+source $::env(TOP_CONSTRAINTS)/bonaire_top.func.sdc
+
+# The flow leaves scan_en free and times scan_in, so that the shift paths get
+# hold repair and scan_en a buffer tree. Sign-off's modes hold scan_en by
+# case analysis.
+unset_case_analysis [get_ports scan_en]
+unset_path_exceptions -from [get_ports {scan_in[*]}]
