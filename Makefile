@@ -46,6 +46,10 @@ flow-top: flow-slice
 	$(MAKE) --no-print-directory synth-top TOOL_CPUS=$(TOOL_CPUS)
 	$(MAKE) --no-print-directory floorplan-top TOOL_CPUS=$(TOOL_CPUS)
 	$(MAKE) --no-print-directory place-top TOOL_CPUS=$(TOOL_CPUS)
+	$(MAKE) --no-print-directory cts-top TOOL_CPUS=$(TOOL_CPUS)
+	$(MAKE) --no-print-directory grt-top TOOL_CPUS=$(TOOL_CPUS)
+	$(MAKE) --no-print-directory route-top TOOL_CPUS=$(TOOL_CPUS)
+	$(MAKE) --no-print-directory final-top TOOL_CPUS=$(TOOL_CPUS)
 
 floorplan-checks:
 	python3 scripts/check_floorplan.py $(SLICE_PLACED)

@@ -119,7 +119,9 @@ slice-def:
 # ----------------------------------------------------------------------------
 # Each corner's timing view is written in a session of its own, from an SDC
 # without the port drivers, whose cells would count into every arc. The
-# routed slice is read with the flow's extracted parasitics.
+# routed slice is read with the flow's extracted parasitics. The abstract's
+# M5 obstruction is cut to the outline, since the bloated one covers the
+# pass-through pins and the top could not reach them.
 views-slice: $(SLICE_FINAL)/bonaire_slice.gds flow/slice/views.tcl
 	mkdir -p $(SLICE_VIEWS)
 	grep -v '^set_driving_cell' $(SLICE_SDC) > $(SLICE_VIEWS)/bonaire_slice.views.sdc
@@ -129,6 +131,7 @@ views-slice: $(SLICE_FINAL)/bonaire_slice.gds flow/slice/views.tcl
 	    $(call pnr_script,flow/slice/views.tcl,$(SLICE_VIEWS)/$$corner.log) || exit 1; \
 	done
 	cp $(SLICE_FINAL)/bonaire_slice.def $(SLICE_VIEWS)/bonaire_slice.def
+	python3 flow/top/clip_obstructions.py $(SLICE_VIEWS)/bonaire_slice.lef M5
 
 # ----------------------------------------------------------------------------
 # Picture and early sign-off
