@@ -71,8 +71,14 @@ own-checks:
 	  --lib $(SLICE_VIEWS)/bonaire_slice_slow.lib
 
 own-checks-signoff: own-checks flat-timing
-	python3 scripts/clock_report.py
+	python3 scripts/clock_report.py --slice-def $(SLICE_FINAL)/bonaire_slice.def \
+	  --top-def build/top/final/bonaire_top.def \
+	  --slice-parasitics build/signoff/bonaire_slice/parasitics \
+	  --top-parasitics build/signoff/bonaire_top/parasitics
 	python3 scripts/sram_power.py
+	python3 scripts/scan_shift.py
+	python3 scripts/scan_shift.py --netlist build/top/final/bonaire_top.v --top bonaire_top \
+	  --chains 16-19 --black-box $(SLICE_FINAL)/bonaire_slice.v
 
 fourstate: fourstate-slice fourstate-top
 

@@ -196,3 +196,17 @@ def test_sram_power_fails_on_an_unknown_table_or_a_missing_run():
     assert "does not start with the columns" in result.stdout
     assert "FAIL  no_such_level: no power report" in result.stdout
     assert "0 passed, 2 failed" in result.stdout
+
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+def test_scan_shift_passes_good_chains_and_fails_broken_ones(tmp_path):
+    good = run("scan_shift.py", "--netlist", CASES / "scan_shift_good.v", "--top", "scan_toy",
+               "--build", tmp_path / "good")
+    assert good.returncode == 0
+    assert "2 passed, 0 failed" in good.stdout
+    bad = run("scan_shift.py", "--netlist", CASES / "scan_shift_bad.v", "--top", "scan_toy",
+              "--build", tmp_path / "bad")
+    assert bad.returncode == 1
+    assert "FAIL" in bad.stdout
