@@ -95,6 +95,7 @@ ci-bench:
 	$(MAKE) --no-print-directory trace-check
 
 ci-layout: flow-top
+	python3 scripts/check_route.py
 	$(MAKE) --no-print-directory floorplan-checks own-checks early equiv
 
 ci-quick: model-test fourstate

@@ -210,3 +210,35 @@ def test_scan_shift_passes_good_chains_and_fails_broken_ones(tmp_path):
               "--build", tmp_path / "bad")
     assert bad.returncode == 1
     assert "FAIL" in bad.stdout
+
+
+# ----------------------------------------------------------------------------
+# Router violations and final slack
+# ----------------------------------------------------------------------------
+def routed_level(folder, level, violations, setup, hold):
+    reports = folder / "reports/asap7" / level / "base"
+    logs = folder / "logs/asap7" / level / "base"
+    reports.mkdir(parents=True)
+    logs.mkdir(parents=True)
+    marker = "violation type: Short\n\tsrcs: net:a net:b\n"
+    (reports / "5_route_drc.rpt").write_text(marker * violations)
+    (logs / "6_report.json").write_text(
+        f'{{"finish__timing__setup__ws": {setup}, "finish__timing__hold__ws": {hold}}}')
+
+
+def test_route_check_fails_on_violations_and_negative_slack_unless_listed(tmp_path):
+    routed_level(tmp_path / "slice", "bonaire_slice", 0, 5.0, 3.0)
+    routed_level(tmp_path / "top", "bonaire_top", 2, -4.0, 1.0)
+    works = ("--work", f"bonaire_slice={tmp_path / 'slice'}", "--work", f"bonaire_top={tmp_path / 'top'}")
+    empty = tmp_path / "pending"
+    empty.write_text("")
+    result = run("check_route.py", "--pending", empty, *works)
+    assert result.returncode == 1
+    assert "FAIL  bonaire_top: 2 router violations" in result.stdout
+    assert "FAIL  bonaire_top: final setup slack -4.0 ps" in result.stdout
+    assert "4 passed, 2 failed" in result.stdout
+    listed = tmp_path / "listed"
+    listed.write_text("route_drc_bonaire_top    two shorts\nroute_setup_bonaire_top  4 ps\n")
+    result = run("check_route.py", "--pending", listed, *works)
+    assert result.returncode == 0
+    assert "open  bonaire_top: 2 router violations" in result.stdout
