@@ -22,6 +22,7 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "bonaire_slice"
 lef  = "build/slice/views/bonaire_slice.lef"
 gds  = "build/slice/final/bonaire_slice.gds"
+report = "build/signoff/bonaire_slice/report.json"
 lib  = { slow = "build/slice/views/bonaire_slice_slow.lib", fast = "build/slice/views/bonaire_slice_fast.lib", typical = "build/slice/views/bonaire_slice_typical.lib" }
 
 # ----------------------------------------------------------------------------
@@ -94,128 +95,128 @@ reason = "asserted asynchronously and released through the two-flop synchronizer
 # build/top/final/bonaire_top.def.
 [power]
 sources.VDD = [
-  ["M9", 15.88, 15.60], ["M9", 15.88, 21.60], ["M9", 15.88, 27.60], ["M9", 59.08, 15.60],
-  ["M9", 59.08, 21.60], ["M9", 59.08, 27.60], ["M9", 102.28, 15.60], ["M9", 102.28, 21.60],
-  ["M9", 102.28, 27.60], ["M9", 145.48, 15.60], ["M9", 145.48, 21.60], ["M9", 145.48, 27.60],
-  ["M9", 188.68, 15.60], ["M9", 188.68, 21.60], ["M9", 188.68, 27.60], ["M9", 231.88, 15.60],
-  ["M9", 231.88, 21.60], ["M9", 231.88, 27.60], ["M9", 275.08, 15.60], ["M9", 275.08, 21.60],
-  ["M9", 275.08, 27.60], ["M9", 318.28, 15.60], ["M9", 318.28, 21.60], ["M9", 318.28, 27.60],
-  ["M9", 361.48, 15.60], ["M9", 361.48, 21.60], ["M9", 361.48, 27.60], ["M9", 15.88, 58.80],
-  ["M9", 15.88, 64.80], ["M9", 15.88, 70.80], ["M9", 59.08, 58.80], ["M9", 59.08, 64.80],
-  ["M9", 59.08, 70.80], ["M9", 102.28, 58.80], ["M9", 102.28, 64.80], ["M9", 102.28, 70.80],
-  ["M9", 145.48, 58.80], ["M9", 145.48, 64.80], ["M9", 145.48, 70.80], ["M9", 188.68, 58.80],
-  ["M9", 188.68, 64.80], ["M9", 188.68, 70.80], ["M9", 231.88, 58.80], ["M9", 231.88, 64.80],
-  ["M9", 231.88, 70.80], ["M9", 275.08, 58.80], ["M9", 275.08, 64.80], ["M9", 275.08, 70.80],
-  ["M9", 318.28, 58.80], ["M9", 318.28, 64.80], ["M9", 318.28, 70.80], ["M9", 361.48, 58.80],
-  ["M9", 361.48, 64.80], ["M9", 361.48, 70.80], ["M9", 15.88, 102.00], ["M9", 15.88, 108.00],
-  ["M9", 15.88, 114.00], ["M9", 59.08, 102.00], ["M9", 59.08, 108.00], ["M9", 59.08, 114.00],
-  ["M9", 102.28, 102.00], ["M9", 102.28, 108.00], ["M9", 102.28, 114.00], ["M9", 145.48, 102.00],
-  ["M9", 145.48, 108.00], ["M9", 145.48, 114.00], ["M9", 188.68, 102.00], ["M9", 188.68, 108.00],
-  ["M9", 188.68, 114.00], ["M9", 231.88, 102.00], ["M9", 231.88, 108.00], ["M9", 231.88, 114.00],
-  ["M9", 275.08, 102.00], ["M9", 275.08, 108.00], ["M9", 275.08, 114.00], ["M9", 318.28, 102.00],
-  ["M9", 318.28, 108.00], ["M9", 318.28, 114.00], ["M9", 361.48, 102.00], ["M9", 361.48, 108.00],
-  ["M9", 361.48, 114.00], ["M9", 15.88, 145.20], ["M9", 15.88, 151.20], ["M9", 15.88, 157.20],
-  ["M9", 59.08, 145.20], ["M9", 59.08, 151.20], ["M9", 59.08, 157.20], ["M9", 102.28, 145.20],
-  ["M9", 102.28, 151.20], ["M9", 102.28, 157.20], ["M9", 145.48, 145.20], ["M9", 145.48, 151.20],
-  ["M9", 145.48, 157.20], ["M9", 188.68, 145.20], ["M9", 188.68, 151.20], ["M9", 188.68, 157.20],
-  ["M9", 231.88, 145.20], ["M9", 231.88, 151.20], ["M9", 231.88, 157.20], ["M9", 275.08, 145.20],
-  ["M9", 275.08, 151.20], ["M9", 275.08, 157.20], ["M9", 318.28, 145.20], ["M9", 318.28, 151.20],
-  ["M9", 318.28, 157.20], ["M9", 361.48, 145.20], ["M9", 361.48, 151.20], ["M9", 361.48, 157.20],
-  ["M9", 15.88, 188.40], ["M9", 15.88, 194.40], ["M9", 15.88, 200.40], ["M9", 59.08, 188.40],
-  ["M9", 59.08, 194.40], ["M9", 59.08, 200.40], ["M9", 102.28, 188.40], ["M9", 102.28, 194.40],
-  ["M9", 102.28, 200.40], ["M9", 145.48, 188.40], ["M9", 145.48, 194.40], ["M9", 145.48, 200.40],
-  ["M9", 188.68, 188.40], ["M9", 188.68, 194.40], ["M9", 188.68, 200.40], ["M9", 231.88, 188.40],
-  ["M9", 231.88, 194.40], ["M9", 231.88, 200.40], ["M9", 275.08, 188.40], ["M9", 275.08, 194.40],
-  ["M9", 275.08, 200.40], ["M9", 318.28, 188.40], ["M9", 318.28, 194.40], ["M9", 318.28, 200.40],
-  ["M9", 361.48, 188.40], ["M9", 361.48, 194.40], ["M9", 361.48, 200.40], ["M9", 15.88, 231.60],
-  ["M9", 15.88, 237.60], ["M9", 15.88, 243.60], ["M9", 59.08, 231.60], ["M9", 59.08, 237.60],
-  ["M9", 59.08, 243.60], ["M9", 102.28, 231.60], ["M9", 102.28, 237.60], ["M9", 102.28, 243.60],
-  ["M9", 145.48, 231.60], ["M9", 145.48, 237.60], ["M9", 145.48, 243.60], ["M9", 188.68, 231.60],
-  ["M9", 188.68, 237.60], ["M9", 188.68, 243.60], ["M9", 231.88, 231.60], ["M9", 231.88, 237.60],
-  ["M9", 231.88, 243.60], ["M9", 275.08, 231.60], ["M9", 275.08, 237.60], ["M9", 275.08, 243.60],
-  ["M9", 318.28, 231.60], ["M9", 318.28, 237.60], ["M9", 318.28, 243.60], ["M9", 361.48, 231.60],
-  ["M9", 361.48, 237.60], ["M9", 361.48, 243.60], ["M9", 15.88, 274.80], ["M9", 15.88, 280.80],
-  ["M9", 15.88, 286.80], ["M9", 59.08, 274.80], ["M9", 59.08, 280.80], ["M9", 59.08, 286.80],
-  ["M9", 102.28, 274.80], ["M9", 102.28, 280.80], ["M9", 102.28, 286.80], ["M9", 145.48, 274.80],
-  ["M9", 145.48, 280.80], ["M9", 145.48, 286.80], ["M9", 188.68, 274.80], ["M9", 188.68, 280.80],
-  ["M9", 188.68, 286.80], ["M9", 231.88, 274.80], ["M9", 231.88, 280.80], ["M9", 231.88, 286.80],
-  ["M9", 275.08, 274.80], ["M9", 275.08, 280.80], ["M9", 275.08, 286.80], ["M9", 318.28, 274.80],
-  ["M9", 318.28, 280.80], ["M9", 318.28, 286.80], ["M9", 361.48, 274.80], ["M9", 361.48, 280.80],
-  ["M9", 361.48, 286.80], ["M9", 15.88, 318.00], ["M9", 15.88, 324.00], ["M9", 15.88, 330.00],
-  ["M9", 59.08, 318.00], ["M9", 59.08, 324.00], ["M9", 59.08, 330.00], ["M9", 102.28, 318.00],
-  ["M9", 102.28, 324.00], ["M9", 102.28, 330.00], ["M9", 145.48, 318.00], ["M9", 145.48, 324.00],
-  ["M9", 145.48, 330.00], ["M9", 188.68, 318.00], ["M9", 188.68, 324.00], ["M9", 188.68, 330.00],
-  ["M9", 231.88, 318.00], ["M9", 231.88, 324.00], ["M9", 231.88, 330.00], ["M9", 275.08, 318.00],
-  ["M9", 275.08, 324.00], ["M9", 275.08, 330.00], ["M9", 318.28, 318.00], ["M9", 318.28, 324.00],
-  ["M9", 318.28, 330.00], ["M9", 361.48, 318.00], ["M9", 361.48, 324.00], ["M9", 361.48, 330.00],
-  ["M9", 15.88, 361.20], ["M9", 15.88, 367.20], ["M9", 15.88, 373.20], ["M9", 59.08, 361.20],
-  ["M9", 59.08, 367.20], ["M9", 59.08, 373.20], ["M9", 102.28, 361.20], ["M9", 102.28, 367.20],
-  ["M9", 102.28, 373.20], ["M9", 145.48, 361.20], ["M9", 145.48, 367.20], ["M9", 145.48, 373.20],
-  ["M9", 188.68, 361.20], ["M9", 188.68, 367.20], ["M9", 188.68, 373.20], ["M9", 231.88, 361.20],
-  ["M9", 231.88, 367.20], ["M9", 231.88, 373.20], ["M9", 275.08, 361.20], ["M9", 275.08, 367.20],
-  ["M9", 275.08, 373.20], ["M9", 318.28, 361.20], ["M9", 318.28, 367.20], ["M9", 318.28, 373.20],
-  ["M9", 361.48, 361.20], ["M9", 361.48, 367.20], ["M9", 361.48, 373.20], ["M9", 15.88, 404.40],
-  ["M9", 15.88, 410.40], ["M9", 15.88, 416.40], ["M9", 59.08, 404.40], ["M9", 59.08, 410.40],
-  ["M9", 59.08, 416.40], ["M9", 102.28, 404.40], ["M9", 102.28, 410.40], ["M9", 102.28, 416.40],
-  ["M9", 145.48, 404.40], ["M9", 145.48, 410.40], ["M9", 145.48, 416.40], ["M9", 188.68, 404.40],
-  ["M9", 188.68, 410.40], ["M9", 188.68, 416.40], ["M9", 231.88, 404.40], ["M9", 231.88, 410.40],
-  ["M9", 231.88, 416.40], ["M9", 275.08, 404.40], ["M9", 275.08, 410.40], ["M9", 275.08, 416.40],
-  ["M9", 318.28, 404.40], ["M9", 318.28, 410.40], ["M9", 318.28, 416.40], ["M9", 361.48, 404.40],
-  ["M9", 361.48, 410.40], ["M9", 361.48, 416.40], ["M9", 15.88, 447.60], ["M9", 15.88, 453.60],
-  ["M9", 15.88, 459.60], ["M9", 59.08, 447.60], ["M9", 59.08, 453.60], ["M9", 59.08, 459.60],
-  ["M9", 102.28, 447.60], ["M9", 102.28, 453.60], ["M9", 102.28, 459.60], ["M9", 145.48, 447.60],
-  ["M9", 145.48, 453.60], ["M9", 145.48, 459.60], ["M9", 188.68, 447.60], ["M9", 188.68, 453.60],
-  ["M9", 188.68, 459.60], ["M9", 231.88, 447.60], ["M9", 231.88, 453.60], ["M9", 231.88, 459.60],
-  ["M9", 275.08, 447.60], ["M9", 275.08, 453.60], ["M9", 275.08, 459.60], ["M9", 318.28, 447.60],
-  ["M9", 318.28, 453.60], ["M9", 318.28, 459.60], ["M9", 361.48, 447.60], ["M9", 361.48, 453.60],
-  ["M9", 361.48, 459.60], ["M9", 15.88, 490.80], ["M9", 15.88, 496.80], ["M9", 15.88, 502.80],
-  ["M9", 59.08, 490.80], ["M9", 59.08, 496.80], ["M9", 59.08, 502.80], ["M9", 102.28, 490.80],
-  ["M9", 102.28, 496.80], ["M9", 102.28, 502.80], ["M9", 145.48, 490.80], ["M9", 145.48, 496.80],
-  ["M9", 145.48, 502.80], ["M9", 188.68, 490.80], ["M9", 188.68, 496.80], ["M9", 188.68, 502.80],
-  ["M9", 231.88, 490.80], ["M9", 231.88, 496.80], ["M9", 231.88, 502.80], ["M9", 275.08, 490.80],
-  ["M9", 275.08, 496.80], ["M9", 275.08, 502.80], ["M9", 318.28, 490.80], ["M9", 318.28, 496.80],
-  ["M9", 318.28, 502.80], ["M9", 361.48, 490.80], ["M9", 361.48, 496.80], ["M9", 361.48, 502.80],
-  ["M9", 15.88, 534.00], ["M9", 15.88, 540.00], ["M9", 15.88, 546.00], ["M9", 59.08, 534.00],
-  ["M9", 59.08, 540.00], ["M9", 59.08, 546.00], ["M9", 102.28, 534.00], ["M9", 102.28, 540.00],
-  ["M9", 102.28, 546.00], ["M9", 145.48, 534.00], ["M9", 145.48, 540.00], ["M9", 145.48, 546.00],
-  ["M9", 188.68, 534.00], ["M9", 188.68, 540.00], ["M9", 188.68, 546.00], ["M9", 231.88, 534.00],
-  ["M9", 231.88, 540.00], ["M9", 231.88, 546.00], ["M9", 275.08, 534.00], ["M9", 275.08, 540.00],
-  ["M9", 275.08, 546.00], ["M9", 318.28, 534.00], ["M9", 318.28, 540.00], ["M9", 318.28, 546.00],
-  ["M9", 361.48, 534.00], ["M9", 361.48, 540.00], ["M9", 361.48, 546.00], ["M9", 15.88, 577.20],
-  ["M9", 15.88, 583.20], ["M9", 15.88, 589.20], ["M9", 59.08, 577.20], ["M9", 59.08, 583.20],
-  ["M9", 59.08, 589.20], ["M9", 102.28, 577.20], ["M9", 102.28, 583.20], ["M9", 102.28, 589.20],
-  ["M9", 145.48, 577.20], ["M9", 145.48, 583.20], ["M9", 145.48, 589.20], ["M9", 188.68, 577.20],
-  ["M9", 188.68, 583.20], ["M9", 188.68, 589.20], ["M9", 231.88, 577.20], ["M9", 231.88, 583.20],
-  ["M9", 231.88, 589.20], ["M9", 275.08, 577.20], ["M9", 275.08, 583.20], ["M9", 275.08, 589.20],
-  ["M9", 318.28, 577.20], ["M9", 318.28, 583.20], ["M9", 318.28, 589.20], ["M9", 361.48, 577.20],
-  ["M9", 361.48, 583.20], ["M9", 361.48, 589.20], ["M9", 15.88, 620.40], ["M9", 15.88, 626.40],
-  ["M9", 15.88, 632.40], ["M9", 59.08, 620.40], ["M9", 59.08, 626.40], ["M9", 59.08, 632.40],
-  ["M9", 102.28, 620.40], ["M9", 102.28, 626.40], ["M9", 102.28, 632.40], ["M9", 145.48, 620.40],
-  ["M9", 145.48, 626.40], ["M9", 145.48, 632.40], ["M9", 188.68, 620.40], ["M9", 188.68, 626.40],
-  ["M9", 188.68, 632.40], ["M9", 231.88, 620.40], ["M9", 231.88, 626.40], ["M9", 231.88, 632.40],
-  ["M9", 275.08, 620.40], ["M9", 275.08, 626.40], ["M9", 275.08, 632.40], ["M9", 318.28, 620.40],
-  ["M9", 318.28, 626.40], ["M9", 318.28, 632.40], ["M9", 361.48, 620.40], ["M9", 361.48, 626.40],
-  ["M9", 361.48, 632.40], ["M9", 15.88, 663.60], ["M9", 15.88, 669.60], ["M9", 15.88, 675.60],
-  ["M9", 59.08, 663.60], ["M9", 59.08, 669.60], ["M9", 59.08, 675.60], ["M9", 102.28, 663.60],
-  ["M9", 102.28, 669.60], ["M9", 102.28, 675.60], ["M9", 145.48, 663.60], ["M9", 145.48, 669.60],
-  ["M9", 145.48, 675.60], ["M9", 188.68, 663.60], ["M9", 188.68, 669.60], ["M9", 188.68, 675.60],
-  ["M9", 231.88, 663.60], ["M9", 231.88, 669.60], ["M9", 231.88, 675.60], ["M9", 275.08, 663.60],
-  ["M9", 275.08, 669.60], ["M9", 275.08, 675.60], ["M9", 318.28, 663.60], ["M9", 318.28, 669.60],
-  ["M9", 318.28, 675.60], ["M9", 361.48, 663.60], ["M9", 361.48, 669.60], ["M9", 361.48, 675.60],
-  ["M9", 15.88, 706.80], ["M9", 15.88, 712.80], ["M9", 15.88, 718.80], ["M9", 59.08, 706.80],
-  ["M9", 59.08, 712.80], ["M9", 59.08, 718.80], ["M9", 102.28, 706.80], ["M9", 102.28, 712.80],
-  ["M9", 102.28, 718.80], ["M9", 145.48, 706.80], ["M9", 145.48, 712.80], ["M9", 145.48, 718.80],
-  ["M9", 188.68, 706.80], ["M9", 188.68, 712.80], ["M9", 188.68, 718.80], ["M9", 231.88, 706.80],
-  ["M9", 231.88, 712.80], ["M9", 231.88, 718.80], ["M9", 275.08, 706.80], ["M9", 275.08, 712.80],
-  ["M9", 275.08, 718.80], ["M9", 318.28, 706.80], ["M9", 318.28, 712.80], ["M9", 318.28, 718.80],
-  ["M9", 361.48, 706.80], ["M9", 361.48, 712.80], ["M9", 361.48, 718.80], ["M9", 15.88, 750.00],
-  ["M9", 15.88, 756.00], ["M9", 15.88, 762.00], ["M9", 59.08, 750.00], ["M9", 59.08, 756.00],
-  ["M9", 59.08, 762.00], ["M9", 102.28, 750.00], ["M9", 102.28, 756.00], ["M9", 102.28, 762.00],
-  ["M9", 145.48, 750.00], ["M9", 145.48, 756.00], ["M9", 145.48, 762.00], ["M9", 188.68, 750.00],
-  ["M9", 188.68, 756.00], ["M9", 188.68, 762.00], ["M9", 231.88, 750.00], ["M9", 231.88, 756.00],
-  ["M9", 231.88, 762.00], ["M9", 275.08, 750.00], ["M9", 275.08, 756.00], ["M9", 275.08, 762.00],
-  ["M9", 318.28, 750.00], ["M9", 318.28, 756.00], ["M9", 318.28, 762.00], ["M9", 361.48, 750.00],
-  ["M9", 361.48, 756.00], ["M9", 361.48, 762.00],
+  ["M9", 10.48, 15.60], ["M9", 10.48, 21.60], ["M9", 10.48, 27.60], ["M9", 53.68, 15.60],
+  ["M9", 53.68, 21.60], ["M9", 53.68, 27.60], ["M9", 96.88, 15.60], ["M9", 96.88, 21.60],
+  ["M9", 96.88, 27.60], ["M9", 140.08, 15.60], ["M9", 140.08, 21.60], ["M9", 140.08, 27.60],
+  ["M9", 183.28, 15.60], ["M9", 183.28, 21.60], ["M9", 183.28, 27.60], ["M9", 226.48, 15.60],
+  ["M9", 226.48, 21.60], ["M9", 226.48, 27.60], ["M9", 269.68, 15.60], ["M9", 269.68, 21.60],
+  ["M9", 269.68, 27.60], ["M9", 312.88, 15.60], ["M9", 312.88, 21.60], ["M9", 312.88, 27.60],
+  ["M9", 356.08, 15.60], ["M9", 356.08, 21.60], ["M9", 356.08, 27.60], ["M9", 10.48, 58.80],
+  ["M9", 10.48, 64.80], ["M9", 10.48, 70.80], ["M9", 53.68, 58.80], ["M9", 53.68, 64.80],
+  ["M9", 53.68, 70.80], ["M9", 96.88, 58.80], ["M9", 96.88, 64.80], ["M9", 96.88, 70.80],
+  ["M9", 140.08, 58.80], ["M9", 140.08, 64.80], ["M9", 140.08, 70.80], ["M9", 183.28, 58.80],
+  ["M9", 183.28, 64.80], ["M9", 183.28, 70.80], ["M9", 226.48, 58.80], ["M9", 226.48, 64.80],
+  ["M9", 226.48, 70.80], ["M9", 269.68, 58.80], ["M9", 269.68, 64.80], ["M9", 269.68, 70.80],
+  ["M9", 312.88, 58.80], ["M9", 312.88, 64.80], ["M9", 312.88, 70.80], ["M9", 356.08, 58.80],
+  ["M9", 356.08, 64.80], ["M9", 356.08, 70.80], ["M9", 10.48, 102.00], ["M9", 10.48, 108.00],
+  ["M9", 10.48, 114.00], ["M9", 53.68, 102.00], ["M9", 53.68, 108.00], ["M9", 53.68, 114.00],
+  ["M9", 96.88, 102.00], ["M9", 96.88, 108.00], ["M9", 96.88, 114.00], ["M9", 140.08, 102.00],
+  ["M9", 140.08, 108.00], ["M9", 140.08, 114.00], ["M9", 183.28, 102.00], ["M9", 183.28, 108.00],
+  ["M9", 183.28, 114.00], ["M9", 226.48, 102.00], ["M9", 226.48, 108.00], ["M9", 226.48, 114.00],
+  ["M9", 269.68, 102.00], ["M9", 269.68, 108.00], ["M9", 269.68, 114.00], ["M9", 312.88, 102.00],
+  ["M9", 312.88, 108.00], ["M9", 312.88, 114.00], ["M9", 356.08, 102.00], ["M9", 356.08, 108.00],
+  ["M9", 356.08, 114.00], ["M9", 10.48, 145.20], ["M9", 10.48, 151.20], ["M9", 10.48, 157.20],
+  ["M9", 53.68, 145.20], ["M9", 53.68, 151.20], ["M9", 53.68, 157.20], ["M9", 96.88, 145.20],
+  ["M9", 96.88, 151.20], ["M9", 96.88, 157.20], ["M9", 140.08, 145.20], ["M9", 140.08, 151.20],
+  ["M9", 140.08, 157.20], ["M9", 183.28, 145.20], ["M9", 183.28, 151.20], ["M9", 183.28, 157.20],
+  ["M9", 226.48, 145.20], ["M9", 226.48, 151.20], ["M9", 226.48, 157.20], ["M9", 269.68, 145.20],
+  ["M9", 269.68, 151.20], ["M9", 269.68, 157.20], ["M9", 312.88, 145.20], ["M9", 312.88, 151.20],
+  ["M9", 312.88, 157.20], ["M9", 356.08, 145.20], ["M9", 356.08, 151.20], ["M9", 356.08, 157.20],
+  ["M9", 10.48, 188.40], ["M9", 10.48, 194.40], ["M9", 10.48, 200.40], ["M9", 53.68, 188.40],
+  ["M9", 53.68, 194.40], ["M9", 53.68, 200.40], ["M9", 96.88, 188.40], ["M9", 96.88, 194.40],
+  ["M9", 96.88, 200.40], ["M9", 140.08, 188.40], ["M9", 140.08, 194.40], ["M9", 140.08, 200.40],
+  ["M9", 183.28, 188.40], ["M9", 183.28, 194.40], ["M9", 183.28, 200.40], ["M9", 226.48, 188.40],
+  ["M9", 226.48, 194.40], ["M9", 226.48, 200.40], ["M9", 269.68, 188.40], ["M9", 269.68, 194.40],
+  ["M9", 269.68, 200.40], ["M9", 312.88, 188.40], ["M9", 312.88, 194.40], ["M9", 312.88, 200.40],
+  ["M9", 356.08, 188.40], ["M9", 356.08, 194.40], ["M9", 356.08, 200.40], ["M9", 10.48, 231.60],
+  ["M9", 10.48, 237.60], ["M9", 10.48, 243.60], ["M9", 53.68, 231.60], ["M9", 53.68, 237.60],
+  ["M9", 53.68, 243.60], ["M9", 96.88, 231.60], ["M9", 96.88, 237.60], ["M9", 96.88, 243.60],
+  ["M9", 140.08, 231.60], ["M9", 140.08, 237.60], ["M9", 140.08, 243.60], ["M9", 183.28, 231.60],
+  ["M9", 183.28, 237.60], ["M9", 183.28, 243.60], ["M9", 226.48, 231.60], ["M9", 226.48, 237.60],
+  ["M9", 226.48, 243.60], ["M9", 269.68, 231.60], ["M9", 269.68, 237.60], ["M9", 269.68, 243.60],
+  ["M9", 312.88, 231.60], ["M9", 312.88, 237.60], ["M9", 312.88, 243.60], ["M9", 356.08, 231.60],
+  ["M9", 356.08, 237.60], ["M9", 356.08, 243.60], ["M9", 10.48, 274.80], ["M9", 10.48, 280.80],
+  ["M9", 10.48, 286.80], ["M9", 53.68, 274.80], ["M9", 53.68, 280.80], ["M9", 53.68, 286.80],
+  ["M9", 96.88, 274.80], ["M9", 96.88, 280.80], ["M9", 96.88, 286.80], ["M9", 140.08, 274.80],
+  ["M9", 140.08, 280.80], ["M9", 140.08, 286.80], ["M9", 183.28, 274.80], ["M9", 183.28, 280.80],
+  ["M9", 183.28, 286.80], ["M9", 226.48, 274.80], ["M9", 226.48, 280.80], ["M9", 226.48, 286.80],
+  ["M9", 269.68, 274.80], ["M9", 269.68, 280.80], ["M9", 269.68, 286.80], ["M9", 312.88, 274.80],
+  ["M9", 312.88, 280.80], ["M9", 312.88, 286.80], ["M9", 356.08, 274.80], ["M9", 356.08, 280.80],
+  ["M9", 356.08, 286.80], ["M9", 10.48, 318.00], ["M9", 10.48, 324.00], ["M9", 10.48, 330.00],
+  ["M9", 53.68, 318.00], ["M9", 53.68, 324.00], ["M9", 53.68, 330.00], ["M9", 96.88, 318.00],
+  ["M9", 96.88, 324.00], ["M9", 96.88, 330.00], ["M9", 140.08, 318.00], ["M9", 140.08, 324.00],
+  ["M9", 140.08, 330.00], ["M9", 183.28, 318.00], ["M9", 183.28, 324.00], ["M9", 183.28, 330.00],
+  ["M9", 226.48, 318.00], ["M9", 226.48, 324.00], ["M9", 226.48, 330.00], ["M9", 269.68, 318.00],
+  ["M9", 269.68, 324.00], ["M9", 269.68, 330.00], ["M9", 312.88, 318.00], ["M9", 312.88, 324.00],
+  ["M9", 312.88, 330.00], ["M9", 356.08, 318.00], ["M9", 356.08, 324.00], ["M9", 356.08, 330.00],
+  ["M9", 10.48, 361.20], ["M9", 10.48, 367.20], ["M9", 10.48, 373.20], ["M9", 53.68, 361.20],
+  ["M9", 53.68, 367.20], ["M9", 53.68, 373.20], ["M9", 96.88, 361.20], ["M9", 96.88, 367.20],
+  ["M9", 96.88, 373.20], ["M9", 140.08, 361.20], ["M9", 140.08, 367.20], ["M9", 140.08, 373.20],
+  ["M9", 183.28, 361.20], ["M9", 183.28, 367.20], ["M9", 183.28, 373.20], ["M9", 226.48, 361.20],
+  ["M9", 226.48, 367.20], ["M9", 226.48, 373.20], ["M9", 269.68, 361.20], ["M9", 269.68, 367.20],
+  ["M9", 269.68, 373.20], ["M9", 312.88, 361.20], ["M9", 312.88, 367.20], ["M9", 312.88, 373.20],
+  ["M9", 356.08, 361.20], ["M9", 356.08, 367.20], ["M9", 356.08, 373.20], ["M9", 10.48, 404.40],
+  ["M9", 10.48, 410.40], ["M9", 10.48, 416.40], ["M9", 53.68, 404.40], ["M9", 53.68, 410.40],
+  ["M9", 53.68, 416.40], ["M9", 96.88, 404.40], ["M9", 96.88, 410.40], ["M9", 96.88, 416.40],
+  ["M9", 140.08, 404.40], ["M9", 140.08, 410.40], ["M9", 140.08, 416.40], ["M9", 183.28, 404.40],
+  ["M9", 183.28, 410.40], ["M9", 183.28, 416.40], ["M9", 226.48, 404.40], ["M9", 226.48, 410.40],
+  ["M9", 226.48, 416.40], ["M9", 269.68, 404.40], ["M9", 269.68, 410.40], ["M9", 269.68, 416.40],
+  ["M9", 312.88, 404.40], ["M9", 312.88, 410.40], ["M9", 312.88, 416.40], ["M9", 356.08, 404.40],
+  ["M9", 356.08, 410.40], ["M9", 356.08, 416.40], ["M9", 10.48, 447.60], ["M9", 10.48, 453.60],
+  ["M9", 10.48, 459.60], ["M9", 53.68, 447.60], ["M9", 53.68, 453.60], ["M9", 53.68, 459.60],
+  ["M9", 96.88, 447.60], ["M9", 96.88, 453.60], ["M9", 96.88, 459.60], ["M9", 140.08, 447.60],
+  ["M9", 140.08, 453.60], ["M9", 140.08, 459.60], ["M9", 183.28, 447.60], ["M9", 183.28, 453.60],
+  ["M9", 183.28, 459.60], ["M9", 226.48, 447.60], ["M9", 226.48, 453.60], ["M9", 226.48, 459.60],
+  ["M9", 269.68, 447.60], ["M9", 269.68, 453.60], ["M9", 269.68, 459.60], ["M9", 312.88, 447.60],
+  ["M9", 312.88, 453.60], ["M9", 312.88, 459.60], ["M9", 356.08, 447.60], ["M9", 356.08, 453.60],
+  ["M9", 356.08, 459.60], ["M9", 10.48, 490.80], ["M9", 10.48, 496.80], ["M9", 10.48, 502.80],
+  ["M9", 53.68, 490.80], ["M9", 53.68, 496.80], ["M9", 53.68, 502.80], ["M9", 96.88, 490.80],
+  ["M9", 96.88, 496.80], ["M9", 96.88, 502.80], ["M9", 140.08, 490.80], ["M9", 140.08, 496.80],
+  ["M9", 140.08, 502.80], ["M9", 183.28, 490.80], ["M9", 183.28, 496.80], ["M9", 183.28, 502.80],
+  ["M9", 226.48, 490.80], ["M9", 226.48, 496.80], ["M9", 226.48, 502.80], ["M9", 269.68, 490.80],
+  ["M9", 269.68, 496.80], ["M9", 269.68, 502.80], ["M9", 312.88, 490.80], ["M9", 312.88, 496.80],
+  ["M9", 312.88, 502.80], ["M9", 356.08, 490.80], ["M9", 356.08, 496.80], ["M9", 356.08, 502.80],
+  ["M9", 10.48, 534.00], ["M9", 10.48, 540.00], ["M9", 10.48, 546.00], ["M9", 53.68, 534.00],
+  ["M9", 53.68, 540.00], ["M9", 53.68, 546.00], ["M9", 96.88, 534.00], ["M9", 96.88, 540.00],
+  ["M9", 96.88, 546.00], ["M9", 140.08, 534.00], ["M9", 140.08, 540.00], ["M9", 140.08, 546.00],
+  ["M9", 183.28, 534.00], ["M9", 183.28, 540.00], ["M9", 183.28, 546.00], ["M9", 226.48, 534.00],
+  ["M9", 226.48, 540.00], ["M9", 226.48, 546.00], ["M9", 269.68, 534.00], ["M9", 269.68, 540.00],
+  ["M9", 269.68, 546.00], ["M9", 312.88, 534.00], ["M9", 312.88, 540.00], ["M9", 312.88, 546.00],
+  ["M9", 356.08, 534.00], ["M9", 356.08, 540.00], ["M9", 356.08, 546.00], ["M9", 10.48, 577.20],
+  ["M9", 10.48, 583.20], ["M9", 10.48, 589.20], ["M9", 53.68, 577.20], ["M9", 53.68, 583.20],
+  ["M9", 53.68, 589.20], ["M9", 96.88, 577.20], ["M9", 96.88, 583.20], ["M9", 96.88, 589.20],
+  ["M9", 140.08, 577.20], ["M9", 140.08, 583.20], ["M9", 140.08, 589.20], ["M9", 183.28, 577.20],
+  ["M9", 183.28, 583.20], ["M9", 183.28, 589.20], ["M9", 226.48, 577.20], ["M9", 226.48, 583.20],
+  ["M9", 226.48, 589.20], ["M9", 269.68, 577.20], ["M9", 269.68, 583.20], ["M9", 269.68, 589.20],
+  ["M9", 312.88, 577.20], ["M9", 312.88, 583.20], ["M9", 312.88, 589.20], ["M9", 356.08, 577.20],
+  ["M9", 356.08, 583.20], ["M9", 356.08, 589.20], ["M9", 10.48, 620.40], ["M9", 10.48, 626.40],
+  ["M9", 10.48, 632.40], ["M9", 53.68, 620.40], ["M9", 53.68, 626.40], ["M9", 53.68, 632.40],
+  ["M9", 96.88, 620.40], ["M9", 96.88, 626.40], ["M9", 96.88, 632.40], ["M9", 140.08, 620.40],
+  ["M9", 140.08, 626.40], ["M9", 140.08, 632.40], ["M9", 183.28, 620.40], ["M9", 183.28, 626.40],
+  ["M9", 183.28, 632.40], ["M9", 226.48, 620.40], ["M9", 226.48, 626.40], ["M9", 226.48, 632.40],
+  ["M9", 269.68, 620.40], ["M9", 269.68, 626.40], ["M9", 269.68, 632.40], ["M9", 312.88, 620.40],
+  ["M9", 312.88, 626.40], ["M9", 312.88, 632.40], ["M9", 356.08, 620.40], ["M9", 356.08, 626.40],
+  ["M9", 356.08, 632.40], ["M9", 10.48, 663.60], ["M9", 10.48, 669.60], ["M9", 10.48, 675.60],
+  ["M9", 53.68, 663.60], ["M9", 53.68, 669.60], ["M9", 53.68, 675.60], ["M9", 96.88, 663.60],
+  ["M9", 96.88, 669.60], ["M9", 96.88, 675.60], ["M9", 140.08, 663.60], ["M9", 140.08, 669.60],
+  ["M9", 140.08, 675.60], ["M9", 183.28, 663.60], ["M9", 183.28, 669.60], ["M9", 183.28, 675.60],
+  ["M9", 226.48, 663.60], ["M9", 226.48, 669.60], ["M9", 226.48, 675.60], ["M9", 269.68, 663.60],
+  ["M9", 269.68, 669.60], ["M9", 269.68, 675.60], ["M9", 312.88, 663.60], ["M9", 312.88, 669.60],
+  ["M9", 312.88, 675.60], ["M9", 356.08, 663.60], ["M9", 356.08, 669.60], ["M9", 356.08, 675.60],
+  ["M9", 10.48, 706.80], ["M9", 10.48, 712.80], ["M9", 10.48, 718.80], ["M9", 53.68, 706.80],
+  ["M9", 53.68, 712.80], ["M9", 53.68, 718.80], ["M9", 96.88, 706.80], ["M9", 96.88, 712.80],
+  ["M9", 96.88, 718.80], ["M9", 140.08, 706.80], ["M9", 140.08, 712.80], ["M9", 140.08, 718.80],
+  ["M9", 183.28, 706.80], ["M9", 183.28, 712.80], ["M9", 183.28, 718.80], ["M9", 226.48, 706.80],
+  ["M9", 226.48, 712.80], ["M9", 226.48, 718.80], ["M9", 269.68, 706.80], ["M9", 269.68, 712.80],
+  ["M9", 269.68, 718.80], ["M9", 312.88, 706.80], ["M9", 312.88, 712.80], ["M9", 312.88, 718.80],
+  ["M9", 356.08, 706.80], ["M9", 356.08, 712.80], ["M9", 356.08, 718.80], ["M9", 10.48, 750.00],
+  ["M9", 10.48, 756.00], ["M9", 10.48, 762.00], ["M9", 53.68, 750.00], ["M9", 53.68, 756.00],
+  ["M9", 53.68, 762.00], ["M9", 96.88, 750.00], ["M9", 96.88, 756.00], ["M9", 96.88, 762.00],
+  ["M9", 140.08, 750.00], ["M9", 140.08, 756.00], ["M9", 140.08, 762.00], ["M9", 183.28, 750.00],
+  ["M9", 183.28, 756.00], ["M9", 183.28, 762.00], ["M9", 226.48, 750.00], ["M9", 226.48, 756.00],
+  ["M9", 226.48, 762.00], ["M9", 269.68, 750.00], ["M9", 269.68, 756.00], ["M9", 269.68, 762.00],
+  ["M9", 312.88, 750.00], ["M9", 312.88, 756.00], ["M9", 312.88, 762.00], ["M9", 356.08, 750.00],
+  ["M9", 356.08, 756.00], ["M9", 356.08, 762.00],
 ]
 sources.VSS = [
   ["M9", 5.08, 37.20], ["M9", 5.08, 43.20], ["M9", 5.08, 49.20], ["M9", 48.28, 37.20],

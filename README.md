@@ -43,6 +43,7 @@ the macro's typical-only timing view with a 10% derate and is an estimate.
 | SRAM power | 3 mW assumed | 3.93 to 3.97 mW each (Liberty), no power added | `scripts/sram_power.py` |
 | SLVT share | 35% per level | slice 8.0%, top 5.7% (placed) | `scripts/check_slvt_share.py` |
 | Pass-through registers | exactly one per partition | one on each of 1,728 bits | `scripts/check_pass_through.py` |
+| Scan chains | 16 per partition, 4 at the top, shift at 100 MHz | 16 slice chains of 639 and 640 flops and top chains 16 to 19 shift a pattern end to end | `scripts/scan_shift.py` |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 and 18, top 29 and 19 | `make bench` |
 | Coverage | 90% of lines and branches | passes at both levels | `make bench` |
 | Flat timing, eight contexts | clean | not run on both routed levels yet | `make flat-timing` |
@@ -56,8 +57,8 @@ review finding or a failing test.
 
 Closed: the slice's whole sign-off (SIGNOFF PASS, figures in
 `runs/signoff.csv`); benches, mutants and coverage at both levels; the
-four-state reset check; equivalence of the routed slice and the routed top
-with their RTL; the early sign-off of both placed levels; the Murphi models.
+four-state reset check; the scan shift simulation of every chain; equivalence
+of the routed slice and the routed top with their RTL; the early sign-off of both placed levels; the Murphi models.
 
 Open: the top's whole sign-off run, the insertion delay across both levels
 (3 ps over), flat timing with extracted parasitics across both levels and the
@@ -71,7 +72,8 @@ The test command, which CI runs, is
 
 It runs the benches, mutants and coverage through the sign-off command, the
 reference model's tests and its replay of every bench trace, the flow of both
-levels at full size, the floorplan and own checks, the early sign-off, the
+levels at full size to GDS, the check of router violations and final slack,
+the floorplan and own checks, the early sign-off, the
 equivalence checks and the four-state reset check. `make signoff` rebuilds
 every level from a clean checkout to GDS and runs the whole sign-off command on
 each, then the own checks. `make model` runs the Murphi models of the protocol
