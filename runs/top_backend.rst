@@ -31,12 +31,13 @@ Target            Steps
                   the slice's, scan chains traced, ``runs/top_routed.png``
 ================  ==========================================================
 
-The runs recorded here were made between the placement of record and the
-whole sign-off run of section 6. Each fault below was found by a run of the
-sign-off's timing checks on the routed top, fixed in the flow or the
-constraints, and the flow was run again from the stage that the fix touched.
-The views of the routed slice changed once during this work (04:09), and the
-top was then built again from synthesis.
+Each fault below was found by a run of the sign-off's checks on the routed
+top, fixed in the flow, the constraints or the configuration, and the flow was
+run again from the stage that the fix touched. The views of the routed slice
+changed once during this work (04:09), and the top was then built again from
+synthesis. The slice's abstract changed once more (05:33), in its M5
+obstruction alone, which the top's flow had already cut the same way
+(section 4.6).
 
 2 Scan
 ======
@@ -80,26 +81,36 @@ which the tree builder builds their tree. Delay pads (BUFx4) stand between
 root and tree and bring the mean arrival at the top's registers to the mean
 arrival at the slices' own registers, which is the arrival at the slice's
 clock pin plus the insertion delay that its view gives. The pads are added on
-placement estimates, added again on the first global route, where the branch
-of the north strip came 25 ps ahead of the spine's and takes a pad of its
-own, and trimmed by threshold voltage on the extracted wires after the
-detailed route, which changes no wire. The arrivals at the slow corner are
-given in this table.
+placement estimates, added again on the first global route, where a branch
+that runs 10 ps or more ahead of its siblings takes a pad of its own, and
+trimmed by threshold voltage on the extracted wires after the detailed
+route, which changes no wire.
 
-=========================  ===============  ===============  ===============
-Point                      After the tree   Global route     Detailed route
-                           (ps)             (ps)             (ps)
-=========================  ===============  ===============  ===============
-Slice clock pins, mean     326.9            332.7            326.9
-Slice clock pins, spread   1.2              7.8              6.3
-Slices' registers, mean    590.0            594.0            586.6
-clk registers, mean        592.0            595.0            586.8
-clk registers, spread      8.6              18.7             22.8
-csr_clk registers, mean    594.1            593.2            585.7
-=========================  ===============  ===============  ===============
+Sign-off's extraction gives each trunk segment 5 to 10% more capacitance than
+the router's, which put the slice clock pins 20 ps later at SS than the flow
+read them. The trunk therefore aims at 310 ps in the flow's terms
+(``TOP_TRUNK_LAG`` in ``flow/top/config.mk``). The arrivals at the slow corner
+are given in this table, the last column on sign-off's extraction.
 
-Sign-off's extraction reads the trunk slower than the router's does, so at
-sign-off the slice pins arrive a few ps later than this table gives.
+=========================  ========  ========  ========  ========
+Point                      Tree      Global    Detailed  Sign-off
+                           (ps)      route     route     (ps)
+                                     (ps)      (ps)
+=========================  ========  ========  ========  ========
+Slice clock pins, mean     308.3     316.2     309.1     326.7
+Slice clock pins, spread   1.1       4.9       5.0       8.2
+Slices' registers, mean    571.3     577.4     568.9     586.4
+clk registers, mean        572.7     579.3     568.0     580.0
+clk registers, spread      6.3       23.6      21.3      24.9
+csr_clk registers, mean    574.1     569.0     569.8     575.3
+=========================  ========  ========  ========  ========
+
+At sign-off the top's registers sit 6 ps ahead of the slices' registers. The
+project's clock report (``scripts/clock_report.py``) on sign-off's extraction
+of both levels passes all 44 of its items: at SS the slice clock pins arrive
+late at 345.2 to 353.8 ps, the latest slice register at 627.8 ps and the
+latest top register at 632.4 ps, under the 650 ps allowed, with 37.9 ps of
+skew across both levels.
 
 4 Failing paths, diagnosis and fixes
 ====================================
@@ -141,16 +152,15 @@ The trunk buffers are now named ``NAME_buffer`` and the pads' nets
 -------------------------------------------------------------
 
 With the trunk extracted, hold into ``u_slice1/media_credit`` failed at FF by
-8.9 ps, then by 4.6 ps, where the flow read +10 ps. Two causes were found.
-The trunk's east-west legs were on a wide rule (0.16 um on M6), which
-sign-off extracts at the resistance of the least width: 815 ohm against the
-router's 299 ohm on each row net, which put the slices 27 ps later at FF. And
-the port budgets count from the register nearest the mean arrival, which the
-flow had chosen on placement estimates.
-
-The trunk now keeps the least width at twice the spacing, the constraints are
-read again after each balancing, and the repair after the detailed route aims
-for 10 ps of hold and setup.
+8.9 ps, then by 4.6 ps, where the flow read +10 ps. The trunk's east-west legs
+were on a wide rule (0.16 um on M6), which sign-off extracts at the
+resistance of the least width: 815 ohm against the router's 299 ohm on each
+row net. And the port budgets count from the register nearest the mean
+arrival, which the flow had chosen on placement estimates. The trunk now
+keeps the least width at twice the spacing, the constraints are read again
+after each balancing, and the repair after the detailed route aims for 10 ps
+of hold and setup. The remaining difference in capacitance is taken up by the
+trunk's aim (section 3).
 
 4.4 Port buffers
 ----------------
@@ -175,35 +185,49 @@ still get hold repair.
 ------------------
 
 The slice's M5 supply straps end 23 nm past its outline, and its abstract
-bloats every layer's obstruction to the bounding box of all its shapes. The
-obstruction then covers the M5 pins of the pass-through bus on the north and
-south edges.
+bloated every layer's obstruction to the bounding box of all its shapes. The
+obstruction then covered the M5 pins of the pass-through bus on the north
+and south edges.
 
 ::
 
    [ERROR DRT-0073] No access point for u_slice6/pt_in[0] (bonaire_slice).
    9216 pins have none
 
-The flow clips the M5 obstruction of its run-time copy of the abstract to the
-outline (``flow/top/clip_obstructions.py``). Sign-off reads the abstract as
-shipped, and its routing check finds a short at every pass-through pin. This
-needs a slice abstract whose obstructions leave its pins free.
+The flow cuts the M5 obstruction of its run-time copy of the abstract to the
+outline (``flow/top/clip_obstructions.py``), and keeps the other layers'
+bloated obstruction, which keeps the top's wires clear of the slices. The
+first whole sign-off run read the abstract as it was shipped then and found
+a short at every pass-through pin (9,216). The slice's abstract is now
+written with the same cut, the copy is equal to it, and the routing check
+passes.
 
-::
+4.7 Static drop
+---------------
 
-   fail rules/Short/M5: 9216 in .../routing/violations.txt: _04425_ and
-        inst:u_slice5 at 374.988 392.053 um, ...
+The first whole run read 2.24% on VDD and 2.46% on VSS against the top's 2%,
+from bumps 43.2 um apart on each rail. Most of it lay along the thin M9. The
+changes to the grid and their drops are listed in this table.
 
-An earlier build clipped every layer, and the routing check found 86 more
-spacing faults on M5 and M6 along the slices' north edges. Those layers now
-keep the bloated obstruction, and the faults are gone.
+==============================================  ==========  ==========
+Grid                                            VDD (%)     VSS (%)
+==============================================  ==========  ==========
+M8 and M9 1.6 um every 21.6 um, M5 every 10.8   2.24        2.46
+M8 and M9 1.6 um every 10.8 um                  2.02        pass
+M8 and M9 2.0 um every 10.8 um                  2.14        2.06
+M5 every 5.4 um as well                         1.89        1.69
+==============================================  ==========  ==========
+
+At the third step the worst point moved to a tree buffer beside the north
+east corner of slice 0, 8 um along the rails from the nearest M5 strap, which
+the denser M5 straps mend.
 
 5 Results
 =========
 
 The figures of the build of record are given in this table. WNS and TNS are
-setup at SS, hold the worst hold slack at FF, both on the flow's parasitics of
-the stage (placement estimates, global route, the router's extraction), and
+setup at SS, hold the worst hold slack at FF, on the flow's parasitics of the
+stage (placement estimates, global route, the router's extraction), and
 sign-off's own in the last row. Area is the standard-cell area of the top
 without the slices and taps. Overflow is that of the final global route and
 DRC the router's violation count.
@@ -213,48 +237,47 @@ Stage                      WNS (ps)  TNS (ps)   Hold      Overflow  DRC     Area
                                                 (ps)
 =========================  ========  =========  ========  ========  ======  ==========
 Synthesis                  -339.4    n/a        n/a       n/a       n/a     2,016.8
-Floorplan                  -25.3     -255.7     -6.9      n/a       n/a     2,034
-Global placement           -94.5     -535.0     5.7       n/a       n/a     n/a
-Setup repair               +17.5     0          5.7       n/a       n/a     n/a
-Detailed placement         +8.8      0          5.6       n/a       n/a     3,507
-Clock tree and repair      -7.9      -15.7      10.0      n/a       n/a     3,999
-Global route and repair    -5.0      -9.4       9.9       0         n/a     4,483
-Detailed route and repair  -5.1      -9.5       14.6      0         0       4,604
-Sign-off, extracted        +9.1      0          8.5       n/a       9,216   3,785
+Floorplan                  -10.5     -91.1      -6.9      n/a       n/a     2,030
+Global placement           -30.5     -516.4     8.0       n/a       n/a     n/a
+Setup repair               +27.7     0          8.0       n/a       n/a     n/a
+Detailed placement         +21.4     0          7.7       n/a       n/a     3,514
+Clock tree and repair      -9.9      -23.7      10.0      n/a       n/a     4,038
+Global route and repair    -5.6      -10.6      10.7      0         n/a     4,690
+Detailed route and repair  -7.5      -16.0      13.3      0         0       4,729
+Sign-off, extracted        +7.3      0          13.1      n/a       n/a     n/a
 =========================  ========  =========  ========  ========  ======  ==========
 
-The sign-off DRC figure is that of its routing check, every one a short at a
-slice pin (section 4.6). The final top holds 31,901 instances besides
-fillers, among them 10,047 hold buffers, 4,396 scan flops, 2,747 port
-buffers, 280 tree buffers and 34 delay pads. Most hold buffers sit on the
-input ports: their budget counts from the mean arrival at registers that the
-tree reaches after about 590 ps, and 5% derates on that uncommon path take
-about 50 ps of hold at FF.
+The flow's extraction reads setup about 15 ps worse than sign-off's on the
+same layout. The final top holds 33,317 instances besides fillers, among them
+11,327 hold buffers, 4,396 scan flops, 2,552 port buffers, 392 tree buffers
+and 32 delay pads. Most hold buffers sit on the input ports: their budget
+counts from the mean arrival at registers that the tree reaches after about
+580 ps, and the 5% derates on that path take about 50 ps of hold at FF.
 
 6 Sign-off
 ==========
 
 The run ``signoff run signoff/bonaire_top.toml --only
 slack,electrical,clocks,sdc,constrained,exceptions -j 7 --out
-build/signoff/top_timing`` was made on each routed layout. On the layout of
-record slack, electrical, parasitics, clocks, constrained and exceptions pass,
-and sdc passes once the scan entry of section 4.5 is in. The whole run is
-reported in ``runs/signoff_top.txt``.
+build/signoff/top_timing`` was made on each routed layout, and the checks
+that a change touched were run again on the layout of record. The two whole
+runs and the checks between them are excerpted in ``runs/signoff_top.txt``.
 
 The configuration took these additions: a ``[[timing.port]]`` entry for
 ``scan_in`` in functional mode (section 4.5), ``[[allow]]`` entries for the
 constant AXI4-Lite response outputs and for seven unread inputs, a reset
 ``[[crossing]]`` for ``rst_n`` and ``csr_rst_n``, and ``[power]`` sources at
-bumps on M9, written by ``flow/top/bump_sources.py``. No limit was changed.
+bumps on M9, written by ``flow/top/bump_sources.py`` from the final DEF. No
+limit was changed.
 
 7 Failed or unchecked
 =====================
 
-The routing check fails on the slice abstract (section 4.6) until the slice
-writes one that leaves its pins free; the top must then be built again with
-it. Setup at sign-off holds by 9 ps and hold by 8.5 ps, and the flow's own
-extraction reads setup 14 ps worse than sign-off, so a slice view with slower
-ports can break either. Flat timing across both levels has not been run, and
-the top is timed by the slice's views as given. Metal fill is not added: the
-platform has no fill rules, and sign-off's density rules are not asked for.
-The kit has no antenna rules, so antenna repair has nothing to act on.
+Setup at sign-off holds by 7.3 ps and hold by 13.1 ps, and the flow's own
+extraction reads setup 15 ps worse than sign-off, so a slice view with slower
+ports can break either. The trunk's aim of 20 ps under the plan rests on the
+difference between the two extractions on this layout, and is measured only
+after the detailed route. Flat timing across both levels has not been run,
+and the top is timed by the slice's views as given. Metal fill is not added:
+the platform has no fill rules, and sign-off's density rules are not asked
+for. The kit has no antenna rules, so antenna repair has nothing to act on.

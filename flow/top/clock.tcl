@@ -284,11 +284,12 @@ proc clock::level {net_name depth scene} {
   }
 }
 
-# The slices' clock pins at their planned arrival, then both register trees
-# at the mean arrival of the slices' own registers plus the lead. Every
+# The slices' clock pins at their planned arrival less the trunk's lag at
+# sign-off, then both register trees at the mean arrival of the slices' own
+# registers plus the lead. Every
 # fourth register stands for its tree while pads are set.
 proc clock::balance {} {
-  pad clk_trunk_0_buffer/A [get_pins u_slice*/clk] $::env(TOP_SLICE_ARRIVAL) slow clk_trunk
+  pad clk_trunk_0_buffer/A [get_pins u_slice*/clk] [expr {$::env(TOP_SLICE_ARRIVAL) - $::env(TOP_TRUNK_LAG)}] slow clk_trunk
   set target [expr {[slice_registers slow] + $::env(TOP_REGISTER_LEAD)}]
   foreach root {clk_registers csr_clk_registers} {
     set input [tree_input $root]

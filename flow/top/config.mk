@@ -56,8 +56,12 @@ export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/resize.tcl
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 # The tree builder works only below the register roots; the trunk to the
-# slices is built by PRE_CTS_TCL. Arrivals in ps.
+# slices is built by PRE_CTS_TCL. Arrivals in ps. Sign-off's extraction gives
+# each trunk segment 5 to 10% more capacitance than the router's does, which
+# puts the slice clock pins 20 ps later at SS, so the trunk aims that much
+# under the plan's arrival.
 export TOP_SLICE_ARRIVAL      = 330
+export TOP_TRUNK_LAG          = 20
 export TOP_REGISTER_LEAD      = 0
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/tree.tcl
 export CTS_ARGS               = -clk_nets {clk_registers csr_clk_registers} -apply_ndr none -max_skew 20

@@ -148,7 +148,7 @@ detailed_placement
 
 set_propagated_clock [all_clocks]
 set slice_pins [get_pins u_slice*/clk]
-clock::pad clk_trunk_0_buffer/A $slice_pins $::env(TOP_SLICE_ARRIVAL) slow clk_trunk
+clock::pad clk_trunk_0_buffer/A $slice_pins [expr {$::env(TOP_SLICE_ARRIVAL) - $::env(TOP_TRUNK_LAG)}] slow clk_trunk
 foreach inst $::trunk_cells {
   if {[[[$inst findITerm Y] getNet] getName] ni {clk_registers csr_clk_registers}} {
     set_dont_touch [get_cells [$inst getName]]
