@@ -14,9 +14,10 @@ FLAT_TIMING   := taskset -c $(CHECK_CPUS) python3 scripts/flat_timing.py \
 
 .PHONY: flat-timing flat-timing-estimate
 
-# Both levels from their sign-off runs, with extracted parasitics
+# Both levels from their sign-off runs, with extracted parasitics, in both modes
 flat-timing:
 	$(FLAT_TIMING) --out build/checks/flat
+	$(FLAT_TIMING) --sdc constraints/bonaire_top.shift.sdc --out build/checks/flat_shift
 
 # Placed layouts with parasitics estimated from placement
 flat-timing-estimate:
