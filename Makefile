@@ -14,7 +14,7 @@ SIGNOFF_JOBS ?= 3
 LEVELS       := bonaire_slice bonaire_top
 
 .PHONY: all ci ci-bench ci-layout ci-quick own-checks own-checks-signoff test bench mutants model-test trace-check flow-slice flow-top \
-        floorplan-checks early equiv fourstate signoff clean
+        floorplan-checks early equiv fourstate budget-record signoff clean
 
 all: flow-slice flow-top
 
@@ -81,6 +81,15 @@ own-checks-signoff: own-checks flat-timing
 	  --chains 16-19 --black-box $(SLICE_FINAL)/bonaire_slice.v
 
 fourstate: fourstate-slice fourstate-top
+
+# One version of the slice's port budget with its flat slack, from the flat
+# timing of both signed-off levels: make budget-record BUDGET_VERSION=N
+BUDGET_VERSION ?= 1
+BUDGET_COMMIT  ?= $(shell git rev-parse --short HEAD)
+budget-record:
+	python3 scripts/budget_record.py --version $(BUDGET_VERSION) --sdc constraints/bonaire_slice.func.sdc \
+	  --commit $(BUDGET_COMMIT) --flat func=build/checks/flat --flat shift=build/checks/flat_shift \
+	  --scan-only shift --out runs/budget_v$(BUDGET_VERSION)
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -242,3 +242,44 @@ def test_route_check_fails_on_violations_and_negative_slack_unless_listed(tmp_pa
     result = run("check_route.py", "--pending", listed, *works)
     assert result.returncode == 0
     assert "open  bonaire_top: 2 router violations" in result.stdout
+
+
+# ----------------------------------------------------------------------------
+# Budget record
+# ----------------------------------------------------------------------------
+def budget_record(tmp_path, sdc, *folders):
+    return run("budget_record.py", "--version", "9", "--sdc", CASES / "budget_record" / sdc, "--commit", "abc1234",
+               *[argument for mode, folder in folders for argument in ("--flat", f"{mode}={CASES / 'budget_record' / folder}")],
+               "--out", tmp_path / "budget")
+
+
+def test_budget_record_writes_the_table_and_the_worst_per_group(tmp_path):
+    result = budget_record(tmp_path, "budget.sdc", ("func", "good"))
+    assert result.returncode == 0, result.stdout
+    assert "ok    func hold at FF: worst +5.0 ps over 64 timed ports" in result.stdout
+    rst = (tmp_path / "budget.rst").read_text()
+    assert "pass-through inputs   input      365          pass-through input reason" in rst
+    assert "pass-through outputs  output     340          n/a" in rst
+    assert "scan enable           n/a     n/a" in rst
+    rows = (tmp_path / "budget.tsv").read_text().splitlines()
+    assert rows[0].startswith("# written by scripts/budget_record.py: budget version 9 at commit abc1234")
+    assert "func\tu_slice2\tpt_out[7]\toutput\t20.0\t13.0\t20.0\t13.0" in rows
+
+
+def test_budget_record_fails_on_negative_slack(tmp_path):
+    result = budget_record(tmp_path, "budget.sdc", ("func", "negative"))
+    assert result.returncode == 1
+    assert "FAIL  func hold at FF: 1 ports negative, worst -3.5 ps at u_slice5/pt_in[7]" in result.stdout
+    assert "FAIL  func hold at SS: 1 ports negative" in result.stdout
+
+
+def test_budget_record_fails_on_bad_inputs(tmp_path):
+    result = budget_record(tmp_path, "budget.sdc", ("func", "bad_header"))
+    assert result.returncode == 1
+    assert "FAIL  func: " in result.stdout and "header" in result.stdout
+    result = budget_record(tmp_path, "no_pass_out.sdc", ("func", "good"))
+    assert result.returncode == 1
+    assert "no 'set pass_out' for the pass-through outputs" in result.stdout
+    result = budget_record(tmp_path, "budget.sdc", ("func", "missing"))
+    assert result.returncode == 1
+    assert "No such file" in result.stdout
