@@ -1,13 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
-# budget_record.py : one version of the slice port budget with its flat slack
+# budget_record.py : slice port budget with its flat slack
 # ============================================================================
-# Reads the slice's functional SDC for the budget values, and the tables that
-# scripts/flat_timing.py wrote for each mode, and writes
-#   NAME.tsv  every slice port in every context, both modes and corners
-#   NAME.rst  the budget and the worst flat slack of each port group per context
-# It fails on a missing or unparsed input, a context or group without ports,
-# and on negative flat slack, which a budget version must not leave.
 
 import argparse
 import re
