@@ -17,7 +17,8 @@ FLAT_TIMING   := taskset -c $(CHECK_CPUS) python3 scripts/flat_timing.py \
 # Both levels from their sign-off runs, with extracted parasitics, in both modes
 flat-timing:
 	$(FLAT_TIMING) --out build/checks/flat
-	$(FLAT_TIMING) --sdc constraints/bonaire_top.shift.sdc --out build/checks/flat_shift
+	$(FLAT_TIMING) --sdc constraints/bonaire_top.shift.sdc --slice-sdc constraints/bonaire_slice.shift.sdc \
+	  --out build/checks/flat_shift
 
 # Placed layouts with parasitics estimated from placement
 flat-timing-estimate:
