@@ -73,6 +73,27 @@ def matches(port, pattern):
     return fnmatch(port, pattern)
 
 
+def read_alone(path):
+    """port -> setup slack at SS of the slice alone, from alone_timing.tcl."""
+    lines = Path(path).read_text().splitlines()
+    if not lines or lines[0].split("\t") != ["port", "direction", "setup_ps", "hold_ps"]:
+        raise ValueError(f"{path}: no header")
+    table = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        if len(fields) != 4:
+            raise ValueError(f"{path}: line {number} has {len(fields)} fields")
+        try:
+            table[fields[0]] = None if fields[2] == "-" else float(fields[2])
+        except ValueError:
+            raise ValueError(f"{path}: line {number}: '{fields[2]}' is no number") from None
+    return table
+
+
+def family(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
 def group_of(port):
     for name, patterns, _, _ in GROUPS:
         if any(matches(port, pattern) for pattern in patterns):
@@ -122,6 +143,7 @@ def main():
         return tally.close()
 
     modes = {}
+    alone = {}
     sources = {}
     for entry in args.flat:
         mode, _, folder = entry.partition("=")
@@ -131,6 +153,7 @@ def main():
         path = Path(folder) / "flat_slack.tsv"
         try:
             modes[mode] = read_flat(path)
+            alone[mode] = read_alone(Path(folder) / "alone_slow.tsv")
             if mode in args.scan_only:
                 modes[mode] = {key: value for key, value in modes[mode].items() if group_of(key[1]) in SCAN_GROUPS}
             sources[mode] = Path(path).read_text().splitlines()[0].lstrip("# ")
@@ -202,6 +225,30 @@ def main():
                 tally.item(False, f"{mode} {what}: {len(negative)} ports negative, worst {value:+.1f} ps at {context}/{port}")
             else:
                 tally.item(True, f"{mode} {what}: worst {min(timed):+.1f} ps over {len(timed)} timed ports")
+    # Outside delay that flat timing used: the budget, less what flat slack
+    # gains over the slice alone at the same port
+    for mode, table in modes.items():
+        used = {}
+        for (context, port), (_, values) in table.items():
+            name = group_of(port)
+            flat, own = values["setup_slow_ps"], alone[mode].get(port)
+            if flat is None or own is None:
+                continue
+            variable = next(entry[3] for entry in GROUPS if entry[0] == name)
+            used.setdefault((name, family(port)), []).append((budget[variable][0] + own - flat, context, port, own))
+        if not used:
+            tally.item(False, f"{mode}: no port timed both flat and alone")
+            continue
+        rows = []
+        for (name, base), entries in sorted(used.items(), key=lambda item: [entry[0] for entry in GROUPS].index(item[0][0])):
+            most, least = max(entries), min(entries)
+            variable = next(entry[3] for entry in GROUPS if entry[0] == name)
+            rows.append([base, f"{budget[variable][0]:.0f}", f"{most[0]:.0f}", most[2] if most[2] != base else "",
+                         most[1].replace("u_", ""), f"{least[0]:.0f}", f"{min(entry[3] for entry in entries):+.1f}"])
+        lines += [f"Outside delay used in {mode} mode at SS (ps): the budget less the slack that flat timing gains",
+                  "over the slice alone at the same port, most and least over every bit and context, with the",
+                  "slice's own worst slack on the budget:", ""]
+        lines += grid(["Ports", "Budget", "Most", "Bit", "Context", "Least", "Alone"], rows) + [""]
     out.with_suffix(".rst").write_text("\n".join(lines))
     print(f"wrote {out.with_suffix('.tsv')} and {out.with_suffix('.rst')}")
     return tally.close()

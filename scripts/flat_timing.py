@@ -69,6 +69,8 @@ def main():
     parser.add_argument("--slice-def", default=str(ROOT / "build/slice/placed/bonaire_slice.def"))
     parser.add_argument("--views", default=str(ROOT / "build/slice/views"), help="the slice's LEF and Liberty views")
     parser.add_argument("--sdc", default=str(ROOT / "constraints/bonaire_top.func.sdc"))
+    parser.add_argument("--slice-sdc", default=str(ROOT / "constraints/bonaire_slice.func.sdc"),
+                        help="the slice's own SDC of the same mode, for its port slack alone")
     parser.add_argument("--corners", nargs="+", default=["slow", "fast"], choices=list(KIT_CORNERS))
     parser.add_argument("--tool", default="sta -no_splash -exit", help="timer command, given the script last")
     parser.add_argument("--layout-tool", default="openroad -no_splash -threads 4 -exit",
@@ -88,7 +90,7 @@ def main():
                 "lef": str(views / "bonaire_slice.lef"), "lib": str(views / "bonaire_slice_slow.lib")}}
 
     # Inputs
-    needed = [args.sdc]
+    needed = [args.sdc, args.slice_sdc]
     for name, level in levels.items():
         if name in args.estimate:
             needed += [level["def"], level["lef"], level["lib"]]
@@ -145,6 +147,17 @@ def main():
             tables[corner] = read_slack(out)
         except ValueError as error:
             tally.item(False, f"{corner}: {error}")
+            continue
+
+        # The slice alone on its own budget, which flat slack is set against
+        alone = folder / f"alone_{corner}.tsv"
+        error = run(args.tool, "alone_timing.tcl", {
+            "ALONE_LIBS": " ".join(kit_libraries(corner)), "ALONE_NETLIST": str(netlists["bonaire_slice"]),
+            "ALONE_DESIGN": "bonaire_slice", "ALONE_SPEF": str(parasitics["bonaire_slice"][corner]),
+            "ALONE_SDC": args.slice_sdc, "ALONE_CLOCK_PORTS": " ".join(CLOCK_PORTS), "ALONE_OUT": str(alone)},
+            folder / f"alone_{corner}.log", "ALONE_TIMING")
+        if error:
+            tally.item(False, f"{corner} slice alone: {error}")
 
     # Table of every port in every context
     if tables:

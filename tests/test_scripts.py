@@ -166,13 +166,17 @@ def test_flat_timing_reports_negative_setup_at_each_slice(tmp_path):
     assert shutil.which("sta"), "sta is not installed"
     result = run("flat_timing.py", "--top-signoff", CASES / "flat_timing" / "top",
                  "--slice-signoff", CASES / "flat_timing" / "slice", "--sdc", CASES / "flat_timing" / "top.sdc",
-                 "--corners", "slow", "--out", tmp_path)
+                 "--slice-sdc", CASES / "flat_timing" / "slice.sdc", "--corners", "slow", "--out", tmp_path)
     assert result.returncode == 1, result.stdout
     for index in range(8):
         assert f"FAIL  slow u_slice{index}: setup -138.9 ps at d_in, hold +62.6 ps at q_out (2 ports" in result.stdout
     table = (tmp_path / "flat_slack.tsv").read_text().splitlines()
     assert table[1] == "context\tport\tdirection\tsetup_slow_ps\thold_slow_ps"
     assert "u_slice3\tq_out\toutput\t-50.7\t62.6" in table
+    alone = (tmp_path / "alone_slow.tsv").read_text().splitlines()
+    assert alone[0] == "port\tdirection\tsetup_ps\thold_ps"
+    assert [row.split("\t")[:2] for row in alone[1:]] == [["d_in", "input"], ["q_out", "output"]]
+    assert float(alone[1].split("\t")[2]) < -100
 
 
 # ----------------------------------------------------------------------------
@@ -261,6 +265,7 @@ def test_budget_record_writes_the_table_and_the_worst_per_group(tmp_path):
     assert "pass-through inputs   input      365          pass-through input reason" in rst
     assert "pass-through outputs  output     340          n/a" in rst
     assert "scan enable           n/a     n/a" in rst
+    assert "pt_in         365     362   pt_in[7]      slice0   355    +14.0" in rst
     rows = (tmp_path / "budget.tsv").read_text().splitlines()
     assert rows[0].startswith("# written by scripts/budget_record.py: budget version 9 at commit abc1234")
     assert "func\tu_slice2\tpt_out[7]\toutput\t20.0\t13.0\t20.0\t13.0" in rows
@@ -283,3 +288,6 @@ def test_budget_record_fails_on_bad_inputs(tmp_path):
     result = budget_record(tmp_path, "budget.sdc", ("func", "missing"))
     assert result.returncode == 1
     assert "No such file" in result.stdout
+    result = budget_record(tmp_path, "budget.sdc", ("func", "no_alone"))
+    assert result.returncode == 1
+    assert "alone_slow.tsv" in result.stdout
