@@ -699,7 +699,12 @@ again.
 
 After the first full build, flat timing with extracted parasitics rebudgets
 each port once. Both budgets are recorded with their flat slack per port in
-each of the eight placements.
+each of the eight placements. Budget version 1 is the first constraint set
+described above. Its flat slack is positive at every port in every placement,
+at SS and FF and in both modes (Bonaire-SRE flat timing, budget version 1),
+but the outside delay that flat timing measures departs from it at the spine
+ports (up to 399 ps against 200), the media command outputs (472 against
+400) and the pass-through outputs of slices 3 and 7 (432 against 340).
 
 8.8 Request queue
 -----------------

@@ -132,3 +132,23 @@ which is positive. The runs are listed in this table.
      - 0
      - 9,216
      - 3,785
+   * - Top back end, trunk aimed 20 ps under the plan, denser M5, M8
+       and M9 straps (commit ``e7c6a9d``)
+     - Bonaire-SRE top back end
+     - whole sign-off
+     - +7.3
+     - 0
+     - +13.1
+     - 0
+     - 0
+     - 4,729
+   * - Flat timing of both routed levels in eight contexts, budget
+       version 1 (commit ``e7c6a9d``)
+     - Bonaire-SRE flat timing, budget version 1
+     - flat timing
+     - +16.5
+     - 0
+     - +13.1
+     - n/a
+     - n/a
+     - n/a

@@ -110,7 +110,7 @@ def main():
             netlists[level["design"]] = level["signoff"] / "layout" / "final.v"
             parasitics[level["design"]] = {corner: level["signoff"] / "parasitics" / f"{KIT_CORNERS[corner]}.spef"
                                            for corner in args.corners}
-            sources.append(f"{name} from {level['signoff']} with extracted parasitics")
+            sources.append(f"{name} from {os.path.relpath(level['signoff'], ROOT)} with extracted parasitics")
             continue
         netlists[level["design"]] = folder / f"{level['design']}.estimate.v"
         spef = folder / f"{level['design']}.estimate.spef"
