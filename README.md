@@ -10,11 +10,12 @@ columns around a spine (`bonaire_top`), with 64 SRAMs of 256 x 128 bits.
 
 ![Routed top level: two columns of four slices around the spine](runs/top_routed.png)
 
-**The design is not signed off.** The partition `bonaire_slice` is signed off
-(SIGNOFF PASS). The top level is routed to GDS and meets setup and hold at
-sign-off, but its whole sign-off run fails, and the own clock check finds the
-insertion delay 3 ps over its limit. Every open item stands in
-`signoff/pending` with its figure.
+Both levels are signed off on budget version 1: the whole sign-off runs of
+`bonaire_slice` and `bonaire_top` end in SIGNOFF PASS (layouts of commit
+`e7c6a9d`, figures in `runs/signoff.csv`). Flat timing across both levels is
+clean in all eight contexts. The rebudget from flat timing, and closure on the
+second budget, are still to come. Every open item stands in `signoff/pending`
+with its figure.
 
 ## Targets and results
 
@@ -25,7 +26,7 @@ the macro's typical-only timing view with a 10% derate and is an estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 714 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +19.9 ps, hold +14.3 ps, SIGNOFF PASS | whole sign-off of the slice, `runs/signoff_slice.txt` |
-| Core clock, top | same | setup +9.1 ps, hold +8.5 ps | sign-off timing of the routed top, `runs/top_backend.rst` |
+| Core clock, top | same | setup +7.3 ps, hold +13.1 ps, SIGNOFF PASS | whole sign-off of the top, `runs/top_backend.rst` |
 | Cells, whole design | about 315,000 | 317,507 synthesized (8 x 38,089 + 12,795) | first synthesis, `runs/trial_synthesis.rst` |
 | Ways per slice | 4 to 12, planned 8 | 8, nearest to 315,000 cells | same |
 | SRAMs | 64 | 64 (8 per slice) | same |
@@ -36,17 +37,17 @@ the macro's typical-only timing view with a 10% derate and is an estimate.
 | Partition outline | about 1.2:1, fixed at RTL freeze | 156.816 x 180.090 um (1.15:1), frozen | `make floorplan-slice` |
 | Channels between partitions | 12 um at most | 11.86 to 11.91 um | `scripts/check_utilization.py` |
 | Die | | 383.7 x 790.6 um | `make floorplan-top` |
-| Insertion delay, both levels | 650 ps at most | 653.1 ps at SS (u_slice1), 427 ps at FF | `scripts/clock_report.py` |
-| Skew, both levels | 120 ps at most | 35.1 ps at SS, 55.4 ps at FF | same |
+| Insertion delay, both levels | 650 ps at most | 632.4 ps at SS, 410.9 ps at FF, 44 items pass | `scripts/clock_report.py` on sign-off's parasitics |
+| Skew, both levels | 120 ps at most | 37.9 ps at SS, 40.6 ps at FF | same |
 | Slice port registers | within 15 ps of the mean | 13.9 ps (SS), 10.8 ps (FF) | same |
-| Static IR drop | 1% slice, 2% top | slice 0.37% | whole sign-off of the slice |
+| Static IR drop | 1% slice, 2% top | slice 0.37%, top under 2% (ir passes) | whole sign-off runs |
 | SRAM power | 3 mW assumed | 3.93 to 3.97 mW each (Liberty), no power added | `scripts/sram_power.py` |
 | SLVT share | 35% per level | slice 8.0%, top 5.7% (placed) | `scripts/check_slvt_share.py` |
 | Pass-through registers | exactly one per partition | one on each of 1,728 bits | `scripts/check_pass_through.py` |
 | Scan chains | 16 per partition, 4 at the top, shift at 100 MHz | 16 slice chains of 639 and 640 flops and top chains 16 to 19 shift a pattern end to end | `scripts/scan_shift.py` |
 | Mutants | 26 of 30 and 14 of 20 | slice 28 and 18, top 29 and 19 | `make bench` |
 | Coverage | 90% of lines and branches | passes at both levels | `make bench` |
-| Flat timing, eight contexts | clean | not run on both routed levels yet | `make flat-timing` |
+| Flat timing, eight contexts | clean | budget version 1: worst port setup +16.5 ps at SS, hold +32.7 ps at FF, both modes | `make flat-timing budget-record`, `runs/flat_timing.rst` |
 
 ## Status
 
@@ -55,14 +56,15 @@ RTL freeze is declared at commit `8dd158f`, the last commit that changed
 `flow/slice/config.mk`). Later RTL changes need a reason from a report, a
 review finding or a failing test.
 
-Closed: the slice's whole sign-off (SIGNOFF PASS, figures in
-`runs/signoff.csv`); benches, mutants and coverage at both levels; the
+Closed: the whole sign-off of both levels (SIGNOFF PASS, figures in
+`runs/signoff.csv`); flat timing with budget version 1 (`runs/budget_v1.rst`); benches, mutants and coverage at both levels; the
 four-state reset check; the scan shift simulation of every chain; equivalence
 of the routed slice and the routed top with their RTL; the early sign-off of both placed levels; the Murphi models.
 
-Open: the top's whole sign-off run, the insertion delay across both levels
-(3 ps over), flat timing with extracted parasitics across both levels and the
-rebudget that follows it. See `signoff/pending` and `runs/`.
+Open: the rebudget from flat timing (budget version 2) and closure of both
+levels on it; the flow's own extraction reads the top's setup 11.5 ps short
+where sign-off reads +7.3 ps; one router marker in the slice that sign-off
+does not find. See `signoff/pending` and `runs/`.
 
 ## Building and testing
 
