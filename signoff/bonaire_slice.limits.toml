@@ -32,3 +32,9 @@ min = 100
 [[goal]]
 figure = "bench_store_rate_pct"
 min = 50
+
+# Partition outline, fixed at RTL freeze: 63% starting utilization of the
+# first synthesis with its eight SRAMs
+[[goal]]
+figure = "die_area_um2"
+max = 28250
