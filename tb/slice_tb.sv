@@ -857,6 +857,8 @@ module slice_tb;
   localparam int     CLEAR_MIN    = SETS - 1;
   localparam int     COMMIT_SLACK = 48;
   localparam int     RATE_WINDOW  = 256;
+  localparam int     CLEAR_WAIT   = 16;
+  localparam int     WAIT_SLACK   = 4;
 
   localparam int SEND_REQUEST = 0;
   localparam int SEND_MARKER  = 1;
@@ -992,6 +994,14 @@ module slice_tb;
   int n_early = 0;
   int n_done  = 0;
 
+  // one store and the last command of one entry, seen at the media port
+  bit [31:0]       watch_tag   = '0;
+  bit [PAGE_W-1:0] watch_page  = '0;
+  bit [LINE_W-1:0] watch_line  = '0;
+  longint          watch_sent  = -1;
+  longint          watch_write = -1;
+  longint          watch_clear = -1;
+
   // --------------------------------------------------------------------------
   // Reporting
   // --------------------------------------------------------------------------
@@ -1118,6 +1128,7 @@ module slice_tb;
       if (item.word[RQ_STORE]) sent_stores++;
       else                     sent_reads++;
       if (item.word[RQ_STORE] && sequence_running) stores_in_walk = 1;
+      if (item.word[RQ_STORE] && req_host_tag(item.word) == watch_tag) watch_sent = cycle;
     end
     board.add(request);
   endfunction
@@ -1221,6 +1232,10 @@ module slice_tb;
     if (media_valid === 1'b1) begin
       $display("TRACE CMD %0d 0 %h", cycle, media_cmd);
       media_command(cycle);
+      if (cmd_kind(media_cmd) == CMD_WRITE && cmd_second(media_cmd) == watch_tag) watch_write = cycle;
+      if (cmd_kind(media_cmd) == CMD_COPY && cmd_second(media_cmd) == {1'b0, watch_page}
+          && cmd_line(media_cmd) == watch_line)
+        watch_clear = cycle;
       board.command(media_cmd, cycle);
     end
   endfunction
@@ -1619,6 +1634,27 @@ module slice_tb;
       while (spine_queue.size() > 4) step();
     end
     drain();
+
+    // new entry, then added line, in each way, read after zero to three idle cycles
+    for (int gap = 0; gap < 4; gap++)
+      for (int way = 0; way < WAYS; way++) begin
+        int page_set = 150 + WAYS * gap + way;
+        int page_tag = 600 + 16 * gap + 2 * way;
+        for (int i = 0; i < way; i++) push_store(700 + i, page_set, 0);
+        push_gap(6);
+        push_store(page_tag, page_set, 1);
+        push_gap(gap);
+        push_read(page_tag, page_set, 1);
+        push_read(page_tag, page_set, 2);
+        push_gap(6);
+        push_store(page_tag, page_set, 3);
+        push_gap(gap);
+        push_read(page_tag, page_set, 3);
+        push_read(page_tag, page_set, 4);
+        push_gap(6);
+        while (spine_queue.size() > 8) step();
+      end
+    drain();
   endtask
 
   // --------------------------------------------------------------------------
@@ -1691,6 +1727,63 @@ module slice_tb;
       fail($sformatf("commit under a read stream took %0d cycles, bound %0d", sequence_length, bound));
     if (spine_queue.size() == 0) fail("read stream ran dry before the commit ended");
     drain();
+
+    // stores to a committing page sent in each of the cycles before its clear
+    configure(1, 32, BASE_A);
+    store_at_clear(2);
+    store_at_clear(3);
+  endtask
+
+  // Committing entries fill the set, and the watched one, in the last way, is
+  // cleared last. The page in set 230 keeps the walk going long after that
+  // clear, so a store held until the walk ends shows as a late WRITE.
+  task automatic store_at_clear(int last_lines);
+    int     clear_offset = -1;
+    int     set_index    = 130 - 16 * (last_lines - 2);
+    longint longest      = 0;
+
+    for (int lead = -1; lead < 8; lead++) begin
+      for (int way = 0; way < WAYS - 1; way++) push_store(800 + way, set_index, 0);
+      fill_page(807, set_index, 0, last_lines);
+      fill_page(900, 230, 0, 20);
+      drain();
+
+      watch_page  = {TAG_W'(807), SET_W'(set_index)};
+      watch_line  = LINE_W'(last_lines - 1);
+      watch_tag   = '0;
+      watch_sent  = -1;
+      watch_write = -1;
+      watch_clear = -1;
+      commit();
+      if (lead >= 0) begin
+        push_gap(clear_offset > lead + 1 ? clear_offset - lead - 1 : 0);
+        watch_tag = next_host_tag;
+        push_store(807, set_index, 40);
+      end
+      drain();
+
+      if (watch_clear < 0) begin
+        fail($sformatf("no last COPY of page %h line %0d in the walk", watch_page, watch_line));
+        return;
+      end
+      // first walk without the store, to time the clear
+      if (lead < 0) clear_offset = int'(watch_clear - marker_cycle);
+      else if (watch_write < 0 || watch_sent < 0)
+        fail($sformatf("store %0d to committing page %h gave no WRITE", watch_tag, watch_page));
+      else begin
+        longint wait_cycles = watch_write - (watch_sent > watch_clear ? watch_sent : watch_clear);
+        if (wait_cycles > longest) longest = wait_cycles;
+        if (wait_cycles > CLEAR_WAIT)
+          fail($sformatf("store %0d to page %h sent in cycle %0d: entry cleared in cycle %0d, WRITE only in %0d",
+                         watch_tag, watch_page, watch_sent, watch_clear, watch_write));
+      end
+      // The store leaves a new entry behind, so the next pass takes a lower
+      // set, which keeps that entry behind the watched clear in the walk.
+      set_index--;
+    end
+    watch_tag = '0;
+    $display("stores at the clear of a %0d-line entry: WRITE at most %0d cycles after the clear, limit %0d",
+             last_lines, longest, CLEAR_WAIT);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1698,6 +1791,8 @@ module slice_tb;
   // --------------------------------------------------------------------------
   task automatic test_fullset();
     longint t0;
+    longint idle_walk;
+    longint waited_walk;
     configure(1, 32, BASE_A);
 
     // early commit, marker during the early walk
@@ -1749,6 +1844,35 @@ module slice_tb;
       for (int i = 0; i <= WAYS; i++) push_store(130 + i + 10 * state, 95 + state, i);
     for (int state = 0; state < 3; state++)
       for (int i = 0; i <= WAYS; i++) push_read(130 + i + 10 * state, 95 + state, i);
+    drain();
+
+    // a store waiting on a full set leaves every lookup cycle to the walker
+    walk_beside_full_set(0, idle_walk);
+    walk_beside_full_set(1, waited_walk);
+    $display("walk beside a full set: %0d cycles, %0d with a store waiting on that set", idle_walk, waited_walk);
+    if (waited_walk > idle_walk + WAIT_SLACK)
+      fail($sformatf("walk took %0d cycles with a store waiting on a full set, %0d without",
+                     waited_walk, idle_walk));
+  endtask
+
+  // The full set holds entries of the new epoch, which this walk never
+  // clears, so the store waits until the walk has ended. Each run starts
+  // from reset so that both walks meet the same state.
+  task automatic walk_beside_full_set(bit with_store, output longint length);
+    longint t0;
+    do_reset(3, 0);
+    wait_credits();
+    configure(1, 32, BASE_A);
+    for (int p = 0; p < 4; p++) fill_page(910 + p, 200 + p, 0, 24);
+    drain();
+
+    commit();
+    for (int way = 0; way < WAYS; way++) push_store(920 + way, 210, way);
+    if (with_store) push_store(920 + WAYS, 210, 0);
+    t0 = cycle;
+    while (sequence_running && cycle - t0 < DRAIN_LIMIT) step();
+    length = sequence_length;
+    if (sequence_running) fail("walk beside a full set did not end");
     drain();
   endtask
 
