@@ -74,7 +74,7 @@ def matches(port, pattern):
 
 
 def read_alone(path):
-    """port -> setup slack at SS of the slice alone, from alone_timing.tcl."""
+    """port -> setup and hold slack of the slice alone, from alone_timing.tcl."""
     lines = Path(path).read_text().splitlines()
     if not lines or lines[0].split("\t") != ["port", "direction", "setup_ps", "hold_ps"]:
         raise ValueError(f"{path}: no header")
@@ -84,14 +84,28 @@ def read_alone(path):
         if len(fields) != 4:
             raise ValueError(f"{path}: line {number} has {len(fields)} fields")
         try:
-            table[fields[0]] = None if fields[2] == "-" else float(fields[2])
+            table[fields[0]] = tuple(None if field == "-" else float(field) for field in fields[2:])
         except ValueError:
-            raise ValueError(f"{path}: line {number}: '{fields[2]}' is no number") from None
+            raise ValueError(f"{path}: line {number}: '{fields[2]}' or '{fields[3]}' is no number") from None
     return table
 
 
 def family(port):
     return re.sub(r"\[\d+\]$", "", port)
+
+
+def port_budget(budget, port, kind):
+    """The max or min delay of a port: its bus's own variable (FAMILY_max,
+    FAMILY_min) where the SDC has one, else its group's."""
+    name = group_of(port)
+    direction, variable = next((entry[2], entry[3]) for entry in GROUPS if entry[0] == name)
+    own = f"{family(port)}_{kind}"
+    if own in budget:
+        return budget[own]
+    shared = variable if kind == "max" else "hold_in" if direction == "input" else "hold_out"
+    if shared not in budget:
+        raise KeyError(shared)
+    return budget[shared]
 
 
 def group_of(port):
@@ -133,9 +147,6 @@ def main():
 
     tally = Tally()
     budget = read_budget(args.sdc)
-    for name, _, _, variable in GROUPS:
-        if variable not in budget:
-            tally.item(False, f"{args.sdc}: no 'set {variable}' for the {name}")
     for variable in ("clock_period", "clock_arrival"):
         if variable not in budget:
             tally.item(False, f"{args.sdc}: no 'set {variable}'")
@@ -153,13 +164,28 @@ def main():
         path = Path(folder) / "flat_slack.tsv"
         try:
             modes[mode] = read_flat(path)
-            alone[mode] = read_alone(Path(folder) / "alone_slow.tsv")
+            alone[mode] = {corner: read_alone(Path(folder) / f"alone_{corner}.tsv") for corner in CORNERS}
             if mode in args.scan_only:
                 modes[mode] = {key: value for key, value in modes[mode].items() if group_of(key[1]) in SCAN_GROUPS}
             sources[mode] = Path(path).read_text().splitlines()[0].lstrip("# ")
         except (OSError, ValueError) as error:
             tally.item(False, f"{mode}: {error}")
     if tally.failed or not modes:
+        return tally.close()
+
+    # A budget for every port
+    families = {}
+    for mode, table in modes.items():
+        for _, port in table:
+            if group_of(port) is None or family(port) in families:
+                continue
+            try:
+                families[family(port)] = (group_of(port), port_budget(budget, port, "max"), port_budget(budget, port, "min"))
+            except KeyError as error:
+                families[family(port)] = None
+                tally.item(False, f"{args.sdc}: no 'set {error.args[0]}' and no '{family(port)}_*' for {family(port)} "
+                                  f"of the {group_of(port)}")
+    if tally.failed:
         return tally.close()
 
     # Every port in a known group, in every context
@@ -197,9 +223,11 @@ def main():
               f"mean arrival of the slice's own registers, with the period of {budget['clock_period'][0]:.0f} ps and the",
               f"clock pin's planned arrival of {budget['clock_arrival'][0]:.0f} ps. Input budgets are the time",
               "outside the slice before the port, output budgets the time outside after it.", ""]
-    rows = [[name, direction, f"{budget[variable][0]:.0f}", budget[variable][1] or "n/a"]
-            for name, _, direction, variable in GROUPS]
-    lines += grid(["Port group", "Direction", "Budget (ps)", "Reason"], rows) + [""]
+    order = [entry[0] for entry in GROUPS]
+    rows = [[base, name, f"{maximum[0]:.0f}", f"{minimum[0]:.0f}", maximum[1] or minimum[1] or "n/a"]
+            for base, (name, maximum, minimum) in sorted(families.items(), key=lambda item: (order.index(item[1][0]), item[0]))]
+    lines += ["The budget of each port (bus), its maximum for setup and its minimum for hold:", ""]
+    lines += grid(["Ports", "Group", "Max (ps)", "Min (ps)", "Reason"], rows) + [""]
     for mode, table in modes.items():
         for corner, kind, what in (("slow", "setup", "setup at SS"), ("fast", "hold", "hold at FF"),
                                    ("slow", "hold", "hold at SS"), ("fast", "setup", "setup at FF")):
@@ -226,29 +254,47 @@ def main():
             else:
                 tally.item(True, f"{mode} {what}: worst {min(timed):+.1f} ps over {len(timed)} timed ports")
     # Outside delay that flat timing used: the budget, less what flat slack
-    # gains over the slice alone at the same port
+    # gains over the slice alone at the same port. Setup gives the most at
+    # SS, hold the least at FF.
     for mode, table in modes.items():
         used = {}
         for (context, port), (_, values) in table.items():
-            name = group_of(port)
-            flat, own = values["setup_slow_ps"], alone[mode].get(port)
-            if flat is None or own is None:
-                continue
-            variable = next(entry[3] for entry in GROUPS if entry[0] == name)
-            used.setdefault((name, family(port)), []).append((budget[variable][0] + own - flat, context, port, own))
+            base = family(port)
+            _, maximum, minimum = families[base]
+            entry = used.setdefault(base, {"most": [], "least": []})
+            flat, own = values["setup_slow_ps"], alone[mode]["slow"].get(port, (None, None))[0]
+            if flat is not None and own is not None:
+                entry["most"].append((maximum[0] + own - flat, context, port, own))
+            flat, own = values["hold_fast_ps"], alone[mode]["fast"].get(port, (None, None))[1]
+            if flat is not None and own is not None:
+                entry["least"].append((minimum[0] + flat - own, context, port, own))
+        used = {base: entry for base, entry in used.items() if entry["most"] or entry["least"]}
         if not used:
             tally.item(False, f"{mode}: no port timed both flat and alone")
             continue
         rows = []
-        for (name, base), entries in sorted(used.items(), key=lambda item: [entry[0] for entry in GROUPS].index(item[0][0])):
-            most, least = max(entries), min(entries)
-            variable = next(entry[3] for entry in GROUPS if entry[0] == name)
-            rows.append([base, f"{budget[variable][0]:.0f}", f"{most[0]:.0f}", most[2] if most[2] != base else "",
-                         most[1].replace("u_", ""), f"{least[0]:.0f}", f"{min(entry[3] for entry in entries):+.1f}"])
-        lines += [f"Outside delay used in {mode} mode at SS (ps): the budget less the slack that flat timing gains",
-                  "over the slice alone at the same port, most and least over every bit and context, with the",
-                  "slice's own worst slack on the budget:", ""]
-        lines += grid(["Ports", "Budget", "Most", "Bit", "Context", "Least", "Alone"], rows) + [""]
+        for base, entry in sorted(used.items(), key=lambda item: (order.index(families[item[0]][0]), item[0])):
+            _, maximum, minimum = families[base]
+            row = [base, f"{maximum[0]:.0f}"]
+            if entry["most"]:
+                most, least = max(entry["most"]), min(entry["most"])
+                row += [f"{most[0]:.0f}", most[2] if most[2] != base else "", most[1].replace("u_", ""),
+                        f"{least[0]:.0f}", f"{min(item[3] for item in entry['most']):+.1f}"]
+            else:
+                row += ["n/a", "", "", "n/a", "n/a"]
+            row.append(f"{minimum[0]:.0f}")
+            if entry["least"]:
+                least = min(entry["least"])
+                row += [f"{least[0]:.0f}", least[1].replace("u_", ""), f"{min(item[3] for item in entry['least']):+.1f}"]
+            else:
+                row += ["n/a", "", "n/a"]
+            rows.append(row)
+        lines += [f"Outside delay used in {mode} mode (ps): the budget less the slack that flat timing gains over",
+                  "the slice alone at the same port. Setup at SS gives the most and least over every bit and",
+                  "context against the maximum, hold at FF the least against the minimum, each with the",
+                  "slice's own worst slack on its budget:", ""]
+        lines += grid(["Ports", "Max", "Most", "Bit", "Context", "Least", "Alone", "Min", "Least FF", "Context", "Alone FF"],
+                      rows) + [""]
     out.with_suffix(".rst").write_text("\n".join(lines))
     print(f"wrote {out.with_suffix('.tsv')} and {out.with_suffix('.rst')}")
     return tally.close()

@@ -6,6 +6,7 @@ import glob
 import os
 import pathlib
 import shutil
+import re
 import subprocess
 import sys
 
@@ -262,13 +263,22 @@ def test_budget_record_writes_the_table_and_the_worst_per_group(tmp_path):
     assert result.returncode == 0, result.stdout
     assert "ok    func hold at FF: worst +5.0 ps over 64 timed ports" in result.stdout
     rst = (tmp_path / "budget.rst").read_text()
-    assert "pass-through inputs   input      365          pass-through input reason" in rst
-    assert "pass-through outputs  output     340          n/a" in rst
+    assert "pt_in         pass-through inputs   365       0         pass-through input reason" in rst
+    assert "pt_out        pass-through outputs  340       0         n/a" in rst
     assert "scan enable           n/a     n/a" in rst
-    assert "pt_in         365     362   pt_in[7]      slice0   355    +14.0" in rst
+    assert "pt_in         365  362   pt_in[7]      slice0   355    +14.0  0    -38       slice0   +50.0" in rst
     rows = (tmp_path / "budget.tsv").read_text().splitlines()
     assert rows[0].startswith("# written by scripts/budget_record.py: budget version 9 at commit abc1234")
     assert "func\tu_slice2\tpt_out[7]\toutput\t20.0\t13.0\t20.0\t13.0" in rows
+
+
+def test_budget_record_takes_a_budget_of_each_bus(tmp_path):
+    result = budget_record(tmp_path, "budget_by_bus.sdc", ("func", "good"))
+    assert result.returncode == 0, result.stdout
+    rst = (tmp_path / "budget.rst").read_text()
+    assert "pt_out        pass-through outputs  440       25        south end reason" in rst
+    assert "pt_in         pass-through inputs   365       0         pass-through input reason" in rst
+    assert "pt_out        440  438   pt_out[7]     slice0   431    +16.0  25   -12       slice0   +50.0" in rst
 
 
 def test_budget_record_fails_on_negative_slack(tmp_path):
@@ -284,10 +294,28 @@ def test_budget_record_fails_on_bad_inputs(tmp_path):
     assert "FAIL  func: " in result.stdout and "header" in result.stdout
     result = budget_record(tmp_path, "no_pass_out.sdc", ("func", "good"))
     assert result.returncode == 1
-    assert "no 'set pass_out' for the pass-through outputs" in result.stdout
+    assert "no 'set pass_out' and no 'pt_out_*' for pt_out of the pass-through outputs" in result.stdout
     result = budget_record(tmp_path, "budget.sdc", ("func", "missing"))
     assert result.returncode == 1
     assert "No such file" in result.stdout
     result = budget_record(tmp_path, "budget.sdc", ("func", "no_alone"))
     assert result.returncode == 1
     assert "alone_slow.tsv" in result.stdout
+
+
+def test_hold_buffers_counts_by_source():
+    result = run("hold_buffers.py", CASES / "hold_buffers" / "good.v")
+    assert result.returncode == 0, result.stdout
+    assert "5 hold buffers among 9 instances" in result.stdout
+    assert re.search(r"input port req\*_data\s+3\s+60\.0%", result.stdout)
+    assert re.search(r"input port media\*_credit\s+1\s+20\.0%", result.stdout)
+    assert re.search(r"register output\s+1\s+20\.0%", result.stdout)
+
+
+def test_hold_buffers_fails_without_a_source_or_a_buffer():
+    result = run("hold_buffers.py", CASES / "hold_buffers" / "undriven.v")
+    assert result.returncode == 1
+    assert "FAIL  hold3: net n8 has 0 drivers" in result.stdout
+    result = run("hold_buffers.py", CASES / "hold_buffers" / "none.v")
+    assert result.returncode == 1
+    assert "no hold buffers found" in result.stdout

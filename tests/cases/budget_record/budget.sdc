@@ -10,3 +10,5 @@ set media_in       400
 set media_out      400
 set pass_in        365   ;# pass-through input reason
 set pass_out       340
+set hold_in        0
+set hold_out       0

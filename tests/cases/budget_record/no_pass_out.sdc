@@ -9,3 +9,5 @@ set scan_out_max   300
 set media_in       400
 set media_out      400
 set pass_in        365   ;# pass-through input reason
+set hold_in        0
+set hold_out       0

@@ -1,0 +1,17 @@
+// A netlist for tests/test_scripts.py with an undriven hold buffer
+module small (clk, req0_data, media1_credit, out);
+  input clk;
+  input [1:0] req0_data;
+  input media1_credit;
+  output out;
+  wire n8, n1, n2, n3, n4, n5, q, n6, n7;
+  BUFx2_ASAP7_75t_R input1 (.A(req0_data[0]), .Y(n1));
+  BUFx2_ASAP7_75t_R hold1 (.A(n1), .Y(n2));
+  BUFx2_ASAP7_75t_R hold2 (.A(n2), .Y(n3));
+  BUFx2_ASAP7_75t_R hold3 (.A(n8), .Y(n4));
+  AND2x2_ASAP7_75t_R gate1 (.A(n3), .B(n4), .Y(n5));
+  DFFHQNx1_ASAP7_75t_R flop1 (.CLK(clk), .D(n5), .QN(q));
+  BUFx2_ASAP7_75t_R hold4 (.A(q), .Y(n6));
+  BUFx2_ASAP7_75t_R hold5 (.A(req0_data[1]), .Y(n7));
+  AND2x2_ASAP7_75t_R gate2 (.A(n6), .B(n7), .Y(out));
+endmodule
