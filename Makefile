@@ -14,7 +14,7 @@ SIGNOFF_JOBS ?= 3
 LEVELS       := bonaire_slice bonaire_top
 
 .PHONY: all ci ci-bench ci-layout ci-quick own-checks own-checks-signoff test bench mutants model-test trace-check flow-slice flow-top \
-        floorplan-checks early equiv fourstate budget-record signoff clean
+        floorplan-checks early equiv fourstate budget-record signoff handoff clean
 
 all: flow-slice flow-top
 
@@ -122,6 +122,9 @@ signoff: model flow-top equiv fourstate
 	done; \
 	$(MAKE) --no-print-directory own-checks-signoff || status=1; \
 	exit $$status
+
+handoff:
+	python3 scripts/handoff.py --out build/handoff
 
 clean:
 	rm -rf build/*

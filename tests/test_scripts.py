@@ -3,6 +3,7 @@
 # ============================================================================
 
 import glob
+import hashlib
 import os
 import pathlib
 import shutil
@@ -17,6 +18,7 @@ PLATFORM = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platfo
 
 sys.path.insert(0, str(SCRIPTS))
 import clock_report  # noqa: E402
+import handoff  # noqa: E402
 
 
 def run(script, *arguments, environment=None):
@@ -319,3 +321,161 @@ def test_hold_buffers_fails_without_a_source_or_a_buffer():
     result = run("hold_buffers.py", CASES / "hold_buffers" / "none.v")
     assert result.returncode == 1
     assert "no hold buffers found" in result.stdout
+
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+HANDOFF = CASES / "handoff"
+
+
+def write_gds(path, level, slice_shapes=True):
+    """A slice cell with a wire and one flop, and for the top two of them side by side."""
+    import klayout.db as db
+    layout = db.Layout()
+    metal = layout.layer(19, 0)
+    block = layout.create_cell("bonaire_slice")
+    if slice_shapes:
+        flop = layout.create_cell("DFFHQNx1_ASAP7_75t_R")
+        flop.shapes(metal).insert(db.Box(0, 0, 200, 50))
+        flop.shapes(layout.layer(1, 0)).insert(db.Box(0, 0, 1080, 270))
+        block.insert(db.CellInstArray(flop.cell_index(), db.Trans(1000, 1000)))
+        block.shapes(metal).insert(db.Box(0, 5000, 10000, 5100))
+    if level == "bonaire_top":
+        top = layout.create_cell("bonaire_top")
+        top.shapes(metal).insert(db.Box(0, 0, 22000, 100))
+        for index in range(2):
+            top.insert(db.CellInstArray(block.cell_index(), db.Trans(index * 12000, 1000)))
+    layout.write(str(path))
+
+
+def git(root, *arguments):
+    return subprocess.run(["git", "-C", str(root), "-c", "user.name=tests", "-c", "user.email=tests@localhost",
+                           *arguments], capture_output=True, text=True, check=True).stdout.strip()
+
+
+def handoff_tree(root):
+    """Every view of the hand-off table under root, committed in a repository of its own."""
+    for view in handoff.VIEWS:
+        path = root / view.source
+        path.parent.mkdir(parents=True, exist_ok=True)
+        if path.suffix == ".gds":
+            write_gds(path, view.level)
+        elif view.source.startswith("runs/"):
+            shutil.copyfile(HANDOFF / f"budget{path.suffix}", path)
+        else:
+            shutil.copyfile(HANDOFF / f"{view.level}{path.suffix}", path)
+    git(root, "init", "-q")
+    git(root, "add", ".")
+    git(root, "commit", "-q", "-m", "Hand-off case")
+    return root
+
+
+def manifest_rows(path):
+    """Rows of the manifest's table, by its column titles."""
+    lines = path.read_text().splitlines()
+    rules = [number for number, line in enumerate(lines) if re.fullmatch(r"=+( +=+)+", line)]
+    assert len(rules) == 3, lines
+    starts = [match.start() for match in re.finditer(r"=+", lines[rules[0]])]
+
+    def cells(line):
+        return [line[start:end].strip() for start, end in zip(starts, starts[1:] + [None])]
+
+    header = cells(lines[rules[0] + 1])
+    return [dict(zip(header, cells(line))) for line in lines[rules[1] + 1:rules[2]]]
+
+
+def test_handoff_copies_every_view_and_writes_the_manifest(tmp_path):
+    root = handoff_tree(tmp_path / "tree")
+    out = tmp_path / "handoff"
+    result = run("handoff.py", "--root", root, "--out", out)
+    assert result.returncode == 0, result.stdout
+    commit = git(root, "rev-parse", "--short", "HEAD")
+    assert f"ok    commit {commit}, clean" in result.stdout
+    assert re.search(r"ok    bonaire_top GDS: build/top/final/bonaire_top.gds, \d+ bytes, "
+                     r"cell bonaire_slice holds 3 shapes in 2 cells", result.stdout)
+    assert "ok    bonaire_top SPEF FF: build/signoff/bonaire_top/parasitics/FF.spef" in result.stdout
+    assert result.stdout.rstrip().endswith("23 passed, 0 failed")
+
+    text = (out / "MANIFEST.rst").read_text()
+    assert f"Built from commit {commit}, in a clean working tree." in text
+    assert "All 22 views are present and pass their checks." in text
+    rows = manifest_rows(out / "MANIFEST.rst")
+    assert [row["Source"] for row in rows] == [view.source for view in handoff.VIEWS]
+    assert all(row["Status"] == "ok" for row in rows)
+
+    spef = (HANDOFF / "bonaire_slice.spef").read_bytes()
+    row = rows[[row["Source"] for row in rows].index("build/signoff/bonaire_slice/parasitics/SS.spef")]
+    assert row == {"File": "bonaire_slice/spef/bonaire_slice_SS.spef", "What": "parasitics extracted by the sign-off run",
+                   "Level": "bonaire_slice", "Corner/mode": "SS", "Bytes": str(len(spef)),
+                   "sha256": hashlib.sha256(spef).hexdigest(),
+                   "Source": "build/signoff/bonaire_slice/parasitics/SS.spef", "Status": "ok"}
+    assert (out / row["File"]).read_bytes() == spef
+
+    layout = (root / "build/top/final/bonaire_top.gds").read_bytes()
+    row = next(row for row in rows if row["Source"] == "build/top/final/bonaire_top.gds")
+    assert (row["File"], row["Level"], row["Corner/mode"]) == ("bonaire_top/gds/bonaire_top.gds", "bonaire_top", "n/a")
+    assert row["sha256"] == hashlib.sha256(layout).hexdigest()
+    assert (out / row["File"]).read_bytes() == layout
+
+    row = next(row for row in rows if row["Source"] == "constraints/bonaire_top.shift.sdc")
+    assert (row["File"], row["Corner/mode"]) == ("bonaire_top/sdc/bonaire_top.shift.sdc", "shift")
+
+    budget = (HANDOFF / "budget.tsv").read_bytes()
+    row = next(row for row in rows if row["Source"] == "runs/budget_v2.tsv")
+    assert (row["File"], row["Bytes"], row["sha256"]) == ("(not copied)", str(len(budget)),
+                                                          hashlib.sha256(budget).hexdigest())
+    assert not list(out.rglob("budget_v*"))
+
+
+def test_handoff_fails_on_a_missing_or_an_empty_view_and_drops_its_old_copy(tmp_path):
+    root = handoff_tree(tmp_path / "tree")
+    out = tmp_path / "handoff"
+    assert run("handoff.py", "--root", root, "--out", out).returncode == 0
+    assert (out / "bonaire_slice/lib/bonaire_slice_fast.lib").exists()
+
+    (root / "runs/budget_v2.tsv").unlink()
+    (root / "build/slice/views/bonaire_slice_fast.lib").write_text("")
+    result = run("handoff.py", "--root", root, "--out", out)
+    assert result.returncode == 1
+    assert "ok    commit " in result.stdout and ", with uncommitted changes" in result.stdout
+    assert "FAIL  bonaire_slice budget v2 table: runs/budget_v2.tsv is missing" in result.stdout
+    assert "FAIL  bonaire_slice Liberty FF: build/slice/views/bonaire_slice_fast.lib is empty" in result.stdout
+    assert result.stdout.rstrip().endswith("21 passed, 2 failed")
+    assert not (out / "bonaire_slice/lib/bonaire_slice_fast.lib").exists()
+
+    text = (out / "MANIFEST.rst").read_text()
+    assert ", with uncommitted changes." in text
+    assert "Incomplete: 2 of 22 views are missing or fail their checks." in text
+    rows = {row["Source"]: row for row in manifest_rows(out / "MANIFEST.rst")}
+    assert (rows["runs/budget_v2.tsv"]["Bytes"], rows["runs/budget_v2.tsv"]["Status"]) == ("missing", "missing")
+    assert rows["build/slice/views/bonaire_slice_fast.lib"]["Status"] == "empty"
+
+
+def test_handoff_fails_on_a_spef_that_names_another_design(tmp_path):
+    root = handoff_tree(tmp_path / "tree")
+    shutil.copyfile(HANDOFF / "bonaire_top.spef", root / "build/signoff/bonaire_slice/parasitics/TT.spef")
+    unnamed = root / "build/signoff/bonaire_top/parasitics/FF.spef"
+    unnamed.write_text("".join(line for line in unnamed.read_text().splitlines(keepends=True)
+                               if not line.startswith("*DESIGN")))
+    result = run("handoff.py", "--root", root, "--out", tmp_path / "handoff")
+    assert result.returncode == 1
+    assert ("FAIL  bonaire_slice SPEF TT: build/signoff/bonaire_slice/parasitics/TT.spef "
+            "names *DESIGN bonaire_top, not bonaire_slice") in result.stdout
+    assert ("FAIL  bonaire_top SPEF FF: build/signoff/bonaire_top/parasitics/FF.spef "
+            "has no *DESIGN line, not bonaire_top") in result.stdout
+    assert "ok    bonaire_slice SPEF SS:" in result.stdout
+    assert result.stdout.rstrip().endswith("21 passed, 2 failed")
+
+
+def test_handoff_fails_on_a_top_layout_whose_slice_cell_is_empty(tmp_path):
+    root = handoff_tree(tmp_path / "tree")
+    write_gds(root / "build/top/final/bonaire_top.gds", "bonaire_top", slice_shapes=False)
+    result = run("handoff.py", "--root", root, "--out", tmp_path / "handoff")
+    assert result.returncode == 1
+    assert ("FAIL  bonaire_top GDS: build/top/final/bonaire_top.gds: cell bonaire_slice holds no shapes"
+            in result.stdout)
+    assert "ok    bonaire_slice GDS: build/slice/final/bonaire_slice.gds" in result.stdout
+    assert result.stdout.rstrip().endswith("22 passed, 1 failed")
+    rows = {row["Source"]: row for row in manifest_rows(tmp_path / "handoff" / "MANIFEST.rst")}
+    assert rows["build/top/final/bonaire_top.gds"]["Status"] == "cell bonaire_slice holds no shapes"
