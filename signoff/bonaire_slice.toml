@@ -38,23 +38,107 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
 # ----------------------------------------------------------------------------
-# Port budgets, version 1
+# Port budgets, version 2
 # ----------------------------------------------------------------------------
 [[timing.port]]
 name   = "*"
 driver = "BUFx4_ASAP7_75t_L"
 
 [[timing.port]]
-name     = ["rst_n", "sreq_valid", "sreq_data*", "cfg_*"]
-modes    = ["func"]
-input_ns = [0.0, 0.200]
+name     = ["rst_n"]
+modes    = ["func", "shift"]
+input_ns = [0.019, 0.241]
 
 [[timing.port]]
-name      = ["sreq_credit", "cmt_*", "stat_*"]
-modes     = ["func"]
-output_ns = [0.0, 0.200]
+name     = ["sreq_valid"]
+modes    = ["func", "shift"]
+input_ns = [0.0, 0.373]
+
+[[timing.port]]
+name     = ["sreq_data*"]
+modes    = ["func", "shift"]
+input_ns = [0.0, 0.386]
+
+[[timing.port]]
+name     = ["cfg_enable"]
+modes    = ["func", "shift"]
+input_ns = [0.016, 0.375]
+
+[[timing.port]]
+name     = ["cfg_threshold*"]
+modes    = ["func", "shift"]
+input_ns = [0.013, 0.425]
+
+[[timing.port]]
+name     = ["cfg_shadow_base*"]
+modes    = ["func", "shift"]
+input_ns = [0.013, 0.429]
+
+[[timing.port]]
+name     = ["media_credit"]
+modes    = ["func", "shift"]
+input_ns = [-0.030, 0.434]
+
+[[timing.port]]
+name     = ["pt_in*"]
+modes    = ["func", "shift"]
+input_ns = [0.0, 0.390]
+
+[[timing.port]]
+name      = ["sreq_credit"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.192]
 load_ff   = 4
 
+[[timing.port]]
+name      = ["cmt_done"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.328]
+load_ff   = 4
+
+[[timing.port]]
+name      = ["cmt_early"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.352]
+load_ff   = 4
+
+[[timing.port]]
+name      = ["stat_alloc"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.368]
+load_ff   = 4
+
+[[timing.port]]
+name      = ["stat_full"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.327]
+load_ff   = 4
+
+[[timing.port]]
+name      = ["stat_shadow_read"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.356]
+load_ff   = 4
+
+[[timing.port]]
+name      = ["media_valid"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.452]
+load_ff   = 10
+
+[[timing.port]]
+name      = ["media_cmd*"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.502]
+load_ff   = 10
+
+[[timing.port]]
+name      = ["pt_out*"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.462]
+load_ff   = 18
+
+# Scan ports, with their own budget in shift
 [[timing.port]]
 name     = ["scan_en", "scan_in*"]
 modes    = ["func"]
@@ -67,74 +151,20 @@ output_ns = [0.0, 0.300]
 load_ff   = 8
 
 [[timing.port]]
-name     = ["media_credit"]
-modes    = ["func"]
-input_ns = [0.0, 0.400]
-
-[[timing.port]]
-name      = ["media_valid", "media_cmd*"]
-modes     = ["func"]
-output_ns = [0.0, 0.400]
-load_ff   = 10
-
-[[timing.port]]
-name     = ["pt_in*"]
-modes    = ["func"]
-input_ns = [0.0, 0.365]
-
-[[timing.port]]
-name      = ["pt_out*"]
-modes     = ["func"]
-output_ns = [0.0, 0.340]
-load_ff   = 18
-
-# ----------------------------------------------------------------------------
-# Port budgets in scan shift, the functional ones kept
-# ----------------------------------------------------------------------------
-[[timing.port]]
-name     = ["rst_n", "sreq_valid", "sreq_data*", "cfg_*"]
-modes    = ["shift"]
-input_ns = [0.0, 0.200]
-
-[[timing.port]]
-name      = ["sreq_credit", "cmt_*", "stat_*"]
-modes     = ["shift"]
-output_ns = [0.0, 0.200]
-load_ff   = 4
-
-[[timing.port]]
-name     = ["scan_en", "scan_in*"]
+name     = ["scan_en"]
 modes    = ["shift"]
 input_ns = [0.0, 0.300]
 
 [[timing.port]]
+name     = ["scan_in*"]
+modes    = ["shift"]
+input_ns = [0.0, 3.563]
+
+[[timing.port]]
 name      = ["scan_out*"]
 modes     = ["shift"]
-output_ns = [0.0, 0.300]
+output_ns = [0.076, 4.069]
 load_ff   = 8
-
-[[timing.port]]
-name     = ["media_credit"]
-modes    = ["shift"]
-input_ns = [0.0, 0.400]
-
-[[timing.port]]
-name      = ["media_valid", "media_cmd*"]
-modes     = ["shift"]
-output_ns = [0.0, 0.400]
-load_ff   = 10
-
-[[timing.port]]
-name     = ["pt_in*"]
-modes    = ["shift"]
-input_ns = [0.0, 0.365]
-
-[[timing.port]]
-name      = ["pt_out*"]
-modes     = ["shift"]
-output_ns = [0.0, 0.340]
-load_ff   = 18
-
 
 # ----------------------------------------------------------------------------
 # Structure
