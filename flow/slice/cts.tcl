@@ -95,6 +95,11 @@ set ::clock_tree_built 1
 source $::env(SLICE_SDC)
 estimate_parasitics -placement
 
+# Repair may size the scan flops and spend area here. Budget version 2 leaves
+# the pass-through and media outputs little more than the flop's own
+# clock-to-output and one strong driver.
+set_opt_config -area_per_period 20 -close_reachable 1
+unset_dont_use [get_lib_cells */SDFH*]
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement
