@@ -57,11 +57,12 @@ export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/resize.tcl
 # ----------------------------------------------------------------------------
 # The tree builder works only below the register roots; the trunk to the
 # slices is built by PRE_CTS_TCL. Arrivals in ps. Sign-off's extraction gives
-# each trunk segment 5 to 10% more capacitance than the router's does, which
-# puts the slice clock pins 20 ps later at SS, so the trunk aims that much
-# under the plan's arrival.
-export TOP_SLICE_ARRIVAL      = 330
-export TOP_TRUNK_LAG          = 20
+# each trunk segment 5 to 17% more capacitance than the router's does, which
+# put the slice clock pins 40 ps later at SS on budget version 1 (310 in the
+# flow, 345 to 354 at sign-off), so the trunk aims that much under the
+# slice's clock latency.
+export TOP_SLICE_ARRIVAL      = 350
+export TOP_TRUNK_LAG          = 40
 export TOP_REGISTER_LEAD      = 0
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/tree.tcl
 export CTS_ARGS               = -clk_nets {clk_registers csr_clk_registers} -apply_ndr none -max_skew 20
