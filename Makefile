@@ -88,6 +88,7 @@ BUDGET_VERSION ?= 1
 BUDGET_COMMIT  ?= $(shell git rev-parse --short HEAD)
 budget-record:
 	python3 scripts/budget_record.py --version $(BUDGET_VERSION) --sdc constraints/bonaire_slice.func.sdc \
+	  --mode-sdc shift=constraints/bonaire_slice.shift.sdc \
 	  --commit $(BUDGET_COMMIT) --flat func=build/checks/flat --flat shift=build/checks/flat_shift \
 	  --scan-only shift --out runs/budget_v$(BUDGET_VERSION)
 

@@ -142,6 +142,8 @@ def main():
                         help="a mode and the folder in which flat_timing.py wrote flat_slack.tsv")
     parser.add_argument("--scan-only", action="append", default=[], metavar="MODE",
                         help="record only the scan ports of this mode, such as shift")
+    parser.add_argument("--mode-sdc", action="append", default=[], metavar="MODE=SDC",
+                        help="the slice's SDC of another mode, whose budget that mode is set against")
     parser.add_argument("--out", required=True, help="output name without suffix, such as runs/budget_v1")
     args = parser.parse_args()
 
@@ -173,18 +175,31 @@ def main():
     if tally.failed or not modes:
         return tally.close()
 
-    # A budget for every port
+    # A budget for every port, from its mode's SDC
+    mode_sdc = {mode: args.sdc for mode in modes}
+    for entry in args.mode_sdc:
+        mode, _, sdc = entry.partition("=")
+        if mode not in modes or not sdc:
+            tally.item(False, f"--mode-sdc {entry}: not MODE=SDC of a mode given by --flat")
+            continue
+        mode_sdc[mode] = sdc
     families = {}
     for mode, table in modes.items():
+        try:
+            mode_budget = read_budget(mode_sdc[mode])
+        except OSError as error:
+            tally.item(False, f"{mode}: {error}")
+            continue
         for _, port in table:
-            if group_of(port) is None or family(port) in families:
+            if group_of(port) is None or (mode, family(port)) in families:
                 continue
             try:
-                families[family(port)] = (group_of(port), port_budget(budget, port, "max"), port_budget(budget, port, "min"))
+                families[(mode, family(port))] = (group_of(port), port_budget(mode_budget, port, "max"),
+                                                  port_budget(mode_budget, port, "min"))
             except KeyError as error:
-                families[family(port)] = None
-                tally.item(False, f"{args.sdc}: no 'set {error.args[0]}' and no '{family(port)}_*' for {family(port)} "
-                                  f"of the {group_of(port)}")
+                families[(mode, family(port))] = None
+                tally.item(False, f"{mode_sdc[mode]}: no 'set {error.args[0]}' and no '{family(port)}_*' for "
+                                  f"{family(port)} of the {group_of(port)}")
     if tally.failed:
         return tally.close()
 
@@ -218,14 +233,18 @@ def main():
                                         for column in columns]) + "\n")
 
     # Worst per group and context
-    lines = [f".. written by scripts/budget_record.py from {args.sdc} and the flat timing of commit {args.commit}", ""]
+    lines = [f".. written by scripts/budget_record.py from {', '.join(sorted(set(mode_sdc.values())))} and the flat timing "
+             f"of commit {args.commit}", ""]
     lines += [f"Budget version {args.version}: the slice's port budget in functional mode, in ps against the",
               f"mean arrival of the slice's own registers, with the period of {budget['clock_period'][0]:.0f} ps and the",
               f"clock pin's planned arrival of {budget['clock_arrival'][0]:.0f} ps. Input budgets are the time",
               "outside the slice before the port, output budgets the time outside after it.", ""]
     order = [entry[0] for entry in GROUPS]
-    rows = [[base, name, f"{maximum[0]:.0f}", f"{minimum[0]:.0f}", maximum[1] or minimum[1] or "n/a"]
-            for base, (name, maximum, minimum) in sorted(families.items(), key=lambda item: (order.index(item[1][0]), item[0]))]
+    first = next(iter(modes))
+    rows = [[base if mode == first else f"{base}, {mode}", name, f"{maximum[0]:.0f}", f"{minimum[0]:.0f}",
+             maximum[1] or minimum[1] or "n/a"]
+            for (mode, base), (name, maximum, minimum)
+            in sorted(families.items(), key=lambda item: (item[0][0] != first, order.index(item[1][0]), item[0][1]))]
     lines += ["The budget of each port (bus), its maximum for setup and its minimum for hold:", ""]
     lines += grid(["Ports", "Group", "Max (ps)", "Min (ps)", "Reason"], rows) + [""]
     for mode, table in modes.items():
@@ -260,7 +279,7 @@ def main():
         used = {}
         for (context, port), (_, values) in table.items():
             base = family(port)
-            _, maximum, minimum = families[base]
+            _, maximum, minimum = families[(mode, base)]
             entry = used.setdefault(base, {"most": [], "least": []})
             flat, own = values["setup_slow_ps"], alone[mode]["slow"].get(port, (None, None))[0]
             if flat is not None and own is not None:
@@ -273,8 +292,8 @@ def main():
             tally.item(False, f"{mode}: no port timed both flat and alone")
             continue
         rows = []
-        for base, entry in sorted(used.items(), key=lambda item: (order.index(families[item[0]][0]), item[0])):
-            _, maximum, minimum = families[base]
+        for base, entry in sorted(used.items(), key=lambda item: (order.index(families[(mode, item[0])][0]), item[0])):
+            _, maximum, minimum = families[(mode, base)]
             row = [base, f"{maximum[0]:.0f}"]
             if entry["most"]:
                 most, least = max(entry["most"]), min(entry["most"])

@@ -479,3 +479,19 @@ def test_handoff_fails_on_a_top_layout_whose_slice_cell_is_empty(tmp_path):
     assert result.stdout.rstrip().endswith("22 passed, 1 failed")
     rows = {row["Source"]: row for row in manifest_rows(tmp_path / "handoff" / "MANIFEST.rst")}
     assert rows["build/top/final/bonaire_top.gds"]["Status"] == "cell bonaire_slice holds no shapes"
+
+
+def test_budget_record_sets_each_mode_against_its_own_sdc(tmp_path):
+    result = run("budget_record.py", "--version", "9", "--sdc", CASES / "budget_record" / "budget.sdc",
+                 "--mode-sdc", f"shift={CASES / 'budget_record' / 'shift.sdc'}", "--commit", "abc1234",
+                 "--flat", f"func={CASES / 'budget_record' / 'good'}", "--flat", f"shift={CASES / 'budget_record' / 'good'}",
+                 "--scan-only", "shift", "--out", tmp_path / "budget")
+    assert result.returncode == 0, result.stdout
+    rst = (tmp_path / "budget.rst").read_text()
+    assert "scan_in, shift   scan inputs           3000      0         shift reason" in rst
+    assert "scan_in   3000  2993  scan_in[0]   slice0   2986" in rst
+    result = run("budget_record.py", "--version", "9", "--sdc", CASES / "budget_record" / "budget.sdc",
+                 "--mode-sdc", "test=other.sdc", "--commit", "abc1234",
+                 "--flat", f"func={CASES / 'budget_record' / 'good'}", "--out", tmp_path / "budget")
+    assert result.returncode == 1
+    assert "--mode-sdc test=other.sdc: not MODE=SDC of a mode given by --flat" in result.stdout
