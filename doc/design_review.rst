@@ -9,8 +9,8 @@ Bonaire-SRE design review
 Each case below is a failure that the first plan of Bonaire-SRE allowed,
 worked through step by step from the ports, the budgets or the floorplan. The
 plan was then fixed, and the fix stands in Bonaire-SRE specification and
-Bonaire-SRE interface. R1 to R15 come from the first reading and R16 to R21
-from a second one. The failures that the protocol models found are listed as
+Bonaire-SRE interface. R1 to R15 come from the first reading, R16 to R21
+from a second one, and R22 to R25 from flat timing of the first build. The failures that the protocol models found are listed as
 rules in Bonaire-SRE specification, section 10.
 
 The column "Covered by" names the testbench runs, models, sign-off checks and
@@ -155,3 +155,30 @@ The cases are listed in this table.
    reset.","serious","The AXI4-Lite readies are 0 while the core is in reset,
    and an access already accepted completes after it.","Top bench, run
    ``axi_reset``.","Run. Passes."
+   "R22","The slice is closed against outside delays that the top does not
+   keep. Flat timing of budget version 1 used up to 399 ps at the spine ports
+   against 200, 472 ps at ``media_cmd`` against 400 and 432 ps at the
+   pass-through outputs of slices 3 and 7 against 340.","serious","Budget
+   version 2 takes each port's maximum from the most that flat timing
+   measured, plus 30 ps, and its minimum from the least at FF, less 30 ps or
+   0 (Bonaire-SRE specification, section 8.7).","Flat timing of both levels
+   in eight contexts, both modes, SS and FF (``make flat-timing
+   budget-record``). Whole sign-off of both levels.","Run on the layouts of
+   budget version 2 (Bonaire-SRE closure on budget version 2)."
+   "R23","On budget version 2 the pass-through outputs leave 232 ps inside the
+   slice, and a minimum-size scan flop driving a chain of repeaters over the
+   SRAM row took 324 ps.","serious","The slice's timing repair may size the
+   scan flops. The register stays in the channel, and one register per slice
+   is kept.","Slice sign-off timing. ``scripts/check_pass_through.py``.","Run.
+   Both pass."
+   "R24","The faster media credit input of budget version 2 gives the top a
+   hold need at the slice pin that the top's repair cannot meet, and sign-off
+   failed it by 17.3 ps.","serious","The slice takes the credit's measured
+   minimum of -30 ps and pads the hold itself. The top's flow repairs the
+   credits' hold 12 ps early.","Top sign-off timing at FF. Flat hold at FF in
+   eight contexts.","Run on the layouts of budget version 2."
+   "R25","The slice clock pins arrive 345 to 354 ps after the top's clock
+   port, where the slice was closed at 330 ps.","minor","The slice's clock
+   latency is 350 ps in budget version 2, and the top's trunk aims 40 ps under
+   it in the flow's own terms.","Project clock report on sign-off's
+   parasitics.","Run on the layouts of budget version 2."

@@ -454,6 +454,17 @@ Clocks and resets                  north, at the spine
 Each pass-through port sits at the x position of the slice pin that it feeds
 or is fed from.
 
+The minimum delay of every top port is 0 ps, counted like the maximum from
+the mean clock arrival at the top's registers. A sender or receiver on the
+chip is clocked by the chip's tree, whose arrival against this block is not
+given to it, and 0 holds against one clocked at that mean with no wire. It
+costs hold buffers inside the block, because the 5% derates act on the 350
+ps of tree at FF between the clock port and the capturing register. The top
+of budget version 2 holds 16,199 of them, 40% on the pass-through hops
+between slices and 37% on the pass-through inputs (Bonaire-SRE closure on
+budget version 2, section 8). A positive minimum can be given once the
+chip's clock skew against the block is known.
+
 7 Clock tree and power grid
 ===========================
 
@@ -584,7 +595,9 @@ Margin                                 70               25
 The top tree reaches the eight slice pins at 330 ps within 15 ps of each
 other, and the top-level registers at about 580 ps. The slice tree has 40 ps
 of skew, with its port registers within 15 ps of its mean arrival. The slice
-SDC takes 330 ps as the source latency of its clock. Two connected registers
+SDC takes 330 ps as the source latency of its clock in budget version 1, and
+350 ps, the mean arrival that flat timing measured on version 1, in budget
+version 2. Two connected registers
 in different slices share the top tree from ``clk`` down the spine trunk,
 about 180 ps of the 580 ps. Below that point each has about 400 ps of tree
 that it does not share, 150 ps in the top's branch and 250 ps in its slice. A
@@ -699,12 +712,97 @@ again.
 
 After the first full build, flat timing with extracted parasitics rebudgets
 each port once. Both budgets are recorded with their flat slack per port in
-each of the eight placements. Budget version 1 is the first constraint set
-described above. Its flat slack is positive at every port in every placement,
-at SS and FF and in both modes (Bonaire-SRE flat timing, budget version 1),
-but the outside delay that flat timing measures departs from it at the spine
-ports (up to 399 ps against 200), the media command outputs (472 against
-400) and the pass-through outputs of slices 3 and 7 (432 against 340).
+each of the eight placements (Bonaire-SRE budget version 1 and budget version
+2). The outside delay that flat timing measures at a slice port is the
+budget, less the slack that the port gains in flat timing over the slice
+alone. Its most at SS over every bit and placement is set against the maximum
+delay, its least at FF against the minimum.
+
+Budget version 1 is the first constraint set described above, with 330 ps of
+clock latency at the slice pin. Its flat slack is positive at every port in
+every placement, at SS and FF and in both modes, but the top used more outside
+delay than the slice was closed against at several ports. Budget version 1 is
+compared with its flat timing in this table, with the margin left (budget
+less the most measured at SS).
+
+====================  ===========  ===============  ===========  ============================================
+Ports                 Budget (ps)  Most at SS (ps)  Margin (ps)  Reason
+====================  ===========  ===============  ===========  ============================================
+``rst_n``             200          211              -11          spine input, row station 20 um away
+``sreq_valid``        200          343              -143         same
+``sreq_data``         200          356              -156         same
+``cfg_enable``        200          345              -145         same
+``cfg_threshold``     200          395              -195         same
+``cfg_shadow_base``   200          399              -199         same
+``sreq_credit``       200          162              38           spine output, row station 20 um away
+``cmt_done``          200          298              -98          same
+``cmt_early``         200          322              -122         same
+``stat_alloc``        200          338              -138         same
+``stat_full``         200          297              -97          same
+``stat_shadow_read``  200          326              -126         same
+``media_credit``      400          404              -4           360 outside the die, 40 of top wire and skew
+``media_valid``       400          422              -22          same
+``media_cmd``         400          472              -72          same
+``pt_in``             365          360              5            neighbour's register and 102 um of wire
+``pt_out``            340          432              -92          102 um of wire to the neighbour
+``scan_in``, shift    300          3,533            -3,233       as in functional mode
+``scan_out``, shift   300          4,039            -3,739       same
+====================  ===========  ===============  ===========  ============================================
+
+The spine ports were measured far over their budget because the top's
+registers and its rebuffering count from the top's own mean arrival, which is
+not the row station's. The pass-through outputs of slices 3 and 7 drive the
+die's south ports, whose 300 ps outside the die leave the slice less than the
+neighbour's input does.
+
+Budget version 2 takes each maximum from the most that flat timing of version
+1 measured at the port over the eight placements at SS, plus a margin of 30
+ps, and each minimum from the least it measured at FF, less the same margin.
+The margin covers what a rebuild of the top on new slice views moves at a
+slice port. On version 1 the flow's own final report of the top read setup
+18.8 ps below sign-off (-11.5 against +7.3 ps), and the slice clock pins
+arrived at sign-off 345.2 to 353.8 ps, a spread of 8.6 ps. 19 + 9 = 28 ps,
+rounded up to 30. A minimum that comes out negative is kept at 0, and the top
+pads that path against the slice's views. At ``media_credit`` the slice was
+built once with the derived -60 ps, and hold at FF stayed 16 ps short, because
+the delay it asks for at FF does not fit under the 434 ps maximum at SS. The
+clock latency at the slice pin is 350 ps, the mean of the arrivals measured on
+version 1. The scan enable and the scan ports in functional mode carry no path
+at the top, so flat timing measures none and their first budget stays. Budget
+version 2 is given in this table.
+
+====================  ========  ========  ===============  ================  ===========  =============================
+Ports                 Max (ps)  Min (ps)  Most at SS (ps)  Least at FF (ps)  Margin (ps)  Measured in
+====================  ========  ========  ===============  ================  ===========  =============================
+``rst_n``             241       19        211              49                30           slice6 and slice0
+``sreq_valid``        373       0         343              28                30           slice7 and slice1
+``sreq_data``         386       0         356              14                30           slice7 and slice1
+``cfg_enable``        375       16        345              46                30           slice0 and slice5
+``cfg_threshold``     425       13        395              43                30           slice2 and slice5
+``cfg_shadow_base``   429       13        399              43                30           slice2 and slice5
+``sreq_credit``       192       0         162              22                30           slice6 and slice3
+``cmt_done``          328       0         298              10                30           slice7 and slice4
+``cmt_early``         352       0         322              -3                30           slice6 and slice5
+``stat_alloc``        368       0         338              20                30           slice7 and slice2
+``stat_full``         327       0         297              1                 30           slice3 and slice5
+``stat_shadow_read``  356       0         326              12                30           slice7 and slice5
+``media_credit``      434       0         404              -30               30           slice7 and slice1
+``media_valid``       452       0         422              -7                30           slice2 and slice7
+``media_cmd``         502       0         472              -16               30           slice2 and slice7
+``pt_in``             390       0         360              28                30           slice2 and slice4
+``pt_out``            462       0         432              -45               30           slice3 (south end) and slice7
+``scan_en``           300       0         not timed        not timed         n/a          first budget kept
+``scan_in``, func     300       0         not timed        not timed         n/a          first budget kept
+``scan_out``, func    300       0         not timed        not timed         n/a          first budget kept
+``scan_in``, shift    3,563     0         3,533            19                30           slice0           
+``scan_out``, shift   4,069     76        4,039            106               30           slice7 and slice4
+====================  ========  ========  ===============  ================  ===========  =============================
+
+Budget version 2 leaves the slice 232 ps inside for ``pt_out`` and 260 ps for
+``media_credit``, which the first slice layout did not meet (Bonaire-SRE closure on budget
+version 2).
+Version 2's own flat timing is recorded beside version 1 (Bonaire-SRE budget
+version 2).
 
 8.8 Request queue
 -----------------

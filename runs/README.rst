@@ -152,3 +152,66 @@ which is positive. The runs are listed in this table.
      - n/a
      - n/a
      - n/a
+   * - Slice on budget version 2, first build (v2a)
+     - Bonaire-SRE closure on budget version 2
+     - sign-off timing
+     - -5.45 (flow), +7.3 (sign-off)
+     - -42.5 (flow)
+     - +8.8
+     - n/a
+     - 0
+     - not kept
+   * - Top on the v2b slice with delay-cell pads (v2b)
+     - Bonaire-SRE closure on budget version 2
+     - sign-off timing, hold fails
+     - +9.0
+     - 0
+     - -17.3
+     - n/a
+     - 0
+     - not kept
+   * - Slice with media credit minimum -60 ps (v2c)
+     - Bonaire-SRE closure on budget version 2
+     - final report
+     - -1.78
+     - -1.8
+     - -16.0
+     - n/a
+     - 0
+     - not kept
+   * - Top with a kept buffer at each credit pin (v2f)
+     - Bonaire-SRE closure on budget version 2
+     - global route, stopped
+     - -11.6
+     - not kept
+     - +3.7
+     - n/a
+     - n/a
+     - not kept
+   * - Slice, budget version 2 (v2h, commit ``63df882``)
+     - Bonaire-SRE closure on budget version 2
+     - whole sign-off, SIGNOFF PASS
+     - +14.5
+     - 0
+     - +2.7
+     - n/a
+     - 0
+     - 7,513.4
+   * - Top on the v2h slice (v2h, commit ``63df882``)
+     - Bonaire-SRE closure on budget version 2
+     - sign-off timing
+     - +12.9
+     - 0
+     - +12.0
+     - n/a
+     - 0
+     - 4,403
+   * - Flat timing of both v2h levels in eight contexts, budget version 2
+     - Bonaire-SRE closure on budget version 2
+     - flat timing
+     - +9.2
+     - 0
+     - +20.5
+     - n/a
+     - n/a
+     - n/a

@@ -1,23 +1,38 @@
-.. written by scripts/budget_record.py from constraints/bonaire_slice.func.sdc and the flat timing of commit e7c6a9d
+.. written by scripts/budget_record.py from constraints/bonaire_slice.func.sdc and .shift.sdc of commit e7c6a9d and the flat timing of that commit
 
 Budget version 1: the slice's port budget in functional mode, in ps against the
 mean arrival of the slice's own registers, with the period of 714 ps and the
 clock pin's planned arrival of 330 ps. Input budgets are the time
 outside the slice before the port, output budgets the time outside after it.
 
-====================  =========  ===========  ==============================================================================
-Port group            Direction  Budget (ps)  Reason
-====================  =========  ===========  ==============================================================================
-spine inputs          input      200          clk-to-q 60, 45 of wire and 95 of skew from the row station 20 um away
-spine outputs         output     200          45 of wire, 30 of station setup and 95 of skew, rounded up
-scan enable           input      300          top's scan_en tree from the north end down the spine
-scan inputs           input      300          previous slice's last scan flop, about 200 um along the spine
-scan outputs          output     300          next slice's first scan flop, about 200 um along the spine
-media inputs          input      400          360 outside the die, 40 of top wire and skew to the edge port
-media outputs         output     400          360 outside the die, 40 of top wire and skew to the edge port
-pass-through inputs   input      365          clk-to-q 60, 210 for 102 um of wire and 95 of skew from the neighbour
-pass-through outputs  output     340          210 for 102 um of wire, 30 of the neighbour's setup and 95 of skew, rounded up
-====================  =========  ===========  ==============================================================================
+The budget of each port (bus), its maximum for setup and its minimum for hold:
+
+================  ====================  ========  ========  ==============================================================================
+Ports             Group                 Max (ps)  Min (ps)  Reason
+================  ====================  ========  ========  ==============================================================================
+cfg_enable        spine inputs          200       0         clk-to-q 60, 45 of wire and 95 of skew from the row station 20 um away
+cfg_shadow_base   spine inputs          200       0         clk-to-q 60, 45 of wire and 95 of skew from the row station 20 um away
+cfg_threshold     spine inputs          200       0         clk-to-q 60, 45 of wire and 95 of skew from the row station 20 um away
+rst_n             spine inputs          200       0         clk-to-q 60, 45 of wire and 95 of skew from the row station 20 um away
+sreq_data         spine inputs          200       0         clk-to-q 60, 45 of wire and 95 of skew from the row station 20 um away
+sreq_valid        spine inputs          200       0         clk-to-q 60, 45 of wire and 95 of skew from the row station 20 um away
+cmt_done          spine outputs         200       0         45 of wire, 30 of station setup and 95 of skew, rounded up
+cmt_early         spine outputs         200       0         45 of wire, 30 of station setup and 95 of skew, rounded up
+sreq_credit       spine outputs         200       0         45 of wire, 30 of station setup and 95 of skew, rounded up
+stat_alloc        spine outputs         200       0         45 of wire, 30 of station setup and 95 of skew, rounded up
+stat_full         spine outputs         200       0         45 of wire, 30 of station setup and 95 of skew, rounded up
+stat_shadow_read  spine outputs         200       0         45 of wire, 30 of station setup and 95 of skew, rounded up
+scan_en           scan enable           300       0         top's scan_en tree from the north end down the spine
+scan_in           scan inputs           300       0         previous slice's last scan flop, about 200 um along the spine
+scan_out          scan outputs          300       0         next slice's first scan flop, about 200 um along the spine
+media_credit      media inputs          400       0         360 outside the die, 40 of top wire and skew to the edge port
+media_cmd         media outputs         400       0         360 outside the die, 40 of top wire and skew to the edge port
+media_valid       media outputs         400       0         360 outside the die, 40 of top wire and skew to the edge port
+pt_in             pass-through inputs   365       0         clk-to-q 60, 210 for 102 um of wire and 95 of skew from the neighbour
+pt_out            pass-through outputs  340       0         210 for 102 um of wire, 30 of the neighbour's setup and 95 of skew, rounded up
+scan_in, shift    scan inputs           300       0         previous slice's last scan flop, about 200 um along the spine
+scan_out, shift   scan outputs          300       0         next slice's first scan flop, about 200 um along the spine
+================  ====================  ========  ========  ==============================================================================
 
 Worst flat setup at SS in func mode (ps), by port group and context:
 
@@ -119,39 +134,41 @@ scan inputs   +6429.3  +9606.8  +9597.7  +9610.7  +9427.1  +9610.6  +9573.7  +95
 scan outputs  +9606.8  +9597.7  +9610.7  +9427.1  +9610.6  +9573.7  +9590.0  +6165.5
 ============  =======  =======  =======  =======  =======  =======  =======  =======
 
-Outside delay used in func mode at SS (ps): the budget less the slack that flat timing gains
-over the slice alone at the same port, most and least over every bit and context, with the
-slice's own worst slack on the budget:
+Outside delay used in func mode (ps): the budget less the slack that flat timing gains over
+the slice alone at the same port. Setup at SS gives the most and least over every bit and
+context against the maximum, hold at FF the least against the minimum, each with the
+slice's own worst slack on its budget:
 
-================  ======  ====  ===================  =======  =====  ======
-Ports             Budget  Most  Bit                  Context  Least  Alone
-================  ======  ====  ===================  =======  =====  ======
-cfg_enable        200     345                        slice0   233    +259.8
-cfg_shadow_base   200     399   cfg_shadow_base[24]  slice2   236    +246.9
-cfg_threshold     200     395   cfg_threshold[6]     slice2   234    +261.5
-rst_n             200     211                        slice6   197    +29.0
-sreq_data         200     356   sreq_data[7]         slice7   167    +252.6
-sreq_valid        200     343                        slice7   199    +269.9
-cmt_done          200     298                        slice7   181    +272.5
-cmt_early         200     322                        slice6   144    +274.9
-sreq_credit       200     162                        slice6   25     +132.1
-stat_alloc        200     338                        slice7   216    +304.3
-stat_full         200     297                        slice3   149    +272.5
-stat_shadow_read  200     326                        slice7   189    +271.2
-media_credit      400     404                        slice7   395    +20.3
-media_cmd         400     472   media_cmd[25]        slice2   357    +65.8
-media_valid       400     422                        slice2   378    +94.4
-pt_in             365     360   pt_in[400]           slice2   141    +29.4
-pt_out            340     432   pt_out[514]          slice3   125    +9.3
-================  ======  ====  ===================  =======  =====  ======
+================  ===  ====  ===================  =======  =====  ======  ===  ========  =======  ========
+Ports             Max  Most  Bit                  Context  Least  Alone   Min  Least FF  Context  Alone FF
+================  ===  ====  ===================  =======  =====  ======  ===  ========  =======  ========
+cfg_enable        200  345                        slice0   233    +259.8  0    46        slice5   +36.7
+cfg_shadow_base   200  399   cfg_shadow_base[24]  slice2   236    +246.9  0    43        slice5   +28.1
+cfg_threshold     200  395   cfg_threshold[6]     slice2   234    +261.5  0    43        slice5   +34.2
+rst_n             200  211                        slice6   197    +29.0   0    49        slice0   +26.3
+sreq_data         200  356   sreq_data[7]         slice7   167    +252.6  0    14        slice1   +28.8
+sreq_valid        200  343                        slice7   199    +269.9  0    28        slice1   +33.6
+cmt_done          200  298                        slice7   181    +272.5  0    10        slice4   +54.6
+cmt_early         200  322                        slice6   144    +274.9  0    -3        slice5   +54.1
+sreq_credit       200  162                        slice6   25     +132.1  0    22        slice3   +26.3
+stat_alloc        200  338                        slice7   216    +304.3  0    20        slice2   +47.8
+stat_full         200  297                        slice3   149    +272.5  0    1         slice5   +54.9
+stat_shadow_read  200  326                        slice7   189    +271.2  0    12        slice5   +55.2
+media_credit      400  404                        slice7   395    +20.3   0    -30       slice1   +62.4
+media_cmd         400  472   media_cmd[25]        slice2   357    +65.8   0    -16       slice7   +39.4
+media_valid       400  422                        slice2   378    +94.4   0    -7        slice7   +54.4
+pt_in             365  360   pt_in[400]           slice2   141    +29.4   0    28        slice4   +17.0
+pt_out            340  432   pt_out[514]          slice3   125    +9.3    0    -45       slice7   +52.2
+================  ===  ====  ===================  =======  =====  ======  ===  ========  =======  ========
 
-Outside delay used in shift mode at SS (ps): the budget less the slack that flat timing gains
-over the slice alone at the same port, most and least over every bit and context, with the
-slice's own worst slack on the budget:
+Outside delay used in shift mode (ps): the budget less the slack that flat timing gains over
+the slice alone at the same port. Setup at SS gives the most and least over every bit and
+context against the maximum, hold at FF the least against the minimum, each with the
+slice's own worst slack on its budget:
 
-========  ======  ====  ===========  =======  =====  =======
-Ports     Budget  Most  Bit          Context  Least  Alone
-========  ======  ====  ===========  =======  =====  =======
-scan_in   300     3533  scan_in[0]   slice0   271    +9404.4
-scan_out  300     4039  scan_out[7]  slice7   289    +9397.2
-========  ======  ====  ===========  =======  =====  =======
+========  ===  ====  ===========  =======  =====  =======  ===  ========  =======  ========
+Ports     Max  Most  Bit          Context  Least  Alone    Min  Least FF  Context  Alone FF
+========  ===  ====  ===========  =======  =====  =======  ===  ========  =======  ========
+scan_in   300  3533  scan_in[0]   slice0   271    +9404.4  0    19        slice0   +29.8
+scan_out  300  4039  scan_out[7]  slice7   289    +9397.2  0    106       slice4   +41.1
+========  ===  ====  ===========  =======  =====  =======  ===  ========  =======  ========
