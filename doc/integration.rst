@@ -54,11 +54,14 @@ Instance       Column  Row  Orientation  Media channel
 ``u_slice7``   east    3    MY           ``media7_*``
 =============  ======  ===  ===========  ===============
 
-The slice outline is 156.816 x 180.090 um, which is 2,904 sites by 667 rows
-and 3,267 M5 pitches wide, so that the mirrored copies stay on the top's
-grids. It is fixed at RTL freeze, which is still ahead, and until then the
-outline and the die follow each new synthesis. The channels between the rows
-are 11.862 um and 11.910 um. Each slice's pass-through pins lie straight below
+The slice outline is 156.816 x 180.090 um (28,241 um2), which is 2,904 sites
+by 667 rows and 3,267 M5 pitches wide, so that the mirrored copies stay on the
+top's grids. It was frozen at RTL freeze (commit ``8dd158f``). The slice's
+pass-through pins lie on M5 on its north and south edges. Its other pins lie
+on M4, the requests, commit, configuration, statistics, scan and the clock (at
+mid height) on the spine-facing edge and the media channel on the outer
+edge. The channels
+between the rows are 11.862 um and 11.910 um (``scripts/check_utilization.py``). Each slice's pass-through pins lie straight below
 those of the slice north of it. The media ports of a slice lie on the die edge
 beside it.
 
@@ -70,9 +73,11 @@ controller as ``clk`` divided by two, with its rising edges aligned to those
 of ``clk`` at the top's ports, because the crossings between the two are timed
 as synchronous paths and have no synchronizer. In test mode the controller
 bypasses the divider, and both clocks run at 10 ns in phase. The tree inside
-``bonaire_top`` reaches its registers about 580 ps after the clock ports
-(Bonaire-SRE specification, section 8.4), and the port budgets count from that
-arrival. The chip's registers on the other side of each port must be clocked
+``bonaire_top`` reaches the slice clock pins 344.4 to 346.3 ps after the
+clock port at SS, where budget version 2 assumes 350 ps, and the registers of
+both levels 594.2 to 620.2 ps after it (project clock report on sign-off's
+parasitics, commit ``63df882``). The port budgets count from the mean of
+those arrivals. The chip's registers on the other side of each port must be clocked
 to the same arrival for the budgets to hold.
 
 ``rst_n`` may be asserted at any time and is released through a synchronizer
@@ -108,10 +113,22 @@ The supply nets are ``VDD`` and ``VSS``. The top's M8 and M9 straps cover the
 whole die and are fed from bump points on M9, placed as a flip-chip array would
 place them. The static drop is held to 3% of the supply on each rail from those
 points down, 1% in the slice and 2% in the top, and the chip's drop above the
-bumps is outside this share. Each SRAM draws about 3.9 mW at 1.4 GHz by its
-typical-only view, about 250 mW for the 64, an estimate. The power of the
-whole block is measured on the activity of the workload run at sign-off and
-entered here when that run has been made.
+bumps is outside this share. The slice's supply pins are its M6 straps (102
+shapes for each net), which the top's grid joins from above. Each SRAM draws
+about 3.9 mW at 1.4 GHz by its typical-only view (3.93 to 3.94 mW,
+``scripts/sram_power.py``), above the 3 mW that the power analysis must
+assume, so no power is added for them. The figures of the whole sign-off runs
+of commit ``63df882`` are given in this table. Power is taken on the activity
+of the workload run, and it and the drops rest on the SRAM's typical-only
+view, so they are estimates.
+
+======================  =================  =================
+Figure                  ``bonaire_slice``  ``bonaire_top``
+======================  =================  =================
+Power                   67.0 mW            549.2 mW
+Static drop, worst      0.35%              1.90%
+Share of the 3%         1%                 2%
+======================  =================  =================
 
 6 Scan
 ======
@@ -129,7 +146,12 @@ and the stitched netlist gives the polarity of each chain.
 ==============
 
 The top's ports, their edges and their budgets are listed in Bonaire-SRE
-specification, section 6.2. The budgets of the slice's ports, and how they
-hold in all eight placements, are derived in section 8.7 of that document. A
+specification, section 6.2. Every top port has a minimum delay of 0 ps. The
+budgets of the slice's ports are derived in section 8.7 of that document, and
+the views and sign-off of both levels hold budget version 2, with 350 ps of
+clock latency at the slice pin. Flat timing of the two levels of commit
+``63df882`` meets setup and hold at every slice port in all eight placements
+(worst +9.2 ps of setup at SS and +20.5 ps of hold at FF, recorded in
+``runs/budget_v2.rst``). A
 media controller keeps its channel at one command per cycle only if it returns
 each credit within the loop given in section 8.9.
