@@ -199,7 +199,7 @@ which is positive. The runs are listed in this table.
      - 7,513.4
    * - Top on the v2h slice (v2h, commit ``63df882``)
      - Bonaire-SRE closure on budget version 2
-     - sign-off timing
+     - whole sign-off, SIGNOFF PASS
      - +12.9
      - 0
      - +12.0

@@ -196,8 +196,8 @@ Figure                                      Result
 Slice, whole sign-off                       SIGNOFF PASS, setup +14.5 ps, hold +2.7 ps
                                             (``media_credit``), 67.0 mW, die 28,241 um2
 Slice, flow's final report                  setup +3.85 ps, hold +6.73 ps, 0 router markers
-Top, whole sign-off, no ``--record``        setup +12.9 ps, hold +12.0 ps, every check
-                                            but the record passes, IR drop 1.90%
+Top, whole sign-off                         SIGNOFF PASS, setup +12.9 ps, hold +12.0 ps,
+                                            549.2 mW, IR drop 1.90%
 Top, flow's final report                    setup +11.08 ps, hold +11.96 ps, 0 router
                                             markers
 Flat, slice ports, func, SS setup           +9.2 ps (``u_slice4/media_credit``)
@@ -260,5 +260,7 @@ margin of 30 ps on the maximums was derived from version 1 and was not
 enough for the five ports of section 7, though flat timing still met them.
 The cause of the router marker of version 1 was not found. The top's first
 whole sign-off run on these layouts failed only the record, whose figures
-were those of version 1 (13,133 synthesized cells against 12,854 now), and
-it is repeated with ``--record`` (``runs/signoff_top.txt``).
+were those of version 1 (13,133 synthesized cells against 12,854 now). The
+run with ``--record`` ends in SIGNOFF PASS (``runs/signoff_top.txt``). The
+two surviving top mutants and the remaining slice one change no port trace
+in any bench run, so no bench test can catch them.

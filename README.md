@@ -12,10 +12,9 @@ columns around a spine (`bonaire_top`), with 64 SRAMs of 256 x 128 bits.
 
 Both levels are closed on budget version 2 of the slice ports, derived from
 flat timing of version 1. The whole sign-off run of `bonaire_slice` ends in
-SIGNOFF PASS on the layouts of commit `63df882`. The whole run of
-`bonaire_top` on them passed every check but the record of its figures,
-which were still those of budget version 1, and is being repeated with
-`--record` (`runs/signoff_top.txt`). Flat timing across both levels is clean in
+SIGNOFF PASS on the layouts of commit `63df882`, and so does that of
+`bonaire_top` on them (figures in `runs/signoff.csv`, excerpts in
+`runs/signoff_slice.txt` and `runs/signoff_top.txt`). Flat timing across both levels is clean in
 all eight contexts on both budget versions (`runs/budget_v1.rst`,
 `runs/budget_v2.rst`). Every open item stands in `signoff/pending` with its
 figure.
@@ -29,7 +28,7 @@ the macro's typical-only timing view with a 10% derate and is an estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 714 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +14.5 ps, hold +2.7 ps, SIGNOFF PASS | whole sign-off of the slice, budget version 2, commit `63df882`, `runs/signoff.csv` |
-| Core clock, top | same | setup +12.9 ps, hold +12.0 ps; whole run passes every check but the record | whole sign-off of the top, commit `63df882`, `runs/signoff_top.txt` |
+| Core clock, top | same | setup +12.9 ps, hold +12.0 ps, SIGNOFF PASS | whole sign-off of the top, commit `63df882`, `runs/signoff.csv` |
 | Cells, whole design | about 315,000 | 317,507 synthesized (8 x 38,089 + 12,795) | first synthesis, `runs/trial_synthesis.rst` |
 | Ways per slice | 4 to 12, planned 8 | 8, nearest to 315,000 cells | same |
 | SRAMs | 64 | 64 (8 per slice) | same |
@@ -59,15 +58,17 @@ RTL freeze is declared at commit `8dd158f`, the last commit that changed
 `flow/slice/config.mk`). Later RTL changes need a reason from a report, a
 review finding or a failing test.
 
-Closed: the rebudget from flat timing to budget version 2 and the slice's
-whole sign-off on it (SIGNOFF PASS, figures in `runs/signoff.csv`); flat
+Closed: the rebudget from flat timing to budget version 2 and the whole
+sign-off of both levels on it (SIGNOFF PASS, figures in `runs/signoff.csv`); flat
 timing with both budget versions (`runs/budget_v1.rst`, `runs/budget_v2.rst`); benches, mutants and coverage at both levels; the
 four-state reset check; the scan shift simulation of every chain; equivalence
 of the routed slice and the routed top with their RTL; the early sign-off of both placed levels; the Murphi models.
 
-Open: the release (hand-off views by `make handoff`, release 1.0). The
-slice's hold at `media_credit` is met at sign-off by 2.7 ps only
-(`runs/closure_v2.rst`). `signoff/pending` is empty.
+Open: release 1.0. `make handoff` collects the views of both levels with a
+manifest, but the release run (`make signoff` from a clean checkout, then
+`signoff run --release` on each level) has not been made, so no release is
+named yet. The slice's hold at `media_credit` is met at sign-off by 2.7 ps
+only (`runs/closure_v2.rst`). `signoff/pending` is empty.
 
 ## Building and testing
 
