@@ -115,14 +115,20 @@ test: ci
 # ----------------------------------------------------------------------------
 # Sign-off, outside CI
 # ----------------------------------------------------------------------------
-# Every level is judged, and the own checks run, even after a failure.
+# Every level is judged, and the own checks run, even after a failure. The two
+# levels are judged side by side, on 6 and 7 cores; SIGNOFF_FLAGS may add
+# --release or --record to both runs.
+SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS_bonaire_slice ?= 6
+SIGNOFF_JOBS_bonaire_top   ?= 7
 signoff: model flow-top equiv fourstate
 	status=0; \
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) || status=1; \
-	done; \
+	$(MAKE) --no-print-directory -k -j 2 $(LEVELS:%=signoff-level-%) || status=1; \
 	$(MAKE) --no-print-directory own-checks-signoff || status=1; \
 	exit $$status
+
+signoff-level-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_FLAGS) --out build/signoff/$*
 
 handoff:
 	python3 scripts/handoff.py --out build/handoff
