@@ -117,12 +117,15 @@ test: ci
 # ----------------------------------------------------------------------------
 # Every level is judged, and the own checks run, even after a failure. The two
 # levels are judged side by side, on 6 and 7 cores; SIGNOFF_FLAGS may add
-# --release or --record to both runs.
+# --release or --record to both runs. The equivalence and reset checks find
+# the built layouts when make reads their files, so they run in a make of their
+# own once the layouts exist.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS_bonaire_slice ?= 6
 SIGNOFF_JOBS_bonaire_top   ?= 7
-signoff: model flow-top equiv fourstate
+signoff: model flow-top
 	status=0; \
+	$(MAKE) --no-print-directory -k equiv fourstate || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 $(LEVELS:%=signoff-level-%) || status=1; \
 	$(MAKE) --no-print-directory own-checks-signoff || status=1; \
 	exit $$status
