@@ -24,6 +24,7 @@ KIT_CORNERS = {"slow": "SS", "fast": "FF"}
 MAX_INSERTION_PS = 650.0
 MAX_SKEW_PS = 120.0
 MAX_PORT_OFFSET_PS = 15.0
+MAX_PIN_SPREAD_PS = 15.0
 SLICES = [f"u_slice{index}" for index in range(8)]
 
 
@@ -115,15 +116,23 @@ def judge(mode, corner, top, block, tally):
         tally.item(most[0] <= MAX_INSERTION_PS,
                    f"{mode} {corner} top registers: {least[0]:.1f} to {most[0]:.1f} ps ({len(arrivals)} registers), "
                    f"at most {MAX_INSERTION_PS:g}")
+    pins = {}
     for instance in SLICES:
         if instance not in top["macros"] or "clk" not in top["sources"]:
             tally.item(False, f"{mode} {corner} {instance}: no clock arrival at its clock pin")
             return
         pin = top["macros"][instance] - top["sources"]["clk"]
+        pins[instance] = pin
         arrivals += [(pin + early, f"{instance} earliest register"), (pin + late, f"{instance} latest register")]
         tally.item(pin + late <= MAX_INSERTION_PS,
                    f"{mode} {corner} {instance}: clock pin {pin:.1f} ps, registers {pin + early:.1f} to "
                    f"{pin + late:.1f} ps, at most {MAX_INSERTION_PS:g}")
+
+    first = min(pins, key=pins.get)
+    last = max(pins, key=pins.get)
+    tally.item(pins[last] - pins[first] <= MAX_PIN_SPREAD_PS,
+               f"{mode} {corner} slice clock pins: {pins[first]:.1f} ({first}) to {pins[last]:.1f} ps ({last}), "
+               f"spread {pins[last] - pins[first]:.1f} ps, at most {MAX_PIN_SPREAD_PS:g}")
 
     least, most = min(arrivals), max(arrivals)
     tally.item(most[0] - least[0] <= MAX_SKEW_PS,

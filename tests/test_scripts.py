@@ -150,8 +150,9 @@ def test_clock_report_judges_port_registers_insertion_and_skew(capsys):
     assert "ok    func slow top registers: 560.0 to 575.0 ps (2 registers)" in output
     assert "ok    func slow u_slice0: clock pin 330.0 ps, registers 560.0 to 620.0 ps" in output
     assert "FAIL  func slow u_slice7: clock pin 380.0 ps, registers 610.0 to 670.0 ps" in output
+    assert "FAIL  func slow slice clock pins: 330.0 (u_slice0) to 380.0 ps (u_slice7), spread 50.0 ps" in output
     assert "ok    func slow skew across both levels: 110.0 ps" in output
-    assert (tally.passed, tally.failed) == (9, 2)
+    assert (tally.passed, tally.failed) == (9, 3)
 
 
 # ----------------------------------------------------------------------------
