@@ -10,6 +10,8 @@ import re
 import sys
 
 SRAM = "fakeram_256x128"
+# Bonaire-SRE specification, section 8.2
+COLUMN_DENSITY_LIMIT = 0.63
 SPINE_PINS = ("clk", "rst_n", "sreq_", "cfg_", "stat_", "cmt_", "scan_")
 MEDIA_PINS = ("media_",)
 BUFFER_CELL = re.compile(r"^(BUF|INV|HB|CKINVDC)\w*x")
@@ -38,6 +40,17 @@ def read_lef_sizes(paths):
                 elif macro and len(words) >= 4 and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
     return sizes
+
+
+def overlap(box, other):
+    width = min(box[2], other[2]) - max(box[0], other[0])
+    height = min(box[3], other[3]) - max(box[1], other[1])
+    return max(width, 0.0) * max(height, 0.0)
+
+
+def way_of(name):
+    found = re.search(r"way\w*\\?\[(\d+)", name)
+    return int(found.group(1)) if found else -1
 
 
 def sections(text, name):
@@ -159,6 +172,7 @@ def main():
         sys.exit("no LEF found under %s" % flow_home)
 
     settings = read_config(args.config)
+    sram_master = settings.get("SRAM_MASTER", SRAM)
     sizes = read_lef_sizes(lefs)
     die, components, pins, nets, layers = read_def(args.def_file)
     report = Report()
@@ -180,14 +194,15 @@ def main():
     report.check("outline", 1.1 <= height / width <= 1.35, "aspect %.2f" % (height / width))
 
     # Macros: facing pairs, ways 0 to 3 north and 4 to 7 south
-    srams = sorted((v[2], v[1], k, v[3]) for k, v in components.items() if v[0] == SRAM)
-    report.check("SRAM count", len(srams) == 8, "%d found" % len(srams))
-    sram_width, sram_height = sizes.get(SRAM, (0.0, 0.0))
+    srams = sorted((v[2], v[1], k, v[3]) for k, v in components.items() if v[0] == sram_master)
+    report.check("SRAM count", len(srams) == 8, "%d of %s found" % (len(srams), sram_master))
+    sram_width, sram_height = sizes.get(sram_master, (0.0, 0.0))
     column = float(settings.get("SLICE_COLUMN", "0"))
+    columns = []
     for row_name, in_row in (("south", [s for s in srams if s[0] < height / 2]),
                              ("north", [s for s in srams if s[0] >= height / 2])):
         in_row.sort(key=lambda entry: entry[1])
-        ways = sorted(int(re.search(r"way\w*\\?\[(\d+)", entry[2]).group(1)) for entry in in_row)
+        ways = sorted(way_of(entry[2]) for entry in in_row)
         expected = [4, 5, 6, 7] if row_name == "south" else [0, 1, 2, 3]
         report.check("SRAM row %s" % row_name, ways == expected, "ways %s" % ways)
         edge = abs(in_row[0][0] - (0 if row_name == "south" else height - sram_height)) if in_row else 99
@@ -196,6 +211,8 @@ def main():
             gap = east[1] - (west[1] + sram_width)
             report.check("facing pair %s" % row_name, west[3] == "FN" and east[3] == "N" and abs(gap - column) < 0.5,
                          "%s %s, %s %s, column %.2f um" % (west[2], west[3], east[2], east[3], gap))
+            columns.append(("ways %d and %d" % (way_of(west[2]), way_of(east[2])),
+                            (west[1] + sram_width, west[0], east[1], west[0] + sram_height)))
 
     # Keep-outs around the macros
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0"))
@@ -205,7 +222,7 @@ def main():
                  "rows %.2f %.2f, placement %s" % (halo_x, halo_y, place_halo))
     intruders = 0
     for name, (master, x, y, orient) in components.items():
-        if master == SRAM or master not in sizes:
+        if master == sram_master or master not in sizes:
             continue
         cell_width, cell_height = sizes[master]
         for sram_y, sram_x, _, _ in srams:
@@ -214,6 +231,27 @@ def main():
                 intruders += 1
                 break
     report.check("macro keep-outs", intruders == 0, "%d cells inside a halo" % intruders)
+
+    # Way-unit columns
+    # A cell counts by its overlap with the column less the halos, so one
+    # that reaches into the channel counts in part.
+    report.check("way-unit columns", len(columns) == 4, "%d found" % len(columns))
+    for label, (left, bottom, right, top) in columns:
+        free = (left + halo_x, bottom, right - halo_x, top)
+        area = (free[2] - free[0]) * (free[3] - free[1])
+        if free[2] <= free[0] or free[3] <= free[1]:
+            report.check("column %s" % label, False, "no room between halos of %.2f um" % halo_x)
+            continue
+        used = 0.0
+        for master, x, y, orient in components.values():
+            if master == sram_master or master.startswith(("FILLER", "DECAP")):
+                continue
+            cell_width, cell_height = sizes[master]
+            used += overlap(free, (x, y, x + cell_width, y + cell_height))
+        density = used / area
+        report.check("column %s" % label, density <= COLUMN_DENSITY_LIMIT,
+                     "%.1f%% of %.2f x %.2f um less halos (%.1f um2 of cells), at most %.0f%%" % (
+                         100 * density, free[2] - free[0], free[3] - free[1], used, 100 * COLUMN_DENSITY_LIMIT))
 
     # Pins by edge
     misplaced = []
