@@ -520,8 +520,11 @@ wide outline of 180 x 157 um cannot hold the SRAMs, because two rows need
 8 x 16.72 + 4 x 20 = 214 um of width.
 
 The plan estimated 0.136 um2 a cell. The first synthesis gives 0.151 um2 a
-cell, and 0.171 um2 after the scan swap. Placement gives 44,332 cells of
-7,013 um2 and 4,287 tap cells, 64.6% with the SRAMs counted.
+cell, and 0.171 um2 after the scan swap. The first placement gave 44,332 cells
+of 7,013 um2 and 4,287 tap cells, 64.6% with the SRAMs counted (Bonaire-SRE
+slice placement). The placed slice of commit ``63df882`` fills 64.8%, and the
+whole sign-off of the slice on budget version 2 (commit ``63df882``) counts
+7,513.4 um2 of standard cells once the clock tree and hold buffers are in.
 
 RTL freeze is declared at commit ``8dd158f``, the last commit that changed
 the RTL, after the slice's whole sign-off run passed on it. The outline of
@@ -546,8 +549,31 @@ Width   Area        Less halos   Density    Density less halos
 The way units are not fenced to their columns, so these are the densities if
 each way unit is placed in its column. Each SRAM has 138 inputs (128 data, 8
 address, write and chip enable), and the hold buffers at these inputs go into
-the same column. The column density of the placed slice has not been measured
-yet.
+the same column.
+
+A column of the placed slice may hold standard cells on at most 63% of its
+area less halos. This is the partition's starting utilization (section 8.1)
+and the density that the table above gives for two way units. The clock tree
+and the hold buffers come after placement and use the rest of the column. The
+project's floorplan check (``make floorplan-checks``) counts every cell but
+fill and decoupling cells, taps included, by its overlap with the column less
+its halos, and fails a column above the limit. Its figures for the placed
+slice of commit ``63df882`` are given in this table, beside the same measure
+of the final layout of the whole sign-off of the slice on budget version 2
+(commit ``63df882``), which routes with no violation.
+
+=============  ==================  ==================
+Column         Placed slice        Final layout
+=============  ==================  ==================
+Ways 0 and 1   44.7%               50.1%
+Ways 2 and 3   57.6%               63.6%
+Ways 4 and 5   35.9%               40.2%
+Ways 6 and 7   57.9%               65.0%
+=============  ==================  ==================
+
+Placement does not keep each way unit in its column. Way units 3 and 7 lie
+mostly in the east strip, and the columns of ways 2 and 3 and of ways 6 and 7
+take cells of the way units west of them instead.
 
 8.3 Die and channels
 --------------------
@@ -570,11 +596,13 @@ strip of 26.5 um holds the two pass-through stations (576 scan flops, 210 um2,
 a column) and the north end. The pass-through inputs take the north edge above
 both columns (576 x 0.255 = 147 um each), and the other 317 top ports enter on
 the spine's 53.9 um of north edge, about 0.17 um each on M5 and M7 together.
-Placement gives the top 20,267 standard cells besides the slices, of which
-7,468 are buffers and 3,277 of those are port buffers, and 21,065 tap and end
-cap cells. The standard cells take 2,664 um2, which fills the north strip and
-the spine to under 10%, so the spine's width is set by pins and wires. The die
-measures 0.303 mm2.
+The first placement gave the top 20,267 standard cells besides the slices, of
+which 7,468 are buffers and 3,277 of those are port buffers, and 21,065 tap
+and end cap cells. The standard cells take 2,664 um2, which fills the north
+strip and the spine to under 10%, so the spine's width is set by pins and
+wires. The whole sign-off of the top on budget version 2 (commit ``63df882``)
+counts 4,403 um2 of standard cells, most of the growth being the hold buffers
+of section 6.2. The die measures 0.303 mm2.
 
 8.4 Clock insertion and skew
 ----------------------------
@@ -606,9 +634,25 @@ late derate of 5% on one and an early derate of 5% on the other give 0.05 x
 keep within the 36 ps (5% of the period) allowed at port registers.
 
 A trial clock tree of the placed slice, before routing, reached its registers
-257.3 to 269.4 ps after the clock pin, with 12.1 ps of skew. The top tree has
-not been built yet, so the spread at the slice pins and the skew across both
-levels are not measured.
+257.3 to 269.4 ps after the clock pin, with 12.1 ps of skew. The trees of both
+levels are measured by the project clock report (``scripts/clock_report.py``)
+on the parasitics of the whole sign-off runs of the slice and the top on
+budget version 2 (commit ``63df882``). Its figures at SS in functional mode
+are given in this table.
+
+=======================================  =======================  ==========
+Figure                                   Measured (ps)            Limit (ps)
+=======================================  =======================  ==========
+Spread of the slice clock pins           1.9 (344.4 to 346.3)     15
+Registers of both levels after ``clk``   594.2 to 620.2           650
+Skew across both levels                  26.0, and 46.9 at FF     120
+Slice port registers from the mean       within 12.4              15
+=======================================  =======================  ==========
+
+The report prints the arrival at each slice clock pin and does not judge
+their spread. The clock checks of the same sign-off runs give the slice tree
+18.1 ps of skew, and place the port registers within 10.8 ps of the mean
+arrival in the slice and 12.2 ps in the top, against the 36 ps allowed.
 
 8.5 Static IR drop
 ------------------
@@ -622,11 +666,24 @@ to the slices. The slice grid carries only the slice's current, over at most
 
 The SRAM's Liberty gives 1.345 pJ on each clock edge and 0.13 mW of leakage,
 which is 1.345 x 2 x 1.4 + 0.13 = 3.9 mW at 1.4 GHz, about 250 mW for the 64
-SRAMs. The power report of the placed slice gives 31.4 mW for its eight SRAMs,
-3.9 mW each. That is above the 3 mW per SRAM that the power analysis must
-assume, so no power is added for the SRAMs. Adding 3 mW to the Liberty figure
-would count each SRAM at 6.9 mW. The figure rests on the typical-only SRAM
-view and is an estimate.
+SRAMs. The power report of the placed slice gave 31.4 mW for its eight SRAMs.
+The whole sign-off of the slice on budget version 2 (commit ``63df882``) gives
+31.6 mW for them, 3.93 to 3.97 mW each (``scripts/sram_power.py`` on that
+run's power report). That is above the 3 mW per SRAM that the power analysis
+must assume, so no power is added for the SRAMs. Adding 3 mW to the Liberty
+figure would count each SRAM at 6.9 mW. The figure rests on the typical-only
+SRAM view and is an estimate.
+
+The static drop of the whole sign-off runs of the slice and the top on budget
+version 2 (commit ``63df882``) is given in this table. Added, the two levels
+drop 2.21% on ``VDD`` and 2.06% on ``VSS``, within the 3%.
+
+=====================  ========  ========  ========
+Level                  ``VDD``   ``VSS``   Limit
+=====================  ========  ========  ========
+``bonaire_slice``      0.30%     0.35%     1%
+``bonaire_top``        1.90%     1.71%     2%
+=====================  ========  ========  ========
 
 8.6 Pass-through wire
 ---------------------
@@ -765,7 +822,7 @@ arrived at sign-off 345.2 to 353.8 ps, a spread of 8.6 ps. 19 + 9 = 28 ps,
 rounded up to 30. A minimum that comes out negative is kept at 0, and the top
 pads that path against the slice's views. At ``media_credit`` the slice was
 built once with the derived -60 ps, and hold at FF stayed 16 ps short, because
-the delay it asks for at FF does not fit under the 434 ps maximum at SS. The
+the delay it asks for at FF does not fit under the 434 ps maximum at SS. Its minimum is therefore the measured -30 ps, with no margin. The
 clock latency at the slice pin is 350 ps, the mean of the arrivals measured on
 version 1. The scan enable and the scan ports in functional mode carry no path
 at the top, so flat timing measures none and their first budget stays. Budget
@@ -786,7 +843,7 @@ Ports                 Max (ps)  Min (ps)  Most at SS (ps)  Least at FF (ps)  Mar
 ``stat_alloc``        368       0         338              20                30           slice7 and slice2
 ``stat_full``         327       0         297              1                 30           slice3 and slice5
 ``stat_shadow_read``  356       0         326              12                30           slice7 and slice5
-``media_credit``      434       0         404              -30               30           slice7 and slice1
+``media_credit``      434       -30       404              -30               30, none     slice7 and slice1
 ``media_valid``       452       0         422              -7                30           slice2 and slice7
 ``media_cmd``         502       0         472              -16               30           slice2 and slice7
 ``pt_in``             390       0         360              28                30           slice2 and slice4
@@ -802,7 +859,12 @@ Budget version 2 leaves the slice 232 ps inside for ``pt_out`` and 260 ps for
 ``media_credit``, which the first slice layout did not meet (Bonaire-SRE closure on budget
 version 2).
 Version 2's own flat timing is recorded beside version 1 (Bonaire-SRE budget
-version 2).
+version 2). The slice of commit ``63df882`` meets both budgets, and flat
+timing of the two levels of that commit meets setup and hold at every slice
+port in all eight placements, at SS and FF and in both modes, with at least
++9.2 ps of setup at SS and +20.5 ps of hold at FF. The top used more outside
+delay than version 2 gives at five ports, where flat timing still meets
+(Bonaire-SRE closure on budget version 2, section 7).
 
 8.8 Request queue
 -----------------
@@ -852,9 +914,11 @@ credit comes back within 16 cycles of its command.
 A request that meets no stall is presented in cycle 0 and gives its command on
 ``media_valid`` in cycle 6 (section 3.1), one cycle inside the limit of 7
 cycles (Bonaire-SRE interface, section 8.3). The slice bench measures 6
-cycles. The spare cycle is kept for one more pipeline register, should the
-SRAM read or the way select, which rest on the typical-only SRAM view, not
-close in one cycle after layout.
+cycles. The spare cycle was kept for one more pipeline register, should the
+SRAM read or the way select not close in one cycle after layout. Both close in
+one cycle in the whole sign-off of the slice on budget version 2 (commit
+``63df882``), with +14.5 ps of setup at SS, so the cycle is still spare. The
+paths through the SRAM rest on its typical-only view and are estimates.
 
 8.11 Throughput
 ---------------
@@ -882,7 +946,8 @@ an entry gives at most 32 commands, so a slice full of committed entries
 4 x (256 + 65,536 + 2 x 2,048) + 48 = 279,600 cycles, about 200 us at 1.4 GHz.
 
 Both benches check the bound under a saturated read stream, each with a
-bound of its own derived from this one. The slice bench run
+bound of its own derived from this one. In the whole sign-off runs of the
+slice and the top on budget version 2 (commit ``63df882``) the slice bench run
 ``commit`` took 1,740 cycles against 2,780. The top bench run ``commit`` took
 305 cycles for 6 entries and 60 commands against 1,352, and 307 to 311 cycles
 for two slices at a time against 1,376.
@@ -983,7 +1048,9 @@ The levels are ``bonaire_slice`` and ``bonaire_top``, configured in
 ``signoff/bonaire_slice.toml`` and ``signoff/bonaire_top.toml``, with the
 clocks ``clk`` and ``csr_clk`` and the modes ``func`` and ``shift``. The
 figures that the benches print are listed in this table. They are measured
-outside commits, and ``latency_max`` is printed by the slice bench alone.
+outside commits, and ``latency_max`` is printed by the slice bench alone. The
+measured figures are those of the whole sign-off runs of the slice and the top
+on budget version 2 (commit ``63df882``).
 
 =====================  ============  ======================================  ==========
 Figure                 Limit         Meaning                                 Measured
