@@ -115,23 +115,21 @@ test: ci
 # ----------------------------------------------------------------------------
 # Sign-off, outside CI
 # ----------------------------------------------------------------------------
-# Every level is judged, and the own checks run, even after a failure. The two
-# levels are judged side by side, on 6 and 7 cores; SIGNOFF_FLAGS may add
-# --release or --record to both runs. The equivalence and reset checks find
-# the built layouts when make reads their files, so they run in a make of their
-# own once the layouts exist.
-SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS_bonaire_slice ?= 6
-SIGNOFF_JOBS_bonaire_top   ?= 7
+# Every level is judged, and the own checks run, even after a failure. The
+# slice is judged before the top, whose checks read the slice's report, on
+# SIGNOFF_LEVEL_JOBS cores each; SIGNOFF_FLAGS may add --release or --record. The
+# equivalence and reset checks find the built layouts when make reads their
+# files, so they run in a make of their own once the layouts exist.
+SIGNOFF_FLAGS      ?=
+SIGNOFF_LEVEL_JOBS ?= 13
 signoff: model flow-top
 	status=0; \
 	$(MAKE) --no-print-directory -k equiv fourstate || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 $(LEVELS:%=signoff-level-%) || status=1; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory own-checks-signoff || status=1; \
 	exit $$status
-
-signoff-level-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS_$*) $(SIGNOFF_FLAGS) --out build/signoff/$*
 
 handoff:
 	python3 scripts/handoff.py --out build/handoff
