@@ -215,3 +215,65 @@ which is positive. The runs are listed in this table.
      - n/a
      - n/a
      - n/a
+   * - Release run from a clean clone of ``9775197``
+     - Bonaire-SRE release 1.0 run
+     - top equivalence, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - Release run from a clean clone of ``16c2b5d``, levels side by side
+     - Bonaire-SRE release 1.0 run
+     - whole sign-off, slice PASS, top FAIL
+     - +12.9 (top)
+     - 0
+     - +12.0 (top)
+     - n/a
+     - 0
+     - 4,403
+   * - Release 1.0, slice (commit ``f3cbc12``, ``--release``)
+     - Bonaire-SRE release 1.0 run
+     - whole sign-off, SIGNOFF PASS
+     - +14.5
+     - 0
+     - +2.7
+     - n/a
+     - 0
+     - 7,513.4
+   * - Release 1.0, top (commit ``f3cbc12``, ``--release``)
+     - Bonaire-SRE release 1.0 run
+     - whole sign-off, SIGNOFF PASS
+     - +12.9
+     - 0
+     - +12.0
+     - n/a
+     - 0
+     - 4,403
+   * - Flat timing of release 1.0, eight contexts
+     - Bonaire-SRE release 1.0 run
+     - flat timing
+     - +9.2
+     - 0
+     - +20.5
+     - n/a
+     - n/a
+     - n/a
+
+2 Continuous integration
+========================
+
+CI runs ``.ci/run`` on a clean checkout of each landing, with an empty home
+folder, and aims at 30 minutes. It runs ``make ci``: the benches, mutants and
+coverage, the reference model's tests and trace replay, the flow of both
+levels to GDS with the router and slack checks, the floorplan and own checks,
+the early sign-off, the equivalence checks and the four-state reset check.
+The wall times of the landings are given in this table.
+
+=====================  ===============  ==============  =======
+Landing (last commit)  Wall time (s)    Aim (s)         Result
+=====================  ===============  ==============  =======
+``664768b``            848              1,800           passed
+``1351b93``            872              1,800           passed
+=====================  ===============  ==============  =======
