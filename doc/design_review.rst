@@ -21,7 +21,7 @@ The column "Covered by" names the testbench runs, models, sign-off checks and
 scripts that cover each case, and the column "Status" says whether they have
 been run and with what result. A bench run is named by the bench and the test
 it runs (``+test=`` of the bench). Every cover named below has run and
-passes, except the four-state reset check of R1, which has no run record. R22
+passes in release 1.0 (Bonaire-SRE release 1.0 run). R22
 passes in flat timing, but the top again uses more outside delay than the
 slice's budget gives at five ports.
 
@@ -39,10 +39,10 @@ four initial states (check ``gatesim``). The runs are listed in this table.
 Bench  Runs (``+test=``)                                 Passed in
 =====  ================================================  ===========================================
 Slice  ``workload``, ``hazards``, ``commit``,            the whole sign-off of the slice on budget
-       ``fullset``, ``backpressure``, ``reset``,         version 2 (commit ``63df882``)
+       ``fullset``, ``backpressure``, ``reset``,         version 2 (release 1.0, commit ``f3cbc12``)
        ``random`` with seeds 1 and 2, ``disabled``
 Top    ``workload``, ``lanes``, ``commit``,              the whole sign-off of the top on budget
-       ``core_reset``, ``csr_reset``, ``axi_reset``,     version 2 (commit ``63df882``)
+       ``core_reset``, ``csr_reset``, ``axi_reset``,     version 2 (release 1.0, commit ``f3cbc12``)
        ``reset_edge``, ``csr``, ``random`` with seeds
        1 and 2, ``passthrough``, ``steering``
 =====  ================================================  ===========================================
@@ -63,11 +63,13 @@ The cases are listed in this table.
    unknown until written. It is used in every simulation and named as the
    macro's model in sign-off.","Four-state reset check of both levels (``make
    fourstate``, benches ``reset_xcheck_slice`` and ``reset_xcheck_top``).
-   Slice bench, run ``hazards`` (entry reuse after a commit).","Partly run.
+   Slice bench, run ``hazards`` (entry reuse after a commit).","Run.
    ``hazards`` passes in the whole sign-off of the slice on budget version 2
-   (commit ``63df882``), which simulates the project's SRAM model
-   ``tb/models/fakeram_256x128.v``. The four-state reset check has no run
-   record."
+   (release 1.0, commit ``f3cbc12``), which simulates the project's SRAM model
+   ``tb/models/fakeram_256x128.v``. The four-state reset check passes in the
+   release 1.0 run, with every control output known from cycle 1 to 2,507 in
+   the slice and from cycle 5 to 3,064 at the top (Bonaire-SRE release 1.0
+   run, section 3)."
    "R2","Stores to lines 0 and 1 of a new page in back-to-back cycles. The
    second reads the page table and the SRAM before the first has written them,
    both take way 0, and the second's whole-word write drops the first bit. Two
@@ -75,8 +77,8 @@ The cases are listed in this table.
    way select takes the three older entries that the lookup's SRAM read has
    not seen from the in-flight page table, with no stall.","Slice bench, run
    ``hazards``. Murphi pipeline model (``make model``).","Run. ``hazards``
-   passes in the whole sign-off of the slice on budget version 2 (commit
-   ``63df882``). The pipeline model finds no error in 5,196,572 states
+   passes in the whole sign-off of the slice on budget version 2 (release 1.0, commit
+   ``f3cbc12``). The pipeline model finds no error in 5,196,572 states
    (Bonaire-SRE specification, section 10), with two older requests bypassed
    where the slice bypasses three."
    "R3","During a commit, a set full of unwalked committing-epoch entries
@@ -85,7 +87,7 @@ The cases are listed in this table.
    Reads match either epoch, and stores to a committing page or a full set wait
    for the walker.","Slice bench, run ``commit``. Murphi pipeline model
    (``make model``).","Run. ``commit`` passes in the whole sign-off of the
-   slice on budget version 2 (commit ``63df882``). The pipeline model finds no
+   slice on budget version 2 (release 1.0, commit ``f3cbc12``). The pipeline model finds no
    error (Bonaire-SRE specification, section 10)."
    "R4","A store accepted before ``commit_req`` waits for a credit in the skid
    buffer while an out-of-band commit start overtakes it. The store lands in
@@ -93,8 +95,8 @@ The cases are listed in this table.
    commit is a marker in each slice's request stream, behind every request
    accepted before ``commit_req``.","Top bench, run ``commit`` (a slice
    without credits). Murphi message model (``make model``).","Run. ``commit``
-   passes in the whole sign-off of the top on budget version 2 (commit
-   ``63df882``). The message model finds no error in 4,190,850 states
+   passes in the whole sign-off of the top on budget version 2 (release 1.0, commit
+   ``f3cbc12``). The message model finds no error in 4,190,850 states
    (Bonaire-SRE specification, section 10)."
    "R5","An early commit ends while the host's commit waits, and
    ``commit_done`` answers the host for uncommitted stores. A second start in
@@ -102,7 +104,7 @@ The cases are listed in this table.
    starts held, and ``commit_done`` only for a sequence that began after its
    ``commit_req``.","Top bench, run ``commit`` (``commit_req`` during an early
    commit). Murphi message model (``make model``).","Run. ``commit`` passes in
-   the whole sign-off of the top on budget version 2 (commit ``63df882``). The
+   the whole sign-off of the top on budget version 2 (release 1.0, commit ``f3cbc12``). The
    message model finds no error (Bonaire-SRE specification, section 10)."
    "R6","Under a sustained read stream to one slice no lookup cycle is idle,
    the walker makes no progress and ``commit_done`` does
@@ -110,7 +112,7 @@ The cases are listed in this table.
    four. Rates are measured outside commits, and the commit time is
    bounded.","Slice bench and top bench, run ``commit`` (saturated stream,
    bound on its length).","Run. Both pass in the whole sign-off runs of the
-   slice and the top on budget version 2 (commit ``63df882``), the slice in
+   slice and the top on budget version 2 (release 1.0, commit ``f3cbc12``), the slice in
    1,740 cycles of 2,780 and the top in 305 of 1,352."
    "R7","A core reset alone while a media controller holds all credits. The
    counter restarts full, the returned credits overflow it, and acknowledged
@@ -118,44 +120,44 @@ The cases are listed in this table.
    reset to 0, the far ends share ``rst_n`` and return their credit after it,
    and the specification states what is dropped.","Top bench, run
    ``core_reset``. Slice bench, run ``reset``.","Run. Both pass in the whole
-   sign-off runs of the slice and the top on budget version 2 (commit
-   ``63df882``)."
+   sign-off runs of the slice and the top on budget version 2 (release 1.0, commit
+   ``f3cbc12``)."
    "R8","A CSR reset alone in mid-traffic sets the shadow base and the enable
    back to their defaults under a live epoch, and a new shadow page lands on a
    live home page.","serious","Configuration and counters are core-domain
    registers reset by ``rst_n`` alone. ``csr_rst_n`` resets only the
    slave.","Top bench, run ``csr_reset``.","Run. Passes in the whole sign-off
-   of the top on budget version 2 (commit ``63df882``)."
+   of the top on budget version 2 (release 1.0, commit ``f3cbc12``)."
    "R9","Two way units of 408 um2 in a 14 x 84 um column fill it to 69%, and to
    97% with 2 um macro halos, before the SRAM hold buffers.","serious","Columns
    of 20 um, a 12.09 um middle channel, outline 156.816 x 180.090
    um.","``scripts/check_floorplan.py`` on the placed slice (``make
    floorplan-checks``): column width, macro keep-outs, and the density of each
    column less its halos against 63% (Bonaire-SRE specification, section
-   8.2).","Run on the placed slice of commit ``63df882``. Passes, with columns
+   8.2).","Run on the placed slice of release 1.0 (commit ``f3cbc12``). Passes, with columns
    of 20.00 um, no cell inside a halo, and the four columns at 35.9% to 57.9%.
    With the clock tree and hold buffers, the final layout of the whole
-   sign-off of the slice on budget version 2 (commit ``63df882``) reaches
+   sign-off of the slice on budget version 2 (release 1.0, commit ``f3cbc12``) reaches
    65.0% in its densest column and routes with no violation."
    "R10","The walker in the east strip needs each entry for hundreds of cycles,
    but the read words stay in the way units and are overwritten by every
    lookup.","minor","Each way unit holds the entry under commit and finds its
    next line. A 61-bit walker bus is selected by way.","Slice bench, runs
    ``commit`` and ``workload``.","Run. Both pass in the whole sign-off of the
-   slice on budget version 2 (commit ``63df882``)."
+   slice on budget version 2 (release 1.0, commit ``f3cbc12``)."
    "R11","A registered ready that is high on the reset edge completes a
    transfer that the reset then drops.","minor","Every ready and credit is
    gated by the synchronized reset, which asserts at once.","Top bench, run
    ``reset_edge``. Slice bench, run ``reset``.","Run. Both pass in the whole
-   sign-off runs of the slice and the top on budget version 2 (commit
-   ``63df882``)."
+   sign-off runs of the slice and the top on budget version 2 (release 1.0, commit
+   ``f3cbc12``)."
    "R12","``csr_clk`` made by dividing a 10 ns shift clock has a 20 ns period,
    against 10 ns in the clock table.","minor","In test mode the divider is
    bypassed, and the shift SDC defines ``csr_clk`` as a 10 ns
    clock.","Sign-off timing of the top in shift mode, on
    ``constraints/bonaire_top.shift.sdc`` (checks ``slack``, ``sdc`` and
    ``clocks``).","Run. The whole sign-off of the top on budget version 2
-   (commit ``63df882``) times shift mode with ``csr_clk`` as a 10 ns clock.
+   (release 1.0, commit ``f3cbc12``) times shift mode with ``csr_clk`` as a 10 ns clock.
    Its slack, sdc and clocks checks pass in that mode at SS, TT and FF, with
    +12.0 ps of hold at FF."
    "R13","40 ps of slice skew and 40 ps between slice clock pins let port
@@ -163,25 +165,25 @@ The cases are listed in this table.
    registers within 15 ps of the slice's mean, slice clock pins within 15 ps of
    each other.","Sign-off check ``clocks`` of both levels (port registers
    against their mean). Project clock report, ``scripts/clock_report.py``
-   (slice port registers within 15 ps of the mean, insertion and skew across
-   both levels).","Run. The clocks checks pass in the whole sign-off runs of
-   the slice and the top on budget version 2 (commit ``63df882``), with the
+   (slice port registers within 15 ps of the mean, slice clock pins within
+   15 ps of each other, insertion and skew across both levels).","Run. The clocks checks pass in the whole sign-off runs of
+   the slice and the top on budget version 2 (release 1.0, commit ``f3cbc12``), with the
    port registers within 10.8 ps of the mean in the slice and 12.2 ps in the
    top against 35.7 ps, and 18.1 ps of skew in the slice. The clock report on
    the parasitics of those runs passes, with the slice port registers within
-   12.4 ps of the mean at SS. It gives the slice clock pins at 344.4 to 346.3
-   ps, 1.9 ps apart, and does not judge that spread."
+   12.4 ps of the mean at SS. It places the slice clock pins at 344.4 to 346.3
+   ps, 2.0 ps apart against the 15 ps allowed, and judges that spread."
    "R14","Both lane heads wait on one slice and the later request is sent
    first, so a read overtakes an earlier store to its address.","minor","The
    earlier accepted goes first, and lane 0 first within a cycle.","Top bench,
    run ``lanes``.","Run. Passes in the whole sign-off of the top on budget
-   version 2 (commit ``63df882``)."
+   version 2 (release 1.0, commit ``f3cbc12``)."
    "R15","A macro power of 3 mW added to the SRAM's own Liberty power of about
    3.9 mW counts each SRAM at 6.9 mW.","minor","No power is added for the
    SRAMs, whose Liberty figure is above the 3 mW assumed.","Sign-off checks
    ``ir`` and ``power`` of the slice. ``scripts/sram_power.py`` (power of each
    SRAM instance against 3 mW).","Run. The whole sign-off of the slice on
-   budget version 2 (commit ``63df882``) passes its ir check with 0.35% of
+   budget version 2 (release 1.0, commit ``f3cbc12``) passes its ir check with 0.35% of
    drop against 1%, on 67.0 mW. ``scripts/sram_power.py`` on that run's power
    report gives each SRAM 3.93 to 3.97 mW. Both rest on the SRAM's
    typical-only view and are estimates."
@@ -194,39 +196,39 @@ The cases are listed in this table.
    model-test`` (``test_case_checks``, ``test_case_matches_reference`` and
    ``test_swap_moves_data_through_page_map``).","Run. Both bench runs pass in
    the whole sign-off runs of the slice and the top on budget version 2
-   (commit ``63df882``). The hand case passes in ``make model-test``."
+   (release 1.0, commit ``f3cbc12``). The hand case passes in ``make model-test``."
    "R17","A store ahead of the marker finds its set full, the slice drops the
    marker, and ``commit_done`` is asserted while stores accepted before
    ``commit_req`` are uncommitted.","serious","A marker is never dropped. After
    an early walk it changes the epoch again and walks, and ``cmt_done`` answers
    only the marker's walk.","Slice bench, run ``fullset`` (marker during an
    early walk). Top bench, run ``commit``.","Run. Both pass in the whole
-   sign-off runs of the slice and the top on budget version 2 (commit
-   ``63df882``)."
+   sign-off runs of the slice and the top on budget version 2 (release 1.0, commit
+   ``f3cbc12``)."
    "R18","A younger request overtakes an older one to the same slice through
    the other lane while the older waits behind a lane head held for
    credit.","serious","A lane head waits while an older request to the same
    slice is anywhere in the other lane's skid buffer.","Top bench, run
    ``lanes`` (read behind a held store).","Run. Passes in the whole sign-off
-   of the top on budget version 2 (commit ``63df882``)."
+   of the top on budget version 2 (release 1.0, commit ``f3cbc12``)."
    "R19","A set filled with new-epoch entries during a commit holds a store
    that the walker cannot serve, and the slice stalls for
    good.","serious","A store waiting on a full set while no walk runs starts an
    early walk, also when a walk ends.","Slice bench, run ``fullset`` (set
    refilled during a commit).","Run. Passes in the whole sign-off of the slice
-   on budget version 2 (commit ``63df882``)."
+   on budget version 2 (release 1.0, commit ``f3cbc12``)."
    "R20","Media credits returned just after reset are lost while a slice is
    still in reset.","serious","Media controllers return their first credit no
    earlier than Bonaire-SRE interface, section 5.1 allows, which is after
    every slice has left reset.","Top bench, run ``core_reset`` (three-buffer
    controller at the earliest cycle). Slice bench, run ``reset``.","Run. Both
    pass in the whole sign-off runs of the slice and the top on budget version
-   2 (commit ``63df882``)."
+   2 (release 1.0, commit ``f3cbc12``)."
    "R21","AXI4-Lite accepts and loses a configuration write during a core
    reset.","serious","The AXI4-Lite readies are 0 while the core is in reset,
    and an access already accepted completes after it.","Top bench, run
    ``axi_reset``.","Run. Passes in the whole sign-off of the top on budget
-   version 2 (commit ``63df882``)."
+   version 2 (release 1.0, commit ``f3cbc12``)."
    "R22","The slice is closed against outside delays that the top does not
    keep. Flat timing of budget version 1 used up to 399 ps at the spine ports
    against 200, 472 ps at ``media_cmd`` against 400 and 432 ps at the
@@ -236,11 +238,11 @@ The cases are listed in this table.
    0 (Bonaire-SRE specification, section 8.7).","Flat timing of both levels in
    eight contexts, both modes, SS and FF (``make flat-timing budget-record``).
    Whole sign-off of both levels.","Run. Flat timing of the two levels of
-   commit ``63df882`` meets setup and hold at every slice port in all eight
+   release 1.0 (commit ``f3cbc12``) meets setup and hold at every slice port in all eight
    contexts, at SS and FF and in both modes, with at least +9.2 ps of setup
    and +20.5 ps of hold in functional mode (Bonaire-SRE closure on budget
    version 2, section 7). The whole sign-off runs of the slice and the top on
-   budget version 2 (commit ``63df882``) pass. The top used more outside delay
+   budget version 2 (release 1.0, commit ``f3cbc12``) pass. The top used more outside delay
    than version 2 gives at five ports, ``media_credit``, ``pt_out`` at the
    south end, ``media_cmd``, ``rst_n`` and ``cfg_enable``, by 7 to 58 ps. Flat
    timing meets at all five."
@@ -251,19 +253,19 @@ The cases are listed in this table.
    is kept.","Sign-off timing of the slice (check ``slack``).
    ``scripts/check_pass_through.py`` (one register on every bit in each slice
    and in the north station).","Run. The whole sign-off of the slice on budget
-   version 2 (commit ``63df882``) passes its slack check, and flat timing
+   version 2 (release 1.0, commit ``f3cbc12``) passes its slack check, and flat timing
    gives +33.0 and +32.4 ps at the south ends of slices 3 and 7 (Bonaire-SRE
    closure on budget version 2, section 7). ``scripts/check_pass_through.py``
-   passes every bit of the placed layouts of commit ``63df882``."
+   passes every bit of the placed layouts of release 1.0 (commit ``f3cbc12``)."
    "R24","The faster media credit input of budget version 2 gives the top a
    hold need at the slice pin that the top's repair cannot meet, and sign-off
    failed it by 17.3 ps.","serious","The slice takes the credit's measured
    minimum of -30 ps and pads the hold itself. The top's flow repairs the
    credits' hold 12 ps early.","Sign-off timing of the top and of the slice at
    FF (check ``slack``). Flat hold at FF in eight contexts.","Run. The whole
-   sign-off of the top on budget version 2 (commit ``63df882``) passes hold at
+   sign-off of the top on budget version 2 (release 1.0, commit ``f3cbc12``) passes hold at
    FF with +12.0 ps, and the whole sign-off of the slice on budget version 2
-   (commit ``63df882``) with +2.7 ps at ``media_credit``. Flat hold at FF at
+   (release 1.0, commit ``f3cbc12``) with +2.7 ps at ``media_credit``. Flat hold at FF at
    the media credit input is at least +20.5 ps. The slice's 2.7 ps is small,
    and a rebuild that changes that path can lose it (Bonaire-SRE closure on
    budget version 2, section 9)."
@@ -273,6 +275,6 @@ The cases are listed in this table.
    it in the flow's own terms.","Project clock report,
    ``scripts/clock_report.py``, on sign-off's parasitics.","Run on the
    parasitics of the whole sign-off runs of the slice and the top on budget
-   version 2 (commit ``63df882``). The slice clock pins arrive 344.4 to 346.3
+   version 2 (release 1.0, commit ``f3cbc12``). The slice clock pins arrive 344.4 to 346.3
    ps after the top's clock port at SS, within 5.6 ps of the 350 ps of budget
    version 2, and the report passes (Bonaire-SRE integration, section 3)."

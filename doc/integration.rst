@@ -76,7 +76,7 @@ bypasses the divider, and both clocks run at 10 ns in phase. The tree inside
 ``bonaire_top`` reaches the slice clock pins 344.4 to 346.3 ps after the
 clock port at SS, where budget version 2 assumes 350 ps, and the registers of
 both levels 594.2 to 620.2 ps after it (project clock report on sign-off's
-parasitics, commit ``63df882``). The port budgets count from the mean of
+parasitics, release 1.0, commit ``f3cbc12``). The port budgets count from the mean of
 those arrivals. The chip's registers on the other side of each port must be clocked
 to the same arrival for the budgets to hold.
 
@@ -84,9 +84,14 @@ to the same arrival for the budgets to hold.
 inside the block. It must also reset the far ends of the request, commit and
 media channels, which share it. Each media controller returns its first credit
 no earlier than Bonaire-SRE interface, section 5.1 allows, since a slice leaves
-reset some cycles after the port. The request ports accept again about 271
-cycles after the release of ``rst_n``, once every slice has cleared its SRAMs
-and returned its first credit. ``csr_rst_n`` may be asserted alone and
+reset up to eight cycles after the port. The earliest cycle for a first
+media credit is therefore the 16th after ``rst_n`` is seen deasserted at the
+top port, and the top bench's ``core_reset`` run returns credits from that
+cycle with a three-buffer controller. The request ports accept again 271
+cycles after the release of ``rst_n`` (Bonaire-SRE specification, section
+4), once every slice has cleared its SRAMs and returned its first credit. The
+top bench requires the ready between 256 and 400 cycles after the release in
+each of its reset runs. ``csr_rst_n`` may be asserted alone and
 resets only the AXI4-Lite slave. The outcome of each reset is specified in
 Bonaire-SRE interface, section 10.
 
@@ -115,10 +120,10 @@ place them. The static drop is held to 3% of the supply on each rail from those
 points down, 1% in the slice and 2% in the top, and the chip's drop above the
 bumps is outside this share. The slice's supply pins are its M6 straps (102
 shapes for each net), which the top's grid joins from above. Each SRAM draws
-about 3.9 mW at 1.4 GHz by its typical-only view (3.93 to 3.94 mW,
+about 3.9 mW at 1.4 GHz by its typical-only view (3.93 to 3.97 mW,
 ``scripts/sram_power.py``), above the 3 mW that the power analysis must
 assume, so no power is added for them. The figures of the whole sign-off runs
-of commit ``63df882`` are given in this table. Power is taken on the activity
+of release 1.0 (commit ``f3cbc12``) are given in this table. Power is taken on the activity
 of the workload run, and it and the drops rest on the SRAM's typical-only
 view, so they are estimates.
 
@@ -147,11 +152,47 @@ and the stitched netlist gives the polarity of each chain.
 
 The top's ports, their edges and their budgets are listed in Bonaire-SRE
 specification, section 6.2. Every top port has a minimum delay of 0 ps. The
-budgets of the slice's ports are derived in section 8.7 of that document, and
-the views and sign-off of both levels hold budget version 2, with 350 ps of
-clock latency at the slice pin. Flat timing of the two levels of commit
-``63df882`` meets setup and hold at every slice port in all eight placements
-(worst +9.2 ps of setup at SS and +20.5 ps of hold at FF, recorded in
-``runs/budget_v2.rst``). A
-media controller keeps its channel at one command per cycle only if it returns
-each credit within the loop given in section 8.9.
+views and sign-off of both levels hold budget version 2 of the slice's ports,
+derived in section 8.7 of that document, with 350 ps of clock latency at the
+slice pin. Its values are the time outside the slice, before an input pin or
+after an output pin, counted from the mean arrival of the slice's registers in
+a period of 714 ps. They are given in this table.
+
+====================  =====================  ========  ========
+Ports                 Group                  Max (ps)  Min (ps)
+====================  =====================  ========  ========
+``rst_n``             spine inputs           241       19
+``sreq_valid``        spine inputs           373       0
+``sreq_data``         spine inputs           386       0
+``cfg_enable``        spine inputs           375       16
+``cfg_threshold``     spine inputs           425       13
+``cfg_shadow_base``   spine inputs           429       13
+``sreq_credit``       spine outputs          192       0
+``cmt_done``          spine outputs          328       0
+``cmt_early``         spine outputs          352       0
+``stat_alloc``        spine outputs          368       0
+``stat_full``         spine outputs          327       0
+``stat_shadow_read``  spine outputs          356       0
+``media_credit``      media inputs           434       -30
+``media_valid``       media outputs          452       0
+``media_cmd``         media outputs          502       0
+``pt_in``             pass-through inputs    390       0
+``pt_out``            pass-through outputs   462       0
+``scan_en``           scan enable            300       0
+``scan_in``           scan, functional mode  300       0
+``scan_out``          scan, functional mode  300       0
+``scan_in``           scan, shift mode       3,563     0
+``scan_out``          scan, shift mode       4,069     76
+====================  =====================  ========  ========
+
+Flat timing of the two levels of release 1.0 (commit ``f3cbc12``) meets setup and hold at
+every slice port in all eight placements, with a worst of +9.2 ps of setup at
+SS (``media_credit`` of ``u_slice4``) and +20.5 ps of hold at FF, recorded in
+``runs/budget_v2.rst``. At five ports the top used more outside delay than
+the maximum above and was met only by slack that the slice left:
+``media_credit`` (452 ps against 434), ``pt_out`` of the south slices (520
+against 462), ``media_cmd`` (509 against 502), ``rst_n`` (259 against 241)
+and ``cfg_enable`` (391 against 375). A new placement of the top must be
+checked by flat timing, not by these budgets alone. A media controller keeps
+its channel at one command per cycle only if it returns each credit within
+the loop given in section 8.9 of the specification.

@@ -522,8 +522,8 @@ wide outline of 180 x 157 um cannot hold the SRAMs, because two rows need
 The plan estimated 0.136 um2 a cell. The first synthesis gives 0.151 um2 a
 cell, and 0.171 um2 after the scan swap. The first placement gave 44,332 cells
 of 7,013 um2 and 4,287 tap cells, 64.6% with the SRAMs counted (Bonaire-SRE
-slice placement). The placed slice of commit ``63df882`` fills 64.8%, and the
-whole sign-off of the slice on budget version 2 (commit ``63df882``) counts
+slice placement). The placed slice of release 1.0 (commit ``f3cbc12``) fills 64.8%, and the
+whole sign-off of the slice on budget version 2 (release 1.0, commit ``f3cbc12``) counts
 7,513.4 um2 of standard cells once the clock tree and hold buffers are in.
 
 RTL freeze is declared at commit ``8dd158f``, the last commit that changed
@@ -558,9 +558,9 @@ and the hold buffers come after placement and use the rest of the column. The
 project's floorplan check (``make floorplan-checks``) counts every cell but
 fill and decoupling cells, taps included, by its overlap with the column less
 its halos, and fails a column above the limit. Its figures for the placed
-slice of commit ``63df882`` are given in this table, beside the same measure
+slice of release 1.0 (commit ``f3cbc12``) are given in this table, beside the same measure
 of the final layout of the whole sign-off of the slice on budget version 2
-(commit ``63df882``), which routes with no violation.
+(release 1.0, commit ``f3cbc12``), which routes with no violation.
 
 =============  ==================  ==================
 Column         Placed slice        Final layout
@@ -600,7 +600,7 @@ The first placement gave the top 20,267 standard cells besides the slices, of
 which 7,468 are buffers and 3,277 of those are port buffers, and 21,065 tap
 and end cap cells. The standard cells take 2,664 um2, which fills the north
 strip and the spine to under 10%, so the spine's width is set by pins and
-wires. The whole sign-off of the top on budget version 2 (commit ``63df882``)
+wires. The whole sign-off of the top on budget version 2 (release 1.0, commit ``f3cbc12``)
 counts 4,403 um2 of standard cells, most of the growth being the hold buffers
 of section 6.2. The die measures 0.303 mm2.
 
@@ -637,20 +637,20 @@ A trial clock tree of the placed slice, before routing, reached its registers
 257.3 to 269.4 ps after the clock pin, with 12.1 ps of skew. The trees of both
 levels are measured by the project clock report (``scripts/clock_report.py``)
 on the parasitics of the whole sign-off runs of the slice and the top on
-budget version 2 (commit ``63df882``). Its figures at SS in functional mode
+budget version 2 (release 1.0, commit ``f3cbc12``). Its figures at SS in functional mode
 are given in this table.
 
 =======================================  =======================  ==========
 Figure                                   Measured (ps)            Limit (ps)
 =======================================  =======================  ==========
-Spread of the slice clock pins           1.9 (344.4 to 346.3)     15
+Spread of the slice clock pins           2.0 (344.4 to 346.3)     15
 Registers of both levels after ``clk``   594.2 to 620.2           650
 Skew across both levels                  26.0, and 46.9 at FF     120
 Slice port registers from the mean       within 12.4              15
 =======================================  =======================  ==========
 
-The report prints the arrival at each slice clock pin and does not judge
-their spread. The clock checks of the same sign-off runs give the slice tree
+The report judges each of these figures against its limit, in both modes
+and at SS and FF, 48 items in all. The clock checks of the same sign-off runs give the slice tree
 18.1 ps of skew, and place the port registers within 10.8 ps of the mean
 arrival in the slice and 12.2 ps in the top, against the 36 ps allowed.
 
@@ -667,7 +667,7 @@ to the slices. The slice grid carries only the slice's current, over at most
 The SRAM's Liberty gives 1.345 pJ on each clock edge and 0.13 mW of leakage,
 which is 1.345 x 2 x 1.4 + 0.13 = 3.9 mW at 1.4 GHz, about 250 mW for the 64
 SRAMs. The power report of the placed slice gave 31.4 mW for its eight SRAMs.
-The whole sign-off of the slice on budget version 2 (commit ``63df882``) gives
+The whole sign-off of the slice on budget version 2 (release 1.0, commit ``f3cbc12``) gives
 31.6 mW for them, 3.93 to 3.97 mW each (``scripts/sram_power.py`` on that
 run's power report). That is above the 3 mW per SRAM that the power analysis
 must assume, so no power is added for the SRAMs. Adding 3 mW to the Liberty
@@ -675,7 +675,7 @@ figure would count each SRAM at 6.9 mW. The figure rests on the typical-only
 SRAM view and is an estimate.
 
 The static drop of the whole sign-off runs of the slice and the top on budget
-version 2 (commit ``63df882``) is given in this table. Added, the two levels
+version 2 (release 1.0, commit ``f3cbc12``) is given in this table. Added, the two levels
 drop 2.21% on ``VDD`` and 2.06% on ``VSS``, within the 3%.
 
 =====================  ========  ========  ========
@@ -859,7 +859,7 @@ Budget version 2 leaves the slice 232 ps inside for ``pt_out`` and 260 ps for
 ``media_credit``, which the first slice layout did not meet (Bonaire-SRE closure on budget
 version 2).
 Version 2's own flat timing is recorded beside version 1 (Bonaire-SRE budget
-version 2). The slice of commit ``63df882`` meets both budgets, and flat
+version 2). The slice of release 1.0 (commit ``f3cbc12``) meets both budgets, and flat
 timing of the two levels of that commit meets setup and hold at every slice
 port in all eight placements, at SS and FF and in both modes, with at least
 +9.2 ps of setup at SS and +20.5 ps of hold at FF. The top used more outside
@@ -916,8 +916,8 @@ A request that meets no stall is presented in cycle 0 and gives its command on
 cycles (Bonaire-SRE interface, section 8.3). The slice bench measures 6
 cycles. The spare cycle was kept for one more pipeline register, should the
 SRAM read or the way select not close in one cycle after layout. Both close in
-one cycle in the whole sign-off of the slice on budget version 2 (commit
-``63df882``), with +14.5 ps of setup at SS, so the cycle is still spare. The
+one cycle in the whole sign-off of the slice on budget version 2 (release 1.0, commit
+``f3cbc12``), with +14.5 ps of setup at SS, so the cycle is still spare. The
 paths through the SRAM rest on its typical-only view and are estimates.
 
 8.11 Throughput
@@ -947,7 +947,7 @@ an entry gives at most 32 commands, so a slice full of committed entries
 
 Both benches check the bound under a saturated read stream, each with a
 bound of its own derived from this one. In the whole sign-off runs of the
-slice and the top on budget version 2 (commit ``63df882``) the slice bench run
+slice and the top on budget version 2 (release 1.0, commit ``f3cbc12``) the slice bench run
 ``commit`` took 1,740 cycles against 2,780. The top bench run ``commit`` took
 305 cycles for 6 entries and 60 commands against 1,352, and 307 to 311 cycles
 for two slices at a time against 1,376.
@@ -1050,7 +1050,7 @@ clocks ``clk`` and ``csr_clk`` and the modes ``func`` and ``shift``. The
 figures that the benches print are listed in this table. They are measured
 outside commits, and ``latency_max`` is printed by the slice bench alone. The
 measured figures are those of the whole sign-off runs of the slice and the top
-on budget version 2 (commit ``63df882``).
+on budget version 2 (release 1.0, commit ``f3cbc12``).
 
 =====================  ============  ======================================  ==========
 Figure                 Limit         Meaning                                 Measured
