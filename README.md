@@ -8,48 +8,50 @@ back into the media. It is built in ASAP7 at 1.4 GHz as one hardened partition
 (`bonaire_slice`, one per DDR5 subchannel) placed eight times, mirrored in two
 columns around a spine (`bonaire_top`), with 64 SRAMs of 256 x 128 bits.
 
-![Routed top level: two columns of four slices around the spine](runs/top_routed.png)
+<img src="runs/top_routed.png" width="320" alt="Routed top level: two columns of four slices around the spine">
 
-Both levels are closed on budget version 2 of the slice ports, derived from
-flat timing of version 1. The whole sign-off run of `bonaire_slice` ends in
-SIGNOFF PASS on the layouts of commit `63df882`, and so does that of
-`bonaire_top` on them (figures in `runs/signoff.csv`, excerpts in
-`runs/signoff_slice.txt` and `runs/signoff_top.txt`). Flat timing across both levels is clean in
-all eight contexts on both budget versions (`runs/budget_v1.rst`,
-`runs/budget_v2.rst`). Every open item stands in `signoff/pending` with its
-figure.
+Release 1.0 is built from commit `f3cbc12`. A clean checkout's `make signoff`,
+run with the release bars, ends in SIGNOFF PASS at both levels, `bonaire_slice`
+and `bonaire_top`, on budget version 2 of the slice ports, and every one of
+the project's own scripts passes (`runs/release_1.0.rst`). `signoff/pending`
+is empty.
 
 ## Targets and results
 
-The figures come from the runs named in the last column, at the commit that
-adds this table or the one before it. Every slack that crosses an SRAM rests on
-the macro's typical-only timing view with a 10% derate and is an estimate.
+The figures come from the release 1.0 run of commit `f3cbc12`
+(`runs/release_1.0.rst`) unless the last column names another run. Every
+slack that crosses an SRAM, and every power and drop figure, rests on the
+macro's typical-only views and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 714 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +14.5 ps, hold +2.7 ps, SIGNOFF PASS | whole sign-off of the slice, budget version 2, commit `63df882`, `runs/signoff.csv` |
-| Core clock, top | same | setup +12.9 ps, hold +12.0 ps, SIGNOFF PASS | whole sign-off of the top, commit `63df882`, `runs/signoff.csv` |
-| Cells, whole design | about 315,000 | 317,507 synthesized (8 x 38,089 + 12,795) | first synthesis, `runs/trial_synthesis.rst` |
-| Ways per slice | 4 to 12, planned 8 | 8, nearest to 315,000 cells | same |
-| SRAMs | 64 | 64 (8 per slice) | same |
-| Read rate, one slice | 100% | 100% (slice and top benches) | `make bench` |
-| Store rate, new line bit | 50% | 50% (slice and top benches) | `make bench` |
-| Slice port to media port | 7 cycles at most | 6 cycles | slice bench, run workload |
-| Partition starting utilization | 63% | 62.8% at the floorplan, SRAMs counted | `scripts/check_utilization.py` |
-| Partition outline | about 1.2:1, fixed at RTL freeze; die area at most 28,250 um2 | 156.816 x 180.090 um (1.15:1), 28,241 um2, frozen | whole sign-off of the slice, commit `63df882` |
-| Channels between partitions | 12 um at most | 11.86 to 11.91 um | `scripts/check_utilization.py` |
-| Die | | 383.7 x 790.6 um | `make floorplan-top` |
-| Insertion delay, both levels | 650 ps at most | 620.2 ps at SS, 403.9 ps at FF, 44 items pass | `scripts/clock_report.py` on sign-off's parasitics, commit `63df882` |
+| Core clock, slice | 714 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +14.5 ps, hold +2.7 ps, SIGNOFF PASS | whole sign-off of the slice with `--release`, release 1.0, commit `f3cbc12` |
+| Core clock, top | same | setup +12.9 ps, hold +12.0 ps, SIGNOFF PASS | whole sign-off of the top with `--release`, release 1.0, commit `f3cbc12` |
+| Flat timing, eight contexts | clean | worst port setup +9.2 ps at SS (`u_slice4`, `media_credit`), hold +20.5 ps at FF, both modes | `scripts/flat_timing.py` in release 1.0, commit `f3cbc12`; equal to `runs/budget_v2.rst` |
+| Cells, whole design | about 315,000 | 319,324 logic cells, all levels (8 x 38,310 + 12,844), as the sign-off command counts them | release 1.0, commit `f3cbc12` |
+| Ways per slice | 4 to 12, planned 8 | 8, nearest to 315,000 cells | first synthesis, `runs/trial_synthesis.rst` |
+| SRAMs | 64 | 64 (8 per slice) | release 1.0, commit `f3cbc12` |
+| Read rate, one slice | 100% | 100% (slice and top benches) | release 1.0, commit `f3cbc12` |
+| Store rate, new line bit | 50% | 50% (slice and top benches) | release 1.0, commit `f3cbc12` |
+| Slice port to media port | 7 cycles at most | 6 cycles | slice bench, run `workload`, release 1.0, commit `f3cbc12` |
+| Partition starting utilization | 63% | 62.8% at the floorplan, SRAMs counted | `scripts/check_utilization.py`, release 1.0, commit `f3cbc12` |
+| Partition outline | about 1.2:1, fixed at RTL freeze; die area at most 28,250 um2 | 156.816 x 180.090 um (1.15:1), 28,241 um2, frozen | release 1.0, commit `f3cbc12` |
+| Channels between partitions | 12 um at most | 11.86 to 11.91 um | `scripts/check_utilization.py`, release 1.0, commit `f3cbc12` |
+| Die | | 383.7 x 790.6 um (303,314 um2) | release 1.0, commit `f3cbc12` |
+| Insertion delay, both levels | 650 ps at most | 620.2 ps at SS, 403.9 ps at FF | `scripts/clock_report.py` (48 items), release 1.0, commit `f3cbc12` |
 | Skew, both levels | 120 ps at most | 26.0 ps at SS, 46.9 ps at FF | same |
+| Slice clock pins | within 15 ps of each other | 344.4 to 346.3 ps at SS, 2.0 ps apart | same |
 | Slice port registers | within 15 ps of the mean | 12.4 ps (SS), 8.5 ps (FF) | same |
-| Static IR drop | 1% slice, 2% top | slice 0.35%, top 1.90% (VSS) | whole sign-off runs, commit `63df882` |
-| SRAM power | 3 mW assumed | 3.93 to 3.94 mW each (Liberty, typical-only view, an estimate), no power added | `scripts/sram_power.py` on the slice's whole run, commit `63df882` |
-| SLVT share | 35% per level | slice 9.3%, top 4.3% (placed), commit `63df882` | `scripts/check_slvt_share.py` |
-| Pass-through registers | exactly one per partition | one on each of 1,728 bits | `scripts/check_pass_through.py`, commit `63df882` |
-| Scan chains | 16 per partition, 4 at the top, shift at 100 MHz | 16 slice chains (10,228 flops) and top chains 16 to 19 (4,396 flops) shift a pattern end to end | `scripts/scan_shift.py`, commit `63df882` |
-| Mutants | 26 of 30 and 14 of 20 | slice 30 and 19, top 29 and 19 (three survivors in all, each changing no port trace) | whole sign-off runs, commit `63df882` |
-| Coverage | 90% of lines and branches | slice 99.7% and 99.1%, top 99.8% and 99.1% | whole sign-off runs, commit `63df882` |
-| Flat timing, eight contexts | clean | budget version 2: worst port setup +9.2 ps at SS, hold +20.5 ps at FF, shift hold +59.9 ps; version 1: +16.5 and +32.7 ps | `make flat-timing budget-record`, commits `63df882` and `e7c6a9d`, `runs/budget_v2.rst`, `runs/budget_v1.rst` |
+| Static IR drop | 1% slice, 2% top | slice 0.35%, top 1.90% (worst rail) | whole sign-off runs, release 1.0, commit `f3cbc12` |
+| Power at TT, workload activity | | slice 67.0 mW, top 549.2 mW | same |
+| SRAM power | 3 mW assumed | 3.93 to 3.97 mW each, no power added | `scripts/sram_power.py`, release 1.0, commit `f3cbc12` |
+| SLVT share | 35% per level | slice 9.3%, top 4.3% (placed) | `scripts/check_slvt_share.py`, release 1.0, commit `f3cbc12` |
+| Pass-through registers | exactly one per partition | one on each of 1,728 bits | `scripts/check_pass_through.py`, release 1.0, commit `f3cbc12` |
+| Scan chains | 16 per partition, 4 at the top, shift at 100 MHz | 16 slice chains (10,228 flops) and top chains 16 to 19 (4,396 flops) shift a pattern end to end | `scripts/scan_shift.py`, release 1.0, commit `f3cbc12` |
+| Mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | whole sign-off runs, release 1.0, commit `f3cbc12` |
+| Coverage | 90% of lines and branches | slice 99.66% and 99.15%, top 99.76% and 99.08% | same |
+| Router and deck violations | none | 0 and 0 at both levels | same |
+| CI wall time | 30 minutes aimed at | 872 s at the landing of `1351b93` | `runs/README.rst`, section 2 |
 
 ## Status
 
@@ -58,17 +60,37 @@ RTL freeze is declared at commit `8dd158f`, the last commit that changed
 `flow/slice/config.mk`). Later RTL changes need a reason from a report, a
 review finding or a failing test.
 
-Closed: the rebudget from flat timing to budget version 2 and the whole
-sign-off of both levels on it (SIGNOFF PASS, figures in `runs/signoff.csv`); flat
-timing with both budget versions (`runs/budget_v1.rst`, `runs/budget_v2.rst`); benches, mutants and coverage at both levels; the
-four-state reset check; the scan shift simulation of every chain; equivalence
-of the routed slice and the routed top with their RTL; the early sign-off of both placed levels; the Murphi models.
+Closed: both levels signed off in release 1.0 (SIGNOFF PASS with the release
+bars); flat timing of both levels on budget versions 1 and 2
+(`runs/budget_v1.rst`, `runs/budget_v2.rst`); benches, mutants and coverage
+at both levels; the four-state reset check; the scan shift simulation of every
+chain; equivalence of the routed slice and the routed top with their RTL; the
+early sign-off of both placed levels; the Murphi models; the hand-off views
+(`make handoff`).
 
-Open: release 1.0. `make handoff` collects the views of both levels with a
-manifest, but the release run (`make signoff` from a clean checkout, then
-`signoff run --release` on each level) has not been made, so no release is
-named yet. The slice's hold at `media_credit` is met at sign-off by 2.7 ps
-only (`runs/closure_v2.rst`). `signoff/pending` is empty.
+Open, with no item in `signoff/pending`: the slice's hold at `media_credit` is
+met at sign-off by 2.7 ps only (`runs/closure_v2.rst`). At five slice ports
+the top uses more outside delay than budget version 2 gives, and flat timing
+still meets them by the slack the slice left (`doc/integration.rst`,
+section 7). One slice mutant and two top mutants survive; none of them changes
+a port trace in any bench run.
+
+## Release 1.0
+
+Release 1.0 is commit `f3cbc12`. It was made from a fresh clone with an empty
+`build/` by
+
+    make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVEL_JOBS=14
+    make handoff
+
+which rebuilt both levels to GDS, ran the equivalence and four-state checks,
+the whole sign-off of each level with the release bars (`signoff run
+--release`) and the own scripts, in 69 minutes 50 seconds, and then wrote the
+hand-off views with their manifest to `build/handoff` (22 views and both
+budget records, all present). The run, its figures and two earlier attempts
+that failed are recorded in `runs/release_1.0.rst`; the notes for chip
+integration are in `doc/integration.rst`. Nothing generated is committed
+except the run records and layout pictures under `runs/`.
 
 ## Building and testing
 
@@ -81,8 +103,10 @@ reference model's tests and its replay of every bench trace, the flow of both
 levels at full size to GDS, the check of router violations and final slack,
 the floorplan and own checks, the early sign-off, the
 equivalence checks and the four-state reset check. `make signoff` rebuilds
-every level from a clean checkout to GDS and runs the whole sign-off command on
-each, then the own checks. `make model` runs the Murphi models of the protocol
+every level from a clean checkout to GDS, runs the equivalence and four-state
+checks, the whole sign-off command on the slice and then the top, and the own
+checks (`SIGNOFF_FLAGS=--release` adds the release bars). `make handoff`
+collects the hand-off views of a built tree with their manifest. `make model` runs the Murphi models of the protocol
 and of the slice pipeline (outside CI, about four minutes).
 
 Required tools: the installed `signoff` command (sign-off of every level; only
