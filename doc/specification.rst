@@ -468,12 +468,13 @@ chip's clock skew against the block is known.
 7 Clock tree and power grid
 ===========================
 
-The top tree is built from the north end down the spine on M7. It branches
-symmetrically to the eight slice clock pins, at mid height on the
-spine-facing edge. The top-level registers and the ``csr_clk`` tree are
-balanced to the slices' registers. Clock nets use M5 and above with double
-width and spacing. The insertion and skew of each level are derived in
-section 8.4.
+The top tree is built from the north end down the spine on M6 and M7. It
+branches symmetrically on M4 to M6 to the eight slice clock pins, at mid
+height on the spine-facing edge. The top-level registers and the ``csr_clk``
+tree are balanced to the slices' registers. The top's trunk nets are routed
+at double spacing on M5 to M7. The slice's clock nets run on M5 and M6 at
+0.12 um and 0.16 um width with double spacing. The insertion and skew of each
+level are derived in section 8.4.
 
 The supply nets are ``VDD`` and ``VSS``. The slice grid has M1 and M2 rails
 and M5 and M6 straps, with M5 straps over the SRAMs to take their M4 supply
