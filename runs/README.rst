@@ -269,11 +269,14 @@ folder, and aims at 30 minutes. It runs ``make ci``: the benches, mutants and
 coverage, the reference model's tests and trace replay, the flow of both
 levels to GDS with the router and slack checks, the floorplan and own checks,
 the early sign-off, the equivalence checks and the four-state reset check.
-The wall times of the landings are given in this table.
+The wall times of the landings are given in this table. The run of
+``0252294`` is ``.ci/run`` on a fresh clone with an empty home folder, ahead of
+its landing.
 
 =====================  ===============  ==============  =======
 Landing (last commit)  Wall time (s)    Aim (s)         Result
 =====================  ===============  ==============  =======
 ``664768b``            848              1,800           passed
 ``1351b93``            872              1,800           passed
+``0252294``            826              1,800           passed
 =====================  ===============  ==============  =======

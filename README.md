@@ -51,7 +51,7 @@ macro's typical-only views and is an estimate.
 | Mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 19 of 20, top 29 of 30 and 19 of 20 | whole sign-off runs, release 1.0, commit `f3cbc12` |
 | Coverage | 90% of lines and branches | slice 99.66% and 99.15%, top 99.76% and 99.08% | same |
 | Router and deck violations | none | 0 and 0 at both levels | same |
-| CI wall time | 30 minutes aimed at | 872 s at the landing of `1351b93` | `runs/README.rst`, section 2 |
+| CI wall time | 30 minutes aimed at | 826 s, `.ci/run` on a fresh clone of `0252294` with an empty home folder (872 s at the landing of `1351b93`) | `runs/README.rst`, section 2 |
 
 ## Status
 
