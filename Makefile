@@ -14,7 +14,7 @@ SIGNOFF_JOBS ?= 3
 LEVELS       := bonaire_slice bonaire_top
 
 .PHONY: all ci ci-bench ci-layout ci-quick own-checks own-checks-signoff test bench mutants model-test trace-check flow-slice flow-top \
-        floorplan-checks early equiv fourstate budget-record signoff handoff clean
+        floorplan-checks early equiv fourstate budget-record budget-check signoff handoff clean
 
 all: flow-slice flow-top
 
@@ -71,6 +71,7 @@ own-checks:
 	  --lib $(SLICE_VIEWS)/bonaire_slice_slow.lib
 
 own-checks-signoff: own-checks flat-timing
+	$(MAKE) --no-print-directory budget-check
 	python3 scripts/clock_report.py --slice-def $(SLICE_FINAL)/bonaire_slice.def \
 	  --top-def build/top/final/bonaire_top.def \
 	  --slice-parasitics build/signoff/bonaire_slice/parasitics \
@@ -81,6 +82,14 @@ own-checks-signoff: own-checks flat-timing
 	  --chains 16-19 --black-box $(SLICE_FINAL)/bonaire_slice.v
 
 fourstate: fourstate-slice fourstate-top
+
+# The top's outside delay at every slice port, from the flat timing of both
+# modes, against budget version 2. In shift mode the top's I/O ports take the
+# chip's shift budget, so ports joined to them keep their maximum in func.
+budget-check:
+	python3 scripts/budget_check.py --margin \
+	  --check func=build/checks/flat=constraints/bonaire_slice.func.sdc \
+	  --check shift=build/checks/flat_shift=constraints/bonaire_slice.shift.sdc --func-only-max shift
 
 # One version of the slice's port budget with its flat slack, from the flat
 # timing of both signed-off levels: make budget-record BUDGET_VERSION=N

@@ -306,6 +306,43 @@ def test_budget_record_fails_on_bad_inputs(tmp_path):
     assert "alone_slow.tsv" in result.stdout
 
 
+def budget_check(*checks, extra=()):
+    return run("budget_check.py", *[argument for mode, folder in checks for argument in
+                                    ("--check", f"{mode}={CASES / 'budget_check' / folder}={CASES / 'budget_check' / 'budget.sdc'}")],
+               *extra)
+
+
+def test_budget_check_passes_a_top_within_the_budget():
+    result = budget_check(("func", "held"), extra=["--margin"])
+    assert result.returncode == 0, result.stdout
+    assert "ok    func pt_out max at SS: u_slice0 pt_out[7] uses 338.0 ps against 340, 2.0 ps left" in result.stdout
+    assert "ok    func: 16 of 16 port limits held over 128 bit limits in 8 contexts" in result.stdout
+
+
+def test_budget_check_fails_above_the_maximum_and_below_the_minimum():
+    result = budget_check(("func", "over"))
+    assert result.returncode == 1
+    assert "FAIL  func pt_out max at SS: u_slice3 pt_out[7] uses 352.0 ps against 340, 12.0 ps over the budget" in result.stdout
+    assert "FAIL  func media_credit min at FF: u_slice7 uses -3.0 ps against 0, 3.0 ps over the budget" in result.stdout
+
+
+def test_budget_check_leaves_ports_joined_to_top_ports_to_func_mode():
+    result = budget_check(("func", "held"), ("shift", "over"), extra=["--func-only-max", "shift"])
+    assert result.returncode == 1
+    assert "ok    shift: maximum of 18 bits joined to top I/O ports left to func mode" in result.stdout
+    assert "pt_out max" not in result.stdout
+    assert "FAIL  shift media_credit min at FF: u_slice7" in result.stdout
+
+
+def test_budget_check_fails_on_missing_inputs():
+    result = budget_check(("func", "missing"))
+    assert result.returncode == 1
+    assert "No such file" in result.stdout
+    result = run("budget_check.py", "--check", "func=only")
+    assert result.returncode == 1
+    assert "not MODE=FOLDER=SDC" in result.stdout
+
+
 def test_hold_buffers_counts_by_source():
     result = run("hold_buffers.py", CASES / "hold_buffers" / "good.v")
     assert result.returncode == 0, result.stdout
