@@ -31,5 +31,8 @@ pnr_flow = $(PINNED) $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile 
              OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(TOOL_THREADS) \
              DONT_USE_CELLS="$(PNR_DONT_USE)" $(3)
 
+# Timer command of the project's scripts, which give it the script last
+TIMER = $(PINNED) $(PNR_EXE) -threads $(TOOL_THREADS) -exit
+
 # One script in the router: $(call pnr_script,SCRIPT,LOG)
 pnr_script = $(PINNED) $(PNR_EXE) -threads $(TOOL_THREADS) -exit $(1) > $(2) 2>&1
