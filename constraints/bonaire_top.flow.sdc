@@ -18,3 +18,10 @@ unset_path_exceptions -from [get_ports {scan_in[*]}]
 # credits run from their ports into the slices with no register between, so
 # the flow repairs their hold 12 ps early.
 set_input_delay {*}$core_clock -min -12 [get_ports media*_credit]
+
+# The slice budget at the south pass-through outputs, whose slice ports join
+# neighbours elsewhere and so keep their own view, as port delays from the
+# budget views' step.
+if {[info exists ::env(TOP_BUDGET_PORTS)]} {
+  foreach file $::env(TOP_BUDGET_PORTS) { source $file }
+}

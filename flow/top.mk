@@ -14,13 +14,31 @@ include $(TOP_ROOT)/tools/tools.mk
 # Slice views
 # ----------------------------------------------------------------------------
 # synth-top copies the slice build's abstract, timing views and layout, so
-# that every stage of one run sees the same ones.
+# that every stage of one run sees the same ones. The layout flow repairs
+# against budget views: the slice's own views with each port's slack on
+# budget version 2 added to its arcs, so that the top keeps the budget in
+# every placement and does not spend what the slice left. Synthesis, flat
+# timing and sign-off read the slice's own views.
 TOP_SLICE_BUILD     = $(TOP_ROOT)/build/slice/views
+TOP_SLICE_ROUTED    = $(TOP_ROOT)/build/slice/orfs/results/asap7/bonaire_slice/base
 TOP_VIEWS           = $(TOP_BUILD)/slice_views
 TOP_SLICE_LEF      ?= $(TOP_VIEWS)/bonaire_slice.lef
-TOP_SLICE_SLOW_LIB ?= $(TOP_VIEWS)/bonaire_slice_slow.lib
-TOP_SLICE_FAST_LIB ?= $(TOP_VIEWS)/bonaire_slice_fast.lib
+TOP_SLICE_SLOW_LIB ?= $(TOP_VIEWS)/bonaire_slice_slow.budget.lib
+TOP_SLICE_FAST_LIB ?= $(TOP_VIEWS)/bonaire_slice_fast.budget.lib
 TOP_SLICE_GDS      ?= $(TOP_VIEWS)/bonaire_slice.gds
+TOP_BUDGET_SDC      = $(TOP_ROOT)/constraints/bonaire_slice.func.sdc
+
+TOP_BUDGET_PORTS    = $(TOP_VIEWS)/bonaire_slice_slow.budget.sdc $(TOP_VIEWS)/bonaire_slice_fast.budget.sdc
+
+# The flow's slack on these views lay above the flat slack on the budget by
+# up to the amounts in budget_calibration.tsv, measured on release 1.0, so
+# each port's offset takes that amount as well and no margin of its own. The
+# views are compared with the netlist at the slice clock pins' transition in
+# the top (ps).
+TOP_BUDGET_MARGIN       ?= 0
+TOP_BUDGET_CALIBRATION   = $(TOP_ROOT)/flow/top/budget_calibration.tsv
+TOP_CLOCK_SLEW_slow      = 46
+TOP_CLOCK_SLEW_fast      = 33
 
 # ----------------------------------------------------------------------------
 # Layout flow
@@ -33,6 +51,7 @@ TOP_PLACED  = $(TOP_BUILD)/placed/bonaire_top.def
 
 # The flow takes the synthesized netlist as its own and redoes no synthesis.
 TOP_SETTINGS = TOP_SLICE_LEF="$(TOP_SLICE_LEF)" TOP_SLICE_SLOW_LIB="$(TOP_SLICE_SLOW_LIB)" \
+               TOP_BUDGET_PORTS="$(TOP_BUDGET_PORTS)" \
                TOP_SLICE_FAST_LIB="$(TOP_SLICE_FAST_LIB)" TOP_SLICE_GDS="$(TOP_SLICE_GDS)" \
                -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
@@ -51,12 +70,22 @@ synth-top:
 	   $(TOP_SLICE_BUILD)/bonaire_slice_fast.lib $(TOP_VIEWS)/
 	cp $(TOP_ROOT)/build/slice/final/bonaire_slice.gds $(TOP_VIEWS)/
 	python3 $(TOP_ROOT)/flow/top/clip_obstructions.py $(TOP_VIEWS)/bonaire_slice.lef M5
+	python3 $(TOP_ROOT)/scripts/budget_view.py --corner slow --clock-slew $(TOP_CLOCK_SLEW_slow) \
+	  --lib $(TOP_VIEWS)/bonaire_slice_slow.lib --netlist $(TOP_ROOT)/build/slice/final/bonaire_slice.v \
+	  --spef $(TOP_SLICE_ROUTED)/6_final.spef --sdc $(TOP_BUDGET_SDC) --margin $(TOP_BUDGET_MARGIN) \
+	  --corrections $(TOP_BUDGET_CALIBRATION) --tool "$(TIMER)" \
+	  --out $(TOP_VIEWS)/bonaire_slice_slow.budget.lib --port-sdc $(TOP_VIEWS)/bonaire_slice_slow.budget.sdc
+	python3 $(TOP_ROOT)/scripts/budget_view.py --corner fast --clock-slew $(TOP_CLOCK_SLEW_fast) \
+	  --lib $(TOP_VIEWS)/bonaire_slice_fast.lib --netlist $(TOP_ROOT)/build/slice/final/bonaire_slice.v \
+	  --spef $(TOP_SLICE_ROUTED)/6_final.spef --sdc $(TOP_BUDGET_SDC) --margin $(TOP_BUDGET_MARGIN) \
+	  --corrections $(TOP_BUDGET_CALIBRATION) --tool "$(TIMER)" \
+	  --out $(TOP_VIEWS)/bonaire_slice_fast.budget.lib --port-sdc $(TOP_VIEWS)/bonaire_slice_fast.budget.sdc
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/top.mk synth-top-netlist
 
 synth-top-netlist:
 	NUM_CORES=$(TOOL_THREADS) $(call synth_script,$(TOP_ROOT)/tools/synth_top.tcl, \
 	  $(TOP_RTL) $(TOP_ROOT)/constraints/bonaire_top.func.sdc $(TOP_NETLIST) $(TOP_BUILD)/synth \
-	  "$(TOP_SLICE_SLOW_LIB)" "$(TOP_SLICE_LEF)",$(TOP_BUILD)/synth/synth.log)
+	  "$(TOP_VIEWS)/bonaire_slice_slow.lib" "$(TOP_SLICE_LEF)",$(TOP_BUILD)/synth/synth.log)
 	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
 	cp $(TOP_ROOT)/constraints/bonaire_top.flow.sdc $(TOP_RESULTS)/1_2_yosys.sdc
 	rm -f $(TOP_RESULTS)/1_synth.*

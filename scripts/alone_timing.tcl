@@ -10,14 +10,17 @@ proc fail {message} {
 foreach name {ALONE_LIBS ALONE_NETLIST ALONE_DESIGN ALONE_SPEF ALONE_SDC ALONE_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
-foreach path [concat $::env(ALONE_LIBS) $::env(ALONE_NETLIST) $::env(ALONE_SPEF) $::env(ALONE_SDC)] {
+
+# A timing view has no parasitics of its own.
+set spef [expr {$::env(ALONE_SPEF) eq "none" ? "" : $::env(ALONE_SPEF)}]
+foreach path [concat $::env(ALONE_LIBS) $::env(ALONE_NETLIST) $spef $::env(ALONE_SDC)] {
   if {![file exists $path]} { fail "missing file $path" }
 }
 
 foreach lib $::env(ALONE_LIBS) { read_liberty $lib }
 read_verilog $::env(ALONE_NETLIST)
 link_design $::env(ALONE_DESIGN)
-read_spef $::env(ALONE_SPEF)
+if {$spef ne ""} { read_spef $spef }
 
 set ::clock_tree_built 1
 read_sdc $::env(ALONE_SDC)

@@ -24,6 +24,9 @@ export TOP_SDC         = $(SDC_FILE)
 export ADDITIONAL_LEFS = $(TOP_SLICE_LEF)
 export ADDITIONAL_LIBS = $(TOP_SLICE_SLOW_LIB)
 
+# Budget views of the slice, and the south port delays that go with them
+export TOP_BUDGET_PORTS
+
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_SLICE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_FAST_LIB)
