@@ -22,6 +22,6 @@ set_input_delay {*}$core_clock -min -12 [get_ports media*_credit]
 # The slice budget at the south pass-through outputs, whose slice ports join
 # neighbours elsewhere and so keep their own view, as port delays from the
 # budget views' step.
-if {[info exists ::env(TOP_BUDGET_PORTS)]} {
+if {[info exists ::env(TOP_BUDGET_PORTS)] && $::env(TOP_BUDGET_PORTS) ne ""} {
   foreach file $::env(TOP_BUDGET_PORTS) { source $file }
 }

@@ -14,7 +14,7 @@ include $(TOP_ROOT)/tools/tools.mk
 # Slice views
 # ----------------------------------------------------------------------------
 # synth-top copies the slice build's abstract, timing views and layout, so
-# that every stage of one run sees the same ones. The layout flow repairs
+# that every stage of one run sees the same ones. The layout flow can repair
 # against budget views: the slice's own views with each port's slack on
 # budget version 2 added to its arcs, so that the top keeps the budget in
 # every placement and does not spend what the slice left. Synthesis, flat
@@ -23,12 +23,22 @@ TOP_SLICE_BUILD     = $(TOP_ROOT)/build/slice/views
 TOP_SLICE_ROUTED    = $(TOP_ROOT)/build/slice/orfs/results/asap7/bonaire_slice/base
 TOP_VIEWS           = $(TOP_BUILD)/slice_views
 TOP_SLICE_LEF      ?= $(TOP_VIEWS)/bonaire_slice.lef
-TOP_SLICE_SLOW_LIB ?= $(TOP_VIEWS)/bonaire_slice_slow.budget.lib
-TOP_SLICE_FAST_LIB ?= $(TOP_VIEWS)/bonaire_slice_fast.budget.lib
 TOP_SLICE_GDS      ?= $(TOP_VIEWS)/bonaire_slice.gds
 TOP_BUDGET_SDC      = $(TOP_ROOT)/constraints/bonaire_slice.func.sdc
 
+# TOP_BUDGET_VIEWS = 1 turns the budget views on. They are off by default:
+# with them the media credits cannot meet both their budget maximum and the
+# top's hold on the slice's own view (runs/budget_hold_1.1.rst).
+TOP_BUDGET_VIEWS ?= 0
+ifeq ($(TOP_BUDGET_VIEWS),1)
+TOP_SLICE_SLOW_LIB ?= $(TOP_VIEWS)/bonaire_slice_slow.budget.lib
+TOP_SLICE_FAST_LIB ?= $(TOP_VIEWS)/bonaire_slice_fast.budget.lib
 TOP_BUDGET_PORTS    = $(TOP_VIEWS)/bonaire_slice_slow.budget.sdc $(TOP_VIEWS)/bonaire_slice_fast.budget.sdc
+else
+TOP_SLICE_SLOW_LIB ?= $(TOP_VIEWS)/bonaire_slice_slow.lib
+TOP_SLICE_FAST_LIB ?= $(TOP_VIEWS)/bonaire_slice_fast.lib
+TOP_BUDGET_PORTS    =
+endif
 
 # The flow's slack on these views lay above the flat slack on the budget by
 # up to the amounts in budget_calibration.tsv, measured on release 1.0, so
@@ -59,7 +69,7 @@ top_flow   = $(call pnr_flow,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_SETTINGS) $(1))
 top_report = $(call top_flow,run RUN_SCRIPT=$(TOP_ROOT)/flow/top/report_stage.tcl \
                TOP_STAGE=$(1) TOP_STAGE_SDC=$(2) RUN_LOG_NAME_STEM=top_$(1))
 
-.PHONY: synth-top synth-top-netlist floorplan-top place-top cts-top grt-top route-top final-top check-top image-top image-routed-top early-top clean-top
+.PHONY: synth-top synth-top-netlist budget-views-top floorplan-top place-top cts-top grt-top route-top final-top check-top image-top image-routed-top early-top clean-top
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -70,6 +80,10 @@ synth-top:
 	   $(TOP_SLICE_BUILD)/bonaire_slice_fast.lib $(TOP_VIEWS)/
 	cp $(TOP_ROOT)/build/slice/final/bonaire_slice.gds $(TOP_VIEWS)/
 	python3 $(TOP_ROOT)/flow/top/clip_obstructions.py $(TOP_VIEWS)/bonaire_slice.lef M5
+	$(if $(TOP_BUDGET_PORTS),$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/top.mk budget-views-top)
+	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/top.mk synth-top-netlist
+
+budget-views-top:
 	python3 $(TOP_ROOT)/scripts/budget_view.py --corner slow --clock-slew $(TOP_CLOCK_SLEW_slow) \
 	  --lib $(TOP_VIEWS)/bonaire_slice_slow.lib --netlist $(TOP_ROOT)/build/slice/final/bonaire_slice.v \
 	  --spef $(TOP_SLICE_ROUTED)/6_final.spef --sdc $(TOP_BUDGET_SDC) --margin $(TOP_BUDGET_MARGIN) \
@@ -80,7 +94,6 @@ synth-top:
 	  --spef $(TOP_SLICE_ROUTED)/6_final.spef --sdc $(TOP_BUDGET_SDC) --margin $(TOP_BUDGET_MARGIN) \
 	  --corrections $(TOP_BUDGET_CALIBRATION) --tool "$(TIMER)" \
 	  --out $(TOP_VIEWS)/bonaire_slice_fast.budget.lib --port-sdc $(TOP_VIEWS)/bonaire_slice_fast.budget.sdc
-	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/top.mk synth-top-netlist
 
 synth-top-netlist:
 	NUM_CORES=$(TOOL_THREADS) $(call synth_script,$(TOP_ROOT)/tools/synth_top.tcl, \

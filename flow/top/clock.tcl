@@ -146,7 +146,7 @@ proc clock::pad {load pins target scene prefix} {
   variable routed
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  lassign [split $load /] inst_name pin_name
+  lassign [split [lindex $load 0] /] inst_name pin_name
   lassign [[$block findInst $inst_name] getLocation] x y
   set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 
@@ -228,7 +228,8 @@ proc clock::tune {prefix pins target scene} {
   return $mean
 }
 
-# Input pin of the tree below a register root net, past its pads
+# Input pins of the tree below a register root net, past its pads, and the
+# net that feeds them. The tree builder may split the root net itself.
 proc clock::tree_input {net_name} {
   set net [[ord::get_db_block] findNet $net_name]
   while {1} {
@@ -238,12 +239,13 @@ proc clock::tree_input {net_name} {
         lappend loads $iterm
       }
     }
-    if {[llength $loads] != 1} {
-      utl::error FLW 44 "[$net getName] has [llength $loads] loads, not one"
+    if {![llength $loads]} {
+      utl::error FLW 44 "[$net getName] has no loads"
     }
     set inst [[lindex $loads 0] getInst]
-    if {![string match ${net_name}_pad* [$inst getName]]} {
-      return "[$inst getName]/[[[lindex $loads 0] getMTerm] getName]"
+    if {[llength $loads] > 1 || ![string match ${net_name}_pad* [$inst getName]]} {
+      return [list [lmap iterm $loads { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }] \
+                [$net getName]]
     }
     set net [[$inst findITerm Y] getNet]
   }
@@ -292,11 +294,15 @@ proc clock::balance {} {
   pad clk_trunk_0_buffer/A [get_pins u_slice*/clk] [expr {$::env(TOP_SLICE_ARRIVAL) - $::env(TOP_TRUNK_LAG)}] slow clk_trunk
   set target [expr {[slice_registers slow] + $::env(TOP_REGISTER_LEAD)}]
   foreach root {clk_registers csr_clk_registers} {
-    set input [tree_input $root]
-    set tree [[ord::get_db_block] findInst [lindex [split $input /] 0]]
-    level [[[$tree findITerm Y] getNet] getName] 3 slow
+    lassign [tree_input $root] inputs feed
+    if {[llength $inputs] == 1} {
+      set tree [[ord::get_db_block] findInst [lindex [split [lindex $inputs 0] /] 0]]
+      level [[[$tree findITerm Y] getNet] getName] 3 slow
+    } else {
+      level $feed 3 slow
+    }
     set sample [lmap {pin skip1 skip2 skip3} [register_pins $root] {set pin}]
-    pad $input $sample $target slow $root
+    pad $inputs $sample $target slow $root
   }
 }
 

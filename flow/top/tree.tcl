@@ -87,6 +87,8 @@ for {set stage 1} {$stage < $stages} {incr stage} {
   set y [expr {$start_y - ($start_y - $middle_y) * $stage / $stages}]
   set net [trunk_buffer clk_trunk_$stage $trunk_master $centre_x $y $net]
 }
+set upper_y $y
+set upper $net
 set middle [trunk_buffer clk_trunk_middle $trunk_master $centre_x $middle_y $net]
 
 # ----------------------------------------------------------------------------
@@ -109,7 +111,11 @@ foreach side {north south} pair $pair_y index {0 1} {
 # ----------------------------------------------------------------------------
 # The top's own registers leave the port nets for a root buffer each, under
 # which the tree builder works (CTS_ARGS names the nets). Delay pads later go
-# between root and tree.
+# between root and tree. With TOP_REGISTER_ROOT = trunk the clk registers
+# hang on the trunk one stage above its middle, so that their paths to and
+# from the slices share the trunk and get its on-chip variation back as
+# reconvergence credit. From the middle itself they came 26 ps past the
+# slices' registers, with nothing to pad.
 foreach {port root} {clk clk_registers csr_clk csr_clk_registers} {
   set port_net [[$block findBTerm $port] getNet]
   lassign [pin_centre [lindex [[$block findBTerm $port] getBPins] 0]] port_x port_y
@@ -119,7 +125,11 @@ foreach {port root} {clk clk_registers csr_clk csr_clk_registers} {
       lappend loads $iterm
     }
   }
-  set root_net [trunk_buffer $root $trunk_master $port_x [expr {$die_top - 6.0}] $port_net]
+  if {$port eq "clk" && $::env(TOP_REGISTER_ROOT) eq "trunk"} {
+    set root_net [trunk_buffer $root $trunk_master [expr {$centre_x + $branch_offset}] $upper_y $upper]
+  } else {
+    set root_net [trunk_buffer $root $trunk_master $port_x [expr {$die_top - 6.0}] $port_net]
+  }
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $root_net
