@@ -13,7 +13,8 @@ Each case below is a failure that the first plan of Bonaire-SRE allowed,
 worked through step by step from the ports, the budgets or the floorplan. The
 plan was then fixed, and the fix stands in Bonaire-SRE specification and
 Bonaire-SRE interface. R1 to R15 come from the first reading, R16 to R21
-from a second one, and R22 to R25 from flat timing of the first build. The
+from a second one, R22 to R25 from flat timing of the first build, and R26
+from the budget check of release 1.0. The
 failures that the protocol models found are listed as rules in Bonaire-SRE
 specification, section 10.
 
@@ -278,3 +279,14 @@ The cases are listed in this table.
    version 2 (release 1.0, commit ``f3cbc12``). The slice clock pins arrive 344.4 to 346.3
    ps after the top's clock port at SS, within 5.6 ps of the 350 ps of budget
    version 2, and the report passes (Bonaire-SRE integration, section 3)."
+   "R26","The top of release 1.0 uses more outside delay than budget version 2
+   gives at eight slice port limits, met in flat timing only by slack that the
+   slice left, so the hardened slice cannot be reused against its budget
+   alone.","serious","The top's flow can repair against budget views of the
+   slice, which carry each port's slack on the budget. The default flow keeps
+   the top of release 1.0 until a top on those views meets every
+   limit.","``scripts/budget_check.py`` (``make budget-check``) on flat timing
+   in both modes.","Run. It fails on the layouts of release 1.0 at 8 of 34
+   limits, and on the top built on budget views (run b4) at 3, worst the
+   pass-through minimum at -18.8 ps (Budget version 2 at the top: check,
+   causes and budget views). Open."

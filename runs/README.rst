@@ -260,6 +260,42 @@ which is positive. The runs are listed in this table.
      - n/a
      - n/a
      - n/a
+   * - Budget check on the layouts of release 1.0
+     - Budget version 2 at the top: check, causes and budget views
+     - flat timing, budget check FAIL (8 of 34 limits over)
+     - +9.2
+     - 0
+     - +20.5
+     - n/a
+     - n/a
+     - n/a
+   * - Top on budget views, first offsets (b1)
+     - Budget version 2 at the top: check, causes and budget views
+     - global route, stopped (hold)
+     - +6.7
+     - 0
+     - -31.6
+     - n/a
+     - n/a
+     - not kept
+   * - Top on budget views (b2)
+     - Budget version 2 at the top: check, causes and budget views
+     - sign-off timing FAIL (hold); budget check FAIL (2 limits)
+     - +9.4
+     - 0
+     - -9.7
+     - n/a
+     - n/a
+     - 4,007.6
+   * - Top on budget views, register tree on the trunk (b4)
+     - Budget version 2 at the top: check, causes and budget views
+     - sign-off timing PASS; budget check FAIL (3 limits)
+     - +12.8
+     - 0
+     - +1.2
+     - n/a
+     - n/a
+     - 3,925.0
 
 2 Continuous integration
 ========================

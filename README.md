@@ -13,8 +13,8 @@ columns around a spine (`bonaire_top`), with 64 SRAMs of 256 x 128 bits.
 Release 1.0 is built from commit `f3cbc12`. A clean checkout's `make signoff`,
 run with the release bars, ends in SIGNOFF PASS at both levels, `bonaire_slice`
 and `bonaire_top`, on budget version 2 of the slice ports, and every one of
-the project's own scripts passes (`runs/release_1.0.rst`). `signoff/pending`
-is empty.
+the project's own scripts passes (`runs/release_1.0.rst`). The budget check
+added since fails on its layouts and stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -68,12 +68,22 @@ chain; equivalence of the routed slice and the routed top with their RTL; the
 early sign-off of both placed levels; the Murphi models; the hand-off views
 (`make handoff`).
 
+Open, in `signoff/pending`: the budget check (`make budget-check`, run by
+`make signoff` after flat timing) fails on the layouts of release 1.0. The top
+uses more outside delay than budget version 2 gives at 8 of its 34 port
+limits, worst at the south pass-through outputs (519.7 ps against 462), and
+flat timing meets them only by the slack the slice left. The top's flow can
+repair against budget views of the slice (`TOP_BUDGET_VIEWS=1`, with
+`TOP_REGISTER_ROOT=trunk`), which held those eight limits and the top's
+timing sign-off in run b4 but missed three others, by up to 18.8 ps
+(`runs/budget_hold_1.1.rst`). The flow still builds the top of release 1.0 by
+default.
+
 Open, with no item in `signoff/pending`: the slice's hold at `media_credit` is
-met at sign-off by 2.7 ps only (`runs/closure_v2.rst`). At five slice ports
-the top uses more outside delay than budget version 2 gives, and flat timing
-still meets them by the slack the slice left (`doc/integration.rst`,
-section 7). One slice mutant and two top mutants survive; none of them changes
-a port trace in any bench run.
+met at sign-off by 2.7 ps only (`runs/closure_v2.rst`). One slice mutant and
+two top mutants survive, named in `runs/budget_hold_1.1.rst`, section 7; none
+of them changes a port trace in any bench run, and no check has been added
+for them.
 
 ## Release 1.0
 
