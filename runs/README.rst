@@ -305,9 +305,9 @@ folder, and aims at 30 minutes. It runs ``make ci``: the benches, mutants and
 coverage, the reference model's tests and trace replay, the flow of both
 levels to GDS with the router and slack checks, the floorplan and own checks,
 the early sign-off, the equivalence checks and the four-state reset check.
-The wall times of the landings are given in this table. The run of
-``0252294`` is ``.ci/run`` on a fresh clone with an empty home folder, ahead of
-its landing.
+The wall times of the landings are given in this table. The runs of
+``0252294`` and ``c259e71`` are ``.ci/run`` on a fresh clone with an empty home
+folder, ahead of their landing.
 
 =====================  ===============  ==============  =======
 Landing (last commit)  Wall time (s)    Aim (s)         Result
@@ -315,4 +315,6 @@ Landing (last commit)  Wall time (s)    Aim (s)         Result
 ``664768b``            848              1,800           passed
 ``1351b93``            872              1,800           passed
 ``0252294``            826              1,800           passed
+``bab7834``            805              1,800           passed
+``c259e71``            965              1,800           passed
 =====================  ===============  ==============  =======
