@@ -47,6 +47,7 @@ endif
 # the top (ps).
 TOP_BUDGET_MARGIN       ?= 0
 TOP_BUDGET_CALIBRATION   = $(TOP_ROOT)/flow/top/budget_calibration.tsv
+TOP_BUDGET_ADJUST        = $(TOP_ROOT)/flow/top/budget_adjust.tsv
 TOP_CLOCK_SLEW_slow      = 46
 TOP_CLOCK_SLEW_fast      = 33
 
@@ -87,12 +88,12 @@ budget-views-top:
 	python3 $(TOP_ROOT)/scripts/budget_view.py --corner slow --clock-slew $(TOP_CLOCK_SLEW_slow) \
 	  --lib $(TOP_VIEWS)/bonaire_slice_slow.lib --netlist $(TOP_ROOT)/build/slice/final/bonaire_slice.v \
 	  --spef $(TOP_SLICE_ROUTED)/6_final.spef --sdc $(TOP_BUDGET_SDC) --margin $(TOP_BUDGET_MARGIN) \
-	  --corrections $(TOP_BUDGET_CALIBRATION) --tool "$(TIMER)" \
+	  --corrections $(TOP_BUDGET_CALIBRATION) --adjust $(TOP_BUDGET_ADJUST) --tool "$(TIMER)" \
 	  --out $(TOP_VIEWS)/bonaire_slice_slow.budget.lib --port-sdc $(TOP_VIEWS)/bonaire_slice_slow.budget.sdc
 	python3 $(TOP_ROOT)/scripts/budget_view.py --corner fast --clock-slew $(TOP_CLOCK_SLEW_fast) \
 	  --lib $(TOP_VIEWS)/bonaire_slice_fast.lib --netlist $(TOP_ROOT)/build/slice/final/bonaire_slice.v \
 	  --spef $(TOP_SLICE_ROUTED)/6_final.spef --sdc $(TOP_BUDGET_SDC) --margin $(TOP_BUDGET_MARGIN) \
-	  --corrections $(TOP_BUDGET_CALIBRATION) --tool "$(TIMER)" \
+	  --corrections $(TOP_BUDGET_CALIBRATION) --adjust $(TOP_BUDGET_ADJUST) --tool "$(TIMER)" \
 	  --out $(TOP_VIEWS)/bonaire_slice_fast.budget.lib --port-sdc $(TOP_VIEWS)/bonaire_slice_fast.budget.sdc
 
 synth-top-netlist:

@@ -32,13 +32,15 @@ OWN_VIEW = ("pt_in", "pt_out", "scan_in", "scan_out", "scan_en")
 
 def read_corrections(path):
     lines = [line for line in Path(path).read_text().splitlines() if not line.startswith("#")]
-    if not lines or lines[0].split("\t") != ["port", "setup_ps", "hold_ps"]:
+    if not lines or lines[0].split("\t")[:3] != ["port", "setup_ps", "hold_ps"]:
         raise ValueError(f"{path}: no header")
     table = {}
     for number, line in enumerate(lines[1:], start=2):
         fields = line.split("\t")
         try:
             table[fields[0]] = {"slow": float(fields[1]), "fast": float(fields[2])}
+            if len(fields) > 4 or (len(fields) == 4 and not fields[3].strip()):
+                raise IndexError
         except (IndexError, ValueError):
             raise ValueError(f"{path}: line {number} is not PORT SETUP HOLD") from None
     return table
@@ -149,6 +151,7 @@ def main():
                         help="transition (ps) at the slice clock pins in the top, at which the view is compared")
     parser.add_argument("--corrections", required=True,
                         help="per port, how far the flow's slack on this view lay above the flat slack (ps)")
+    parser.add_argument("--adjust", help="per port, ps added to the corrections, with a reason")
     parser.add_argument("--tool", required=True, help="timer command, given the script last")
     parser.add_argument("--out", required=True, help="budget view to write")
     parser.add_argument("--port-sdc", required=True, help="port delays of the top's south outputs to write")
@@ -160,6 +163,12 @@ def main():
     stem = out.with_suffix("")
     try:
         corrections = read_corrections(args.corrections)
+        if args.adjust:
+            for port, extra in read_corrections(args.adjust).items():
+                if port not in corrections:
+                    raise ValueError(f"{args.adjust}: {port} has no correction to adjust")
+                for corner in extra:
+                    corrections[port][corner] += extra[corner]
         wrapper(args.netlist, f"{stem}.wrapper.v")
         plain_sdc(args.sdc, f"{stem}.plain.sdc", args.clock_slew)
     except (OSError, ValueError) as error:
@@ -211,7 +220,8 @@ def main():
             table.write(f"{port}\t{slack['budget'][port][1]:.1f}\t{errors[port]:.1f}\t{offsets[port]:.1f}\n")
 
     # South pass-through outputs
-    # These must match the top's own port delays in its func SDC.
+    # These must match the top's own port delays in its func SDC. A hold check
+    # subtracts the minimum output delay, so the offset lowers it.
     delay = {"slow": ("-max", "300"), "fast": ("-min", "0")}[args.corner]
     with open(args.port_sdc, "w") as sdc:
         sdc.write(f"# written by scripts/budget_view.py: the top's {delay[0][1:]} output delays at the south "
@@ -220,8 +230,8 @@ def main():
         for top_port, base in sorted(SOUTH_PORTS.items()):
             for port in sorted((port for port in offsets if family(port) == base), key=lambda name: int(name[name.index("[") + 1:-1])):
                 bit = port[port.index("["):]
-                sdc.write(f"set_output_delay {{*}}$core_clock {delay[0]} {float(delay[1]) + offsets[port]:.1f} "
-                          f"[get_ports {{{top_port}{bit}}}]\n")
+                value = float(delay[1]) + offsets[port] if args.corner == "slow" else float(delay[1]) - offsets[port]
+                sdc.write(f"set_output_delay {{*}}$core_clock {delay[0]} {value:.1f} [get_ports {{{top_port}{bit}}}]\n")
                 count += 1
     if not count:
         tally.item(False, f"no south pass-through port written to {args.port_sdc}")
