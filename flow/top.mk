@@ -14,7 +14,7 @@ include $(TOP_ROOT)/tools/tools.mk
 # Slice views
 # ----------------------------------------------------------------------------
 # synth-top copies the slice build's abstract, timing views and layout, so
-# that every stage of one run sees the same ones. The layout flow can repair
+# that every stage of one run sees the same ones. The layout flow repairs
 # against budget views: the slice's own views with each port's slack on
 # budget version 2 added to its arcs, so that the top keeps the budget in
 # every placement and does not spend what the slice left. Synthesis, flat
@@ -26,10 +26,9 @@ TOP_SLICE_LEF      ?= $(TOP_VIEWS)/bonaire_slice.lef
 TOP_SLICE_GDS      ?= $(TOP_VIEWS)/bonaire_slice.gds
 TOP_BUDGET_SDC      = $(TOP_ROOT)/constraints/bonaire_slice.func.sdc
 
-# TOP_BUDGET_VIEWS = 1 turns the budget views on. They are off by default:
-# with them the media credits cannot meet both their budget maximum and the
-# top's hold on the slice's own view (runs/budget_hold_1.1.rst).
-TOP_BUDGET_VIEWS ?= 0
+# TOP_BUDGET_VIEWS = 0 builds the top of release 1.0 on the slice's own views
+# (runs/budget_hold_1.1.rst).
+TOP_BUDGET_VIEWS ?= 1
 ifeq ($(TOP_BUDGET_VIEWS),1)
 TOP_SLICE_SLOW_LIB ?= $(TOP_VIEWS)/bonaire_slice_slow.budget.lib
 TOP_SLICE_FAST_LIB ?= $(TOP_VIEWS)/bonaire_slice_fast.budget.lib

@@ -67,7 +67,7 @@ export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/resize.tcl
 export TOP_SLICE_ARRIVAL      = 350
 export TOP_TRUNK_LAG          = 40
 export TOP_REGISTER_LEAD      = 0
-export TOP_REGISTER_ROOT     ?= port
+export TOP_REGISTER_ROOT     ?= trunk
 export PRE_CTS_TCL            = $(TOP_FLOW_DIR)/tree.tcl
 export CTS_ARGS               = -clk_nets {clk_registers csr_clk_registers} -apply_ndr none -max_skew 20
 

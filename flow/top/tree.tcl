@@ -111,11 +111,11 @@ foreach side {north south} pair $pair_y index {0 1} {
 # ----------------------------------------------------------------------------
 # The top's own registers leave the port nets for a root buffer each, under
 # which the tree builder works (CTS_ARGS names the nets). Delay pads later go
-# between root and tree. With TOP_REGISTER_ROOT = trunk the clk registers
-# hang on the trunk one stage above its middle, so that their paths to and
-# from the slices share the trunk and get its on-chip variation back as
-# reconvergence credit. From the middle itself they came 26 ps past the
-# slices' registers, with nothing to pad.
+# between root and tree. The clk registers hang on the trunk one stage above
+# its middle (TOP_REGISTER_ROOT = trunk; port gives release 1.0's root), so
+# that their paths to and from the slices share the trunk and get its
+# on-chip variation back as reconvergence credit. From the middle itself
+# they came 26 ps past the slices' registers, with nothing to pad.
 foreach {port root} {clk clk_registers csr_clk csr_clk_registers} {
   set port_net [[$block findBTerm $port] getNet]
   lassign [pin_centre [lindex [[$block findBTerm $port] getBPins] 0]] port_x port_y
