@@ -19,6 +19,16 @@ unset_path_exceptions -from [get_ports {scan_in[*]}]
 # the flow repairs their hold 12 ps early.
 set_input_delay {*}$core_clock -min -12 [get_ports media*_credit]
 
+# The chains' last links run from slice 7 in the far corner to the scan_out
+# ports, which the functional SDC leaves as false paths. The flow holds them
+# to the slice's scan_out budget in shift mode instead (4,069 ps outside the
+# slice, 3,300 of them beyond the port): less the port's 300 ps, this bound
+# puts the port at about 1,510 ps after the clock edge in the flow's timing,
+# which sign-off read 27 ps earlier on run b7, against the 1,494 ps that the
+# budget left there.
+unset_path_exceptions -to [get_ports {scan_out[*]}]
+set_max_delay 1830 -to [get_ports {scan_out[*]}]
+
 # The slice budget at the south pass-through outputs, whose slice ports join
 # neighbours elsewhere and so keep their own view, as port delays from the
 # budget views' step.
