@@ -282,11 +282,12 @@ The cases are listed in this table.
    "R26","The top of release 1.0 uses more outside delay than budget version 2
    gives at eight slice port limits, met in flat timing only by slack that the
    slice left, so the hardened slice cannot be reused against its budget
-   alone.","serious","The top's flow can repair against budget views of the
-   slice, which carry each port's slack on the budget. The default flow keeps
-   the top of release 1.0 until a top on those views meets every
-   limit.","``scripts/budget_check.py`` (``make budget-check``) on flat timing
-   in both modes.","Run. It fails on the layouts of release 1.0 at 8 of 34
-   limits, and on the top built on budget views (run b4) at 3, worst the
-   pass-through minimum at -18.8 ps (Budget version 2 at the top: check,
-   causes and budget views). Open."
+   alone.","serious","The top's flow repairs against budget views of the
+   slice, which carry each port's slack on the budget, its register tree
+   hangs on the clock trunk, and the scan chains' last links are bounded by
+   the shift-mode budget.","``scripts/budget_check.py`` (``make
+   budget-check``) on flat timing in both modes, after ``make
+   flat-timing``.","Run. It fails on the layouts of release 1.0 at 8 of 34
+   limits, and passes on the top of commit ``2c131c0`` (run b8) at all 72
+   limits of both modes, with at least 6.8 ps left (Budget version 2 at the
+   top: check, causes and budget views, section 5)."

@@ -185,14 +185,44 @@ Ports                 Group                  Max (ps)  Min (ps)
 ``scan_out``          scan, shift mode       4,069     76
 ====================  =====================  ========  ========
 
-Flat timing of the two levels of release 1.0 (commit ``f3cbc12``) meets setup and hold at
-every slice port in all eight placements, with a worst of +9.2 ps of setup at
-SS (``media_credit`` of ``u_slice4``) and +20.5 ps of hold at FF, recorded in
-``runs/budget_v2.rst``. At five ports the top used more outside delay than
-the maximum above and was met only by slack that the slice left:
-``media_credit`` (452 ps against 434), ``pt_out`` of the south slices (520
-against 462), ``media_cmd`` (509 against 502), ``rst_n`` (259 against 241)
-and ``cfg_enable`` (391 against 375). A new placement of the top must be
-checked by flat timing, not by these budgets alone. A media controller keeps
+The top holds budget version 2 at every slice port in all eight placements,
+in functional and shift mode: its layout flow repairs against budget views
+of the slice, which carry each port's slack on the budget, and
+``make budget-check`` judges the top's outside delay in flat timing of both
+levels against the maximum at SS and the minimum at FF. The least margin
+left at each port, over every bit and placement, is given in this table
+(flat timing of the top of run b8, commit ``2c131c0``, ``runs/budget_v2.rst``).
+
+====================  ===============  ===============
+Ports                 Max margin (ps)  Min margin (ps)
+====================  ===============  ===============
+``rst_n``             46.8             36.2
+``sreq_valid``        101.8            41.4
+``sreq_data``         95.7             35.9
+``cfg_enable``        80.6             62.4
+``cfg_threshold``     114.7            36.9
+``cfg_shadow_base``   91.1             41.0
+``sreq_credit``       23.9             57.8
+``cmt_done``          32.7             49.2
+``cmt_early``         43.8             53.4
+``stat_alloc``        79.0             52.9
+``stat_full``         35.0             59.2
+``stat_shadow_read``  65.1             54.7
+``media_credit``      17.4             7.0
+``media_valid``       11.4             8.2
+``media_cmd``         19.2             7.8
+``pt_in``             149.0            19.2
+``pt_out``            27.5             6.8
+``scan_in``, shift    39.0             33.2
+``scan_out``, shift   319.1            26.8
+====================  ===============  ===============
+
+The scan ports carry no functional path at the top and are judged in shift
+mode. In shift mode the maximums of the media ports and of the south
+pass-through outputs are the chip's, since their top ports carry the shift
+budget of 3,300 ps. The smallest margins are at the minimums of the media and
+south pass-through outputs, whose window between maximum and minimum is
+hardly wider than their paths' spread. A new placement of the top is closed
+against these budgets, which the budget check then confirms. A media controller keeps
 its channel at one command per cycle only if it returns each credit within
 the loop given in section 8.9 of the specification.

@@ -1,4 +1,4 @@
-.. written by scripts/budget_record.py from constraints/bonaire_slice.func.sdc, constraints/bonaire_slice.shift.sdc and the flat timing of commit 63df882
+.. written by scripts/budget_record.py from constraints/bonaire_slice.func.sdc, constraints/bonaire_slice.shift.sdc and the flat timing of commit 2c131c0
 
 Budget version 2: the slice's port budget in functional mode, in ps against the
 mean arrival of the slice's own registers, with the period of 714 ps and the
@@ -39,15 +39,15 @@ Worst flat setup at SS in func mode (ps), by port group and context:
 ====================  ======  ======  ======  ======  ======  ======  ======  ======
 Port group            slice0  slice1  slice2  slice3  slice4  slice5  slice6  slice7
 ====================  ======  ======  ======  ======  ======  ======  ======  ======
-spine inputs          +27.4   +32.6   +75.6   +85.1   +28.7   +31.7   +77.0   +83.3
-spine outputs         +149.5  +148.3  +193.3  +176.1  +156.0  +182.9  +189.9  +183.8
+spine inputs          +92.1   +95.9   +122.4  +110.0  +94.8   +114.7  +123.8  +109.3
+spine outputs         +107.3  +95.9   +136.1  +168.2  +94.8   +126.4  +146.7  +133.3
 scan enable           n/a     n/a     n/a     n/a     n/a     n/a     n/a     n/a
 scan inputs           n/a     n/a     n/a     n/a     n/a     n/a     n/a     n/a
 scan outputs          n/a     n/a     n/a     n/a     n/a     n/a     n/a     n/a
-media inputs          +9.7    +10.6   +13.5   +13.3   +9.2    +9.7    +14.1   +14.4
-media outputs         +63.4   +50.7   +38.3   +37.7   +55.8   +52.8   +37.7   +37.5
-pass-through inputs   +184.1  +250.7  +240.0  +249.9  +192.0  +250.4  +240.5  +250.1
-pass-through outputs  +250.7  +240.0  +249.9  +33.0   +250.4  +240.5  +250.1  +32.4
+media inputs          +47.5   +47.9   +46.6   +44.5   +46.5   +47.0   +45.5   +44.1
+media outputs         +37.6   +37.9   +49.6   +55.0   +35.9   +35.6   +47.1   +65.9
+pass-through inputs   +204.8  +250.2  +237.9  +247.9  +218.3  +250.0  +238.4  +248.1
+pass-through outputs  +250.2  +237.9  +247.9  +69.5   +250.0  +238.4  +248.1  +75.6
 ====================  ======  ======  ======  ======  ======  ======  ======  ======
 
 Worst flat hold at FF in func mode (ps), by port group and context:
@@ -55,15 +55,15 @@ Worst flat hold at FF in func mode (ps), by port group and context:
 ====================  ======  ======  ======  ======  ======  ======  ======  ======
 Port group            slice0  slice1  slice2  slice3  slice4  slice5  slice6  slice7
 ====================  ======  ======  ======  ======  ======  ======  ======  ======
-spine inputs          +54.6   +59.0   +57.2   +63.3   +61.1   +58.8   +62.1   +65.1
-spine outputs         +60.4   +65.8   +76.7   +100.1  +66.3   +43.8   +68.0   +90.2
+spine inputs          +66.1   +67.0   +74.1   +82.6   +67.8   +67.6   +72.8   +83.3
+spine outputs         +113.7  +115.7  +87.9   +94.9   +115.9  +112.2  +100.0  +106.0
 scan enable           n/a     n/a     n/a     n/a     n/a     n/a     n/a     n/a
 scan inputs           n/a     n/a     n/a     n/a     n/a     n/a     n/a     n/a
 scan outputs          n/a     n/a     n/a     n/a     n/a     n/a     n/a     n/a
-media inputs          +22.6   +24.0   +20.6   +20.5   +23.1   +22.5   +22.6   +22.3
-media outputs         +55.0   +64.2   +48.1   +48.6   +54.3   +58.4   +47.8   +48.2
-pass-through inputs   +40.2   +72.4   +65.8   +73.1   +41.3   +72.9   +65.5   +73.1
-pass-through outputs  +72.4   +65.8   +73.1   +61.3   +72.9   +65.5   +73.1   +60.8
+media inputs          +9.9    +9.3    +10.5   +12.6   +10.6   +10.2   +11.3   +13.0
+media outputs         +41.3   +42.0   +55.7   +46.6   +41.4   +40.9   +51.3   +46.0
+pass-through inputs   +57.9   +72.7   +66.8   +75.3   +47.1   +73.1   +66.5   +75.2
+pass-through outputs  +72.7   +66.8   +75.3   +53.6   +73.1   +66.5   +75.2   +52.2
 ====================  ======  ======  ======  ======  ======  ======  ======  ======
 
 Worst flat hold at SS in func mode (ps), by port group and context:
@@ -71,15 +71,15 @@ Worst flat hold at SS in func mode (ps), by port group and context:
 ====================  ======  ======  ======  ======  ======  ======  ======  ======
 Port group            slice0  slice1  slice2  slice3  slice4  slice5  slice6  slice7
 ====================  ======  ======  ======  ======  ======  ======  ======  ======
-spine inputs          +163.3  +166.5  +139.0  +127.0  +162.4  +167.6  +137.8  +128.8
-spine outputs         +150.6  +154.1  +149.7  +166.2  +155.7  +103.9  +114.1  +152.6
+spine inputs          +147.4  +134.3  +130.8  +140.1  +139.5  +135.2  +129.6  +140.9
+spine outputs         +253.7  +258.9  +171.4  +176.0  +263.5  +242.4  +207.7  +226.1
 scan enable           n/a     n/a     n/a     n/a     n/a     n/a     n/a     n/a
 scan inputs           n/a     n/a     n/a     n/a     n/a     n/a     n/a     n/a
 scan outputs          n/a     n/a     n/a     n/a     n/a     n/a     n/a     n/a
-media inputs          +102.6  +101.0  +98.7   +98.8   +103.3  +102.7  +97.5   +97.2
-media outputs         +134.9  +124.5  +116.6  +117.2  +127.2  +124.0  +116.4  +116.7
-pass-through inputs   +122.3  +120.5  +111.4  +121.2  +115.7  +121.1  +111.1  +121.2
-pass-through outputs  +120.5  +111.4  +121.2  +107.1  +121.1  +111.1  +121.2  +108.4
+media inputs          +71.8   +71.2   +72.7   +75.0   +72.8   +72.3   +73.9   +75.4
+media outputs         +96.2   +96.2   +101.1  +105.8  +96.9   +95.1   +104.3  +115.1
+pass-through inputs   +135.6  +120.7  +112.7  +123.5  +133.5  +121.3  +112.5  +123.5
+pass-through outputs  +120.7  +112.7  +123.5  +118.5  +121.3  +112.5  +123.5  +128.1
 ====================  ======  ======  ======  ======  ======  ======  ======  ======
 
 Worst flat setup at FF in func mode (ps), by port group and context:
@@ -87,15 +87,15 @@ Worst flat setup at FF in func mode (ps), by port group and context:
 ====================  ======  ======  ======  ======  ======  ======  ======  ======
 Port group            slice0  slice1  slice2  slice3  slice4  slice5  slice6  slice7
 ====================  ======  ======  ======  ======  ======  ======  ======  ======
-spine inputs          +310.3  +312.4  +327.1  +337.3  +311.6  +311.5  +328.6  +335.4
-spine outputs         +404.7  +391.3  +396.8  +383.1  +404.5  +407.9  +416.9  +392.5
+spine inputs          +343.5  +349.0  +347.1  +335.9  +345.1  +348.3  +348.4  +335.2
+spine outputs         +379.6  +369.4  +381.1  +385.4  +372.7  +382.5  +375.5  +361.6
 scan enable           n/a     n/a     n/a     n/a     n/a     n/a     n/a     n/a
 scan inputs           n/a     n/a     n/a     n/a     n/a     n/a     n/a     n/a
 scan outputs          n/a     n/a     n/a     n/a     n/a     n/a     n/a     n/a
-media inputs          +171.9  +169.6  +173.1  +173.1  +171.4  +171.9  +171.1  +171.4
-media outputs         +181.6  +190.2  +170.7  +170.6  +182.2  +184.0  +172.0  +171.5
-pass-through inputs   +444.6  +448.8  +440.3  +448.1  +452.2  +448.4  +440.7  +448.2
-pass-through outputs  +448.8  +440.3  +448.1  +192.7  +448.4  +440.7  +448.2  +192.7
+media inputs          +185.6  +186.2  +185.0  +183.2  +185.0  +185.3  +184.2  +182.7
+media outputs         +169.8  +169.0  +189.7  +180.1  +169.1  +168.9  +182.7  +179.5
+pass-through inputs   +454.5  +448.4  +438.7  +446.1  +473.8  +448.1  +439.1  +446.2
+pass-through outputs  +448.4  +438.7  +446.1  +195.0  +448.1  +439.1  +446.2  +195.4
 ====================  ======  ======  ======  ======  ======  ======  ======  ======
 
 Worst flat setup at SS in shift mode (ps), by port group and context:
@@ -103,8 +103,8 @@ Worst flat setup at SS in shift mode (ps), by port group and context:
 ============  =======  =======  =======  =======  =======  =======  =======  =======
 Port group    slice0   slice1   slice2   slice3   slice4   slice5   slice6   slice7
 ============  =======  =======  =======  =======  =======  =======  =======  =======
-scan inputs   +6207.6  +9233.2  +9264.4  +9263.2  +8964.8  +9241.4  +9259.9  +9243.0
-scan outputs  +9233.2  +9264.4  +9263.2  +8964.8  +9241.4  +9259.9  +9243.0  +5690.3
+scan inputs   +6225.2  +9257.2  +9281.9  +9279.3  +8885.9  +9268.6  +9234.8  +9268.0
+scan outputs  +9257.2  +9281.9  +9279.3  +8885.9  +9268.6  +9234.8  +9268.0  +5986.4
 ============  =======  =======  =======  =======  =======  =======  =======  =======
 
 Worst flat hold at FF in shift mode (ps), by port group and context:
@@ -112,8 +112,8 @@ Worst flat hold at FF in shift mode (ps), by port group and context:
 ============  ======  ======  ======  ======  ======  ======  ======  ======
 Port group    slice0  slice1  slice2  slice3  slice4  slice5  slice6  slice7
 ============  ======  ======  ======  ======  ======  ======  ======  ======
-scan inputs   +59.9   +153.6  +150.0  +172.3  +301.6  +171.8  +141.0  +154.8
-scan outputs  +153.6  +150.0  +172.3  +301.6  +171.8  +141.0  +154.8  +299.1
+scan inputs   +61.1   +147.6  +147.5  +165.6  +293.2  +172.0  +146.4  +166.4
+scan outputs  +147.6  +147.5  +165.6  +293.2  +172.0  +146.4  +166.4  +215.0
 ============  ======  ======  ======  ======  ======  ======  ======  ======
 
 Worst flat hold at SS in shift mode (ps), by port group and context:
@@ -121,8 +121,8 @@ Worst flat hold at SS in shift mode (ps), by port group and context:
 ============  ======  ======  ======  ======  ======  ======  ======  ======
 Port group    slice0  slice1  slice2  slice3  slice4  slice5  slice6  slice7
 ============  ======  ======  ======  ======  ======  ======  ======  ======
-scan inputs   +154.0  +336.8  +329.9  +373.7  +582.5  +354.3  +316.0  +340.9
-scan outputs  +336.8  +329.9  +373.7  +582.5  +354.3  +316.0  +340.9  +564.0
+scan inputs   +165.2  +327.1  +326.1  +351.8  +578.9  +352.8  +327.9  +347.0
+scan outputs  +327.1  +326.1  +351.8  +578.9  +352.8  +327.9  +347.0  +342.6
 ============  ======  ======  ======  ======  ======  ======  ======  ======
 
 Worst flat setup at FF in shift mode (ps), by port group and context:
@@ -130,8 +130,8 @@ Worst flat setup at FF in shift mode (ps), by port group and context:
 ============  =======  =======  =======  =======  =======  =======  =======  =======
 Port group    slice0   slice1   slice2   slice3   slice4   slice5   slice6   slice7
 ============  =======  =======  =======  =======  =======  =======  =======  =======
-scan inputs   +6428.2  +9606.5  +9611.9  +9603.2  +9440.1  +9603.5  +9602.0  +9602.1
-scan outputs  +9606.5  +9611.9  +9603.2  +9440.1  +9603.5  +9602.0  +9602.1  +6142.4
+scan inputs   +6438.3  +9604.0  +9613.1  +9617.1  +9411.0  +9608.6  +9598.5  +9608.7
+scan outputs  +9604.0  +9613.1  +9617.1  +9411.0  +9608.6  +9598.5  +9608.7  +6273.9
 ============  =======  =======  =======  =======  =======  =======  =======  =======
 
 Outside delay used in func mode (ps): the budget less the slack that flat timing gains over
@@ -142,23 +142,23 @@ slice's own worst slack on its budget:
 ================  ===  ====  ===================  =======  =====  ======  ===  ========  =======  ========
 Ports             Max  Most  Bit                  Context  Least  Alone   Min  Least FF  Context  Alone FF
 ================  ===  ====  ===================  =======  =====  ======  ===  ========  =======  ========
-cfg_enable        375  391                        slice2   296    +135.1  16   80        slice1   +31.8
-cfg_shadow_base   429  408   cfg_shadow_base[20]  slice3   233    +52.1   13   43        slice5   +24.3
-cfg_threshold     425  391   cfg_threshold[1]     slice2   244    +67.4   13   51        slice5   +30.0
-rst_n             241  259                        slice0   201    +45.3   19   50        slice3   +32.7
-sreq_data         386  322   sreq_data[47]        slice0   178    +56.0   0    23        slice0   +28.4
-sreq_valid        373  310                        slice4   209    +108.6  0    39        slice0   +28.7
-cmt_done          328  298                        slice3   164    +176.9  0    7         slice5   +38.7
-cmt_early         352  304                        slice6   147    +142.4  0    -1        slice5   +45.0
-sreq_credit       192  115                        slice1   22     +70.9   0    9         slice5   +45.8
-stat_alloc        368  311                        slice7   176    +126.7  0    11        slice5   +44.0
-stat_full         327  327                        slice3   187    +175.8  0    13        slice5   +39.5
-stat_shadow_read  356  325                        slice3   204    +149.3  0    25        slice0   +40.2
-media_credit      434  452                        slice4   446    +26.7   -30  -12       slice3   +2.3
-media_cmd         502  509   media_cmd[70]        slice3   428    +7.2    0    11        slice2   +30.7
-media_valid       452  408                        slice3   385    +32.2   0    -5        slice6   +52.9
-pt_in             390  301   pt_in[4]             slice0   96     +23.1   0    11        slice0   +21.7
-pt_out            462  520   pt_out[39]           slice3   123    +11.6   0    -18       slice7   +31.2
+cfg_enable        375  294                        slice3   246    +135.1  16   78        slice1   +31.8
+cfg_shadow_base   429  338   cfg_shadow_base[30]  slice2   211    +52.1   13   54        slice5   +24.3
+cfg_threshold     425  310   cfg_threshold[4]     slice2   199    +67.4   13   50        slice5   +30.0
+rst_n             241  194                        slice0   163    +45.3   19   55        slice1   +32.7
+sreq_data         386  290   sreq_data[61]        slice7   158    +56.0   0    36        slice0   +28.4
+sreq_valid        373  271                        slice7   178    +108.6  0    41        slice1   +28.7
+cmt_done          328  295                        slice5   199    +176.9  0    49        slice2   +38.7
+cmt_early         352  308                        slice2   188    +142.4  0    53        slice3   +45.0
+sreq_credit       192  168                        slice4   95     +70.9   0    58        slice3   +45.8
+stat_alloc        368  289                        slice0   214    +126.7  0    53        slice2   +44.0
+stat_full         327  292                        slice1   189    +175.8  0    59        slice3   +39.5
+stat_shadow_read  356  291                        slice5   212    +149.3  0    55        slice3   +40.2
+media_credit      434  417                        slice7   413    +26.7   -30  -23       slice1   +2.3
+media_cmd         502  483   media_cmd[37]        slice5   416    +7.2    0    8         slice5   +30.7
+media_valid       452  441                        slice0   414    +32.2   0    8         slice5   +52.9
+pt_in             390  241   pt_in[574]           slice0   96     +23.1   0    19        slice4   +21.7
+pt_out            462  434   pt_out[214]          slice3   124    +11.6   0    7         slice7   +31.2
 ================  ===  ====  ===================  =======  =====  ======  ===  ========  =======  ========
 
 Outside delay used in shift mode (ps): the budget less the slack that flat timing gains over
@@ -166,9 +166,9 @@ the slice alone at the same port. Setup at SS gives the most and least over ever
 context against the maximum, hold at FF the least against the minimum, each with the
 slice's own worst slack on its budget:
 
-========  ====  ====  ============  =======  =====  =======  ===  ========  =======  ========
-Ports     Max   Most  Bit           Context  Least  Alone    Min  Least FF  Context  Alone FF
-========  ====  ====  ============  =======  =====  =======  ===  ========  =======  ========
-scan_in   3563  3537  scan_in[4]    slice0   293    +6163.9  0    32        slice0   +24.9
-scan_out  4069  4018  scan_out[10]  slice7   318    +5639.1  76   94        slice5   +108.7
-========  ====  ====  ============  =======  =====  =======  ===  ========  =======  ========
+========  ====  ====  ===========  =======  =====  =======  ===  ========  =======  ========
+Ports     Max   Most  Bit          Context  Least  Alone    Min  Least FF  Context  Alone FF
+========  ====  ====  ===========  =======  =====  =======  ===  ========  =======  ========
+scan_in   3563  3524  scan_in[2]   slice0   284    +6163.9  0    33        slice0   +24.9
+scan_out  4069  3750  scan_out[6]  slice7   309    +5639.1  76   103       slice5   +108.7
+========  ====  ====  ===========  =======  =====  =======  ===  ========  =======  ========

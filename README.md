@@ -14,7 +14,7 @@ Release 1.0 is built from commit `f3cbc12`. A clean checkout's `make signoff`,
 run with the release bars, ends in SIGNOFF PASS at both levels, `bonaire_slice`
 and `bonaire_top`, on budget version 2 of the slice ports, and every one of
 the project's own scripts passes (`runs/release_1.0.rst`). The budget check
-added since fails on its layouts and stands in `signoff/pending`.
+added since fails on its layouts.
 
 ## Targets and results
 
@@ -68,22 +68,21 @@ chain; equivalence of the routed slice and the routed top with their RTL; the
 early sign-off of both placed levels; the Murphi models; the hand-off views
 (`make handoff`).
 
-Open, in `signoff/pending`: the budget check (`make budget-check`, run by
-`make signoff` after flat timing) fails on the layouts of release 1.0. The top
-uses more outside delay than budget version 2 gives at 8 of its 34 port
-limits, worst at the south pass-through outputs (519.7 ps against 462), and
-flat timing meets them only by the slack the slice left. The top's flow can
-repair against budget views of the slice (`TOP_BUDGET_VIEWS=1`, with
-`TOP_REGISTER_ROOT=trunk`), which held those eight limits and the top's
-timing sign-off in run b4 but missed three others, by up to 18.8 ps
-(`runs/budget_hold_1.1.rst`). The flow still builds the top of release 1.0 by
-default.
+The top holds budget version 2 at every slice port in all eight placements
+(`make budget-check`, run by `make signoff` after flat timing): its flow
+repairs against budget views of the slice, and the top of commit `2c131c0`
+keeps every limit of both modes with at least 6.8 ps left
+(`runs/budget_hold_1.1.rst`, `doc/integration.rst`, section 7). The top of
+release 1.0 missed 8 of those limits.
 
 Open, with no item in `signoff/pending`: the slice's hold at `media_credit` is
-met at sign-off by 2.7 ps only (`runs/closure_v2.rst`). One slice mutant and
-two top mutants survive, named in `runs/budget_hold_1.1.rst`, section 7; none
-of them changes a port trace in any bench run, and no check has been added
-for them.
+met at sign-off by 2.7 ps only (`runs/closure_v2.rst`). The minimums of the
+media and south pass-through outputs keep 6.8 to 8.2 ps, and a rebuild of the
+top moved them by up to 10 ps. One slice mutant and two top mutants survive,
+named in `runs/budget_hold_1.1.rst`, section 7: top mutant 0 was shown equal
+at every slice port by a miter proof run by hand (the equivalence checker gave
+no answer), and the other two change only SRAM enable and address pins in idle
+cycles, which no bench can observe. No check has been added for them.
 
 ## Release 1.0
 
