@@ -16,16 +16,16 @@ bonaire_slice,timed_endpoints,54690
 bonaire_slice,wire_length_um,545585
 bonaire_top,bench_read_rate_pct,100
 bonaire_top,bench_store_rate_pct,50
-bonaire_top,cell_area_um2,4403.07
+bonaire_top,cell_area_um2,4029.78
 bonaire_top,core_area_um2,300782
 bonaire_top,die_area_um2,303314
 bonaire_top,excepted_endpoints,175
 bonaire_top,exceptions,9
-bonaire_top,hold_slack_ns,0.01195
+bonaire_top,hold_slack_ns,0.006955
 bonaire_top,max_delays_ns,0.714
 bonaire_top,period_ns,0.714
-bonaire_top,power_mw,549.209
-bonaire_top,setup_slack_ns,0.012906
+bonaire_top,power_mw,548.826
+bonaire_top,setup_slack_ns,0.003579
 bonaire_top,synth_cells,12854
 bonaire_top,timed_endpoints,32454
-bonaire_top,wire_length_um,403847
+bonaire_top,wire_length_um,394470
