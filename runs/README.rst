@@ -296,6 +296,42 @@ which is positive. The runs are listed in this table.
      - n/a
      - n/a
      - 3,925.0
+   * - Top on budget views, sign of the south minimums fixed (b5)
+     - Budget version 2 at the top: check, causes and budget views
+     - sign-off timing PASS; budget check FAIL (1 limit)
+     - +7.0
+     - 0
+     - +12.5
+     - n/a
+     - n/a
+     - 4,074.2
+   * - Top with the maximums b5 missed (b6)
+     - Budget version 2 at the top: check, causes and budget views
+     - sign-off timing PASS; budget check FAIL (2 limits)
+     - +6.0
+     - 0
+     - +5.0
+     - n/a
+     - n/a
+     - not kept
+   * - Top with the maximums b6 missed (b7)
+     - Budget version 2 at the top: check, causes and budget views
+     - whole sign-off FAIL (levels: slice GDS not judged); budget check FAIL (shift scan_out)
+     - +8.7
+     - 0
+     - +10.3
+     - n/a
+     - 0
+     - 4,161.4
+   * - Top with the scan_out bound (b8, commit ``2c131c0``)
+     - Budget version 2 at the top: check, causes and budget views
+     - whole sign-off with ``--record``, SIGNOFF PASS; budget check PASS (72 of 72)
+     - +3.6
+     - 0
+     - +7.0
+     - n/a
+     - 0
+     - 4,029.8
 
 2 Continuous integration
 ========================

@@ -180,11 +180,27 @@ flow a bound on them (``set_max_delay 1830`` to the scan_out ports in the
 flow's SDC, the port at about 1,510 ps in the flow's timing against the
 1,494 ps that the budget left on b7), and holds every limit:
 
+A whole sign-off run of b7 failed only its levels check: the slice had been
+rebuilt in this work, to the same DEF and netlist as release 1.0, but its GDS
+differs in its timestamps, and no slice run had judged that file. The
+slice's whole run was repeated on it (SIGNOFF PASS, every figure equal to
+release 1.0).
+
 .. code-block:: text
 
    ok    shift scan_out max at SS: u_slice7 scan_out[6] uses 3749.9 ps against 4069, 319.1 ps left
    ok    func pt_out min at FF: u_slice7 pt_out[131] uses 6.8 ps against 0, 6.8 ps left
    72 passed, 0 failed
+
+The whole sign-off run of the top of b8 with ``--record`` ends in SIGNOFF
+PASS, with setup +3.6 ps and hold +7.0 ps on the slice's own views, 548.8 mW
+at TT and 4,029.8 um2 of standard cells:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 105 s
+   PASS  drc          3 of 3 items passed, 2125 s
+   SIGNOFF PASS bonaire_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 The limits of release 1.0 and the ones missed since, in ps of outside delay
 (worst bit and context):
@@ -218,7 +234,7 @@ b4     +12.8 ps           +1.2 ps           hold -11.2 ps
 b5     +7.0 ps            +12.5 ps          setup +0.8, hold +6.4 ps
 b6     +6.0 ps            +5.0 ps           setup +3.9, hold +0.7 ps
 b7     +8.7 ps            +10.3 ps          setup +11.1, hold +6.8 ps
-b8     see below          see below         setup +8.2, hold +0.7 ps
+b8     +3.6 ps            +7.0 ps           setup +8.2, hold +0.7 ps
 =====  =================  ================  ===========================
 
 The top's hold buffers (``scripts/hold_buffers.py``) and standard-cell area
