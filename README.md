@@ -84,7 +84,17 @@ at every slice port by a miter proof run by hand (the equivalence checker gave
 no answer), and the other two change only SRAM enable and address pins in idle
 cycles, which no bench can observe. No check has been added for them.
 
-## Release 1.0
+## Release 1.1
+
+Release 1.1 is commit `028c1dc`. A fresh clone with an empty `build/` ran
+`make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVEL_JOBS=14` in 75 minutes 36
+seconds: both levels end in SIGNOFF PASS with the release bars, every own
+script passes, the budget check included, and `make handoff` passes
+(`runs/release_1.1.rst`). The slice is the one of release 1.0; the top keeps
+budget version 2 at every slice port. Its setup slack is +3.6 ps and its hold
++7.0 ps, 548.8 mW at TT.
+
+## Release 1.0 (previous)
 
 Release 1.0 is commit `f3cbc12`. It was made from a fresh clone with an empty
 `build/` by
