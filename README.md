@@ -10,11 +10,13 @@ columns around a spine (`bonaire_top`), with 64 SRAMs of 256 x 128 bits.
 
 <img src="runs/top_routed.png" width="320" alt="Routed top level: two columns of four slices around the spine">
 
-Release 1.0 is built from commit `f3cbc12`. A clean checkout's `make signoff`,
+Release 1.1 is built from commit `028c1dc`. A clean checkout's `make signoff`,
 run with the release bars, ends in SIGNOFF PASS at both levels, `bonaire_slice`
-and `bonaire_top`, on budget version 2 of the slice ports, and every one of
-the project's own scripts passes (`runs/release_1.0.rst`). The budget check
-added since fails on its layouts.
+and `bonaire_top`, on budget version 2 of the slice ports, which the top now
+keeps at every port, and every one of the project's own scripts passes
+(`runs/release_1.1.rst`). `signoff/pending` is empty. The targets table below
+gives the figures of release 1.0 (commit `f3cbc12`); those that release 1.1
+changed are in `runs/release_1.1.rst`, section 2.
 
 ## Targets and results
 
