@@ -1,7 +1,7 @@
 # ============================================================================
 # equiv.mk : equivalence of each level's last netlist with the RTL
 # ============================================================================
-# From the repository root: make -f tools/equiv.mk equiv-slice equiv-top
+# From the repository root: make -f tools/equiv.mk equiv-slice equiv-top equiv-eco
 
 EQUIV_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
@@ -44,6 +44,13 @@ EQUIV_TOP_LAST      := $(EQUIV_ROOT)/build/top/final/bonaire_top.def \
                        $(EQUIV_ROOT)/build/top/synth/bonaire_top.v
 EQUIV_TOP_NETLIST   ?= $(firstword $(wildcard $(EQUIV_TOP_LAST)) $(lastword $(EQUIV_TOP_LAST)))
 
+# Engineering change 1 checks the netlist of the changed top against the
+# patched copy of the RTL, whose file list names its files from the copy's
+# root. Its netlist follows ECO_FINAL where that is set.
+EQUIV_ECO_TREE      ?= $(EQUIV_ROOT)/build/eco/tree
+EQUIV_ECO_FILES     ?= $(EQUIV_ECO_TREE)/rtl/bonaire_top.f
+EQUIV_ECO_NETLIST   ?= $(or $(ECO_FINAL),$(EQUIV_ROOT)/build/eco/final)/bonaire_top.v
+
 # The top's layout is read with the slice abstract that it was placed with.
 EQUIV_TOP_SLICE_LEF ?= $(firstword $(wildcard $(EQUIV_ROOT)/build/slice/views/bonaire_slice.lef \
                                               $(EQUIV_ROOT)/build/top/standin/bonaire_slice.lef))
@@ -58,21 +65,30 @@ EQUIV_TOP_SLICE_LIB ?= $(wildcard $(EQUIV_ROOT)/build/slice/views/bonaire_slice_
 # same inputs, which gives the same netlist, and the stages of that run serve.
 EQUIV_SLICE_HINTS   ?= $(wildcard $(EQUIV_ROOT)/build/slice/synth/stages)
 EQUIV_TOP_HINTS     ?= $(wildcard $(EQUIV_ROOT)/build/top/synth/stages)
+EQUIV_ECO_HINTS     ?= $(wildcard $(EQUIV_ROOT)/build/eco/synth/stages)
 
-EQUIV_SLICE_SYNTH         := $(lastword $(EQUIV_SLICE_LAST))
+EQUIV_SLICE_SYNTH         := $(firstword $(filter %.v,$(EQUIV_SLICE_NETLIST)) $(lastword $(EQUIV_SLICE_LAST)))
 EQUIV_SLICE_RERUN          = $(EQUIV_ROOT)/tools/synth_slice.tcl $(EQUIV_SLICE_FILES) \
                              $(EQUIV_ROOT)/constraints/bonaire_slice.func.sdc $(1)/
 EQUIV_SLICE_RERUN_NETLIST  = $(1)/bonaire_slice.v
 
-EQUIV_TOP_SYNTH           := $(lastword $(EQUIV_TOP_LAST))
+EQUIV_TOP_SYNTH           := $(firstword $(filter %.v,$(EQUIV_TOP_NETLIST)) $(lastword $(EQUIV_TOP_LAST)))
 EQUIV_TOP_RERUN            = $(EQUIV_ROOT)/tools/synth_top.tcl $(EQUIV_TOP_FILES) \
                              $(EQUIV_ROOT)/constraints/bonaire_top.func.sdc $(1)/bonaire_top.v $(1) \
                              "$(EQUIV_TOP_SLICE_LIB)" ""
 EQUIV_TOP_RERUN_NETLIST    = $(1)/bonaire_top.v
 
+EQUIV_ECO_SYNTH           ?= $(EQUIV_ROOT)/build/eco/synth/bonaire_top.v
+EQUIV_ECO_RERUN            = $(EQUIV_ROOT)/tools/synth_top.tcl $(EQUIV_ECO_FILES) \
+                             $(EQUIV_ROOT)/constraints/bonaire_top.func.sdc $(1)/bonaire_top.v $(1) \
+                             "$(EQUIV_TOP_SLICE_LIB)" ""
+EQUIV_ECO_RERUN_NETLIST    = $(1)/bonaire_top.v
+
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
+# Relative names in a file list are taken from SOURCE.
+EQUIV_SLICE_SOURCE  := $(EQUIV_ROOT)
 EQUIV_SLICE_MODULE  := bonaire_slice
 EQUIV_SLICE_CLOCKS  := clk
 EQUIV_SLICE_REF     :=
@@ -81,12 +97,21 @@ EQUIV_SLICE_LEFS    := $(EQUIV_PLATFORM)/lef/fakeram_256x128.lef
 EQUIV_SLICE_MUTANT  := media_valid sreq_credit cmt_done stat_alloc
 
 # Slices are black boxes at the top, compared at their pins.
+EQUIV_TOP_SOURCE    := $(EQUIV_ROOT)
 EQUIV_TOP_MODULE    := bonaire_top
 EQUIV_TOP_CLOCKS    := clk csr_clk
 EQUIV_TOP_REF       := --blackbox bonaire_slice
 EQUIV_TOP_MACROS    :=
 EQUIV_TOP_LEFS      := $(EQUIV_TOP_SLICE_LEF)
 EQUIV_TOP_MUTANT    := commit_done req0_ready s_axil_bvalid media0_valid
+
+EQUIV_ECO_SOURCE    := $(EQUIV_ECO_TREE)
+EQUIV_ECO_MODULE    := $(EQUIV_TOP_MODULE)
+EQUIV_ECO_CLOCKS    := $(EQUIV_TOP_CLOCKS)
+EQUIV_ECO_REF       := $(EQUIV_TOP_REF)
+EQUIV_ECO_MACROS    := $(EQUIV_TOP_MACROS)
+EQUIV_ECO_LEFS      := $(EQUIV_TOP_LEFS)
+EQUIV_ECO_MUTANT    := $(EQUIV_TOP_MUTANT)
 
 # ----------------------------------------------------------------------------
 # One run
@@ -115,7 +140,7 @@ define equiv_run
 	  cp -r $(EQUIV_$(2)_HINTS) $(EQUIV_WORK)/$(1)/in/stages, \
 	  $(call equiv_rerun,$(EQUIV_WORK)/$(1),$(2)))
 
-	cd $(EQUIV_ROOT) && $(SYNTH) ref --top $(EQUIV_$(2)_MODULE) $(EQUIV_$(2)_REF) \
+	cd $(EQUIV_$(2)_SOURCE) && $(SYNTH) ref --top $(EQUIV_$(2)_MODULE) $(EQUIV_$(2)_REF) \
 	  $(addprefix --lib ,$(EQUIV_$(2)_MACROS)) --remove-port scan_out \
 	  --findings $(EQUIV_WORK)/$(1)/in/ref.findings -o $(EQUIV_WORK)/$(1)/in/ref.v \
 	  $$(grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$$' $(EQUIV_$(2)_FILES)) > $(EQUIV_WORK)/$(1)/ref.log 2>&1
@@ -135,11 +160,10 @@ endef
 # $(call equiv_rerun,FOLDER,LEVEL) writes FOLDER/in/stages.
 define equiv_rerun
 	mkdir -p $(1)/rerun
-	cd $(EQUIV_ROOT) && ASAP7_USE_VT="$(EQUIV_VTS)" NUM_CORES=$(EQUIV_THREADS) EQUIV_THREADS=$(EQUIV_THREADS) \
+	cd $(EQUIV_$(2)_SOURCE) && ASAP7_USE_VT="$(EQUIV_VTS)" NUM_CORES=$(EQUIV_THREADS) EQUIV_THREADS=$(EQUIV_THREADS) \
 	  EQUIV_STAGES=$(1)/in/stages $(SYNTH) $(EQUIV_ROOT)/tools/equiv_stages.tcl \
 	  $(call EQUIV_$(2)_RERUN,$(1)/rerun) > $(1)/rerun/synth.log 2>&1
-	@cmp -s $(call EQUIV_$(2)_RERUN_NETLIST,$(1)/rerun) \
-	  $(firstword $(filter %.v,$(EQUIV_$(2)_NETLIST)) $(EQUIV_$(2)_SYNTH)) \
+	@cmp -s $(call EQUIV_$(2)_RERUN_NETLIST,$(1)/rerun) $(EQUIV_$(2)_SYNTH) \
 	  && echo "equiv: the rerun gives the synthesized netlist" \
 	  || echo "equiv: the rerun differs from the synthesized netlist; its stages are hints only"
 endef
@@ -155,8 +179,8 @@ endef
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: equiv-slice equiv-top equiv-slice-mutant equiv-top-mutant
-.PHONY: equiv-slice-mutant-run equiv-top-mutant-run
+.PHONY: equiv-slice equiv-top equiv-eco equiv-slice-mutant equiv-top-mutant equiv-eco-mutant
+.PHONY: equiv-slice-mutant-run equiv-top-mutant-run equiv-eco-mutant-run
 
 equiv-slice:
 	$(call equiv_run,slice,SLICE)
@@ -164,14 +188,23 @@ equiv-slice:
 equiv-top:
 	$(call equiv_run,top,TOP)
 
+equiv-eco:
+	$(call equiv_run,eco,ECO)
+
 equiv-slice-mutant:
 	$(call equiv_caught,equiv-slice-mutant)
 
 equiv-top-mutant:
 	$(call equiv_caught,equiv-top-mutant)
 
+equiv-eco-mutant:
+	$(call equiv_caught,equiv-eco-mutant)
+
 equiv-slice-mutant-run:
 	$(call equiv_run,slice_mutant,SLICE,$(EQUIV_SLICE_MUTANT))
 
 equiv-top-mutant-run:
 	$(call equiv_run,top_mutant,TOP,$(EQUIV_TOP_MUTANT))
+
+equiv-eco-mutant-run:
+	$(call equiv_run,eco_mutant,ECO,$(EQUIV_ECO_MUTANT))

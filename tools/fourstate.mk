@@ -1,7 +1,7 @@
 # ============================================================================
 # fourstate.mk : four-state reset check of the slice and the top
 # ============================================================================
-# From the repository root: make -f tools/fourstate.mk fourstate-slice fourstate-top
+# From the repository root: make -f tools/fourstate.mk fourstate-slice fourstate-top fourstate-eco
 
 FOURSTATE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
@@ -19,14 +19,27 @@ FOURSTATE_TOP_FILES   ?= $(FOURSTATE_ROOT)/rtl/bonaire_top.f
 # ----------------------------------------------------------------------------
 # Levels
 # ----------------------------------------------------------------------------
-# The top runs with the slices' own RTL, so it lists both.
+# The top runs with the slices' own RTL, so it lists both. Relative names in
+# a file list, the bench and the RTL that a mutant patches are taken from
+# SOURCE.
+FOURSTATE_SLICE_SOURCE := $(FOURSTATE_ROOT)
 FOURSTATE_SLICE_LISTS := $(FOURSTATE_SLICE_FILES)
 FOURSTATE_SLICE_BENCH := reset_xcheck_slice
 FOURSTATE_SLICE_PATCH := $(FOURSTATE_ROOT)/tests/cases/fourstate_slice_no_reset.patch
 
+FOURSTATE_TOP_SOURCE  := $(FOURSTATE_ROOT)
 FOURSTATE_TOP_LISTS   := $(FOURSTATE_SLICE_FILES) $(FOURSTATE_TOP_FILES)
 FOURSTATE_TOP_BENCH   := reset_xcheck_top
 FOURSTATE_TOP_PATCH   := $(FOURSTATE_ROOT)/tests/cases/fourstate_top_no_reset.patch
+
+# Engineering change 1 runs the top's bench of the patched copy, with a
+# checker bound into it for the registers that the change adds.
+FOURSTATE_ECO_TREE    ?= $(FOURSTATE_ROOT)/build/eco/tree
+FOURSTATE_ECO_SOURCE  := $(FOURSTATE_ECO_TREE)
+FOURSTATE_ECO_LISTS   := $(FOURSTATE_ECO_TREE)/rtl/bonaire_slice.f $(FOURSTATE_ECO_TREE)/rtl/bonaire_top.f
+FOURSTATE_ECO_BENCH   := reset_xcheck_top
+FOURSTATE_ECO_CHECKER := $(FOURSTATE_ROOT)/tb/reset_xcheck_eco.sv
+FOURSTATE_ECO_PATCH   := $(FOURSTATE_ROOT)/tests/cases/fourstate_eco_no_reset.patch
 
 # ----------------------------------------------------------------------------
 # One run
@@ -41,19 +54,22 @@ define fourstate_run
 	mkdir -p $(FOURSTATE_WORK)/$(1)
 
 	cat $(FOURSTATE_$(2)_LISTS) | grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$$' \
-	  | sed 's#^\([^/]\)#$(FOURSTATE_ROOT)/\1#' | xargs realpath -m | awk '!seen[$$0]++' \
+	  | sed 's#^\([^/]\)#$(FOURSTATE_$(2)_SOURCE)/\1#' | xargs realpath -m | awk '!seen[$$0]++' \
 	  > $(FOURSTATE_WORK)/$(1)/rtl.f
 	$(if $(3), \
-	  mkdir -p $(FOURSTATE_WORK)/$(1)/src && cp -r $(FOURSTATE_ROOT)/rtl $(FOURSTATE_WORK)/$(1)/src/ && \
+	  mkdir -p $(FOURSTATE_WORK)/$(1)/src && cp -r $(FOURSTATE_$(2)_SOURCE)/rtl $(FOURSTATE_WORK)/$(1)/src/ && \
 	  patch -p1 -d $(FOURSTATE_WORK)/$(1)/src < $(3) && \
-	  sed -i 's#^$(FOURSTATE_ROOT)/rtl/#$(FOURSTATE_WORK)/$(1)/src/rtl/#' $(FOURSTATE_WORK)/$(1)/rtl.f)
+	  sed -i 's#^$(realpath $(FOURSTATE_$(2)_SOURCE))/rtl/#$(FOURSTATE_WORK)/$(1)/src/rtl/#' $(FOURSTATE_WORK)/$(1)/rtl.f)
 	{ cat $(FOURSTATE_WORK)/$(1)/rtl.f; echo $(FOURSTATE_MODEL); \
-	  echo $(FOURSTATE_ROOT)/tb/$(FOURSTATE_$(2)_BENCH).sv; } > $(FOURSTATE_WORK)/$(1)/files.f
+	  echo $(FOURSTATE_$(2)_SOURCE)/tb/$(FOURSTATE_$(2)_BENCH).sv; \
+	  $(if $(FOURSTATE_$(2)_CHECKER),echo $(FOURSTATE_$(2)_CHECKER);) } > $(FOURSTATE_WORK)/$(1)/files.f
 
 	@cd $(FOURSTATE_WORK)/$(1) && start=$$(date +%s) && \
 	  { $(SIM) sim -f files.f --top $(FOURSTATE_$(2)_BENCH) --seed $(FOURSTATE_SEED) > sim.log 2>&1; code=$$?; } ; \
 	  printf 'exit %s\nseconds %s\n' $$code $$(( $$(date +%s) - start )) > result.txt; \
-	  grep -h '$(FOURSTATE_$(2)_BENCH):' sim.log | tail -1; cat result.txt; exit $$code
+	  for bench in $(FOURSTATE_$(2)_BENCH) $(basename $(notdir $(FOURSTATE_$(2)_CHECKER))); do \
+	    grep -h "$$bench:" sim.log | tail -1; \
+	  done; cat result.txt; exit $$code
 endef
 
 # A mutant run passes only where the bench failed on an unknown output.
@@ -68,8 +84,8 @@ endef
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
-.PHONY: fourstate-slice fourstate-top fourstate-slice-mutant fourstate-top-mutant
-.PHONY: fourstate-slice-mutant-run fourstate-top-mutant-run
+.PHONY: fourstate-slice fourstate-top fourstate-eco fourstate-slice-mutant fourstate-top-mutant fourstate-eco-mutant
+.PHONY: fourstate-slice-mutant-run fourstate-top-mutant-run fourstate-eco-mutant-run
 
 fourstate-slice:
 	$(call fourstate_run,fourstate_slice,SLICE)
@@ -77,14 +93,23 @@ fourstate-slice:
 fourstate-top:
 	$(call fourstate_run,fourstate_top,TOP)
 
+fourstate-eco:
+	$(call fourstate_run,fourstate_eco,ECO)
+
 fourstate-slice-mutant:
 	$(call fourstate_caught,fourstate-slice-mutant,fourstate_slice_mutant)
 
 fourstate-top-mutant:
 	$(call fourstate_caught,fourstate-top-mutant,fourstate_top_mutant)
 
+fourstate-eco-mutant:
+	$(call fourstate_caught,fourstate-eco-mutant,fourstate_eco_mutant)
+
 fourstate-slice-mutant-run:
 	$(call fourstate_run,fourstate_slice_mutant,SLICE,$(FOURSTATE_SLICE_PATCH))
 
 fourstate-top-mutant-run:
 	$(call fourstate_run,fourstate_top_mutant,TOP,$(FOURSTATE_TOP_PATCH))
+
+fourstate-eco-mutant-run:
+	$(call fourstate_run,fourstate_eco_mutant,ECO,$(FOURSTATE_ECO_PATCH))
