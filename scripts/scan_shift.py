@@ -358,14 +358,14 @@ endmodule
 # ----------------------------------------------------------------------------
 # Simulation
 # ----------------------------------------------------------------------------
-def simulate(folder, files):
+def simulate(folder, files, cpus):
     for tool in ("iverilog", "vvp"):
         if not shutil.which(tool):
             raise ChainError(f"{tool} not found")
     binary = folder / "tb_scan_shift.vvp"
     start = time.time()
     compile_run = subprocess.run(
-        ["taskset", "-c", "0-3", "iverilog", "-g2012", "-s", "tb_scan_shift",
+        ["taskset", "-c", cpus, "iverilog", "-g2012", "-s", "tb_scan_shift",
          "-o", str(binary)] + [str(f) for f in files],
         cwd=folder, capture_output=True, text=True, timeout=TIME_LIMIT_S)
     (folder / "compile.log").write_text(compile_run.stdout + compile_run.stderr)
@@ -373,7 +373,7 @@ def simulate(folder, files):
         raise ChainError(f"iverilog failed, see {folder / 'compile.log'}")
     print(f"compiled in {time.time() - start:.0f} s")
     remaining = max(TIME_LIMIT_S - (time.time() - start), 1)
-    sim_run = subprocess.run(["taskset", "-c", "0-3", "vvp", "-n", str(binary)],
+    sim_run = subprocess.run(["taskset", "-c", cpus, "vvp", "-n", str(binary)],
                              cwd=folder, capture_output=True, text=True, timeout=remaining)
     (folder / "sim.log").write_text(sim_run.stdout + sim_run.stderr)
     if sim_run.returncode != 0 or "DONE" not in sim_run.stdout:
@@ -398,9 +398,11 @@ def main():
     parser.add_argument("--chains", help="first-last, default every chain")
     parser.add_argument("--black-box", action="append", default=[],
                         help="netlist whose modules stand as empty boxes")
+    parser.add_argument("--cpus", default="0-3", help="cores that the simulator is pinned to")
     args = parser.parse_args()
 
-    folder = pathlib.Path(args.build) / (f"corrupt_{args.corrupt}" if args.corrupt else args.top)
+    # The simulator runs in the folder, so every path given to it is absolute.
+    folder = (pathlib.Path(args.build) / (f"corrupt_{args.corrupt}" if args.corrupt else args.top)).resolve()
     folder.mkdir(parents=True, exist_ok=True)
     netlist = pathlib.Path(args.netlist).resolve()
 
@@ -427,7 +429,7 @@ def main():
         if args.black_box:
             models.insert(1, write_black_boxes(folder, args.black_box))
         testbench, cycles = write_testbench(folder, args.top, ports, chains, args.seed)
-        results, seconds = simulate(folder, models + [testbench])
+        results, seconds = simulate(folder, models + [testbench], args.cpus)
     except (ChainError, OSError, re.error, subprocess.TimeoutExpired) as error:
         print(f"error: {error}")
         print("0 passed, 1 failed")

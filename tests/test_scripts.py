@@ -220,6 +220,15 @@ def test_scan_shift_passes_good_chains_and_fails_broken_ones(tmp_path):
     assert "FAIL" in bad.stdout
 
 
+def test_scan_shift_takes_a_build_folder_relative_to_the_caller(tmp_path):
+    folder = os.path.relpath(tmp_path / "relative", ROOT)
+    result = run("scan_shift.py", "--netlist", CASES / "scan_shift_good.v", "--top", "scan_toy",
+                 "--build", folder, "--cpus", "0")
+    assert result.returncode == 0, result.stdout
+    assert "chain  1 ok      4 flops parity 1" in result.stdout
+    assert (tmp_path / "relative" / "scan_toy" / "sim.log").is_file()
+
+
 # ----------------------------------------------------------------------------
 # Router violations and final slack
 # ----------------------------------------------------------------------------
@@ -332,6 +341,31 @@ def test_budget_check_leaves_ports_joined_to_top_ports_to_func_mode():
     assert "ok    shift: maximum of 18 bits joined to top I/O ports left to func mode" in result.stdout
     assert "pt_out max" not in result.stdout
     assert "FAIL  shift media_credit min at FF: u_slice7" in result.stdout
+
+
+def test_budget_check_writes_the_margins_against_another_top(tmp_path):
+    table = tmp_path / "margins.txt"
+    result = budget_check(("func", "over"), extra=["--against", f"func={CASES / 'budget_check' / 'held'}",
+                                                  "--against-name", "b8", "--margins", table])
+    assert result.returncode == 1
+    assert "16 port limits, least change -14.0 ps at func pt_out max" in result.stdout
+    rows = [line.split() for line in table.read_text().splitlines()[3:]]
+    assert rows[0][:2] == ["mode", "port"] and rows[0][5] == "b8"
+    assert ["func", "pt_out", "max", "SS", "-12.0", "2.0", "-14.0", "u_slice3", "pt_out[7]", "u_slice0",
+            "pt_out[7]"] in rows
+    assert len(rows) == 17
+
+
+def test_budget_check_fails_without_the_other_top(tmp_path):
+    table = tmp_path / "margins.txt"
+    result = budget_check(("func", "held"), extra=["--against", f"func={CASES / 'budget_check' / 'missing'}",
+                                                  "--margins", table])
+    assert result.returncode == 1
+    assert "FAIL  func reference:" in result.stdout and "No such file" in result.stdout
+    assert not table.exists()
+    result = budget_check(("func", "held"), extra=["--margins", table])
+    assert result.returncode == 1
+    assert "it goes with --margins" in result.stdout
 
 
 def test_budget_check_fails_on_missing_inputs():
