@@ -399,6 +399,8 @@ def main():
     parser.add_argument("--black-box", action="append", default=[],
                         help="netlist whose modules stand as empty boxes")
     parser.add_argument("--cpus", default="0-3", help="cores that the simulator is pinned to")
+    parser.add_argument("--all-on-chains", action="store_true",
+                        help="with --chains, fail on a scan flop of the module that lies on none of them")
     args = parser.parse_args()
 
     # The simulator runs in the folder, so every path given to it is absolute.
@@ -423,7 +425,7 @@ def main():
         # every scan flop on exactly one chain
         scan_flops = {name for name, (cell, _) in instances.items() if cell_kind(cell) == "flop"}
         placed = [name for chain in chains.values() for name in chain["flops"]]
-        orphans = scan_flops - set(placed) if selected is None else set()
+        orphans = scan_flops - set(placed) if selected is None or args.all_on_chains else set()
 
         models = [write_cells(folder), SRAM_MODEL, netlist]
         if args.black_box:

@@ -229,6 +229,15 @@ def test_scan_shift_takes_a_build_folder_relative_to_the_caller(tmp_path):
     assert (tmp_path / "relative" / "scan_toy" / "sim.log").is_file()
 
 
+def test_scan_shift_fails_on_flops_off_the_chosen_chains(tmp_path):
+    chosen = ("--netlist", CASES / "scan_shift_good.v", "--top", "scan_toy", "--chains", "0", "--cpus", "0")
+    result = run("scan_shift.py", *chosen, "--build", tmp_path / "some")
+    assert result.returncode == 0, result.stdout
+    result = run("scan_shift.py", *chosen, "--all-on-chains", "--build", tmp_path / "all")
+    assert result.returncode == 1
+    assert "FAIL 4 scan flops on no chain" in result.stdout
+
+
 # ----------------------------------------------------------------------------
 # Router violations and final slack
 # ----------------------------------------------------------------------------
