@@ -51,7 +51,7 @@ own-checks-signoff-eco: own-checks-eco flat-timing-eco
 	python3 scripts/sram_power.py
 	python3 flow/top/check_chains.py $(ECO_TOP_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(ECO_TOP_NETLIST) --top bonaire_top \
-	  --chains 16-19 --black-box $(SLICE_FINAL)/bonaire_slice.v \
+	  --chains 16-19 --all-on-chains --black-box $(SLICE_FINAL)/bonaire_slice.v \
 	  --build $(ECO_CHECKS)/eco_scan --cpus $(CHECK_CPUS)
 
 # Both modes, from the change's sign-off run with its extracted parasitics
