@@ -29,10 +29,14 @@
   "bench": {
     "top": "slice_tb",
     "files": [
+      "tb/sram_enable_check.sv",
       "tb/models/fakeram_256x128.v",
       "tb/slice_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "SRAM_ENABLE_CHECK"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

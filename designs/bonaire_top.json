@@ -51,10 +51,14 @@
   "bench": {
     "top": "top_tb",
     "files": [
+      "tb/sram_enable_check.sv",
       "tb/models/fakeram_256x128.v",
       "tb/top_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "SRAM_ENABLE_CHECK"
+    ],
     "data": [],
     "seconds": 40,
     "plusargs": [

@@ -1,3 +1,4 @@
++define+SRAM_ENABLE_CHECK
 rtl/bonaire_pkg.sv
 rtl/sram_256x128.sv
 rtl/slice_way_unit.sv
@@ -9,5 +10,6 @@ rtl/slice_request_pipe.sv
 rtl/slice_media_queue.sv
 rtl/slice_pass_through.sv
 rtl/bonaire_slice.sv
+tb/sram_enable_check.sv
 tb/models/fakeram_256x128.v
 tb/slice_tb.sv

@@ -994,6 +994,12 @@ module slice_tb;
   int n_early = 0;
   int n_done  = 0;
 
+  // SRAM enable check
+  int sram_calm_cycles  = 0;
+  int sram_reset_cycles = 0;
+  int sram_reset_age    = 0;
+  bit sram_armed        = 0;
+
   // one store and the last command of one entry, seen at the media port
   bit [31:0]       watch_tag   = '0;
   bit [PAGE_W-1:0] watch_page  = '0;
@@ -1010,6 +1016,7 @@ module slice_tb;
   endfunction
 
   task automatic finish_run();
+    board.errors += sram_enable_pkg::finish(WAYS, 1);
     if (board.errors == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -1272,11 +1279,35 @@ module slice_tb;
     media_drive();
   endfunction
 
+  // --------------------------------------------------------------------------
+  // SRAM enables
+  // --------------------------------------------------------------------------
+  // Nothing waits in the spine, the slice or the media channel.
+  function automatic bit slice_calm();
+    return spine_queue.size() == 0 && !sequence_running && !host_held && !early_held
+           && board.data_pending() == 0 && media_given - media_taken == media_buffers && media_due.size() == 0
+           && (board.model_broken || board.window_open || board.model.walk_list.size() == 0);
+  endfunction
+
+  // Judged from the third cycle of the first reset, when every unit of the
+  // slice has taken it. The slice counts as idle once its clear has returned
+  // the first credit and it has been calm for QUIET cycles.
+  function automatic void check_sram_enables();
+    bit calm = rst_n && first_credit_seen && slice_calm() && cycle - media_last_cmd > 1;
+    sram_calm_cycles  = calm ? sram_calm_cycles + 1 : 0;
+    sram_reset_cycles = rst_n ? 0 : sram_reset_cycles + 1;
+    sram_reset_age    = rst_n ? sram_reset_age + 1 : 0;
+    if (sram_reset_cycles >= 3) sram_armed = 1;
+    sram_enable_pkg::close_cycle(sram_armed, sram_calm_cycles >= QUIET, sram_reset_age < 16);
+    while (sram_enable_pkg::messages.size() != 0) fail(sram_enable_pkg::messages.pop_front());
+  endfunction
+
   always @(negedge clk) begin
     cycle++;
     board.cycle = cycle;
     sample();
     drive();
+    check_sram_enables();
     if (cycle > WATCHDOG) fail("watchdog: run did not end");
     if (cycle > WATCHDOG || board.errors >= ERROR_LIMIT) finish_run();
     -> stepped;
@@ -1365,9 +1396,7 @@ module slice_tb;
     media_hold = 0;
     spine_hold = 0;
     forever begin
-      bit calm = spine_queue.size() == 0 && !sequence_running && !host_held && !early_held
-                 && board.data_pending() == 0 && media_given - media_taken == media_buffers && media_due.size() == 0
-                 && (board.model_broken || board.window_open || board.model.walk_list.size() == 0);
+      bit calm = slice_calm();
       quiet = (calm && cycle - media_last_cmd > 1) ? quiet + 1 : 0;
       if (quiet >= QUIET && (req_credits == REQ_DEPTH || quiet >= QUIET + 2 * REQ_DEPTH)) break;
       if (cycle - t0 > DRAIN_LIMIT) begin

@@ -1,3 +1,4 @@
++define+SRAM_ENABLE_CHECK
 rtl/bonaire_pkg.sv
 rtl/sram_256x128.sv
 rtl/slice_way_unit.sv
@@ -19,5 +20,6 @@ rtl/spine_north.sv
 rtl/spine_row_station.sv
 rtl/spine_pt_station.sv
 rtl/bonaire_top.sv
+tb/sram_enable_check.sv
 tb/models/fakeram_256x128.v
 tb/top_tb.sv

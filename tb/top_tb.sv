@@ -1047,6 +1047,34 @@ module top_tb;
     monitor_step();
   end
 
+  // SRAM enables of every slice, judged at the falling edge from the state that
+  // the rising edge left. The top is idle after 32 calm cycles.
+  int sram_calm_cycles = 0;
+  int sram_reset_age   = 0;
+
+  always @(negedge clk) begin
+    bit calm;
+    calm = rst_n === 1'b1 && ready_rose && outstanding() == 0 && commit_pending.size() == 0
+           && commit_push == 0 && !commit_req && req_valid == '0 && media_valid == '0;
+    for (int slice = 0; slice < SLICES; slice++) begin
+      calm &= !walk_active[slice] && slice_credits[slice] == buffer_size[slice];
+    end
+    sram_calm_cycles = calm ? sram_calm_cycles + 1 : 0;
+    sram_reset_age = (rst_n === 1'b1) ? sram_reset_age + 1 : 0;
+    sram_enable_pkg::close_cycle(checks_on, sram_calm_cycles >= 32, sram_reset_age < 16);
+    while (sram_enable_pkg::messages.size() != 0) begin
+      fail(sram_enable_pkg::messages.pop_front());
+    end
+  end
+
+  // Printed only on a failure, since BENCH PASS must stay the last line
+  final begin
+    if (sram_enable_pkg::finish(SLICES * WAYS, 0) != 0) begin
+      $display("BENCH FAIL: SRAM enable check");
+      $error("SRAM enable check failed");
+    end
+  end
+
   // AXI4-Lite rules at each rising edge of csr_clk, which is also one of clk
   function automatic void axi_monitor();
     if (checks_on) begin

@@ -15,6 +15,16 @@ module fakeram_256x128 (
 
   integer i;
 
+`ifdef SRAM_ENABLE_CHECK
+  // Pins at each sampling edge, for the benches' chip-enable check
+  int probe;
+
+  initial probe = sram_enable_pkg::enrol($sformatf("%m"));
+
+  always @(posedge clk)
+    sram_enable_pkg::sample(probe, ce_in, we_in, addr_in, wd_in == 128'b0);
+`endif
+
   // Contents start unknown
   initial begin
     for (i = 0; i < 256; i = i + 1)
