@@ -14,17 +14,20 @@ worked through step by step from the ports, the budgets or the floorplan. The
 plan was then fixed, and the fix stands in Bonaire-SRE specification and
 Bonaire-SRE interface. R1 to R15 come from the first reading, R16 to R21
 from a second one, R22 to R25 from flat timing of the first build, and R26
-from the budget check of release 1.0. The
-failures that the protocol models found are listed as rules in Bonaire-SRE
-specification, section 10.
+from the budget check of release 1.0. E1 to E5 come from the one review of
+the plan of engineering change 1 (release 1.2), made before its design work.
+The failures that the protocol models found are listed as rules in
+Bonaire-SRE specification, section 10.
 
 The column "Covered by" names the testbench runs, models, sign-off checks and
 scripts that cover each case, and the column "Status" says whether they have
 been run and with what result. A bench run is named by the bench and the test
-it runs (``+test=`` of the bench). Every cover named below has run and
-passes in release 1.0 (Bonaire-SRE release 1.0 run). R22
-passes in flat timing, but the top again uses more outside delay than the
-slice's budget gives at five ports.
+it runs (``+test=`` of the bench). Every cover named for R1 to R26 has run
+and passes in release 1.0 (Bonaire-SRE release 1.0 run). R22 passes in flat
+timing, but the top again uses more outside delay than the slice's budget
+gives at five ports. The bench runs named for E1 to E5 are runs of the patched
+design of release 1.2, and the status of each row says which of its covers
+have run.
 
 2 Bench runs
 ============
@@ -291,3 +294,57 @@ The cases are listed in this table.
    limits, and passes on the top of commit ``2c131c0`` (run b8) at all 72
    limits of both modes, with at least 6.8 ps left (Budget version 2 at the
    top: check, causes and budget views, section 5)."
+   "E1","A ``COMMIT`` write reaches the register file and starts or holds a
+   request, and the core reset asserts before the slave has answered. The
+   slave keeps the access up and the register file makes it again after the
+   reset, so a sequence runs during the SRAM clear and ``COMMIT_COUNT`` reads
+   1, where a plan that lets the reset drop the request expects no sequence and
+   0.","serious","The outcome is stated by the write response. A write not
+   answered when the core reset asserts is made again after it, even where it
+   had already started a request, and only a write answered before the reset
+   loses its request (Bonaire-SRE interface, sections 9.8 and
+   10).","Top bench, run ``axi_reset``, its register-write reset sweep (a
+   write 0 to 11 cycles before the core reset asserts) extended with
+   ``COMMIT``, on the patched design. Reference model of the patched tree,
+   ``test_unanswered_write_is_made_again_after_core_reset`` in
+   ``tests/test_eco_model.py``. Message model of the patched tree (``make
+   eco-model``).","Planned for the bench run. The model test passes. The
+   message model builds the rule in and finds no error in 5,981,756 states
+   (Bonaire-SRE specification, section 10)."
+   "E2","The bench of release 1.1 writes 0xFFFFFFFF to 0x018 as an unmapped
+   address. After the change each such write starts a sequence, so the
+   register tests that expect 1, 3 and 4 sequences read 2, 4 and 5, and the
+   bench and gate-level checks fail.","serious","The bench patch takes 0x018
+   out of the unmapped lists, and 0x01C stays unmapped.","Top bench, run
+   ``csr``, on the patched design.","Planned."
+   "E3","The routed top ends with filler placement, so no site is free and the
+   first new cell cannot be placed.","minor","The ECO removes the fillers in
+   its area, places and legalizes the new cells there and fills again,
+   counting fillers apart (Bonaire-SRE specification, section 12).","ECO stage
+   run and its ``[frozen]`` figures, in the run record
+   ``runs/eco_1.rst``.","Planned."
+   "E4","A write answered before the core reset was said to be undone by it.
+   This cannot hold, because COPY and SWAP commands already sent are carried
+   out and the swapped page map is persistent.","minor","The reset stops the
+   sequence, and commands already sent stay done, as for ``commit_req``
+   (Bonaire-SRE interface, section 10).","Top bench, run ``core_reset`` with a
+   software sequence running, checked against the media trace. Reference
+   model of the patched tree,
+   ``test_core_reset_drops_software_requests_and_keeps_sent_commands`` in
+   ``tests/test_eco_model.py``.","Planned for the bench run. The model test
+   passes."
+   "E5","The ordering rule counted from the register file's access cycle,
+   which no port shows and which moves with the slave's state, so a bench
+   cannot tell whether a store accepted just after the write is ahead of the
+   markers.","minor","The order is stated at the ports. Words accepted before
+   the slave has taken the write's address and data are ahead of the markers,
+   words accepted after ``s_axil_bvalid`` are behind them, and between the
+   two the order is free (Bonaire-SRE interface, section 9.8).","Top bench,
+   run ``commit``, stores around a ``COMMIT`` write, checked by the reference
+   model's trace check of the patched tree (``scripts/check_bench_traces.py
+   --checker build/eco/tree/model/check_trace.py``). Hand cases
+   ``tests/cases/eco_model_*`` and seeded model runs in
+   ``tests/test_eco_model.py``.","Planned for the bench run. The trace
+   checker of the patched tree passes its six good hand cases, fails its five
+   bad ones with the expected message, and passes 40 seeded model runs with
+   software commits and core resets."

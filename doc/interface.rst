@@ -206,6 +206,21 @@ changes its epoch again and walks the entries written since. Requests behind
 the marker wait until it has changed the epoch, so they belong to the new
 epoch.
 
+From release 1.2, software can request a commit through the ``COMMIT``
+register (section 7.2). A write to ``COMMIT`` with byte 0 enabled and
+``START`` set is a software commit request. It acts as ``commit_req`` = 1 in
+the cycle in which the register file makes the write access, except that the
+sequence it starts asserts no ``commit_done`` unless a ``commit_req`` was also
+among the requests that started it. A software request that arrives while a
+sequence runs is held and shown in ``STATUS`` bit 4. Host, early and software
+requests held together start one sequence when the current one ends.
+``COMMIT_COUNT`` counts the end of every sequence. ``EARLY_COUNT`` counts only
+a sequence whose starters are ``cmt_early`` alone, so a sequence started by a
+software request and a ``cmt_early`` together is not an early sequence. A
+write with ``START`` clear or with byte 0 disabled has no effect, and every
+write to ``COMMIT`` is answered OKAY. The order of a software request against
+the request words is given at the ports (section 9.8).
+
 5 Media channels
 ================
 
@@ -367,7 +382,9 @@ reset is asserted (section 10).
 The registers are listed in this table. All are core-domain registers reset by
 ``rst_n`` alone. The counters wrap at 2^32. A write of any value to a counter
 clears it, and an event in the cycle of that write is counted after the clear,
-so the counter then reads 1.
+so the counter then reads 1. ``COMMIT`` and ``STATUS`` bit 4 are present from
+release 1.2. In earlier releases 0x018 is unmapped and ``STATUS`` bit 4 reads
+0.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +414,7 @@ so the counter then reads 1.
      - RO
      - 0
      - 0: sequence running, 1: host commit held, 2: early commit held, 3: all
-       slices ready
+       slices ready, 4: software commit held
    * - 0x010
      - ``COMMIT_COUNT``
      - RO, write clears
@@ -408,6 +425,12 @@ so the counter then reads 1.
      - RO, write clears
      - 0
      - sequences started by ``cmt_early`` alone
+   * - 0x018
+     - ``COMMIT``
+     - WO
+     - 0
+     - 0: ``START``. A write with byte 0 enabled and ``START`` set requests a
+       commit sequence (section 4). Reads return 0
    * - 0x100 + 4N
      - ``SHADOW_READS[N]``
      - RO, write clears
@@ -615,6 +638,72 @@ The walker and the request pipeline share one media queue of 8 commands. A
 request enters the pipeline only when a queue place is reserved for its
 command, so no request is lost when the channel has no credit.
 
+9.8 Software commit
+-------------------
+
+The software commit request of section 4 is present from release 1.2. Its
+order against the request words is given at the ports by two cycles of the
+``COMMIT`` write, the cycle in which the slave has taken both the write address
+and the write data, and the cycle of ``s_axil_bvalid``. Every request word
+accepted before the first of these cycles is ahead of the markers of the
+request's sequence and belongs to the committing epoch. Every word accepted
+after the cycle of ``s_axil_bvalid`` is behind them and belongs to the new
+epoch. For a word accepted in either cycle or between them, the order is free.
+A software request that is held follows the rule of section 9.3 for held
+requests instead. Its marker follows every request word accepted before its
+own sequence begins, so the words accepted while it is held belong to the
+committing epoch, also after ``s_axil_bvalid``.
+
+The outcome of a software request that meets another request, a sequence or a
+reset is given in this table. Requests of the same cycle are those that reach
+the commit sequencer together, and a software request reaches it as a
+``commit_req`` of the cycle of the register file's access would.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Software request meets
+     - Outcome
+   * - ``commit_req`` in the same cycle, no sequence running
+     - One sequence started by both, with ``commit_done`` at its end.
+       ``COMMIT_COUNT`` counts 1
+   * - ``commit_req`` in the next cycle, no sequence running
+     - The software request starts a sequence and the ``commit_req`` is held.
+       The first sequence ends without ``commit_done``, and the second, started
+       by the ``commit_req``, ends with it. ``COMMIT_COUNT`` counts 2
+   * - ``cmt_early`` in the same cycle, no sequence running
+     - One sequence started by both, without ``commit_done``. It is not an
+       early sequence, so ``EARLY_COUNT`` is unchanged. ``COMMIT_COUNT``
+       counts 1
+   * - A running sequence, whatever started it
+     - The request is held and ``STATUS`` bit 4 reads 1 until the running
+       sequence ends. The request then starts one sequence together with every
+       other held request. That sequence ends with ``commit_done`` only if a
+       held ``commit_req`` was among its starters
+   * - A held sequence, that is, a held host, early or software request
+     - The requests are held together and start one sequence. A second
+       software request while one is held adds nothing, and ``STATUS`` bit 4
+       stays 1
+   * - Core reset while the request is held
+     - The request is dropped and ``STATUS`` bit 4 reads 0. A write not yet
+       answered is made again after the reset (section 10)
+   * - Core reset while its sequence runs
+     - The sequence stops without ``commit_done``. Media commands already sent
+       stay done, including a SWAP, whose page map is persistent. A write not
+       yet answered is made again after the reset (section 10)
+   * - Core reset after the write was answered
+     - The request is lost if it was still held or its sequence still ran. A
+       sequence that had ended stays done. ``COMMIT_COUNT`` returns to 0 with
+       the other counters
+   * - Core reset before the write was answered
+     - The write waits and is made again after the reset, even where its first
+       access had already started or held a request. Its sequence runs while
+       the slices clear their SRAMs, and ``COMMIT_COUNT`` reads 1 at its end
+   * - CSR reset alone, before the slave passed the write to the register file
+     - The write is cancelled and makes no request
+   * - CSR reset alone, after the slave passed the write to the register file
+     - The request has been made and is served as in the rows above
+
 10 Resets
 =========
 
@@ -624,14 +713,27 @@ through one register per row, so slice N leaves reset at most eight cycles
 after ``rst_n`` rises.
 
 A core reset alone drops every request in flight, every media command not yet
-sent and a running commit sequence, including its ``commit_done``. All credit
-counters restart at 0. The configuration registers and counters return to
-their reset values. After the reset each slice clears its SRAMs and returns its
-credits, and the request ports accept again when every slice has done so. An
-AXI4-Lite access that has not been answered when the core reset asserts waits
-and completes after it. A write answered before the reset is undone by it, as
-every configuration register is. The AXI4-Lite ready outputs are 0 while the
-core is in reset.
+sent and a running commit sequence, including its ``commit_done``. Media
+commands already sent stay done, because the media controller has carried
+them out. All credit counters restart at 0. The configuration registers and
+counters return to their reset values. After the reset each slice clears its
+SRAMs and returns its credits, and the request ports accept again when every
+slice has done so. An AXI4-Lite access that has not been answered when the
+core reset asserts waits and completes after it. A configuration write
+answered before the reset is lost with the register it wrote, which returns to
+its reset value. The AXI4-Lite ready outputs are 0 while the core is in reset.
+
+From release 1.2, the outcome of a ``COMMIT`` write is stated by its write
+response. A write answered before the core reset asserts loses its request if
+the request is still held or its sequence still runs, as for ``commit_req``.
+Commands that its sequence has already sent stay done, and a sequence that had
+ended is not undone. A write not answered when the core reset asserts waits
+and is made again after the reset, even where its first access had already
+started or held a request. Its sequence then runs while the slices clear their
+SRAMs, its markers wait for the slices' first credits like any request word,
+and ``COMMIT_COUNT`` counts its end. A CSR reset alone cancels a ``COMMIT``
+write that the slave has not yet passed to the register file. A write that has
+been passed has made its request.
 
 A CSR reset alone stops the AXI4-Lite slave and cancels an access that has not
 reached the core registers. The configuration, the counters and the traffic are

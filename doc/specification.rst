@@ -311,11 +311,23 @@ serves them one at a time, the write first. For each access it raises a level
 request to the register file, which registers the request and the decoded
 address for one cycle, makes the access and raises an acknowledge. The slave
 completes the access only when it sees the acknowledge while the core's
-synchronized reset is released. A write answered before a core reset is undone
-by the reset, and an access not yet answered is served after it. Each AXI4-Lite
-ready is 1 only while the slave holds no access of its kind and both
+synchronized reset is released. An access not yet answered when a core reset
+asserts is therefore made again and served after it. A configuration write
+answered before the reset is lost with the register it wrote, which the reset
+returns to its reset value, but media commands already sent stay done. Each
+AXI4-Lite ready is 1 only while the slave holds no access of its kind and both
 synchronized resets are released, and while the core reset, sampled once more
 on ``csr_clk``, is released as well.
+
+From release 1.2 the register file decodes ``COMMIT`` at 0x018. A write access
+to it with byte 0 enabled and ``START`` set raises ``soft_commit`` to the
+commit sequencer for the one cycle of the access (section 5.4). Any other
+write to ``COMMIT`` has no effect, and a read returns 0. ``STATUS`` bit 4
+reads the sequencer's ``soft_held``. Because ``soft_commit`` follows the
+register file's access, a ``COMMIT`` write that a core reset catches before its
+answer is made again after the reset, even where its first access had already
+started or held a request, and a CSR reset alone cancels only a write that the
+slave has not yet passed to the register file.
 
 5 Commit protocol
 =================
@@ -345,9 +357,10 @@ slice's epoch at itself, and the store belongs to the new epoch. It raises
 The spine starts a sequence for it as for ``commit_req``, without
 ``commit_done`` at its end. ``EARLY_COUNT`` counts at the start of a sequence
 started by ``cmt_early`` alone, and ``COMMIT_COUNT`` counts at the end of every
-sequence. The same rule applies when a walk ends while a store still waits on
-a full set, so a set filled with new-epoch entries during a commit is walked
-in turn and cannot stall its slice for good.
+sequence. From release 1.2 a sequence whose starters include a software
+request is not counted in ``EARLY_COUNT``. The same rule applies when a walk
+ends while a store still waits on a full set, so a set filled with new-epoch
+entries during a commit is walked in turn and cannot stall its slice for good.
 
 5.3 Markers are never dropped
 -----------------------------
@@ -368,6 +381,19 @@ start one sequence when the current one ends. ``commit_done`` is registered
 and is 1 for one cycle at the end of a sequence only if a ``commit_req`` was
 among the requests that started it, so an early sequence that was already
 running cannot answer the host.
+
+From release 1.2 the sequencer takes ``soft_commit`` from the register file as
+a third request source. It is registered like ``commit_req``, so a software
+request acts as a ``commit_req`` of the cycle of the register file's access.
+During a sequence it sets ``soft_held``, and the held host, early and software
+requests all start the next sequence together. A software request alone never
+sets the record of a host sequence, so its sequence ends without
+``commit_done``, and the sequence is an early one only when neither a host nor
+a software request is among its starters. A core reset clears ``soft_held``
+and stops the running sequence as for ``commit_req``. The order of a software
+request against the request words, given at the ports, and its outcome against
+each other request and each reset are specified in Bonaire-SRE interface,
+sections 9.8 and 10.
 
 5.5 Walk and swap
 -----------------
@@ -980,6 +1006,8 @@ Each reset alone in mid-traffic, and an access in the       10
 first cycle after it
 AXI4-Lite access during a core reset                        7.1, 10
 Media credits in the first cycles after a core reset        5.1
+Software commit against ``commit_req``, ``cmt_early``, a    9.8, 10
+running or held sequence and each reset (release 1.2)
 SRAM contents at power-up                                   10
 Change of ``SHADOW_BASE`` with entries live                 5.3, 7.2
 ==========================================================  ===============
@@ -1042,6 +1070,38 @@ an early walk gives the same states as one that waits, so the rule of section
 than listed, the AXI4-Lite slave and the registers, the pass-through bus, scan,
 or timing finer than a cycle.
 
+From release 1.2 the message model takes the software commit request and a
+core reset, and ``make eco-model`` runs both models of the patched tree with
+the same flags and time limit. The pipeline model is unchanged, as the slice
+is. To stay within five minutes, the changed message model has one host commit
+request besides the software one, and its core reset comes once, after the
+software request has been made and every request word has left the host. Its
+run is listed in this table, from one run of ``make eco-model`` on the patches
+of commit ``9765b6c``.
+
+==========  ==================================================  ===========  ======  ==========
+Model       Size                                                States       Time    Result
+==========  ==================================================  ===========  ======  ==========
+Messages    as in release 1.1, with 1 commit request, 1         5,981,756    129 s   no error
+            software commit request and 1 core reset
+Pipeline    as in release 1.1                                   5,196,572    144 s   no error
+==========  ==================================================  ===========  ======  ==========
+
+The changed message model adds four invariants. ``commit_done`` is given only
+for a sequence with a ``commit_req`` among its starters, ``EARLY_COUNT`` takes
+only a sequence that ``cmt_early`` alone started, a software request is held
+only until a sequence starts, and every software request gets a sequence. A
+copy whose sequencer answers a software-only sequence with ``commit_done``
+fails the first within seconds (``tests/test_eco_murphi.py``). In hand runs
+outside the repository, a copy that keeps the held software request through
+the core reset failed the third, a copy that counts a software sequence as
+early failed the second, and a copy that forgets a held software request at
+the end of a sequence was stopped as stuck. The model builds in, and so does
+not check, that a write not answered at the reset is made again after it. It
+leaves out the CSR reset, the order at the ports, which the reference model's
+trace check covers, and two host commit requests held together with a
+software one.
+
 11 Sign-off names
 =================
 
@@ -1064,3 +1124,32 @@ Figure                 Limit         Meaning                                 Mea
 ``latency_max``        at most 7     most cycles from the slice port to the  6
                                      media port for a request with no stall
 =====================  ============  ======================================  ==========
+
+12 Engineering change 1
+=======================
+
+Release 1.2 adds the software commit of Bonaire-SRE interface, sections 4 and
+9.8, as a functional ECO of the routed top of release 1.1 (commit
+``028c1dc``). The slice is not changed, and neither are the port lists of the
+two levels nor budget version 2. The RTL, constraints and scripts of release
+1.1 are not edited, so ``make`` still rebuilds its routed top. The changes to
+the RTL, the reference model, the message model and the benches are patches in
+``eco/`` that ``make eco-tree`` applies to a copy in ``build/eco/tree``.
+
+The changed logic lies in the CSR register file, the commit sequencer and the
+status read path at the north end of the spine (``spine_csr_file``,
+``spine_commit_sequencer`` and ``spine_north``). The ECO is a script on the
+routed top database of release 1.1 that adds and changes only the cells this
+logic needs. The routed top is filled, so the script removes the filler cells
+in the ECO area, places and legalizes the new cells there without moving
+existing logic cells, and fills again. Fillers are counted apart from the cells
+added and removed. New flops take their clock from an existing leaf of the
+``clk`` register tree next to them and are scan flops stitched into one of the
+top's ``clk`` chains. Routing is incremental.
+
+The ECO has its own sign-off configuration, ``signoff/bonaire_top_eco.toml``,
+with the locked limits of the top, a ``[frozen]`` table against the routed top
+of release 1.1 that keeps at least its ports, pins, pin order and outline, and
+its own targets for the cells added, removed and moved and the nets rerouted.
+Equivalence compares the ECO netlist with the patched RTL, and flat timing,
+the budget check and the project's own scripts run on the changed top.
