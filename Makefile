@@ -9,6 +9,7 @@ include tools/equiv.mk
 include tools/fourstate.mk
 include murphi/model.mk
 include tools/own_checks.mk
+include eco/eco.mk
 
 SIGNOFF_JOBS ?= 3
 LEVELS       := bonaire_slice bonaire_top
