@@ -258,6 +258,42 @@ request is lost while the channel has no credit. A command is sent only while
 the slice holds a media credit. The credit counter is 0 after reset and holds
 up to 16 credits.
 
+3.5 SRAM accesses
+-----------------
+
+A way's SRAM is enabled only for an access that the request pipeline chose
+in cycle 1. The chip enable, write enable, address and write word are
+registered together, so the SRAM sees them through cycle 2 and samples them
+at the end of it. The accesses are listed in this table.
+
+===========  ===========================================  ====  =====================
+Access       Chosen for                                   Ways  Pins in cycle 2
+===========  ===========================================  ====  =====================
+Lookup read  A request taken from the queue head,         All   Enable 1, write 0,
+             including a lookup sent back by a wait             the request's set
+Walker read  A marked set, granted to the walker          All   Enable 1, write 0,
+                                                                the set
+Way write    A new entry, an added line bit, or the       One   Enable 1, write 1,
+             walker's clear of a committed entry                the entry's set
+Clear        Each of the 256 cycles after reset           All   Enable 1, write 1,
+                                                                sets 0 to 255, word 0
+===========  ===========================================  ====  =====================
+
+In every other cycle the chip enable of each way is 0. A commit marker takes
+its cycle without a read. A cycle in which nothing is chosen, a stall and a
+request held back for want of a media queue place enable no SRAM, since an
+SRAM enabled in such a cycle would spend a read's power for nothing. A way
+write takes the whole choice of its cycle, so a read and a write never share
+one. At each clock edge the SRAMs of a slice are therefore all disabled, all
+reading one set, all writing zero to the next set of the clear, or one alone
+writing. The clear writes sets 0 to 255 on consecutive edges and stops short
+only in a core reset. A slice with no request or marker in its queue or
+pipeline, no walk running, no command in its media queue and its clear
+finished keeps every chip enable at 0.
+
+The slice and top benches check this rule at the pins of the SRAM model in
+every run.
+
 4 Spine
 =======
 

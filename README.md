@@ -80,11 +80,13 @@ release 1.0 missed 8 of those limits.
 Open, with no item in `signoff/pending`: the slice's hold at `media_credit` is
 met at sign-off by 2.7 ps only (`runs/closure_v2.rst`). The minimums of the
 media and south pass-through outputs keep 6.8 to 8.2 ps, and a rebuild of the
-top moved them by up to 10 ps. One slice mutant and two top mutants survive,
-named in `runs/budget_hold_1.1.rst`, section 7: top mutant 0 was shown equal
-at every slice port by a miter proof run by hand (the equivalence checker gave
-no answer), and the other two change only SRAM enable and address pins in idle
-cycles, which no bench can observe. No check has been added for them.
+top moved them by up to 10 ps. Slice mutant 101 and top mutant 92, which
+enable SRAMs in idle cycles, are now caught, since both benches check the
+SRAM chip-enable rule of the specification, section 3.5, at the SRAM model's
+pins (`runs/mutants_1.2.rst`). Top mutant 0 still survives the mutant runs. It
+changes no slice output and no SRAM pin, which `make miter-proof` (outside CI,
+about two minutes) proves from a start of zeros, 50 of 50 ports, while it
+disproves a control mutant. The equivalence checker gave no answer on it.
 
 ## Release 1.1
 
