@@ -30,9 +30,14 @@ def main():
     parser.add_argument("--pending", type=Path, default=ROOT / "signoff/pending")
     parser.add_argument("--work", action="append", default=[],
                         help="LEVEL=FOLDER, the flow's work folder of a level")
+    parser.add_argument("--only", action="append", default=[],
+                        help="LEVEL=FOLDER, judge only these work folders")
     args = parser.parse_args()
 
-    levels = dict(LEVELS)
+    levels = {} if args.only else dict(LEVELS)
+    for item in args.only:
+        level, folder = item.split("=", 1)
+        levels[level] = Path(folder)
     for item in args.work:
         level, folder = item.split("=", 1)
         levels[level] = Path(folder)
