@@ -16,12 +16,16 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from netlist_reader import ReadError, platform_liberty, read_liberty, read_verilog
 
-# Biases of the random patterns, one block of BLOCK patterns each. Skewed
-# blocks reach the rare minterms of wide decodes, which plain random values
-# hardly ever set.
-BIASES = [0.5, 0.5, 0.25, 0.75, 0.1, 0.9, 0.05, 0.95, 0.02, 0.98, 0.5, 0.3, 0.7, 0.15, 0.85, 0.5]
-BLOCK = 1024
-WIDTH = BLOCK * len(BIASES)
+# Patterns come in blocks of BLOCK. In the first half every leaf is drawn on
+# its own with the block's chance of a 1 (a count of random words ANDed, or
+# ORed when negative), so that skewed blocks reach the rare minterms of wide
+# decodes. In the second half the bits of one bus go together: in each
+# pattern a bus is mostly ones, mostly zeros or random, which sets the deep
+# conditions of counters and comparators (all lower bits of a count at 1).
+BIASES = [1, 1, 2, -2, 3, -3, 5, -5]
+CORRELATED = 8
+BLOCK = 2048
+WIDTH = BLOCK * (len(BIASES) + CORRELATED)
 MASK = (1 << WIDTH) - 1
 
 # A net whose signature has fewer ones or zeros than this is not matched by
@@ -101,14 +105,30 @@ def register_key(instance):
     return instance.split("$", 1)[0]
 
 
+def skewed(generator, words):
+    value = generator.getrandbits(BLOCK)
+    for _ in range(abs(words) - 1):
+        if words > 0:
+            value &= generator.getrandbits(BLOCK)
+        else:
+            value |= generator.getrandbits(BLOCK)
+    return value
+
+
 def leaf_value(name):
     generator = random.Random(zlib.crc32(name.encode()))
+    bus = random.Random(zlib.crc32(re.sub(r"\[\d+\]$", "", name).encode()))
+    blocks = [skewed(generator, words) for words in BIASES]
+    block_mask = (1 << BLOCK) - 1
+    for _ in range(CORRELATED):
+        first, second = bus.getrandbits(BLOCK), bus.getrandbits(BLOCK)
+        ones = first & ~second & block_mask
+        zeros = ~first & second & block_mask
+        rare = skewed(generator, 5)
+        noise = generator.getrandbits(BLOCK)
+        blocks.append((ones & ~rare) | (zeros & rare) | (~(ones | zeros) & noise & block_mask))
     value = 0
-    for index, bias in enumerate(BIASES):
-        block = 0
-        for bit in range(BLOCK):
-            if generator.random() < bias:
-                block |= 1 << bit
+    for index, block in enumerate(blocks):
         value |= block << (index * BLOCK)
     return value
 
