@@ -10,6 +10,7 @@ include tools/fourstate.mk
 include murphi/model.mk
 include tools/own_checks.mk
 include eco/eco.mk
+include scripts/miter.mk
 
 SIGNOFF_JOBS ?= 3
 LEVELS       := bonaire_slice bonaire_top
@@ -23,7 +24,9 @@ all: flow-slice flow-top
 # Benches and models
 # ----------------------------------------------------------------------------
 # The bench logs of these runs also feed the trace check.
-bench: bench-bonaire_slice bench-bonaire_top
+bench: bench-bonaire_slice bench-bonaire_top bench-bonaire_top_eco
+
+bench-bonaire_top_eco: eco-tree
 
 bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage -j $(SIGNOFF_JOBS) \
@@ -35,6 +38,8 @@ model-test:
 trace-check:
 	python3 scripts/check_bench_traces.py build/signoff/bonaire_slice.bench/bench \
 	  build/signoff/bonaire_top.bench/bench
+	python3 scripts/check_bench_traces.py --checker build/eco/tree/model/check_trace.py \
+	  build/signoff/bonaire_top_eco.bench/bench
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -117,8 +122,13 @@ ci-bench:
 ci-layout: flow-top
 	python3 scripts/check_route.py
 	$(MAKE) --no-print-directory floorplan-checks own-checks early equiv
+	$(MAKE) --no-print-directory eco TOOL_CPUS=$(TOOL_CPUS)
+	python3 scripts/check_route.py --only bonaire_top=build/eco
+	$(MAKE) --no-print-directory equiv-eco
 
 ci-quick: model-test fourstate
+	$(MAKE) --no-print-directory eco-tree
+	$(MAKE) --no-print-directory fourstate-eco
 
 test: ci
 
@@ -126,20 +136,29 @@ test: ci
 # Sign-off, outside CI
 # ----------------------------------------------------------------------------
 # Every level is judged, and the own checks run, even after a failure. The
-# slice is judged before the top, whose checks read the slice's report, on
-# SIGNOFF_LEVEL_JOBS cores each; SIGNOFF_FLAGS may add --release or --record. The
-# equivalence and reset checks find the built layouts when make reads their
-# files, so they run in a make of their own once the layouts exist.
+# slice is judged before the top after engineering change 1, whose checks
+# read the slice's report, on SIGNOFF_LEVEL_JOBS cores each; SIGNOFF_FLAGS may
+# add --release or --record. The top of release 1.1 is rebuilt as the ECO's
+# start and is not judged again. The equivalence and reset checks find the
+# built layouts when make reads their files, so they run in a make of their
+# own once the layouts exist.
 SIGNOFF_FLAGS      ?=
 SIGNOFF_LEVEL_JOBS ?= 13
-signoff: model flow-top
+SIGNOFF_LEVELS     := bonaire_slice bonaire_top_eco
+signoff: model eco-model flow-top
+	$(MAKE) --no-print-directory eco TOOL_CPUS=$(TOOL_CPUS)
 	status=0; \
-	$(MAKE) --no-print-directory -k equiv fourstate || status=1; \
-	for level in $(LEVELS); do \
+	$(MAKE) --no-print-directory -k equiv fourstate equiv-eco fourstate-eco || status=1; \
+	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(SIGNOFF_LEVEL_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory own-checks-signoff || status=1; \
+	$(MAKE) --no-print-directory -k own-checks own-checks-slice-signoff own-checks-signoff-eco || status=1; \
 	exit $$status
+
+# The slice's own checks that read its sign-off
+own-checks-slice-signoff:
+	python3 scripts/sram_power.py
+	python3 scripts/scan_shift.py
 
 handoff:
 	python3 scripts/handoff.py --out build/handoff

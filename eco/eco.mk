@@ -103,3 +103,15 @@ eco-final:
 
 eco: eco-layout
 	$(MAKE) --no-print-directory eco-final
+
+# ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+ECO_IMAGE ?= $(ECO_ROOT)/runs/eco_north.png
+
+.PHONY: eco-image
+
+eco-image:
+	QT_QPA_PLATFORM=offscreen $(call eco_flow,run OPENROAD_EXE=$(shell command -v openroad) \
+	  RUN_SCRIPT=$(ECO_ROOT)/flow/eco/picture.tcl RUN_LOG_NAME_STEM=eco_image \
+	  ECO_IMAGE_DEF=$(ECO_FINAL)/bonaire_top.def ECO_IMAGE_PNG=$(ECO_IMAGE) ECO_PREFIX=eco1)
