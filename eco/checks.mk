@@ -19,11 +19,15 @@ ECO_TOP_NETLIST = $(ECO_FINAL)/bonaire_top.v
 # Budget version 2 at every slice port, from the flat timing of both modes
 ECO_BUDGET_CHECK = python3 scripts/budget_check.py --margin \
   --check func=$(ECO_CHECKS)/eco_flat=constraints/bonaire_slice.func.sdc \
-  --check shift=$(ECO_CHECKS)/eco_flat_shift=constraints/bonaire_slice.shift.sdc --func-only-max shift \
+  --check shift=$(ECO_CHECKS)/eco_flat_shift=constraints/bonaire_slice.shift.sdc --func-only-max shift
+
+# The margins beside run b8's need that top's flat timing, which a release
+# run does not rebuild, so they are a target of their own.
+ECO_BUDGET_MARGINS = $(ECO_BUDGET_CHECK) \
   --against func=$(ECO_REFERENCE_FLAT) --against shift=$(ECO_REFERENCE_FLAT_SHIFT) \
   --against-name $(ECO_REFERENCE_NAME) --margins $(ECO_CHECKS)/eco_budget_margins.txt
 
-.PHONY: own-checks-eco own-checks-signoff-eco flat-timing-eco budget-check-eco
+.PHONY: own-checks-eco own-checks-signoff-eco flat-timing-eco budget-check-eco budget-margins-eco
 
 # ----------------------------------------------------------------------------
 # Layout checks
@@ -62,3 +66,6 @@ flat-timing-eco:
 
 budget-check-eco:
 	$(ECO_BUDGET_CHECK)
+
+budget-margins-eco:
+	$(ECO_BUDGET_MARGINS)

@@ -21,6 +21,29 @@ start  = "build/top/final/bonaire_top.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "engineering change 1 changes the register file, the commit sequencer and the status read path of the routed top; ports, pins and outline stay"
 
+# Targets of the ECO, derived in its run record from the change list: 35
+# cells added and 7 removed by the netlist change, a few repair buffers, and
+# the cells that shift in their rows to make room.
+[[goal]]
+figure = "cells_added"
+max    = 45
+
+[[goal]]
+figure = "cells_removed"
+max    = 10
+
+[[goal]]
+figure = "cells_resized"
+max    = 64
+
+[[goal]]
+figure = "cells_moved"
+max    = 450
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1300
+
 # ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------

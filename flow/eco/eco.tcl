@@ -272,7 +272,8 @@ proc legalize {cells} {
   set locked {}
   set movable {}
   foreach inst [$block getInsts] {
-    if {[lsearch -exact $cells $inst] >= 0 || [$inst getPlacementStatus] ne "PLACED"} {
+    set status [$inst getPlacementStatus]
+    if {[lsearch -exact $cells $inst] >= 0 || $status ni {PLACED FIRM}} {
       continue
     }
     set free 0
@@ -285,16 +286,17 @@ proc legalize {cells} {
         }
       }
     }
-    if {$free} {
+    if {$free && $status eq "PLACED"} {
       lappend movable [list $inst [$inst getLocation]]
     } else {
       $inst setPlacementStatus LOCKED
-      lappend locked $inst
+      lappend locked [list $inst $status]
     }
   }
   detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
+  foreach entry $locked {
+    lassign $entry inst status
+    $inst setPlacementStatus $status
   }
   check_placement -verbose
 
@@ -368,9 +370,24 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
+
+# Repair never touches the clock tree: left free, it moved trunk buffers.
+# The new flops load three leaves of the register tree, which moves the
+# arrival that the port budgets count from by a few ps, so the repair is
+# left free elsewhere and mends the port paths that this moves.
+set held {}
+foreach inst [$block getInsts] {
+  if {[string match clk* [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin 8
 repair_timing -hold -hold_margin 4
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
 set repaired {}
 set resized 0
 foreach inst [$block getInsts] {
