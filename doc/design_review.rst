@@ -308,7 +308,9 @@ The cases are listed in this table.
    ``COMMIT``, on the patched design. Reference model of the patched tree,
    ``test_unanswered_write_is_made_again_after_core_reset`` in
    ``tests/test_eco_model.py``. Message model of the patched tree (``make
-   eco-model``).","Planned for the bench run. The model test passes. The
+   eco-model``).","Run. The bench run passes on the patched design (sign-off
+   bench check of the ECO, 16 of 16 items), and the unpatched RTL fails it.
+   The model test passes. The
    message model builds the rule in and finds no error in 5,981,756 states
    (Bonaire-SRE specification, section 10)."
    "E2","The bench of release 1.1 writes 0xFFFFFFFF to 0x018 as an unmapped
@@ -316,13 +318,18 @@ The cases are listed in this table.
    register tests that expect 1, 3 and 4 sequences read 2, 4 and 5, and the
    bench and gate-level checks fail.","serious","The bench patch takes 0x018
    out of the unmapped lists, and 0x01C stays unmapped.","Top bench, run
-   ``csr``, on the patched design.","Planned."
+   ``csr``, on the patched design.","Run. Passes on the patched design, with
+   the counts 1, 3 and 4 again."
    "E3","The routed top ends with filler placement, so no site is free and the
    first new cell cannot be placed.","minor","The ECO removes the fillers in
    its area, places and legalizes the new cells there and fills again,
    counting fillers apart (Bonaire-SRE specification, section 12).","ECO stage
    run and its ``[frozen]`` figures, in the run record
-   ``runs/eco_1.rst``.","Planned."
+   ``runs/eco_1.rst``.","Run. The ECO removes 2,886 fillers in its area and
+   fills again. No site of a new cell's width was free even so, and 262 logic
+   cells shifted in their rows (Engineering change 1: software commit as an
+   ECO, section 4); the frozen check passes on ports, pins, pin order and
+   outline."
    "E4","A write answered before the core reset was said to be undone by it.
    This cannot hold, because COPY and SWAP commands already sent are carried
    out and the swapped page map is persistent.","minor","The reset stops the
@@ -331,8 +338,9 @@ The cases are listed in this table.
    software sequence running, checked against the media trace. Reference
    model of the patched tree,
    ``test_core_reset_drops_software_requests_and_keeps_sent_commands`` in
-   ``tests/test_eco_model.py``.","Planned for the bench run. The model test
-   passes."
+   ``tests/test_eco_model.py``.","Run. The bench run passes on the patched
+   design, with reads after the reset matching the commands sent. The model
+   test passes."
    "E5","The ordering rule counted from the register file's access cycle,
    which no port shows and which moves with the slave's state, so a bench
    cannot tell whether a store accepted just after the write is ahead of the
@@ -344,7 +352,9 @@ The cases are listed in this table.
    model's trace check of the patched tree (``scripts/check_bench_traces.py
    --checker build/eco/tree/model/check_trace.py``). Hand cases
    ``tests/cases/eco_model_*`` and seeded model runs in
-   ``tests/test_eco_model.py``.","Planned for the bench run. The trace
+   ``tests/test_eco_model.py``.","Run. The trace check of the patched tree
+   passes all 12 run logs of the patched bench, and fails when one TRACE SOFT
+   line is moved 40 cycles. The trace
    checker of the patched tree passes its six good hand cases, fails its five
    bad ones with the expected message, and passes 40 seeded model runs with
    software commits and core resets."
