@@ -236,8 +236,9 @@ of release 1.1. The register map gains ``COMMIT`` (0x018, write-only, bit 0
 ``commit_req``, and ``STATUS`` bit 4, which shows a software commit held
 (Bonaire-SRE interface, sections 4, 7.2 and 9.8). The ports, pins, pin order,
 outline, views of the slice, clocks and budget version 2 are unchanged. Top
-chains 16 to 18 each carry one more flop or two, and the polarity of chain 17
-changed, so test patterns are made again from the netlist of release 1.2.
+chains 17 and 18 carry one and two more flops (1,417 and 1,418), and the
+polarity of chain 17 changed, so test patterns are made again from the
+netlist of release 1.2.
 The margins of section 7 are those of release 1.1; the top of release 1.2
 keeps every limit, with the changes listed in the ECO's run record
 (``runs/eco_1.rst``, section 7).
