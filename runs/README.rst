@@ -332,6 +332,51 @@ which is positive. The runs are listed in this table.
      - n/a
      - 0
      - 4,029.8
+   * - ECO, whole cones copied (e1)
+     - Engineering change 1: software commit as an ECO
+     - routed, ECO's own extraction; stopped (setup missed)
+     - -269.3
+     - -8,256.8
+     - -23.3
+     - n/a
+     - 0
+     - not kept
+   * - ECO, lowest nets mended, other cells locked (e2)
+     - Engineering change 1: software commit as an ECO
+     - legalization failed (22 cells unplaced)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ECO, cells shift in their rows, independent patterns (e3)
+     - Engineering change 1: software commit as an ECO
+     - sign-off: slack PASS, equivalence FAIL (27 registers)
+     - +1.7
+     - 0
+     - +0.4
+     - n/a
+     - 0
+     - not kept
+   * - ECO, repair held near the change (e4)
+     - Engineering change 1: software commit as an ECO
+     - routed, flow's final report
+     - +3.1
+     - 0
+     - +5.7
+     - n/a
+     - 0
+     - not kept
+   * - ECO of release 1.2 (e5, commit ``9c2f58d``)
+     - Engineering change 1: software commit as an ECO
+     - sign-off without function checks, PASS; equivalence PASS; budget check PASS (72 of 72)
+     - +4.0
+     - 0
+     - +7.7
+     - n/a
+     - 0
+     - 4,033.8
 
 2 Continuous integration
 ========================
