@@ -88,8 +88,9 @@ cells within 2 um of a new cell were then allowed to shift along their row,
 and 262 did. This departs from placing new cells without moving existing
 ones, and is counted in ``cells_moved``.
 
-The first repair on extracted wires took setup from -51.2 ps to +8.0 ps and
-hold from -33.2 ps to +5.3 ps. A run that held the repair to cells near the
+The repair on extracted wires, with margins of 8 ps for setup and 4 ps for
+hold, took setup from -51.2 ps to +8.0 ps and hold from -33.2 ps to +5.3 ps
+(run e5; with independent patterns, run e3 had +1.7 ps and +0.4 ps). A run that held the repair to cells near the
 change left +3.1 ps: the three new flops load three leaves of the register
 tree, which moves the arrival that the port budgets count from, and the
 worst paths then were ``pt_east_out`` ports of ``u_slice7``. The repair now
