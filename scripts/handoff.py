@@ -49,12 +49,12 @@ VIEWS = [
       for corner in CORNERS],
     *[View(SLICE, f"SDC {mode}", what, mode, f"constraints/{SLICE}.{mode}.sdc", f"sdc/{SLICE}.{mode}.sdc")
       for mode, what in MODES.items()],
-    View(TOP, "GDS", "layout merged with the slice's",
-         "n/a", f"build/top/final/{TOP}.gds", f"gds/{TOP}.gds", "slice cell"),
-    View(TOP, "netlist", "gate netlist of the routed layout",
-         "n/a", f"build/top/final/{TOP}.v", f"netlist/{TOP}.v"),
-    *[View(TOP, f"SPEF {corner}", "parasitics extracted by the sign-off run",
-           corner, f"build/signoff/{TOP}/parasitics/{corner}.spef", f"spef/{TOP}_{corner}.spef", "design")
+    View(TOP, "GDS", "layout after engineering change 1, merged with the slice's",
+         "n/a", f"build/eco/final/{TOP}.gds", f"gds/{TOP}.gds", "slice cell"),
+    View(TOP, "netlist", "gate netlist of the routed layout after engineering change 1",
+         "n/a", f"build/eco/final/{TOP}.v", f"netlist/{TOP}.v"),
+    *[View(TOP, f"SPEF {corner}", "parasitics extracted by the sign-off run of the ECO",
+           corner, f"build/signoff/{TOP}_eco/parasitics/{corner}.spef", f"spef/{TOP}_{corner}.spef", "design")
       for corner in CORNERS],
     *[View(TOP, f"SDC {mode}", what, mode, f"constraints/{TOP}.{mode}.sdc", f"sdc/{TOP}.{mode}.sdc")
       for mode, what in MODES.items()],

@@ -473,9 +473,9 @@ def test_handoff_copies_every_view_and_writes_the_manifest(tmp_path):
     assert result.returncode == 0, result.stdout
     commit = git(root, "rev-parse", "--short", "HEAD")
     assert f"ok    commit {commit}, clean" in result.stdout
-    assert re.search(r"ok    bonaire_top GDS: build/top/final/bonaire_top.gds, \d+ bytes, "
+    assert re.search(r"ok    bonaire_top GDS: build/eco/final/bonaire_top.gds, \d+ bytes, "
                      r"cell bonaire_slice holds 3 shapes in 2 cells", result.stdout)
-    assert "ok    bonaire_top SPEF FF: build/signoff/bonaire_top/parasitics/FF.spef" in result.stdout
+    assert "ok    bonaire_top SPEF FF: build/signoff/bonaire_top_eco/parasitics/FF.spef" in result.stdout
     assert result.stdout.rstrip().endswith("23 passed, 0 failed")
 
     text = (out / "MANIFEST.rst").read_text()
@@ -493,8 +493,8 @@ def test_handoff_copies_every_view_and_writes_the_manifest(tmp_path):
                    "Source": "build/signoff/bonaire_slice/parasitics/SS.spef", "Status": "ok"}
     assert (out / row["File"]).read_bytes() == spef
 
-    layout = (root / "build/top/final/bonaire_top.gds").read_bytes()
-    row = next(row for row in rows if row["Source"] == "build/top/final/bonaire_top.gds")
+    layout = (root / "build/eco/final/bonaire_top.gds").read_bytes()
+    row = next(row for row in rows if row["Source"] == "build/eco/final/bonaire_top.gds")
     assert (row["File"], row["Level"], row["Corner/mode"]) == ("bonaire_top/gds/bonaire_top.gds", "bonaire_top", "n/a")
     assert row["sha256"] == hashlib.sha256(layout).hexdigest()
     assert (out / row["File"]).read_bytes() == layout
@@ -536,14 +536,14 @@ def test_handoff_fails_on_a_missing_or_an_empty_view_and_drops_its_old_copy(tmp_
 def test_handoff_fails_on_a_spef_that_names_another_design(tmp_path):
     root = handoff_tree(tmp_path / "tree")
     shutil.copyfile(HANDOFF / "bonaire_top.spef", root / "build/signoff/bonaire_slice/parasitics/TT.spef")
-    unnamed = root / "build/signoff/bonaire_top/parasitics/FF.spef"
+    unnamed = root / "build/signoff/bonaire_top_eco/parasitics/FF.spef"
     unnamed.write_text("".join(line for line in unnamed.read_text().splitlines(keepends=True)
                                if not line.startswith("*DESIGN")))
     result = run("handoff.py", "--root", root, "--out", tmp_path / "handoff")
     assert result.returncode == 1
     assert ("FAIL  bonaire_slice SPEF TT: build/signoff/bonaire_slice/parasitics/TT.spef "
             "names *DESIGN bonaire_top, not bonaire_slice") in result.stdout
-    assert ("FAIL  bonaire_top SPEF FF: build/signoff/bonaire_top/parasitics/FF.spef "
+    assert ("FAIL  bonaire_top SPEF FF: build/signoff/bonaire_top_eco/parasitics/FF.spef "
             "has no *DESIGN line, not bonaire_top") in result.stdout
     assert "ok    bonaire_slice SPEF SS:" in result.stdout
     assert result.stdout.rstrip().endswith("21 passed, 2 failed")
@@ -551,15 +551,15 @@ def test_handoff_fails_on_a_spef_that_names_another_design(tmp_path):
 
 def test_handoff_fails_on_a_top_layout_whose_slice_cell_is_empty(tmp_path):
     root = handoff_tree(tmp_path / "tree")
-    write_gds(root / "build/top/final/bonaire_top.gds", "bonaire_top", slice_shapes=False)
+    write_gds(root / "build/eco/final/bonaire_top.gds", "bonaire_top", slice_shapes=False)
     result = run("handoff.py", "--root", root, "--out", tmp_path / "handoff")
     assert result.returncode == 1
-    assert ("FAIL  bonaire_top GDS: build/top/final/bonaire_top.gds: cell bonaire_slice holds no shapes"
+    assert ("FAIL  bonaire_top GDS: build/eco/final/bonaire_top.gds: cell bonaire_slice holds no shapes"
             in result.stdout)
     assert "ok    bonaire_slice GDS: build/slice/final/bonaire_slice.gds" in result.stdout
     assert result.stdout.rstrip().endswith("22 passed, 1 failed")
     rows = {row["Source"]: row for row in manifest_rows(tmp_path / "handoff" / "MANIFEST.rst")}
-    assert rows["build/top/final/bonaire_top.gds"]["Status"] == "cell bonaire_slice holds no shapes"
+    assert rows["build/eco/final/bonaire_top.gds"]["Status"] == "cell bonaire_slice holds no shapes"
 
 
 def test_budget_record_sets_each_mode_against_its_own_sdc(tmp_path):
