@@ -385,7 +385,10 @@ CI runs ``.ci/run`` on a clean checkout of each landing, with an empty home
 folder, and aims at 30 minutes. It runs ``make ci``: the benches, mutants and
 coverage, the reference model's tests and trace replay, the flow of both
 levels to GDS with the router and slack checks, the floorplan and own checks,
-the early sign-off, the equivalence checks and the four-state reset check.
+the early sign-off, the equivalence checks and the four-state reset check;
+from release 1.2 also the ECO stage through routing with its router and
+slack check, the ECO bench with its trace check, and the ECO's equivalence
+and four-state checks.
 The wall times of the landings are given in this table. The runs of
 ``0252294`` and ``c259e71`` are ``.ci/run`` on a fresh clone with an empty home
 folder, ahead of their landing.
@@ -398,4 +401,12 @@ Landing (last commit)  Wall time (s)    Aim (s)         Result
 ``0252294``            826              1,800           passed
 ``bab7834``            805              1,800           passed
 ``c259e71``            965              1,800           passed
+``9c2f58d``            1,456            1,800           passed
 =====================  ===============  ==============  =======
+
+The run of ``9c2f58d`` is ``.ci/run`` on a fresh clone with an empty home
+folder and ``TOOL_CPUS=8-14``, since the release run of release 1.2 and a
+sign-off run held the other cores at the same time. It is the first with the
+ECO stage, the ECO bench and the ECO's equivalence check in CI. ``9c2f58d``
+differs from the released commit in documents, the hand-off script and its
+test, and the ECO's row of ``runs/signoff.csv``.
