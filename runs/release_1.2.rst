@@ -9,7 +9,7 @@ Bonaire-SRE release 1.2 run
 1 Run
 =====
 
-Release 1.2 is to be the slice of release 1.0,
+Release 1.2 is commit ``498c928``: the slice of release 1.0,
 unchanged, and the top of release 1.1 (run b8) after engineering change 1
 (``runs/eco_1.rst``). A fresh clone of ``9c2f58d``, with an empty ``build/``
 folder, ran ``make -j 3 signoff SIGNOFF_FLAGS="--release --record"
@@ -32,25 +32,22 @@ built:
 - ``signoff run signoff/bonaire_slice.toml --release -j 5``, 17:14 to
   17:40: SIGNOFF PASS.
 - ``make own-checks own-checks-slice-signoff``: every step passes.
-- ``signoff run signoff/bonaire_top_eco.toml --release -j 9``, from
-  17:46. At 18:29 every check that had ended passed (lock, design, bench,
-  mutants, coverage, gate-level simulation, equivalence, timing, layout,
-  power, drop, LVS) and the deck check was still running. Its record check
-  needs the ECO top's row of ``runs/signoff.csv``.
+- ``signoff run signoff/bonaire_top_eco.toml --release -j 9``, 17:46 to
+  18:45:22: SIGNOFF PASS bonaire_top_eco: 31 passed; not applicable: antenna, rebuilt, faults. The clone was advanced to ``498c928`` during this
+  run; that commit adds the ECO top's row of ``runs/signoff.csv`` from the run
+  below, documents, the hand-off script and its test, and no built input.
 - That row is written by a whole run with ``--record`` of the same ECO layout
   in the development tree (the flow repeats exactly: the same change list and
   the same final setup and hold). At 18:29 all its checks that had ended
   passed, the mutants included (29 of 30 and 20 of 20, top mutant 0 the
-  survivor), and its deck check was still running.
+  survivor); it ended at 18:33 in SIGNOFF PASS (30 passed).
 - ``make own-checks-signoff-eco``, on the parasitics of the release run of the
   ECO top: every step passes (utilization, SLVT share, pass-through 1,152,
   floorplan, flat timing 16 + 16, budget check 72 of 72, clock report 48,
   SRAM power 8, chain trace, scan shift of chains 16 to 19).
 
 So ``make signoff SIGNOFF_FLAGS=--release`` did not end in one piece; its
-steps ran, in the same clone and on the same build, as listed, and the ECO
-top's release verdict and the hand-off were not reached before this record
-was written. Release 1.2 is therefore not named yet.
+steps ran, in the same clone and on the same build, as listed.
 
 2 Verdicts and figures
 ======================
@@ -58,6 +55,7 @@ was written. Release 1.2 is therefore not named yet.
 ::
 
     SIGNOFF PASS bonaire_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS bonaire_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 The figures are given in this table. The ECO top's come from its sign-off
 run without functional checks (run e5), its mutants from the ``--record``
@@ -85,8 +83,7 @@ hold from +7.0 to +7.7 ps. Budget version 2 holds at all 72 limits, least
 3 Hand-off and CI
 =================
 
-``make handoff`` was not run, since the ECO top's release run had not ended;
-the hand-off script now takes the ECO top's views. ``.ci/run`` on a fresh clone of
+``make handoff`` in the same clone: 23 items pass, and the manifest names ``498c928`` in a clean working tree; the top's GDS, netlist and SPEF are the ECO top's. ``.ci/run`` on a fresh clone of
 ``9c2f58d`` with an empty home folder passed in 1,456 s, with
 ``TOOL_CPUS=8-14`` while the release run held the other cores; it was not
 run on the later commits, which add documents, the hand-off script and its

@@ -13,22 +13,19 @@ columns around a spine (`bonaire_top`), with 64 SRAMs of 256 x 128 bits.
 Release 1.2 adds engineering change 1, a software commit through the
 AXI4-Lite registers (`COMMIT` at 0x018 and `STATUS` bit 4), to the signed-off
 top of release 1.1 as a functional ECO (`runs/eco_1.rst`). The slice, the
-ports, the pins and budget version 2 are unchanged. The release run of commit
-`9c2f58d` is recorded in `runs/release_1.2.rst`: in a clean clone the slice
-ends in SIGNOFF PASS with the release bars and every own script passes on
-both levels, the budget check included, but the ECO top's release sign-off
-and the whole run that writes its row of `runs/signoff.csv` had not ended
-when this was written, so release 1.2 is not yet signed off or named.
-Release 1.1 (`028c1dc`) is the current signed-off release, and release 1.0
-(`f3cbc12`) the one before. `signoff/pending` is empty.
+ports, the pins and budget version 2 are unchanged. Release 1.2 is built from commit
+`498c928`: in a clean clone the slice and the top after the ECO
+(`bonaire_top_eco`) end in SIGNOFF PASS with the release bars, and every one
+of the project's own scripts passes, the budget check included
+(`runs/release_1.2.rst`, which lists the steps run by hand after the make
+run stopped on the ECO's missing record row). `signoff/pending` is empty.
+Release 1.1 (`028c1dc`) and release 1.0 (`f3cbc12`) are the earlier
+releases.
 
 ## Targets and results
 
-The figures come from the release 1.2 run of commit `9c2f58d`
-(`runs/release_1.2.rst`) unless the last column names another run. The
-top's sign-off figures are those of a sign-off run of the same ECO layout
-without the functional checks (run e5 in `runs/README.rst`), whose whole run
-with the release bars had not ended. The slice
+The figures come from the release 1.2 run of commit `498c928`
+(`runs/release_1.2.rst`) unless the last column names another run. The slice
 is that of release 1.0, and its figures equal that release's. Every slack
 that crosses an SRAM, and every power and drop figure, rests on the macro's
 typical-only views and is an estimate.
@@ -36,7 +33,7 @@ typical-only views and is an estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 714 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +14.5 ps, hold +2.7 ps, SIGNOFF PASS | whole sign-off of the slice with `--release`, release 1.2 |
-| Core clock, top | same | setup +4.0 ps, hold +7.7 ps; slack check PASS | sign-off of the ECO top, run e5 (its release run had not ended) |
+| Core clock, top | same | setup +4.0 ps, hold +7.7 ps, SIGNOFF PASS | whole sign-off of the ECO top with `--release`, release 1.2 |
 | Flat timing, eight contexts | clean | worst port setup +34.2 ps at SS (`u_slice6`, `media_cmd[25]`), hold +8.7 ps at FF (`u_slice1`, `media_credit`), both modes | `scripts/flat_timing.py` on the ECO top, release 1.2 |
 | Budget version 2 at every slice port | held | 72 of 72 limits, least margin 6.4 ps (`media_credit` minimum) | `make budget-check` on the ECO top, release 1.2 |
 | ECO size | only the cells the change needs | 41 cells added, 7 removed, 57 resized, 435 moved, 1,214 nets rerouted, within the targets 45, 10, 64, 450, 1,300 | `frozen` check of the ECO's sign-off, release 1.2 |
@@ -71,11 +68,9 @@ RTL freeze is declared at commit `8dd158f`, the last commit that changed
 `flow/slice/config.mk`). Later RTL changes need a reason from a report, a
 review finding or a failing test.
 
-Closed: both levels signed off in releases 1.0 and 1.1 (SIGNOFF PASS with
-the release bars), and the slice again in the release 1.2 run; the ECO's
-netlist proved equal to the patched RTL, and every check of the ECO top's
-sign-off that had ended in its whole run passed (the deck check was still
-running); flat timing of both levels on budget versions 1 and 2
+Closed: the slice and the top after engineering change 1 signed off in
+release 1.2, as both levels were in releases 1.0 and 1.1 (SIGNOFF PASS with
+the release bars); the ECO's netlist proved equal to the patched RTL; flat timing of both levels on budget versions 1 and 2
 (`runs/budget_v1.rst`, `runs/budget_v2.rst`); benches, mutants and coverage
 at both levels; the four-state reset check; the scan shift simulation of every
 chain; equivalence of the routed slice and the routed top with their RTL; the
@@ -109,8 +104,7 @@ disproves a control mutant. The equivalence checker gave no answer on it.
 
 ## Release 1.2
 
-Release 1.2 is to be built from commit `9c2f58d` or a later one that adds
-only documents and the ECO's record row. The change is a set of patches in
+Release 1.2 is commit `498c928`. The change is a set of patches in
 `eco/` (RTL, reference model, Murphi message model and top bench) that
 `make eco-tree` applies to a copy of the tree, so that release 1.1 still
 builds from its own files with `make`. `make eco` synthesizes the patched
