@@ -1189,3 +1189,135 @@ of release 1.1 that keeps at least its ports, pins, pin order and outline, and
 its own targets for the cells added, removed and moved and the nets rerouted.
 Equivalence compares the ECO netlist with the patched RTL, and flat timing,
 the budget check and the project's own scripts run on the changed top.
+
+13 Clock gating
+===============
+
+Release 1.3 gates the slice clock to cut its power. The top level, its ports
+and budget version 2 are not changed.
+
+13.1 Power of release 1.2
+-------------------------
+
+The slice of release 1.2 clocks every one of its 10,228 flops and 8 SRAMs
+in every cycle, and every register that holds its value does so through a
+multiplexer in front of its flop. The power check of its whole sign-off run
+(TT, workload activity of the bench run ``workload``) gives 66.98 mW, divided
+by cell type as shown in this table.
+
+==========================================  ======  =========
+Part                                        Cells   Power
+==========================================  ======  =========
+SRAMs, whose view charges every clock edge  8       31.60 mW
+Flops, almost all internal power            10,228  18.95 mW
+Clock tree buffers                          452     8.44 mW
+Other logic                                 33,705  7.52 mW
+Hold buffers                                5,238   0.46 mW
+==========================================  ======  =========
+
+Registers and their tree take 27.4 mW, and the SRAMs 31.6 mW, whether the
+slice is busy or not. The project's power script
+(``scripts/power_report.py``) gives the same division for the workload and
+for the idle cycles of the same bench run, from one simulation of the routed
+netlist. Idle cycles are those in which the bench itself counts the slice as
+idle for its SRAM enable check of section 3.5: no request or marker in the
+queue or pipeline, no walk, no command in the media queue and the clear
+finished, for at least 12 cycles. Its figures for release 1.2 and 1.3 are
+given in the run record of the clock gating.
+
+13.2 Gated groups
+-----------------
+
+Each group below has one clock gate (``clock_gate``, mapped to the kit's
+integrated clock-gating cell at synthesis) whose enable is the group's
+existing load enable, so the multiplexer that held the value goes away. The
+test enable of every gate is ``scan_en``, which opens all gates in shift. The
+groups are listed in this table, with their flops as synthesized.
+
+=====================  ========  ====  ===========================================
+Group                  Gates     Flops Enable
+=====================  ========  ====  ===========================================
+SRAM clock             8         --    chip enable, or chip enable of the cycle
+                                       before (``sram_ce || sram_ce_last``)
+SRAM inputs            8         1,088 access chosen (``write_now || issue_init
+                                       || issue_read``)
+Read word              8         1,336 read sampled in the cycle before
+                                       (``read2``)
+Held word              8         1,024 ``read3``
+Walker entry           8         1,792 entry taken or held
+                                       (``hold_take``, ``hold_state`` not idle)
+Request queue places   20        1,420 word written to that place
+                                       (``port_valid``, ``write_ptr``)
+Media queue places     8         640   command pushed to that place
+                                       (``push``, ``write_ptr``)
+Total                  68        7,300
+=====================  ========  ====  ===========================================
+
+The SRAM clock passes the edge that samples an access and the next one, so
+that the macro's pins are last sampled with the chip enable at 0. That edge
+costs an SRAM clock edge at the end of each run of accesses, and keeps the
+macro's view of its pins correct for any check that samples them at its own
+clock. ``sram_ce_last`` has no reset, so that the trailing edge also passes
+when a core reset ends an access.
+
+The expected saving of a group is its flops' clock power, about 1.85 uW a
+flop at workload activity in release 1.2, times the share of cycles in which
+its enable is 0, less the gates' own power. For the SRAMs it is 3.95 mW a
+macro times the share of cycles without an access or trailing edge. The run
+record gives each group's enable share at workload and idle from the power
+script's simulation, and the measured saving.
+
+13.3 Ungated registers
+----------------------
+
+These registers keep the free-running clock.
+
+* The port registers: the request port word and valid, the credit
+  registers, ``media_valid`` and ``media_cmd``, the status outputs and the
+  576 pass-through registers. Their arrival is fixed by budget version 2 and
+  must stay within 15 ps of the slice's mean (section 8.4), and a gate at
+  their leaf would move them by the gate's delay less the buffer's.
+* Registers without a load enable, which load in every cycle: the stage-2
+  registers of the way units, the 35 registered lookup bits of each way, the
+  in-flight records and the way-select registers.
+* Control registers with a reset (states, pointers, counters, credits),
+  whose enables are on most of the time or which are a few bits each.
+* The walker's set maps (512 flops). Each bit has its own enable from a set
+  decoder, and one gate over a whole map would be open on every new entry.
+
+In all, 2,936 flops stay ungated.
+
+13.4 Gates in the clock tree
+----------------------------
+
+Registers of both levels must reach at most 650 ps after ``clk`` at SS. In
+release 1.2 they reach 596.7 to 623.8 ps, with the slice clock pins at 345.4
+to 349.3 ps, so 26 ps are left. A gate in series with the existing tree
+would take that and more, so no gate adds a level. Each register gate is
+placed among its registers before the tree is built, and the tree builder
+copies it so that each copy drives one leaf cluster of its registers in
+place of a leaf buffer. An SRAM's gate takes the place of the SRAM's own
+leaf buffer of release 1.2, fed from the net that feeds the leaf buffer of
+the register nearest the SRAM's clock pin. A gated register is then clocked
+at the depth of the ungated ones, later only by the gate's delay less a
+leaf buffer's, which the tree builder balances. The gates' enables are
+timed at the gate's clock pin, one leaf delay before the registers, with the
+gate's setup, at SS with 5% OCV.
+
+13.5 Checks
+-----------
+
+* Gating checks: the setup and hold of every gate's enable at SS and FF, in
+  both modes, are part of the sign-off slack check.
+* Hold between gated and ungated registers is repaired and checked at FF
+  like any other hold path.
+* Scan: ``scan_en`` opens every gate in shift, so each scan flop shifts. The
+  scan shift simulation runs every chain of the routed slice with the gates
+  in it.
+* Reset: every gate enable is known after the reset. ``read2``, ``read3``,
+  ``sram_ce``, ``hold_state``, ``lookup_valid``, ``port_valid``, ``push`` and
+  the write pointers are reset, and ``sram_ce_last`` follows ``sram_ce`` one
+  cycle later. The four-state reset check shows this on the routed netlist.
+* SRAM read: the SRAM's clock passes its gate in place of its leaf buffer,
+  so the read path of cycle 3 keeps the clock arrival of release 1.2 within
+  the difference of the two cells' delays.
