@@ -16,7 +16,9 @@ Bonaire-SRE interface. R1 to R15 come from the first reading, R16 to R21
 from a second one, R22 to R25 from flat timing of the first build, and R26
 from the budget check of release 1.0. E1 to E5 come from the one review of
 the plan of engineering change 1 (release 1.2), made before its design work.
-The failures that the protocol models found are listed as rules in
+G1 to G12 come from the one review of the clock-gating plan of release 1.3
+(Bonaire-SRE specification, section 13), made from the requirements and the
+plan alone before its RTL. The failures that the protocol models found are listed as rules in
 Bonaire-SRE specification, section 10.
 
 The column "Covered by" names the testbench runs, models, sign-off checks and
@@ -358,3 +360,80 @@ The cases are listed in this table.
    checker of the patched tree passes its six good hand cases, fails its five
    bad ones with the expected message, and passes 40 seeded model runs with
    software commits and core resets."
+   "G1","The gates push the registers of both levels past 650 ps after ``clk``.
+   Release 1.2 leaves 26 ps. A tree builder that puts a gate above a buffered
+   subtree, or clusters that hold one group's registers each, add a level to
+   every register.","serious","Each gate is placed among its registers and
+   copied by the tree builder so that a copy drives a leaf cluster. The tree
+   takes low- and regular-threshold buffers so that its insertion stays near
+   release 1.2's, judged on trial trees before routing.","Clock report of the
+   routed slice (``flow/slice/clock_report.tcl``), project clock report
+   across both levels (``scripts/clock_report.py``, 48 items).","See the run
+   record of the clock gating."
+   "G2","Port registers drift from the slice's mean arrival when 7,300 flops
+   move by a gate's delay, and budget version 2's latency at the slice clock
+   pin no longer holds.","serious","Port registers stay ungated. The tree is
+   balanced over all registers, gated or not, and its mean is kept near
+   release 1.2's.","Sign-off clocks check of the slice, project clock report
+   across both levels, flat timing in eight contexts, budget check at the
+   top.","See the run record of the clock gating."
+   "G3","The SRAM gate sits in the SRAM's clock path, which starts the
+   cycle-3 read path (240 ps with the view's derate).","serious","The SRAM
+   gate takes the place of the SRAM's own leaf buffer and is sized for its
+   pin (``SRAM_GATE_MASTER``), so the SRAM's clock arrives as in release
+   1.2.","Slice clock report (SRAM arrival against the mean), sign-off
+   setup at SS with OCV.","See the run record of the clock gating."
+   "G4","The SRAM-input gate's enable is choice logic of cycle 1 and must
+   meet the gate's setup one leaf earlier than the old multiplexer select, at
+   every copy of the gate.","minor","Measured. The group stays gated if the
+   gating check meets its margin after repair; else its multiplexer
+   returns.","Sign-off slack check (gating checks included) at SS and
+   FF.","See the run record of the clock gating."
+   "G5","A queue place written when the queue is full would overwrite its
+   head.","minor","No fix. The place enables are the load enables of release
+   1.2 (``port_valid`` with the write pointer, ``push`` with the write
+   pointer), and the credit protocol keeps a full queue from being written
+   (Bonaire-SRE specification, sections 3.4 and 8.8).","Slice bench, runs
+   ``backpressure`` and ``random``, unchanged.","Run. All nine slice bench
+   runs pass on the gated RTL."
+   "G6","``sram_ce_last`` without a reset leaves the SRAM gate's enable
+   unknown for an edge after a short reset, and the plan's list of reset
+   enables did not match its table.","minor","``sram_ce_last`` is reset, and
+   the SRAM gate is open during the reset, so the macro sees the reset's
+   chip enable of 0 at every edge of it.","Four-state reset check with a
+   checker bound into every clock gate (``tb/reset_xcheck_gates.sv``), and its
+   mutant ``tests/cases/fourstate_gate_unknown_enable.patch``.","Run. The
+   check passes on the gated RTL (enables known from cycle 3 to 2,507), and
+   the mutant fails it in cycle 3."
+   "G7","The saving estimate counts a flop's whole power as clock power, and
+   leaves out the gates' own power. Idle cycles cut from a busy run are few
+   and short.","minor","Power is measured, not estimated: the project's power
+   script gives each part at workload and at idle from one simulation of the
+   routed netlist, on release 1.2 and 1.3 alike.","``scripts/power_report.py``
+   on both slices, sign-off power check.","See the run record of the clock
+   gating."
+   "G8","Copies of gates in the netlist face one wrapper in the RTL, and
+   mutants of the enables may change no data.","minor","Equivalence proves
+   the routed netlist against the RTL with the gates as enables. Mutants of
+   the gated RTL run in the slice's sign-off.","Equivalence of the routed
+   slice, sign-off checks ``equiv``, ``rtl`` and ``mutants``.","See the run
+   record of the clock gating."
+   "G9","Hold between ungated and gated registers, and scan paths that cross
+   gated clusters, lose the gate's delay with OCV.","minor","Hold is repaired
+   at both corners in both modes on the extracted routed slice.","Sign-off
+   slack check in ``func`` and ``shift`` at SS and FF, scan shift
+   simulation of every chain.","See the run record of the clock gating."
+   "G10","The trailing SRAM edge costs power and serves no named
+   check.","minor","It stays. The SRAM enable check of both benches samples
+   the macro's pins at the macro's own clock, so without that edge the last
+   sample would keep the access's chip enable of 1 (Bonaire-SRE
+   specification, section 13.2).","Slice and top benches, every
+   run.","Run. Without the trailing edge all nine slice bench runs failed with
+   \"writes every way outside the clear\"; with it they pass."
+   "G11","In shift, ``scan_en`` opens the SRAM gates, so the SRAMs see
+   shifting pins at 100 MHz.","minor","No change. Release 1.2 clocked the
+   SRAMs in shift too.","None.","Accepted."
+   "G12","The SRAM gate's feed net is the leaf of the nearest register, which
+   could be a port register.","minor","The feed is the net above that leaf,
+   at leaf depth, so no port register's leaf carries the gate.","Slice clock
+   report.","See the run record of the clock gating."

@@ -1237,8 +1237,9 @@ groups are listed in this table, with their flops as synthesized.
 =====================  ========  ====  ===========================================
 Group                  Gates     Flops Enable
 =====================  ========  ====  ===========================================
-SRAM clock             8         --    chip enable, or chip enable of the cycle
-                                       before (``sram_ce || sram_ce_last``)
+SRAM clock             8         --    reset, chip enable, or chip enable of
+                                       the cycle before (``!rst_n || sram_ce
+                                       || sram_ce_last``)
 SRAM inputs            8         1,088 access chosen (``write_now || issue_init
                                        || issue_read``)
 Read word              8         1,336 read sampled in the cycle before
@@ -1257,8 +1258,9 @@ The SRAM clock passes the edge that samples an access and the next one, so
 that the macro's pins are last sampled with the chip enable at 0. That edge
 costs an SRAM clock edge at the end of each run of accesses, and keeps the
 macro's view of its pins correct for any check that samples them at its own
-clock. ``sram_ce_last`` has no reset, so that the trailing edge also passes
-when a core reset ends an access.
+clock, such as the SRAM enable check of both benches. The gate is open
+during the reset, so a core reset that ends an access still gives the macro
+edges with the chip enable at 0, and ``sram_ce_last`` is reset.
 
 The expected saving of a group is its flops' clock power, about 1.85 uW a
 flop at workload activity in release 1.2, times the share of cycles in which
@@ -1296,7 +1298,12 @@ to 349.3 ps, so 26 ps are left. A gate in series with the existing tree
 would take that and more, so no gate adds a level. Each register gate is
 placed among its registers before the tree is built, and the tree builder
 copies it so that each copy drives one leaf cluster of its registers in
-place of a leaf buffer. An SRAM's gate takes the place of the SRAM's own
+place of a leaf buffer. Clusters of one group's registers are smaller than
+mixed ones, and a tree of regular-threshold buffers alone then came out one
+level deeper, about 40 ps later than release 1.2's. The slice tree therefore
+takes low- and regular-threshold buffers, whose mean register arrival at the
+tree stage came within 17 ps of release 1.2's, earlier. An SRAM's gate takes
+the place of the SRAM's own
 leaf buffer of release 1.2, fed from the net that feeds the leaf buffer of
 the register nearest the SRAM's clock pin. A gated register is then clocked
 at the depth of the ungated ones, later only by the gate's delay less a
@@ -1314,10 +1321,14 @@ gate's setup, at SS with 5% OCV.
 * Scan: ``scan_en`` opens every gate in shift, so each scan flop shifts. The
   scan shift simulation runs every chain of the routed slice with the gates
   in it.
-* Reset: every gate enable is known after the reset. ``read2``, ``read3``,
-  ``sram_ce``, ``hold_state``, ``lookup_valid``, ``port_valid``, ``push`` and
-  the write pointers are reset, and ``sram_ce_last`` follows ``sram_ce`` one
-  cycle later. The four-state reset check shows this on the routed netlist.
+* Reset: every gate enable is known from the third cycle of the reset on.
+  The registers behind the enables (``read2``, ``read3``, ``sram_ce``,
+  ``sram_ce_last``, ``hold_state``, ``lookup_valid`` behind ``hold_take``,
+  ``port_valid``, the media queue's input valid behind ``push``, the write
+  pointers, and the request pipeline's and way select's choice registers
+  behind ``issue_read``, ``issue_init`` and ``write_now``) are reset. The
+  four-state reset check of the slice and the top binds a checker into every
+  clock gate that fails on an unknown enable, test enable or gated clock.
 * SRAM read: the SRAM's clock passes its gate in place of its leaf buffer,
   so the read path of cycle 3 keeps the clock arrival of release 1.2 within
   the difference of the two cells' delays.
