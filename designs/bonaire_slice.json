@@ -2,6 +2,7 @@
   "top": "bonaire_slice",
   "files": [
     "rtl/bonaire_pkg.sv",
+    "rtl/clock_gate.sv",
     "rtl/sram_256x128.sv",
     "rtl/slice_way_unit.sv",
     "rtl/slice_page_table.sv",

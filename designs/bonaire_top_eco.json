@@ -2,6 +2,7 @@
   "top": "bonaire_top",
   "files": [
     "build/eco/tree/rtl/bonaire_pkg.sv",
+    "build/eco/tree/rtl/clock_gate.sv",
     "build/eco/tree/rtl/sram_256x128.sv",
     "build/eco/tree/rtl/slice_way_unit.sv",
     "build/eco/tree/rtl/slice_page_table.sv",

@@ -39,7 +39,7 @@ module bonaire_slice
   assign scan_out = '0;
 
   logic unused_scan;
-  assign unused_scan = scan_en ^ (^scan_in);
+  assign unused_scan = ^scan_in;
 
   // --------------------------------------------------------------------------
   // Reset distribution
@@ -103,6 +103,7 @@ module bonaire_slice
     .clk          (clk),
     .rst_n        (queue_rst_n),
     .port_rst_n   (rst_n),
+    .test_enable  (scan_en),
     .sreq_valid   (sreq_valid),
     .sreq_data    (sreq_data),
     .sreq_credit  (sreq_credit),
@@ -231,6 +232,7 @@ module bonaire_slice
     ) u_way (
       .clk            (clk),
       .rst_n          (way_rst_n[way]),
+      .test_enable    (scan_en),
       .issue_read     (issue_read),
       .issue_init     (issue_init),
       .issue_set      (issue_set),
@@ -424,6 +426,7 @@ module bonaire_slice
     .clk          (clk),
     .rst_n        (media_rst_n),
     .port_rst_n   (rst_n),
+    .test_enable  (scan_en),
     .req_valid    (req_cmd_valid),
     .req_cmd      (req_cmd),
     .walk_valid   (walk_cmd_valid),

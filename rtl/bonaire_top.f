@@ -1,4 +1,5 @@
 rtl/bonaire_pkg.sv
+rtl/clock_gate.sv
 rtl/sram_256x128.sv
 rtl/slice_way_unit.sv
 rtl/slice_page_table.sv

@@ -8,6 +8,7 @@ module slice_media_queue
   input  logic               clk,
   input  logic               rst_n,
   input  logic               port_rst_n,
+  input  logic               test_enable,
 
   input  logic               req_valid,
   input  logic [CMD_W-1:0]   req_cmd,
@@ -64,9 +65,19 @@ module slice_media_queue
   assign push       = in_valid && (from_queue || !send);
   assign used       = 4'(count) + 4'(in_valid);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      queue_mem[write_ptr] <= in_cmd;
+  // Queue places, each on a clock of its own that runs only when written
+  for (genvar place = 0; place < MEDIA_DEPTH; place++) begin : g_place
+    logic place_clk;
+
+    clock_gate u_place_gate (
+      .clk         (clk),
+      .enable      (push && (write_ptr == PTR_W'(place))),
+      .test_enable (test_enable),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      queue_mem[place] <= in_cmd;
     end
   end
 

@@ -8,6 +8,7 @@ module slice_request_queue
   input  logic                clk,
   input  logic                rst_n,
   input  logic                port_rst_n,
+  input  logic                test_enable,
 
   input  logic                sreq_valid,
   input  logic [REQ_W-1:0]    sreq_data,
@@ -88,9 +89,19 @@ module slice_request_queue
 
   assign {head_htag, head_marker, head_store, head_tag, head_set, head_line} = head_word;
 
-  always_ff @(posedge clk) begin
-    if (port_valid) begin
-      word_mem[write_ptr] <= port_word;
+  // Queue places, each on a clock of its own that runs only when written
+  for (genvar place = 0; place < DEPTH; place++) begin : g_place
+    logic place_clk;
+
+    clock_gate u_place_gate (
+      .clk         (clk),
+      .enable      (port_valid && (write_ptr == PTR_W'(place))),
+      .test_enable (test_enable),
+      .gated_clk   (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      word_mem[place] <= port_word;
     end
   end
 

@@ -9,6 +9,7 @@ module slice_way_unit
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 test_enable,
 
   input  logic                 issue_read,
   input  logic                 issue_init,
@@ -117,20 +118,49 @@ module slice_way_unit
     end
   end
 
+  // Input registers load only on an access. The SRAM clock runs in reset,
+  // for the edge that samples an access and for the next one, so that the
+  // macro's pins are last sampled with the chip enable at 0.
+  logic input_clk;
+  logic sram_clk;
+  logic sram_ce_last;
+
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sram_ce_last <= 1'b0;
+    end else begin
+      sram_ce_last <= sram_ce;
+    end
+  end
+
+  clock_gate u_input_gate (
+    .clk         (clk),
+    .enable      (write_now || issue_init || issue_read),
+    .test_enable (test_enable),
+    .gated_clk   (input_clk)
+  );
+
+  clock_gate u_sram_gate (
+    .clk         (clk),
+    .enable      (!rst_n || sram_ce || sram_ce_last),
+    .test_enable (test_enable),
+    .gated_clk   (sram_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     if (write_now) begin
       sram_addr  <= write_set;
       sram_wdata <= write_word;
     end else if (issue_init) begin
       sram_addr  <= issue_set;
       sram_wdata <= '0;
-    end else if (issue_read) begin
+    end else begin
       sram_addr  <= issue_set;
     end
   end
 
   sram_256x128 u_sram (
-    .clk     (clk),
+    .clk     (sram_clk),
     .ce_in   (sram_ce),
     .we_in   (sram_we),
     .addr_in (sram_addr),
@@ -197,12 +227,19 @@ module slice_way_unit
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read2) begin
-      set3          <= set2;
-      word3         <= forward3 ? sram_wdata : sram_rdata;
-      lookup_shadow <= sram_rdata[EN_SHADOW_LO +: PAGE_W];
-    end
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read2),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    set3          <= set2;
+    word3         <= forward3 ? sram_wdata : sram_rdata;
+    lookup_shadow <= sram_rdata[EN_SHADOW_LO +: PAGE_W];
   end
 
   // --------------------------------------------------------------------------
@@ -210,10 +247,17 @@ module slice_way_unit
   // --------------------------------------------------------------------------
   assign forward4 = sram_we && (sram_addr == set3);
 
-  always_ff @(posedge clk) begin
-    if (read3) begin
-      word4 <= forward4 ? sram_wdata : word3;
-    end
+  logic held_clk;
+
+  clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (read3),
+    .test_enable (test_enable),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    word4 <= forward4 ? sram_wdata : word3;
   end
 
   // --------------------------------------------------------------------------
@@ -315,7 +359,16 @@ module slice_way_unit
   end
 
   // Copies left are the set lines when copying home, else the clear lines
-  always_ff @(posedge clk) begin
+  logic entry_clk;
+
+  clock_gate u_entry_gate (
+    .clk         (clk),
+    .enable      (hold_take || (hold_state != HOLD_IDLE)),
+    .test_enable (test_enable),
+    .gated_clk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk) begin
     if (hold_take) begin
       walk_tag    <= word3[EN_TAG_LO +: TAG_W];
       walk_shadow <= word3[EN_SHADOW_LO +: PAGE_W];
