@@ -26,11 +26,20 @@ FOURSTATE_SLICE_SOURCE := $(FOURSTATE_ROOT)
 FOURSTATE_SLICE_LISTS := $(FOURSTATE_SLICE_FILES)
 FOURSTATE_SLICE_BENCH := reset_xcheck_slice
 FOURSTATE_SLICE_PATCH := $(FOURSTATE_ROOT)/tests/cases/fourstate_slice_no_reset.patch
+FOURSTATE_SLICE_CHECKER := $(FOURSTATE_ROOT)/tb/reset_xcheck_gates.sv
+
+# A gate enable read from a register without reset, which no output shows
+FOURSTATE_GATE_SOURCE  := $(FOURSTATE_ROOT)
+FOURSTATE_GATE_LISTS   := $(FOURSTATE_SLICE_FILES)
+FOURSTATE_GATE_BENCH   := reset_xcheck_slice
+FOURSTATE_GATE_CHECKER := $(FOURSTATE_ROOT)/tb/reset_xcheck_gates.sv
+FOURSTATE_GATE_PATCH   := $(FOURSTATE_ROOT)/tests/cases/fourstate_gate_unknown_enable.patch
 
 FOURSTATE_TOP_SOURCE  := $(FOURSTATE_ROOT)
 FOURSTATE_TOP_LISTS   := $(FOURSTATE_SLICE_FILES) $(FOURSTATE_TOP_FILES)
 FOURSTATE_TOP_BENCH   := reset_xcheck_top
 FOURSTATE_TOP_PATCH   := $(FOURSTATE_ROOT)/tests/cases/fourstate_top_no_reset.patch
+FOURSTATE_TOP_CHECKER := $(FOURSTATE_ROOT)/tb/reset_xcheck_gates.sv
 
 # Engineering change 1 runs the top's bench of the patched copy, with a
 # checker bound into it for the registers that the change adds.
@@ -38,7 +47,7 @@ FOURSTATE_ECO_TREE    ?= $(FOURSTATE_ROOT)/build/eco/tree
 FOURSTATE_ECO_SOURCE  := $(FOURSTATE_ECO_TREE)
 FOURSTATE_ECO_LISTS   := $(FOURSTATE_ECO_TREE)/rtl/bonaire_slice.f $(FOURSTATE_ECO_TREE)/rtl/bonaire_top.f
 FOURSTATE_ECO_BENCH   := reset_xcheck_top
-FOURSTATE_ECO_CHECKER := $(FOURSTATE_ROOT)/tb/reset_xcheck_eco.sv
+FOURSTATE_ECO_CHECKER := $(FOURSTATE_ROOT)/tb/reset_xcheck_eco.sv $(FOURSTATE_ROOT)/tb/reset_xcheck_gates.sv
 FOURSTATE_ECO_PATCH   := $(FOURSTATE_ROOT)/tests/cases/fourstate_eco_no_reset.patch
 
 # ----------------------------------------------------------------------------
@@ -62,7 +71,7 @@ define fourstate_run
 	  sed -i 's#^$(realpath $(FOURSTATE_$(2)_SOURCE))/rtl/#$(FOURSTATE_WORK)/$(1)/src/rtl/#' $(FOURSTATE_WORK)/$(1)/rtl.f)
 	{ cat $(FOURSTATE_WORK)/$(1)/rtl.f; echo $(FOURSTATE_MODEL); \
 	  echo $(FOURSTATE_$(2)_SOURCE)/tb/$(FOURSTATE_$(2)_BENCH).sv; \
-	  $(if $(FOURSTATE_$(2)_CHECKER),echo $(FOURSTATE_$(2)_CHECKER);) } > $(FOURSTATE_WORK)/$(1)/files.f
+	  $(foreach checker,$(FOURSTATE_$(2)_CHECKER),echo $(checker);) } > $(FOURSTATE_WORK)/$(1)/files.f
 
 	@cd $(FOURSTATE_WORK)/$(1) && start=$$(date +%s) && \
 	  { $(SIM) sim -f files.f --top $(FOURSTATE_$(2)_BENCH) --seed $(FOURSTATE_SEED) > sim.log 2>&1; code=$$?; } ; \
@@ -86,6 +95,7 @@ endef
 # ----------------------------------------------------------------------------
 .PHONY: fourstate-slice fourstate-top fourstate-eco fourstate-slice-mutant fourstate-top-mutant fourstate-eco-mutant
 .PHONY: fourstate-slice-mutant-run fourstate-top-mutant-run fourstate-eco-mutant-run
+.PHONY: fourstate-gate-mutant fourstate-gate-mutant-run
 
 fourstate-slice:
 	$(call fourstate_run,fourstate_slice,SLICE)
@@ -113,3 +123,9 @@ fourstate-top-mutant-run:
 
 fourstate-eco-mutant-run:
 	$(call fourstate_run,fourstate_eco_mutant,ECO,$(FOURSTATE_ECO_PATCH))
+
+fourstate-gate-mutant:
+	$(call fourstate_caught,fourstate-gate-mutant,fourstate_gate_mutant)
+
+fourstate-gate-mutant-run:
+	$(call fourstate_run,fourstate_gate_mutant,GATE,$(FOURSTATE_GATE_PATCH))

@@ -23,7 +23,7 @@ foreach vt $thresholds {
 lappend libraries $lib_dir/fakeram_256x128.lib
 
 # DFFHQx4 has no scan twin, and the xp cells crowd the pins.
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*Qx4_ASAP7* DFFASRHQN*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFF*Qx4_ASAP7* DFFASRHQN*}
 
 set_thread_count 8
 read_liberty -dont_use $dont_use {*}$libraries
@@ -59,6 +59,11 @@ foreach line [split [read $handle] "\n"] {
   if {$line ne "" && ![string match #* $line]} { lappend sources $line }
 }
 close $handle
+
+# The clock gate's RTL model gives way to its mapping on the kit's cell.
+set sources [lmap source $sources {
+  expr {[file tail $source] eq "clock_gate.sv" ? "flow/slice/clock_gate_cell.v" : $source}
+}]
 
 read_rtl -top bonaire_slice {*}$sources
 read_sdc -read_dir /opt/signoff $sdc_file
