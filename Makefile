@@ -147,6 +147,7 @@ SIGNOFF_LEVEL_JOBS ?= 13
 SIGNOFF_LEVELS     := bonaire_slice bonaire_top_eco
 signoff: model eco-model flow-top
 	$(MAKE) --no-print-directory eco TOOL_CPUS=$(TOOL_CPUS)
+	$(MAKE) --no-print-directory -f flow/slice.mk frozen-start-slice TOOL_CPUS=$(TOOL_CPUS)
 	status=0; \
 	$(MAKE) --no-print-directory -k equiv fourstate equiv-eco fourstate-eco || status=1; \
 	for level in $(SIGNOFF_LEVELS); do \

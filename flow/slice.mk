@@ -26,7 +26,7 @@ SLICE_KEEP            := -o $(SLICE_RESULTS)/1_2_yosys.v -o $(SLICE_RESULTS)/1_2
 export ASAP7_USE_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/slice/config.mk)
 export FLOW_HOME
 
-.PHONY: synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice \
+.PHONY: frozen-start-slice synth-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice \
         views-slice picture-slice picture-routed-slice early-slice clean-slice slice-def
 
 # ----------------------------------------------------------------------------
@@ -34,7 +34,7 @@ export FLOW_HOME
 # ----------------------------------------------------------------------------
 synth-slice: $(SLICE_NETLIST)
 
-$(SLICE_NETLIST): tools/synth_slice.tcl $(SLICE_SDC) $(SLICE_FILES) $(shell cat $(SLICE_FILES) 2>/dev/null)
+$(SLICE_NETLIST): tools/synth_slice.tcl flow/slice/clock_gate_cell.v $(SLICE_SDC) $(SLICE_FILES) $(shell cat $(SLICE_FILES) 2>/dev/null)
 	mkdir -p $(dir $@)
 	$(call synth_script,tools/synth_slice.tcl,$(SLICE_FILES) $(SLICE_SDC) $(dir $@),$(dir $@)synth.log)
 
@@ -148,6 +148,25 @@ picture-routed-slice: $(SLICE_FINAL)/bonaire_slice.gds
 
 early-slice: $(SLICE_PLACED)
 	signoff run signoff/bonaire_slice.toml --early $(SLICE_PLACED)
+
+# ----------------------------------------------------------------------------
+# Start of the frozen comparison
+# ----------------------------------------------------------------------------
+# The floorplan of release 1.2's slice, built from that commit's own files,
+# gives the ports, pins, pin order and outline that the slice must keep.
+SLICE_FROZEN_COMMIT := 498c928
+SLICE_FROZEN        := $(SLICE_BUILD)/frozen
+SLICE_FROZEN_DEF    := $(SLICE_FROZEN)/bonaire_slice_1.2_floorplan.def
+
+frozen-start-slice: $(SLICE_FROZEN_DEF)
+
+$(SLICE_FROZEN_DEF):
+	rm -rf $(SLICE_FROZEN)
+	mkdir -p $(SLICE_FROZEN)/tree $(SLICE_FROZEN)/build
+	git archive $(SLICE_FROZEN_COMMIT) | tar -x -C $(SLICE_FROZEN)/tree
+	ln -s $(SLICE_FROZEN)/build $(SLICE_FROZEN)/tree/build
+	$(MAKE) --no-print-directory -C $(SLICE_FROZEN)/tree -f flow/slice.mk floorplan-slice TOOL_CPUS=$(TOOL_CPUS)
+	cp $(SLICE_FROZEN)/build/slice/def/2_floorplan.def $@
 
 clean-slice:
 	rm -rf $(SLICE_WORK) $(SLICE_BUILD)/def $(SLICE_BUILD)/placed $(SLICE_FINAL) $(SLICE_VIEWS)

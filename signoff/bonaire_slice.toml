@@ -11,6 +11,21 @@ def   = "build/slice/final/bonaire_slice.def"
 gds   = "build/slice/final/bonaire_slice.gds"
 
 # ----------------------------------------------------------------------------
+# Frozen against release 1.2
+# ----------------------------------------------------------------------------
+# Release 1.3 gates the slice clock. Its start is the floorplan that release
+# 1.2's own files build (make -f flow/slice.mk frozen-start-slice).
+[frozen]
+start  = "build/slice/frozen/bonaire_slice_1.2_floorplan.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "clock gating for power changes the slice's logic and layout inside its frozen outline; ports, pins, pin order and outline of release 1.2 (commit 498c928) stay, so the top and budget version 2 stand"
+
+# Power at TT with workload activity, 10% below release 1.2's 66.98 mW
+[[goal]]
+figure = "power_mw"
+max    = 60.3
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 [[macro]]

@@ -11,6 +11,15 @@
 
 set block [ord::get_db_block]
 
+# Clock gates pass the clock on like buffers here.
+proc clock_output {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} { return "NULL" }
+  if {[string match ICG* [$master getName]]} { return [$inst findITerm GCLK] }
+  if {[$master isSequential]} { return "NULL" }
+  return [$inst findITerm Y]
+}
+
 # Midpoint of early and late arrival at a pin, by scene.
 proc clock_arrival {pin scene} {
   with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
@@ -32,9 +41,7 @@ while {[llength $level]} {
     foreach pin [$net getITerms] {
       if {![$pin isInputSignal]} continue
       set inst [$pin getInst]
-      set master [$inst getMaster]
-      if {[$master isBlock] || [$master isSequential]} continue
-      set output [$inst findITerm Y]
+      set output [clock_output $inst]
       if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
       dict set buffers [$inst getName] $depth
       lappend next [$output getNet]
@@ -46,18 +53,17 @@ while {[llength $level]} {
 
 proc sinks_below {block name} {
   set sinks {}
-  set front [list [[[$block findInst $name] findITerm Y] getNet]]
+  set front [list [[clock_output [$block findInst $name]] getNet]]
   while {[llength $front]} {
     set next {}
     foreach net $front {
       foreach pin [$net getITerms] {
         if {![$pin isInputSignal]} continue
-        set master [[$pin getInst] getMaster]
-        if {[$master isBlock] || [$master isSequential]} {
-          lappend sinks [string map {\\ {}} "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+        set output [clock_output [$pin getInst]]
+        if {$output ne "NULL"} {
+          if {[$output getNet] ne "NULL"} { lappend next [$output getNet] }
         } else {
-          set output [[$pin getInst] findITerm Y]
-          if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+          lappend sinks [string map {\\ {}} "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
         }
       }
     }
@@ -101,7 +107,7 @@ for {set step 1} {$step < $depth} {incr step} {
     set inst    [$block findInst $name]
     set current [[$inst getMaster] getName]
     if {![regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $current -> stem flavour]} continue
-    set output  [get_pins $name/Y]
+    set output  [get_pins $name/[[[clock_output $inst] getMTerm] getName]]
     set before  {}
     foreach scene $scenes { dict set before $scene [clock_arrival $output $scene] }
 

@@ -66,8 +66,11 @@ export POST_RESIZE_TCL     = $(SLICE_FLOW_DIR)/resize.tcl
 # Clock tree and repair
 # ----------------------------------------------------------------------------
 export SLICE_CLOCK_SKEW    = 20
+export SRAM_GATE_MASTER    = ICGx5_ASAP7_75t_L
 export PRE_CTS_TCL         = $(SLICE_FLOW_DIR)/tree.tcl
-export CTS_ARGS            = -apply_ndr none -max_skew $(SLICE_CLOCK_SKEW)
+export CTS_BUFFERS         = $(foreach vt,L R,$(foreach size,4f 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_$(vt)))
+export CTS_ARGS            = -apply_ndr none -max_skew $(SLICE_CLOCK_SKEW) -clone_clock_gates \
+                             -sink_clustering_size 40 -sink_clustering_max_diameter 80 -buf_list {$(CTS_BUFFERS)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL        = $(SLICE_FLOW_DIR)/cts.tcl
 export HOLD_SLACK_MARGIN   = 10

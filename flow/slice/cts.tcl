@@ -7,20 +7,22 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # SRAM clock pins
 # ----------------------------------------------------------------------------
-# Each SRAM gets a leaf buffer of its own, a copy of the one that drives the
-# register nearest its clock pin and fed from the same net, so that it sits
-# at the depth of the registers without loading their leaf.
+# Each SRAM's clock gate stands in for a leaf buffer. It is fed from the
+# net that feeds the leaf buffer of the register nearest the SRAM's clock
+# pin, so that the SRAM is clocked at the depth of the registers.
 set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || ![$master isSequential]} continue
+  if {[string match ICG* [$master getName]]} continue
   set pin [$inst findITerm CLK]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
   lassign [$pin getAvgXY] found x y
   lappend flops [list $x $y [$pin getNet]]
 }
 
-foreach iterm $::sram_clocks {
+foreach entry $::sram_clocks {
+  lassign $entry iterm gate_clock
   lassign [$iterm getAvgXY] found sram_x sram_y
   set leaf ""
   set best inf
@@ -38,20 +40,17 @@ foreach iterm $::sram_clocks {
     if {[$pin isOutputSignal]} { set driver [$pin getInst] }
   }
   if {$driver eq ""} { utl::error FLW 952 "Leaf net [$leaf getName] has no driver." }
-  set input [[$driver findITerm A] getNet]
+  set feed [$driver findITerm A]
+  if {$feed eq "NULL"} { set feed [$driver findITerm CLK] }
+  set input [$feed getNet]
 
-  set sram   [$iterm getInst]
-  set way    [regsub -all {\W+} [$sram getName] _]
-  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_sram_$way]
-  set net    [odb::dbNet_create $block clknet_sram_$way]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $input
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation [expr {int($sram_x)}] [expr {int($sram_y)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "Tree: %s on %s beside %s, %.1f um from its nearest register" \
-    [$sram getName] [$buffer getName] [$driver getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+  set gate [$gate_clock getInst]
+  $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_GATE_MASTER)]
+  $gate_clock connect $input
+  $gate setLocation [expr {int($sram_x)}] [expr {int($sram_y)}]
+  $gate setPlacementStatus PLACED
+  puts [format "Tree: %s on gate %s beside %s, %.1f um from its nearest register" \
+    [[$iterm getInst] getName] [$gate getName] [$driver getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
 global_connect
 detailed_placement

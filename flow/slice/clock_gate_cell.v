@@ -1,0 +1,19 @@
+// ============================================================================
+// clock_gate_cell.v : clock gate mapped to the kit's gating cell
+// ============================================================================
+
+module clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+
+  ICGx2_ASAP7_75t_L u_cell (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule
