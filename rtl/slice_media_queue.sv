@@ -76,9 +76,13 @@ module slice_media_queue
       .gated_clk   (place_clk)
     );
 
+    logic [CMD_W-1:0] place_word;
+
     always_ff @(posedge place_clk) begin
-      queue_mem[place] <= in_cmd;
+      place_word <= in_cmd;
     end
+
+    assign queue_mem[place] = place_word;
   end
 
   always_ff @(posedge clk) begin

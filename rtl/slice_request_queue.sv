@@ -100,9 +100,13 @@ module slice_request_queue
       .gated_clk   (place_clk)
     );
 
+    logic [WORD_W-1:0] place_word;
+
     always_ff @(posedge place_clk) begin
-      word_mem[place] <= port_word;
+      place_word <= port_word;
     end
+
+    assign word_mem[place] = place_word;
   end
 
   always_ff @(posedge clk) begin
