@@ -11,6 +11,8 @@ include murphi/model.mk
 include tools/own_checks.mk
 include eco/eco.mk
 include scripts/miter.mk
+include tools/power_sim.mk
+include scripts/power.mk
 
 SIGNOFF_JOBS ?= 3
 LEVELS       := bonaire_slice bonaire_top
@@ -160,6 +162,7 @@ signoff: model eco-model flow-top
 own-checks-slice-signoff:
 	python3 scripts/sram_power.py
 	python3 scripts/scan_shift.py
+	$(MAKE) --no-print-directory power-check POWER_CPUS=$(TOOL_CPUS)
 
 handoff:
 	python3 scripts/handoff.py --out build/handoff

@@ -165,6 +165,14 @@ new level's row of `runs/signoff.csv` must first be written by a run with
 collects the hand-off views of a built tree with their manifest. `make model` runs the Murphi models of the protocol
 and of the slice pipeline (outside CI, about four minutes).
 
+`make power-slice` (outside CI, about three minutes) simulates the slice
+bench's workload run on the routed slice netlist and gives the power at TT by
+part (SRAMs, flops, clock gates, clock tree, hold buffers, other logic) under
+two activities of that run: the workload after the reset and the SRAM clear,
+and the cycles in which the bench counts the slice as idle. `POWER_NETLIST`,
+`POWER_SPEF` and `POWER_OUT` choose another build. The table is written to
+`build/power/summary.txt`.
+
 Required tools: the installed `signoff` command (sign-off of every level; only
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with the ASAP7
 platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and rumur for
