@@ -8,8 +8,27 @@ set block [ord::get_db_block]
 # SRAM clock pins
 # ----------------------------------------------------------------------------
 # Each SRAM's clock gate stands in for a leaf buffer. It is fed from the
-# net that feeds the leaf buffer of the register nearest the SRAM's clock
-# pin, so that the SRAM is clocked at the depth of the registers.
+# net that feeds the leaf buffer of the nearest ungated register, so that
+# the SRAM is clocked at the depth of the registers.
+# Only a register on a free-running leaf will do, so the tree is walked from
+# the clock port through buffers alone.
+set free_nets [dict create]
+set front [list [$block findNet clk]]
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    dict set free_nets [$net getName] 1
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set master [[$pin getInst] getMaster]
+      if {[$master isBlock] || [$master isSequential]} continue
+      set output [[$pin getInst] findITerm Y]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+    }
+  }
+  set front $next
+}
+
 set flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -17,6 +36,7 @@ foreach inst [$block getInsts] {
   if {[string match ICG* [$master getName]]} continue
   set pin [$inst findITerm CLK]
   if {$pin eq "NULL" || [$pin getNet] eq "NULL"} continue
+  if {![dict exists $free_nets [[$pin getNet] getName]]} continue
   lassign [$pin getAvgXY] found x y
   lappend flops [list $x $y [$pin getNet]]
 }
@@ -40,9 +60,7 @@ foreach entry $::sram_clocks {
     if {[$pin isOutputSignal]} { set driver [$pin getInst] }
   }
   if {$driver eq ""} { utl::error FLW 952 "Leaf net [$leaf getName] has no driver." }
-  set feed [$driver findITerm A]
-  if {$feed eq "NULL"} { set feed [$driver findITerm CLK] }
-  set input [$feed getNet]
+  set input [[$driver findITerm A] getNet]
 
   set gate [$gate_clock getInst]
   $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_GATE_MASTER)]
