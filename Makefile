@@ -72,8 +72,12 @@ equiv: equiv-slice equiv-top
 # ----------------------------------------------------------------------------
 # The project's own checks
 # ----------------------------------------------------------------------------
+# The slice outline was sized to 63% at RTL freeze and stays frozen; the clock
+# gating of release 1.3 took the hold multiplexers out of it.
+UTILIZATION_REASON := outline frozen at RTL freeze (62.8% then); release 1.3's clock gating removed the hold multiplexers
+
 own-checks:
-	python3 scripts/check_utilization.py
+	python3 scripts/check_utilization.py --below-target-reason "$(UTILIZATION_REASON)"
 	python3 scripts/check_slvt_share.py $(SLICE_PLACED) build/top/placed/bonaire_top.def
 	python3 scripts/check_pass_through.py $(SLICE_PLACED) build/top/placed/bonaire_top.def \
 	  --lib $(SLICE_VIEWS)/bonaire_slice_slow.lib

@@ -70,6 +70,8 @@ def main():
     parser.add_argument("--placed", default=str(ROOT / "build/slice/placed/bonaire_slice.def"))
     parser.add_argument("--top", default=str(ROOT / "build/top/placed/bonaire_top.def"))
     parser.add_argument("--slice-lef", default=str(ROOT / "build/slice/views/bonaire_slice.lef"))
+    parser.add_argument("--below-target-reason",
+                        help="reason that lets a floorplan utilization below the starting target stand")
     args = parser.parse_args()
 
     tally = Tally()
@@ -92,7 +94,12 @@ def main():
                   f"the macros leave free)")
         if stage == "floorplan":
             good = abs(overall - STARTING_PCT) <= STARTING_BAND_PCT
-            tally.item(good, f"slice {stage} utilization {detail}, target {STARTING_PCT:g} +/- {STARTING_BAND_PCT:g}%")
+            target = f"target {STARTING_PCT:g} +/- {STARTING_BAND_PCT:g}%"
+            if not good and args.below_target_reason and overall < STARTING_PCT:
+                # The outline stays frozen when a later change takes cells out.
+                print(f"WAIVED slice {stage} utilization {detail}, below the {target}: {args.below_target_reason}")
+                continue
+            tally.item(good, f"slice {stage} utilization {detail}, {target}")
         else:
             good = not design.unplaced and percent <= 100.0
             tally.item(good, f"slice {stage} utilization {detail}, {len(design.unplaced)} cells unplaced")
