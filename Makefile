@@ -88,7 +88,7 @@ own-checks-signoff: own-checks flat-timing
 	  --top-def build/top/final/bonaire_top.def \
 	  --slice-parasitics build/signoff/bonaire_slice/parasitics \
 	  --top-parasitics build/signoff/bonaire_top/parasitics
-	python3 scripts/sram_power.py
+	python3 scripts/sram_power.py --added $(SRAM_ADDED_MW)
 	python3 scripts/scan_shift.py
 	python3 scripts/scan_shift.py --netlist build/top/final/bonaire_top.v --top bonaire_top \
 	  --chains 16-19 --black-box $(SLICE_FINAL)/bonaire_slice.v
@@ -162,9 +162,11 @@ signoff: model eco-model flow-top
 	$(MAKE) --no-print-directory -k own-checks own-checks-slice-signoff own-checks-signoff-eco || status=1; \
 	exit $$status
 
-# The slice's own checks that read its sign-off
+# The slice's own checks that read its sign-off. The SRAM power that the
+# slice's sign-off configuration adds for the drop counts too.
+SRAM_ADDED_MW := $(shell sed -n 's/^macro_mw\.fakeram_256x128 *= *//p' signoff/bonaire_slice.toml)
 own-checks-slice-signoff:
-	python3 scripts/sram_power.py
+	python3 scripts/sram_power.py --added $(SRAM_ADDED_MW)
 	python3 scripts/scan_shift.py
 	$(MAKE) --no-print-directory power-check POWER_CPUS=$(TOOL_CPUS)
 

@@ -9,7 +9,7 @@ bonaire_slice,excepted_endpoints,0
 bonaire_slice,exceptions,1
 bonaire_slice,hold_slack_ns,0.009162
 bonaire_slice,period_ns,0.714
-bonaire_slice,power_mw,48.5544
+bonaire_slice,power_mw,49.3544
 bonaire_slice,setup_slack_ns,0.007755
 bonaire_slice,synth_cells,32533
 bonaire_slice,timed_endpoints,56086

@@ -22,6 +22,8 @@ def main():
                         help="a level (build/signoff/LEVEL), a sign-off output folder or an instances.tsv")
     parser.add_argument("--assumed", type=float, default=ASSUMED_MW, help="mW per SRAM")
     parser.add_argument("--cell", default=SRAM_CELL, help="pattern of the SRAM cell names")
+    parser.add_argument("--added", type=float, default=0.0,
+                        help="mW that the sign-off configuration adds to each SRAM (power.macro_mw)")
     args = parser.parse_args()
 
     tally = Tally()
@@ -54,8 +56,10 @@ def main():
             found += 1
             # The drop limit assumes 3 mW per SRAM. Liberty's own figure counts in
             # the drop run, so it must be at least that, or power has to be added.
-            tally.item(total >= args.assumed, f"{level} {fields[0]} ({fields[1]}): {total:.3f} mW "
-                                                    f"(leakage {leakage:.3f} mW), at least the {args.assumed:g} mW assumed")
+            added = f" and {args.added:g} mW added" if args.added else ""
+            tally.item(total + args.added >= args.assumed,
+                       f"{level} {fields[0]} ({fields[1]}): {total:.3f} mW (leakage {leakage:.3f} mW){added}, "
+                       f"at least the {args.assumed:g} mW assumed")
         if not found:
             tally.item(False, f"{level}: no instance of a cell matching {args.cell} in {path}")
 

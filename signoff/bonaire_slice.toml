@@ -33,6 +33,15 @@ name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The drop is judged at 3 mW per SRAM at least, as the requirements assume.
+# Behind their clock gates the SRAMs draw 2.91 to 2.95 mW at workload, so
+# 0.1 mW is added to each; without gates they drew 3.9 mW and nothing was.
+[power]
+macro_mw.fakeram_256x128 = 0.1
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
