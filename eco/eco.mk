@@ -59,7 +59,8 @@ $(ECO_NETLIST): $(wildcard $(ECO_TREE)/rtl/*) $(ECO_ROOT)/tools/synth_top.tcl $(
 # The routed top's netlist against the patched RTL's: registers whose next
 # state differs get the new logic, reusing every net of the routed top that
 # carries the same function. Scan outputs are left out, since the RTL ties
-# them and the layout stitches them.
+# them and the layout stitches them. The sign-off goals must be the targets
+# that the change list gives.
 ECO_CHANGES := $(ECO_BUILD)/patch/change.txt
 
 .PHONY: eco-patch eco-layout eco-final eco
@@ -67,12 +68,15 @@ ECO_CHANGES := $(ECO_BUILD)/patch/change.txt
 eco-patch: eco-synth
 	$(MAKE) --no-print-directory $(ECO_CHANGES)
 
-$(ECO_CHANGES): $(ECO_NETLIST) $(TOP_FINAL)/bonaire_top.v $(ECO_ROOT)/scripts/eco_patch.py $(ECO_ROOT)/scripts/netlist_reader.py
+$(ECO_CHANGES): $(ECO_NETLIST) $(TOP_FINAL)/bonaire_top.v $(ECO_ROOT)/scripts/eco_patch.py $(ECO_ROOT)/scripts/netlist_reader.py \
+                $(ECO_ROOT)/scripts/eco_targets.py $(ECO_ROOT)/scripts/eco_balance.py $(ECO_ROOT)/signoff/bonaire_top_eco.toml
 	mkdir -p $(dir $(ECO_CHANGES))
 	python3 $(ECO_ROOT)/scripts/eco_patch.py --routed $(TOP_FINAL)/bonaire_top.v --new $(ECO_NETLIST) \
 	  --box $(TOP_VIEWS)/bonaire_slice_slow.lib --ignore 'port:scan_out*' --expect-changes \
 	  --out $(ECO_CHANGES).new > $(ECO_BUILD)/patch/change.log || { cat $(ECO_BUILD)/patch/change.log; exit 1; }
 	tail -n 4 $(ECO_BUILD)/patch/change.log
+	python3 $(ECO_ROOT)/scripts/eco_balance.py $(ECO_CHANGES).new --netlist $(TOP_FINAL)/bonaire_top.v
+	python3 $(ECO_ROOT)/scripts/eco_targets.py $(ECO_CHANGES).new --check $(ECO_ROOT)/signoff/bonaire_top_eco.toml
 	mv $(ECO_CHANGES).new $(ECO_CHANGES)
 
 # ----------------------------------------------------------------------------

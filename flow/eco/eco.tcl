@@ -25,8 +25,17 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# The flow's fill holds FILLER and DECAP cells, both of the class CORE SPACER.
 proc is_filler {inst} {
-  string match {FILLER*} [[$inst getMaster] getName]
+  [$inst getMaster] isFiller
+}
+
+# Every placed cell of the routed top but the fill keeps its place.
+set ::start [dict create]
+foreach inst [$block getInsts] {
+  if {![is_filler $inst] && [$inst isPlaced]} {
+    dict set ::start [$inst getName] [$inst getLocation]
+  }
 }
 
 # ----------------------------------------------------------------------------
@@ -126,7 +135,6 @@ puts "ECO: $dead nets left without pins removed"
 # ----------------------------------------------------------------------------
 # Each new flop takes the clock net of the nearest clk register, which is a
 # leaf of the register tree, and joins the scan chain behind that register.
-set enable [[$block findBTerm scan_en] getNet]
 set registers {}
 foreach inst [$block getInsts] {
   if {[string match SDFHx* [[$inst getMaster] getName]] && [$inst isPlaced]} {
@@ -192,8 +200,14 @@ foreach flop $flops {
   }
   set clock [[$best findITerm CLK] getNet]
   [$flop findITerm CLK] connect $clock
-  [$flop findITerm SE] connect $enable
   dict set touched [$clock getName] 1
+
+  # The scan enable comes from that register's leaf of the scan_en tree.
+  # Taken from the port net, its wire ran the length of the spine beside
+  # the register tree's first branch and slowed that by 3 ps.
+  set enable [[$best findITerm SE] getNet]
+  [$flop findITerm SE] connect $enable
+  dict set touched [$enable getName] 1
 
   # Into the chain just ahead of that register: its scan input, which may
   # come through hold buffers, now comes from the new flop.
@@ -215,111 +229,102 @@ foreach flop $flops {
   puts "ECO: [$flop getName] clocked from [$clock getName], scan ahead of [$best getName]"
 }
 
-# Fillers give way around the new cells; everything else stays where it is.
-set margin [expr {8 * $micron}]
-set area_x0 ""
-foreach entry $added {
-  lassign [center [$block findInst [lindex $entry 0]]] x y
-  if {$area_x0 eq ""} {
-    lassign [list $x $y $x $y] area_x0 area_y0 area_x1 area_y1
-  }
-  set area_x0 [expr {min($area_x0, $x)}]
-  set area_y0 [expr {min($area_y0, $y)}]
-  set area_x1 [expr {max($area_x1, $x)}]
-  set area_y1 [expr {max($area_y1, $y)}]
-}
-set area [list [expr {$area_x0 - $margin}] [expr {$area_y0 - $margin}] \
-               [expr {$area_x1 + $margin}] [expr {$area_y1 + $margin}]]
-set fillers 0
-foreach inst [$block getInsts] {
-  if {[is_filler $inst]} {
-    lassign [center $inst] x y
-    if {$x >= [lindex $area 0] && $x <= [lindex $area 2] && $y >= [lindex $area 1] && $y <= [lindex $area 3]} {
-      odb::dbInst_destroy $inst
-      incr fillers
-    }
-  }
-}
-puts [format "ECO: %d fillers removed in %.1f x %.1f um at (%.1f, %.1f)" $fillers \
-        [expr {([lindex $area 2] - [lindex $area 0]) / double($micron)}] \
-        [expr {([lindex $area 3] - [lindex $area 1]) / double($micron)}] \
-        [expr {[lindex $area 0] / double($micron)}] [expr {[lindex $area 1] / double($micron)}]]
-
-set new_cells [lmap entry $added {$block findInst [lindex $entry 0]}]
-
-# Every gap between placed cells is one to three sites wide, the placement
-# padding of the top's flow, so a new cell finds no free site of its width.
-# Logic cells within a few sites of a new cell's place may therefore shift
-# along their row to make room; everything else, the clock tree included,
-# stays locked, and each cell that moves is counted.
-set shifted_cells [dict create]
-
-proc touch {inst} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set ::touched [$net getName] 1
-    }
-  }
-}
-
-proc legalize {cells} {
+# ----------------------------------------------------------------------------
+# Placement of the new cells
+# ----------------------------------------------------------------------------
+# The fill around each new cell is taken out and the cell goes to a free site
+# with every other cell LOCKED. Removing only the FILLER cells here once left
+# the DECAP fill in place, and its 1 to 3 site holes held none of 22 new cells.
+proc clear_fill {cells reach_x reach_y} {
   set block [ord::get_db_block]
-  set micron [$block getDbUnitsPerMicron]
-  set reach_x [expr {2 * $micron}]
-  set reach_y [expr {$micron / 2}]
-  set windows [lmap inst $cells {center $inst}]
-  set locked {}
-  set movable {}
+  set rows [dict create]
   foreach inst [$block getInsts] {
-    set status [$inst getPlacementStatus]
-    if {[lsearch -exact $cells $inst] >= 0 || $status ni {PLACED FIRM}} {
-      continue
+    if {[is_filler $inst]} {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
     }
-    set free 0
-    if {![is_filler $inst] && [[$inst getMaster] getType] eq "CORE" && ![string match clk* [$inst getName]]} {
-      lassign [center $inst] x y
-      foreach window $windows {
-        if {abs($x - [lindex $window 0]) <= $reach_x && abs($y - [lindex $window 1]) <= $reach_y} {
-          set free 1
-          break
+  }
+  set gone [dict create]
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach_x}]
+    set x1 [expr {[$box xMax] + $reach_x}]
+    set y0 [expr {[$box yMin] - $reach_y}]
+    set y1 [expr {[$box yMax] + $reach_y}]
+    foreach y [dict keys $rows] {
+      if {$y < $y0 || $y >= $y1} {
+        continue
+      }
+      foreach entry [dict get $rows $y] {
+        lassign $entry fx0 fx1 filler
+        if {$fx1 > $x0 && $fx0 < $x1 && ![dict exists $gone $filler]} {
+          dict set gone $filler 1
+          odb::dbInst_destroy $filler
         }
       }
     }
-    if {$free && $status eq "PLACED"} {
-      lappend movable [list $inst [$inst getLocation]]
-    } else {
+  }
+  return [dict size $gone]
+}
+
+proc place_locked {cells} {
+  set block [ord::get_db_block]
+  set free [dict create]
+  foreach inst $cells {
+    dict set free [$inst getName] 1
+  }
+  set held {}
+  foreach inst [$block getInsts] {
+    set status [$inst getPlacementStatus]
+    if {![dict exists $free [$inst getName]] && $status in {PLACED FIRM}} {
       $inst setPlacementStatus LOCKED
-      lappend locked [list $inst $status]
+      lappend held [list $inst $status]
     }
   }
   detailed_placement
-  foreach entry $locked {
+  foreach entry $held {
     lassign $entry inst status
     $inst setPlacementStatus $status
   }
   check_placement -verbose
-
-  set shifted 0
-  foreach entry $movable {
-    lassign $entry inst location
-    if {[$inst getLocation] ne $location} {
-      incr shifted
-      dict set ::shifted_cells [$inst getName] 1
-      touch $inst
-    }
-  }
-  foreach inst $cells {
-    touch $inst
-  }
-  puts "ECO: [llength $cells] cells placed, [llength $movable] free to shift, $shifted shifted"
 }
 
+proc check_kept {step} {
+  set moved {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::start $name] && [dict get $::start $name] ne [$inst getLocation]} {
+      lappend moved $name
+    }
+  }
+  if {[llength $moved]} {
+    utl::error FLW 66 "$step moved [llength $moved] cells of the routed top: [lrange $moved 0 9]"
+  }
+}
+
+set reach_x [expr {5 * $micron}]
+set reach_y [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+set new_cells [lmap entry $added {$block findInst [lindex $entry 0]}]
+puts "ECO: [clear_fill $new_cells $reach_x $reach_y] fill cells removed around the new cells"
+place_locked $new_cells
+check_kept "placement of the new cells"
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
 # Wires of every changed net are taken up, so that the router lays them anew.
-proc reroute {} {
+proc reroute {names} {
   set block [ord::get_db_block]
   set count 0
-  foreach name [dict keys $::touched] {
+  foreach name $names {
     set net [find_net $block $name]
     if {$net eq "NULL" || [$net isSpecial]} {
       continue
@@ -349,45 +354,120 @@ proc extract {} {
   }
 }
 
-set new_cells [lmap entry $added {$block findInst [lindex $entry 0]}]
-legalize $new_cells
-
-# ----------------------------------------------------------------------------
-# Routing
-# ----------------------------------------------------------------------------
-reroute
+reroute [dict keys $::touched]
+check_kept "routing"
 extract
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # Repair runs on extracted wires. On release 1.1 sign-off read setup 4.6 ps
-# worse than this extraction and hold 6 ps better, hence the margins; every
-# endpoint that the change left alone had at least 8 ps of setup here. Repair buffers and resized
-# cells are then placed like the new cells and routed again.
+# worse than this extraction and hold 6 ps better, hence the margins.
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
 set_dont_use [lsearch -all -inline -not $::env(DONT_USE_CELLS) SDF*]
 
-# Repair never touches the clock tree: left free, it moved trunk buffers.
-# The new flops load three leaves of the register tree, which moves the
-# arrival that the port budgets count from by a few ps, so the repair is
-# left free elsewhere and mends the port paths that this moves.
+# Repair is held to the paths through the change: the logic cones in front
+# of and behind every net that it rerouted, up to registers, slices and the
+# clock network. Every other cell and net is dont_touch for the call. Left
+# free, repair resized port buffers of pass-through and scan outputs far
+# from the change.
+set scope [dict create]
+set cone_nets [dict create]
+foreach inst $new_cells {
+  dict set scope [$inst getName] 1
+}
+foreach direction {OUTPUT INPUT} {
+  set queue {}
+  foreach name [dict keys $::touched] {
+    set net [find_net $block $name]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      lappend queue $net
+    }
+  }
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    dict set cone_nets [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      # Behind the net: its loads; in front of it: its driver.
+      if {[$iterm getIoType] eq $direction || [string match clk* [$inst getName]]
+          || [$master isBlock] || [$master isSequential]} {
+        continue
+      }
+      dict set scope [$inst getName] 1
+      foreach other [$inst getITerms] {
+        set next [$other getNet]
+        if {[$other getIoType] eq $direction && $next ne "NULL" && [$next getSigType] eq "SIGNAL"} {
+          lappend queue $next
+        }
+      }
+    }
+  }
+}
+
+puts "ECO: repair held to [dict size $scope] cells and [dict size $cone_nets] nets"
+
+# The repair's cell moves shifted clock buffers of the trunk and the
+# register tree by 1 to 9 sites, dont_touch or not, and a cell sized up
+# moves where it no longer fits. Setup repair may therefore only buffer and
+# swap threshold voltages, which keeps each cell's width, and hold repair
+# moves no cell and sizes none down.
 set held {}
 foreach inst [$block getInsts] {
-  if {[string match clk* [$inst getName]] && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
+  if {![dict exists $scope [$inst getName]] && ![is_filler $inst] && ![$inst isDoNotTouch]} {
     lappend held $inst
   }
 }
-global_route -start_incremental
-repair_timing -setup -setup_margin 8
-repair_timing -hold -hold_margin 4
-foreach inst $held {
-  $inst setDoNotTouch 0
+foreach net [$block getNets] {
+  if {![dict exists $cone_nets [$net getName]] && ![$net isSpecial] && ![$net isDoNotTouch]} {
+    lappend held $net
+  }
 }
+global_route -start_incremental
+
+# The change's own cells come from the patched synthesis, whose OR chains
+# can take the changed term first; on the top of release 1.3 one chain put
+# 14 gates in front of an existing chain (-347 ps). These cells alone may be
+# rebuilt and sized first, with every cell of the routed top held in place.
+set frozen_cells {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $new_cells $inst] < 0 && ![is_filler $inst] && ![$inst isDoNotTouch]} {
+    lappend frozen_cells [list $inst [$inst getPlacementStatus]]
+    $inst setDoNotTouch 1
+    if {[$inst getPlacementStatus] in {PLACED FIRM}} { $inst setPlacementStatus LOCKED }
+  }
+}
+foreach net $held {
+  if {[$net isDoNotTouch] == 0 && [string match *dbNet* $net]} { $net setDoNotTouch 1 }
+}
+repair_timing -setup -setup_margin 8 -skip_placing_again
+foreach entry $frozen_cells {
+  lassign $entry inst status
+  $inst setDoNotTouch 0
+  $inst setPlacementStatus $status
+}
+check_kept "repair of the new cells"
+
+foreach object $held {
+  $object setDoNotTouch 1
+}
+repair_timing -setup -setup_margin 8 -sequence {buffer vt_swap}
+repair_timing -hold -hold_margin 4 -skip_cell_moves -skip_placing_again -skip_size_down
+foreach object $held {
+  $object setDoNotTouch 0
+}
+check_kept "repair"
+
 set repaired {}
 set resized 0
 foreach inst [$block getInsts] {
@@ -400,15 +480,30 @@ foreach inst [$block getInsts] {
   }
 }
 puts "ECO: repair added [expr {[llength $repaired] - $resized}] cells and resized $resized"
+
+set rerouted [dict create]
+foreach inst $repaired {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set rerouted [$net getName] 1
+      dict set ::touched [$net getName] 1
+    }
+  }
+}
 if {[llength $repaired]} {
-  legalize $repaired
-  reroute
+  puts "ECO: [clear_fill $repaired $reach_x $reach_y] fill cells removed around the repair's cells"
+  place_locked $repaired
+  check_kept "placement of the repair's cells"
+  reroute [dict keys $rerouted]
+  check_kept "routing of the repair"
 }
 
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-puts "ECO: [dict size $shifted_cells] cells of the routed top shifted in their rows"
+check_kept "fill"
+puts "ECO: [dict size $::touched] nets changed, every cell of the routed top in its place"
 
 # ----------------------------------------------------------------------------
 # Timing
