@@ -117,7 +117,9 @@ EQUIV_ECO_MUTANT    := $(EQUIV_TOP_MUTANT)
 # One run
 # ----------------------------------------------------------------------------
 # $(call equiv_run,FOLDER,LEVEL[,MUTANT_PORTS]) leaves FOLDER/result.txt and
-# exits with eqcheck's code, so only 0 passes. A mutant run swaps the gate
+# exits with eqcheck's code, so only 0 passes. The reference takes the clock
+# gate's mapping on the kit's cell, as synthesis does, so that the gates and
+# their copies in the layout pair with it. A mutant run swaps the gate
 # that drives the first of MUTANT_PORTS that has a swappable one.
 define equiv_run
 	@test -s $(EQUIV_$(2)_FILES) || { echo "equiv: file list $(EQUIV_$(2)_FILES) is missing"; exit 1; }
@@ -141,9 +143,10 @@ define equiv_run
 	  $(call equiv_rerun,$(EQUIV_WORK)/$(1),$(2)))
 
 	cd $(EQUIV_$(2)_SOURCE) && $(SYNTH) ref --top $(EQUIV_$(2)_MODULE) $(EQUIV_$(2)_REF) \
-	  $(addprefix --lib ,$(EQUIV_$(2)_MACROS)) --remove-port scan_out \
+	  $(addprefix --lib ,$(EQUIV_$(2)_MACROS) $(filter %SEQ_LVT_SS_nldm_220123.lib,$(EQUIV_LIBS))) --remove-port scan_out \
 	  --findings $(EQUIV_WORK)/$(1)/in/ref.findings -o $(EQUIV_WORK)/$(1)/in/ref.v \
-	  $$(grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$$' $(EQUIV_$(2)_FILES)) > $(EQUIV_WORK)/$(1)/ref.log 2>&1
+	  $$(grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$$' $(EQUIV_$(2)_FILES) \
+	     | sed 's#^.*clock_gate\.sv$$#$(EQUIV_ROOT)/flow/slice/clock_gate_cell.v#') > $(EQUIV_WORK)/$(1)/ref.log 2>&1
 
 	python3 $(EQUIV_ROOT)/tools/equiv_job.py job --top $(EQUIV_$(2)_MODULE) \
 	  --findings $(EQUIV_WORK)/$(1)/in/ref.findings $(addprefix --lib ,$(EQUIV_LIBS) $(EQUIV_$(2)_MACROS)) \

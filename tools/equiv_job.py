@@ -42,6 +42,8 @@ def write_job(args):
         f"golden_x: {golden_x}",
         "coarse_cells: true",
         f"clock: {quoted(args.clock)}",
+        "cloned_gates: allow",
+        "clock_gates: as_enables",
     ]
 
     # Several clocks need the control rule off, so glitches and crossings are
@@ -71,6 +73,47 @@ def write_job(args):
 # ----------------------------------------------------------------------------
 # Port removal
 # ----------------------------------------------------------------------------
+def merge_gate_copies(text):
+    """Fold the tree builder's copies of each clock gate back into it.
+
+    laypnr names a copy clone_N_<gate> (with the gate's name flattened), gives
+    it the gate's enable through buffers, and hangs part of the gate's loads
+    on it. eqcheck pairs no copy with the reference's one gate, so each copy's
+    loads go back onto the gate's output and the copy is dropped. That copies
+    are equal to their gate is taken, not proved, here.
+    """
+    instance = re.compile(r"^\s*(ICG\w+)\s+(\\\S+\s|\S+)\s*\((.*?)\);\s*$", re.M | re.S)
+    gates = {}
+    for match in instance.finditer(text):
+        pins = dict(re.findall(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)", match.group(3)))
+        gates[match.group(2).strip().lstrip("\\")] = (match, pins)
+    flat = {re.sub(r"\W", "_", name): name for name in gates if not name.startswith("clone_")}
+    renames = {}
+    dropped = []
+    for name, (match, pins) in gates.items():
+        copy = re.match(r"clone_\d+_(.*)$", name)
+        if not copy:
+            continue
+        original = flat.get(copy.group(1))
+        if original is None or "GCLK" not in pins or "GCLK" not in gates[original][1]:
+            sys.exit(f"equiv_job: no gate for the copy {name}")
+        renames[pins["GCLK"].strip()] = gates[original][1]["GCLK"].strip()
+        dropped.append(match)
+    for match in sorted(dropped, key=lambda item: item.start(), reverse=True):
+        text = text[:match.start()] + "\n" + text[match.end():]
+
+    def rename(found):
+        net = found.group(2).strip()
+        target = renames.get(net)
+        if target is None:
+            return found.group(0)
+        return f".{found.group(1)}({target}{' ' if target.startswith(chr(92)) else ''})"
+    text = re.sub(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)", rename, text)
+    if dropped:
+        print(f"equiv_job: {len(dropped)} copies of clock gates folded into {len(set(renames.values()))} gates")
+    return text
+
+
 def strip_ports(args):
     with open(args.netlist) as handle:
         text = handle.read()
@@ -106,6 +149,7 @@ def strip_ports(args):
 
     new_header = f"module {args.top} (" + ",\n    ".join(kept) + ");"
     text = text[:match.start()] + new_header + body + text[end:]
+    text = merge_gate_copies(text)
 
     with open(args.output, "w") as handle:
         handle.write(text)
