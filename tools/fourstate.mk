@@ -40,6 +40,7 @@ FOURSTATE_TOP_LISTS   := $(FOURSTATE_SLICE_FILES) $(FOURSTATE_TOP_FILES)
 FOURSTATE_TOP_BENCH   := reset_xcheck_top
 FOURSTATE_TOP_PATCH   := $(FOURSTATE_ROOT)/tests/cases/fourstate_top_no_reset.patch
 FOURSTATE_TOP_CHECKER := $(FOURSTATE_ROOT)/tb/reset_xcheck_gates.sv
+FOURSTATE_TOP_ARGS    := +gate_check_edges=8
 
 # Engineering change 1 runs the top's bench of the patched copy, with a
 # checker bound into it for the registers that the change adds.
@@ -49,6 +50,7 @@ FOURSTATE_ECO_LISTS   := $(FOURSTATE_ECO_TREE)/rtl/bonaire_slice.f $(FOURSTATE_E
 FOURSTATE_ECO_BENCH   := reset_xcheck_top
 FOURSTATE_ECO_CHECKER := $(FOURSTATE_ROOT)/tb/reset_xcheck_eco.sv $(FOURSTATE_ROOT)/tb/reset_xcheck_gates.sv
 FOURSTATE_ECO_PATCH   := $(FOURSTATE_ROOT)/tests/cases/fourstate_eco_no_reset.patch
+FOURSTATE_ECO_ARGS    := +gate_check_edges=8
 
 # ----------------------------------------------------------------------------
 # One run
@@ -74,7 +76,8 @@ define fourstate_run
 	  $(foreach checker,$(FOURSTATE_$(2)_CHECKER),echo $(checker);) } > $(FOURSTATE_WORK)/$(1)/files.f
 
 	@cd $(FOURSTATE_WORK)/$(1) && start=$$(date +%s) && \
-	  { $(SIM) sim -f files.f --top $(FOURSTATE_$(2)_BENCH) --seed $(FOURSTATE_SEED) > sim.log 2>&1; code=$$?; } ; \
+	  { $(SIM) sim -f files.f --top $(FOURSTATE_$(2)_BENCH) --seed $(FOURSTATE_SEED) $(FOURSTATE_$(2)_ARGS) \
+	      > sim.log 2>&1; code=$$?; } ; \
 	  printf 'exit %s\nseconds %s\n' $$code $$(( $$(date +%s) - start )) > result.txt; \
 	  for bench in $(FOURSTATE_$(2)_BENCH) $(basename $(notdir $(FOURSTATE_$(2)_CHECKER))); do \
 	    grep -h "$$bench:" sim.log | tail -1; \
