@@ -11,11 +11,16 @@ module reset_xcheck_gates (
   input logic gated_clk
 );
 
-  // Every unit has taken the reset by the third edge after it starts, as in
-  // the SRAM enable check. The latch samples the enable while clk is low.
-  localparam int CHECK_EDGES = 3;
-
+  // Every unit of a slice has taken the reset by the third edge after it
+  // reaches the slice, as in the SRAM enable check; at the top the reset
+  // reaches the slices later (+gate_check_edges). The latch samples the
+  // enable while clk is low.
+  int CHECK_EDGES = 3;
   int edges;
+
+  initial begin
+    void'($value$plusargs("gate_check_edges=%d", CHECK_EDGES));
+  end
 
   always @(posedge clk) begin
     edges <= edges + 1;
