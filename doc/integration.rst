@@ -242,3 +242,27 @@ netlist of release 1.2.
 The margins of section 7 are those of release 1.1; the top of release 1.2
 keeps every limit, with the changes listed in the ECO's run record
 (``runs/eco_1.rst``, section 7).
+
+9 Changes in release 1.3
+========================
+
+Release 1.3 gates the slice clock (Bonaire-SRE specification, section 13).
+The slice keeps the ports, pins, pin order and outline of release 1.2, which
+its sign-off checks against release 1.2's floorplan, and budget version 2,
+the register map and the clocks are unchanged. For chip integration the
+slice's power and timing views change.
+
+* Power at TT with workload activity falls from 66.98 to 49.35 mW a slice in
+  sign-off (0.8 mW of it added so that the SRAMs count at 3 mW each), and
+  idle power from 66.93 to 21.14 mW by the project's power script. Eight
+  slices draw about 141 mW less at workload.
+* The slice's registers are clocked about 17 ps earlier after its clock pin
+  at SS (mean 612.6 ps against 629.2 ps in the flow's routed report), so
+  the Liberty views' arcs change. The top is rebuilt on them, and its
+  netlist and layout change with them.
+* Scan chains keep their number and ports. Every clock gate opens in shift
+  (its test enable is ``scan_en``), and 68 gates with 384 copies made by the
+  tree builder stand in the slice's netlist.
+
+The ECO of engineering change 1 is applied again to the rebuilt top, now
+without moving any cell of the routed top (``runs/eco_1_release_1.3.rst``).

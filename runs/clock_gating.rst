@@ -1,0 +1,147 @@
+.. ===========================================================================
+.. clock_gating.rst : run record of the slice's clock gating, release 1.3
+.. ===========================================================================
+
+=====================================
+Clock gating of the slice: run record
+=====================================
+
+1 Power of release 1.2
+======================
+
+The slice of release 1.2 clocks all 10,228 flops and 8 SRAMs in every cycle.
+The power check of its whole sign-off run gives 66.98 mW at TT with the
+workload activity of the bench run ``workload``. The project's power script
+(``make power-slice``, ``scripts/power_report.py``) simulates that run on the
+routed netlist and gives the power of each part under two activities of the
+same run: the workload (cycles 264 to 3,851, after the reset and the SRAM
+clear) and the cycles in which the bench itself counts the slice as idle for
+its SRAM enable check (59 cycles in 7 stretches, 1.6% of the run). Its
+figures for the routed slice of release 1.2 (commit ``498c928``, kept as
+``runs/power/release_1.2.txt``) are given in this table.
+
+=================  =========  ==================  ==============
+Part               Cells      Workload (mW)       Idle (mW)
+=================  =========  ==================  ==============
+SRAMs              8          31.20               31.17
+Flops              10,228     18.93               19.09
+Clock tree         452        8.83                8.83
+Hold buffers       2,962      0.43                0.45
+Other logic        35,981     7.67                7.38
+Total                         67.05               66.93
+=================  =========  ==================  ==============
+
+The script's workload total is 0.07 mW above the sign-off figure, 0.06 mW of
+it from the window. Idle power equals busy power because the SRAM view
+charges every clock edge whatever the chip enable, and every register is
+clocked. The bench drives random words on ``pt_in`` and ``sreq_data`` in idle
+cycles too, so the port and stage-2 registers still switch there.
+
+2 Groups and their saving
+=========================
+
+The groups of Bonaire-SRE specification, section 13.2, were gated in the RTL
+by one ``clock_gate`` wrapper each (68 gates). The power script splits each
+group's registers and gates by name (``scripts/power_groups.py``) on the
+routed slices of release 1.2 and 1.3, as this table shows. The cells of 1.3
+include the gates and the tree builder's copies of them.
+
+======================  ===========  ======================  ======================
+Group                   Cells        Workload (mW)           Idle (mW)
+                        1.2 / 1.3    1.2 / 1.3               1.2 / 1.3
+======================  ===========  ======================  ======================
+SRAM clock              8 / 16       31.20 / 23.10           31.17 / 1.04
+SRAM inputs             1,088 / 1,152 1.86 / 1.79            1.82 / 0.08
+Read word               1,336 / 1,429 2.33 / 2.18            2.22 / 0.09
+Held word               1,024 / 1,091 1.75 / 1.65            1.67 / 0.06
+Walker entry            1,792 / 1,890 2.99 / 0.17            3.00 / 0.10
+Request queue places    1,420 / 1,534 2.33 / 0.52            2.28 / 0.62
+Media queue places      640 / 648    1.08 / 0.05             1.08 / 0.01
+Ungated registers       2,928 / 2,936 6.59 / 6.42            7.03 / 6.88
+======================  ===========  ======================  ======================
+
+The SRAM inputs, read word and held word load on every lookup, which the
+workload makes in most cycles, so they save little there and nearly all
+their power when idle. The walker entry and the media queue places are
+seldom loaded. The SRAM clock passes about three edges in four at workload,
+the accesses and the trailing edges.
+
+3 Clock tree with the gates
+===========================
+
+The tree builder copies each gate so that a copy drives one leaf cluster of
+its own group. Such clusters are smaller than the mixed clusters of release
+1.2, so the tree grew deeper. Trial trees on the placed gated slice, each a
+20-second run of the clock tree stage, gave the latencies of this table (the
+builder's own figures, from the clock pin).
+
+=====================================  ======  =============  ===========
+Tree                                   Levels  Latency (ps)   Gate copies
+=====================================  ======  =============  ===========
+Release 1.2, regular buffers           5       264.2-272.4    none
+Regular buffers, default clusters      9       318.7-329.0    390
+Regular buffers, clusters of 40        7       295.4-314.8    307
+Low-threshold buffers, clusters of 40  6       221.6-234.9    420
+Low and regular, clusters of 40        7       248.9-261.3    413
+=====================================  ======  =============  ===========
+
+The last was taken (``CTS_ARGS`` in ``flow/slice/config.mk``): its mean
+register arrival at the tree stage was 579.8 ps at SS against 596.3 ps in
+release 1.2. Each SRAM's gate (ICGx5) takes the place of the SRAM's own leaf
+buffer. The routed slice's clock report (``6_report.log``) gives the
+registers 606.7 to 619.7 ps at SS, mean 612.6 ps, port registers within
+7.1 ps of the mean, against 620.4 to 635.6 ps, mean 629.2 ps, in release
+1.2.
+
+4 Sign-off of the slice
+=======================
+
+The whole sign-off run with ``--record`` ends in SIGNOFF PASS, 29 checks
+passed, the ``[frozen]`` table against the floorplan of release 1.2 (ports,
+pins, pin order, outline) among them. Its figures against release 1.2 are
+given in this table.
+
+=====================================  ===============  ===============
+Figure                                 Release 1.2      Release 1.3
+=====================================  ===============  ===============
+Setup slack, SS                        +14.5 ps         +7.8 ps
+Hold slack, FF                         +2.7 ps          +9.2 ps
+Power, TT, workload (sign-off)         66.98 mW         49.35 mW
+Power, TT, workload (power script)     67.05 mW         48.06 mW
+Power, TT, idle (power script)         66.93 mW         21.14 mW
+Static IR drop                         0.35%            0.29%
+Logic cells                            38,310           32,516
+Clock skew (sign-off)                  18.1 ps          17.1 ps
+Port registers from the mean           10.8 ps          9.5 ps
+=====================================  ===============  ===============
+
+The sign-off power includes 0.1 mW added to each SRAM (``power.macro_mw``),
+so that the drop is judged at 3 mW per SRAM at least, as the requirements
+assume; the SRAMs alone draw 2.91 to 2.95 mW behind their gates. Without the
+addition the sign-off power was 48.55 mW. Both goals of release 1.3 are met:
+49.35 mW against 60.3 mW at workload, and 21.14 mW idle against half of
+66.93 mW (33.46 mW), by ``make power-check``. The idle figure rests on 59
+cycles of one run. The equivalence checker proves the routed slice equal to
+the RTL with ``scan_en`` at 0 (``make equiv-slice``), and the scan shift
+simulation shifts all 16 chains (10,236 flops) through the gates.
+
+5 What failed on the way
+========================
+
+* With the SRAM clock gated by the chip enable alone, all nine runs of the
+  locked slice bench failed ("writes every way outside the clear"). The
+  bench's SRAM enable check samples the macro's pins at the macro's own clock
+  and kept the last access's enable of 1. The gate now also passes the edge
+  after each access and every edge of the reset.
+* The first sign-off run failed its ``rtl`` check: the queue places, written
+  from one generate block each, became one memory with 20 write clocks that
+  the check could not read. Each place is now a register of its own.
+* Three SRAM gates of the first routed slice were fed beside a register that
+  sat behind another group's gate, so their SRAMs lost clock edges. The
+  sign-off equivalence and gate-level simulation checks failed on them. The
+  SRAM gate is now fed from the leaf of the nearest ungated register.
+* The routed balance step stopped on a gate's clock pin; it now passes the
+  clock through gates as through buffers.
+* The slice's floorplan utilization is 60.8% in its frozen outline, below
+  the 63% starting target, since the gates took out the hold multiplexers.
+  The utilization check reports it as waived, with that reason.
