@@ -368,27 +368,35 @@ The cases are listed in this table.
    takes low- and regular-threshold buffers so that its insertion stays near
    release 1.2's, judged on trial trees before routing.","Clock report of the
    routed slice (``flow/slice/clock_report.tcl``), project clock report
-   across both levels (``scripts/clock_report.py``, 48 items).","See the run
-   record of the clock gating."
+   across both levels (``scripts/clock_report.py``, 48 items).","Run on the slice. A tree of regular buffers came out 40 ps later than
+   release 1.2's; the tree of low- and regular-threshold buffers puts the
+   routed slice's registers 606.7 to 619.7 ps at SS, 17 ps earlier (Clock
+   gating of the slice: run record, section 3)."
    "G2","Port registers drift from the slice's mean arrival when 7,300 flops
    move by a gate's delay, and budget version 2's latency at the slice clock
    pin no longer holds.","serious","Port registers stay ungated. The tree is
    balanced over all registers, gated or not, and its mean is kept near
    release 1.2's.","Sign-off clocks check of the slice, project clock report
    across both levels, flat timing in eight contexts, budget check at the
-   top.","See the run record of the clock gating."
+   top.","Run on the slice: sign-off clocks check passes, port registers within 9.5
+   ps of the mean. The clock report across both levels, flat timing and the
+   budget check on the ECO top of release 1.3 are listed in its run record."
    "G3","The SRAM gate sits in the SRAM's clock path, which starts the
    cycle-3 read path (240 ps with the view's derate).","serious","The SRAM
    gate takes the place of the SRAM's own leaf buffer and is sized for its
    pin (``SRAM_GATE_MASTER``), so the SRAM's clock arrives as in release
    1.2.","Slice clock report (SRAM arrival against the mean), sign-off
-   setup at SS with OCV.","See the run record of the clock gating."
+   setup at SS with OCV.","Run. The SRAMs are clocked 13 to 23 ps after the slice's mean register
+   arrival at SS in the routed flow, and the slice's sign-off setup slack is
+   +7.8 ps."
    "G4","The SRAM-input gate's enable is choice logic of cycle 1 and must
    meet the gate's setup one leaf earlier than the old multiplexer select, at
    every copy of the gate.","minor","Measured. The group stays gated if the
    gating check meets its margin after repair; else its multiplexer
    returns.","Sign-off slack check (gating checks included) at SS and
-   FF.","See the run record of the clock gating."
+   FF.","Run. The gating checks are part of the slice's sign-off slack check,
+   which passes 36 of 36 items (setup +7.8 ps, hold +9.2 ps), so the group
+   stays gated."
    "G5","A queue place written when the queue is full would overwrite its
    head.","minor","No fix. The place enables are the load enables of release
    1.2 (``port_valid`` with the write pointer, ``push`` with the write
@@ -410,30 +418,38 @@ The cases are listed in this table.
    and short.","minor","Power is measured, not estimated: the project's power
    script gives each part at workload and at idle from one simulation of the
    routed netlist, on release 1.2 and 1.3 alike.","``scripts/power_report.py``
-   on both slices, sign-off power check.","See the run record of the clock
-   gating."
+   on both slices, sign-off power check.","Run. 67.05 to 48.06 mW at workload and 66.93 to 21.14 mW idle by the
+   script, 49.35 mW in sign-off; each group's figures are in Clock gating of
+   the slice: run record, section 2. The idle figure rests on 59 cycles of
+   one run."
    "G8","Copies of gates in the netlist face one wrapper in the RTL, and
    mutants of the enables may change no data.","minor","Equivalence proves
    the routed netlist against the RTL with the gates as enables. Mutants of
    the gated RTL run in the slice's sign-off.","Equivalence of the routed
-   slice, sign-off checks ``equiv``, ``rtl`` and ``mutants``.","See the run
-   record of the clock gating."
+   slice, sign-off checks ``equiv``, ``rtl`` and ``mutants``.","Run. The sign-off checks equiv, rtl and mutants pass on the slice. The
+   project's own equivalence check folds the tree builder's 384 copies of
+   gates into their gates first, so there the copies are taken to equal their
+   gates, not proved."
    "G9","Hold between ungated and gated registers, and scan paths that cross
    gated clusters, lose the gate's delay with OCV.","minor","Hold is repaired
    at both corners in both modes on the extracted routed slice.","Sign-off
    slack check in ``func`` and ``shift`` at SS and FF, scan shift
-   simulation of every chain.","See the run record of the clock gating."
+   simulation of every chain.","Run. The slice's sign-off slack check passes in both modes at SS and FF
+   (hold +9.2 ps), and the scan shift simulation shifts all 16 chains, 10,236
+   flops."
    "G10","The trailing SRAM edge costs power and serves no named
    check.","minor","It stays. The SRAM enable check of both benches samples
    the macro's pins at the macro's own clock, so without that edge the last
    sample would keep the access's chip enable of 1 (Bonaire-SRE
    specification, section 13.2).","Slice and top benches, every
    run.","Run. Without the trailing edge all nine slice bench runs failed with
-   \"writes every way outside the clear\"; with it they pass."
+   ""writes every way outside the clear""; with it they pass."
    "G11","In shift, ``scan_en`` opens the SRAM gates, so the SRAMs see
    shifting pins at 100 MHz.","minor","No change. Release 1.2 clocked the
    SRAMs in shift too.","None.","Accepted."
    "G12","The SRAM gate's feed net is the leaf of the nearest register, which
    could be a port register.","minor","The feed is the net above that leaf,
    at leaf depth, so no port register's leaf carries the gate.","Slice clock
-   report.","See the run record of the clock gating."
+   report.","Run. Every SRAM gate is fed beside an ungated register's leaf; a first
+   layout that fed three beside gated leaves failed the sign-off equivalence
+   check."
