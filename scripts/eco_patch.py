@@ -22,9 +22,12 @@ from netlist_reader import ReadError, platform_liberty, read_liberty, read_veril
 # decodes. In the second half the bits of one bus go together: in each
 # pattern a bus is mostly ones, mostly zeros or random, which sets the deep
 # conditions of counters and comparators (all lower bits of a count at 1).
+# With 8 correlated blocks of 2,048 patterns a rectification of the top of
+# release 1.3 missed the carry into bits 21 to 31 of EARLY_COUNT, which the
+# sign-off equivalence check found; 24 blocks of 8,192 show it.
 BIASES = [1, 1, 2, -2, 3, -3, 5, -5]
-CORRELATED = 8
-BLOCK = 2048
+CORRELATED = 24
+BLOCK = 8192
 WIDTH = BLOCK * (len(BIASES) + CORRELATED)
 MASK = (1 << WIDTH) - 1
 
@@ -590,6 +593,18 @@ def build_patch(old, new, prefix, ignored):
     whole = list(remaining)
     old.values = {}
     old.forced = {}
+
+    # Nets behind a rectified net take a new function, so none of them may
+    # stand in for a net of the new netlist: that would also close a loop
+    # through the replacement.
+    changing = set()
+    for net, _, _ in forms:
+        cone, _ = forward(net)
+        changing |= cone - {net}
+    for value in list(by_value):
+        by_value[value] = [candidate for candidate in by_value[value] if candidate not in changing]
+        if not by_value[value]:
+            del by_value[value]
 
     reconnect = []
     gates = []
