@@ -52,7 +52,7 @@ own-checks-signoff-eco: own-checks-eco flat-timing-eco
 	  --top-def $(ECO_TOP_DEF) \
 	  --slice-parasitics build/signoff/bonaire_slice/parasitics \
 	  --top-parasitics $(ECO_SIGNOFF)/parasitics --out $(ECO_CHECKS)/eco_clock
-	python3 scripts/sram_power.py
+	python3 scripts/sram_power.py --added $(SRAM_ADDED_MW)
 	python3 flow/top/check_chains.py $(ECO_TOP_NETLIST)
 	python3 scripts/scan_shift.py --netlist $(ECO_TOP_NETLIST) --top bonaire_top \
 	  --chains 16-19 --all-on-chains --black-box $(SLICE_FINAL)/bonaire_slice.v \
