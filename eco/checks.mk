@@ -36,7 +36,7 @@ ECO_BUDGET_MARGINS = $(ECO_BUDGET_CHECK) \
 # release 1.1 checks its placed one. It holds the clock tree and the repair
 # buffers, which raise the SLVT share over that of the placed top.
 own-checks-eco:
-	python3 scripts/check_utilization.py --top $(ECO_TOP_DEF)
+	python3 scripts/check_utilization.py --top $(ECO_TOP_DEF) --below-target-reason "$(UTILIZATION_REASON)"
 	python3 scripts/check_slvt_share.py $(ECO_TOP_DEF)
 	python3 scripts/check_pass_through.py $(ECO_TOP_DEF) --lib $(SLICE_VIEWS)/bonaire_slice_slow.lib
 	python3 scripts/check_top_floorplan.py $(ECO_TOP_DEF)
