@@ -21,6 +21,15 @@ foreach lef $::env(CLOCK_LEFS) { read_lef $lef }
 foreach lib $::env(CLOCK_LIBS) { read_liberty $lib }
 read_def $::env(CLOCK_DEF)
 read_sdc $::env(CLOCK_SDC)
+
+# OpenSTA passes no rising edge through a clock gate whose test enable is
+# held at 1, so in shift the scan enable is held at the scan flops alone.
+set scan_enable [get_ports -quiet scan_en]
+if {[string match *shift* [file tail $::env(CLOCK_SDC)]] && [llength $scan_enable]} {
+  unset_case_analysis $scan_enable
+  set scan_pins [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*"] -filter "lib_pin_name == SE"]
+  if {[llength $scan_pins]} { set_case_analysis 1 $scan_pins }
+}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_propagated_clock [all_clocks]
 
