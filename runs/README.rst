@@ -378,6 +378,25 @@ which is positive. The runs are listed in this table.
      - 0
      - 4,033.8
 
+   * - Clock-gated slice (g1)
+     - Clock gating of the slice: run record
+     - sign-off, PASS (recorded)
+     - +7.8
+     - 0
+     - +9.2
+     - n/a
+     - 0
+     - 7,241.9
+   * - ECO of release 1.3 (g2)
+     - Engineering change 1 in release 1.3: run record
+     - sign-off, PASS (recorded); budget check 69 of 72
+     - +10.2
+     - 0
+     - +12.8
+     - n/a
+     - 0
+     - 4,196.6
+
 2 Continuous integration
 ========================
 

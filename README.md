@@ -10,97 +10,106 @@ columns around a spine (`bonaire_top`), with 64 SRAMs of 256 x 128 bits.
 
 <img src="runs/top_routed.png" width="320" alt="Routed top level: two columns of four slices around the spine">
 
-Release 1.2 adds engineering change 1, a software commit through the
-AXI4-Lite registers (`COMMIT` at 0x018 and `STATUS` bit 4), to the signed-off
-top of release 1.1 as a functional ECO (`runs/eco_1.rst`). The slice, the
-ports, the pins and budget version 2 are unchanged. Release 1.2 is built from commit
-`498c928`: in a clean clone the slice and the top after the ECO
-(`bonaire_top_eco`) end in SIGNOFF PASS with the release bars, and every one
-of the project's own scripts passes, the budget check included
-(`runs/release_1.2.rst`, which lists the steps run by hand after the make
-run stopped on the ECO's missing record row). `signoff/pending` is empty.
-Release 1.1 (`028c1dc`) and release 1.0 (`f3cbc12`) are the earlier
-releases.
+Release 1.3 gates the slice clock for power (Bonaire-SRE specification,
+section 13, and `runs/clock_gating.rst`). 68 clock gates behind one wrapper
+take the slice from 66.98 to 49.35 mW at TT with workload activity in
+sign-off, and its idle power from 66.93 to 21.14 mW by the project's power
+script. The slice keeps its outline, ports, pins and pin order, and budget
+version 2. The top is rebuilt on the new slice views, and engineering change 1
+is applied to it again without moving any cell of the routed top
+(`runs/eco_1_release_1.3.rst`). Both levels end in SIGNOFF PASS in runs
+recorded with `--record` (the slice and `bonaire_top_eco`). The release run of
+release 1.3, one `make signoff SIGNOFF_FLAGS=--release` in a clean clone,
+has not been made yet, so release 1.3 is not named. The budget check misses 3
+of 72 limits on the rebuilt top (see Status).
+
+Release 1.2 (`498c928`) added engineering change 1, a software commit through
+the AXI4-Lite registers (`COMMIT` at 0x018 and `STATUS` bit 4), to the
+signed-off top of release 1.1 as a functional ECO (`runs/eco_1.rst`,
+`runs/release_1.2.rst`). Release 1.1 (`028c1dc`) and release 1.0 (`f3cbc12`)
+are the earlier releases.
 
 ## Targets and results
 
-The figures come from the release 1.2 run of commit `498c928`
-(`runs/release_1.2.rst`) unless the last column names another run. The slice
-is that of release 1.0, and its figures equal that release's. Every slack
-that crosses an SRAM, and every power and drop figure, rests on the macro's
-typical-only views and is an estimate.
+The figures come from the whole sign-off runs recorded with `--record` of
+the clock-gated slice and of the ECO top of release 1.3 (`runs/signoff.csv`)
+and the project's own scripts on those layouts, unless the last column names
+another run. Every slack that crosses an SRAM, and every power and drop
+figure, rests on the macro's typical-only views and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 714 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +14.5 ps, hold +2.7 ps, SIGNOFF PASS | whole sign-off of the slice with `--release`, release 1.2 |
-| Core clock, top | same | setup +4.0 ps, hold +7.7 ps, SIGNOFF PASS | whole sign-off of the ECO top with `--release`, release 1.2 |
-| Flat timing, eight contexts | clean | worst port setup +34.2 ps at SS (`u_slice6`, `media_cmd[25]`), hold +8.7 ps at FF (`u_slice1`, `media_credit`), both modes | `scripts/flat_timing.py` on the ECO top, release 1.2 |
-| Budget version 2 at every slice port | held | 72 of 72 limits, least margin 6.4 ps (`media_credit` minimum) | `make budget-check` on the ECO top, release 1.2 |
-| ECO size | only the cells the change needs | 41 cells added, 7 removed, 57 resized, 435 moved, 1,214 nets rerouted, within the targets 45, 10, 64, 450, 1,300 | `frozen` check of the ECO's sign-off, release 1.2 |
-| Cells, whole design | about 315,000 | 319,367 logic cells, all levels (8 x 38,310 + 12,887) | release 1.2 |
+| Core clock, slice | 714 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +7.8 ps, hold +9.2 ps, gating checks included, SIGNOFF PASS | whole sign-off of the slice, release 1.3 work |
+| Core clock, top | same | setup +10.2 ps, hold +12.8 ps, SIGNOFF PASS | whole sign-off of the ECO top, release 1.3 work |
+| Flat timing, eight contexts | clean | 16 of 16 items in each mode, SS and FF | `make flat-timing-eco` on the ECO top, release 1.3 work |
+| Budget version 2 at every slice port | held | 69 of 72 limits; `media_cmd` maximum 4.8 ps and `sreq_credit` maximum 2.9 ps (both modes) over, met in flat timing by the slice's slack | `make budget-check-eco`, release 1.3 work |
+| ECO size | targets derived from the change list | 119 cells added, 18 removed, 0 resized, 0 moved, 244 nets rerouted, within 128, 18, 24, 0, 380 | `frozen` check of the ECO's sign-off, release 1.3 work |
+| Cells, whole design | about 315,000 | 272,972 logic cells, all levels (8 x 32,516 + 12,844); 319,367 before clock gating | release 1.3 work |
 | Ways per slice | 4 to 12, planned 8 | 8, nearest to 315,000 cells | first synthesis, `runs/trial_synthesis.rst` |
 | SRAMs | 64 | 64 (8 per slice) | release 1.2 |
 | Read rate, one slice | 100% | 100% (slice and top benches) | release 1.2 |
 | Store rate, new line bit | 50% | 50% (slice and top benches) | release 1.2 |
 | Slice port to media port | 7 cycles at most | 6 cycles | slice bench, run `workload`, release 1.0 |
-| Partition starting utilization | 63% | 62.8% at the floorplan, SRAMs counted | `scripts/check_utilization.py`, release 1.2 |
+| Partition starting utilization | 63% | 62.8% at RTL freeze; 60.8% with clock gating in the frozen outline, waived | `scripts/check_utilization.py`, release 1.3 work |
 | Partition outline | about 1.2:1, fixed at RTL freeze; die area at most 28,250 um2 | 156.816 x 180.090 um (1.15:1), 28,241 um2, frozen | release 1.2 |
 | Channels between partitions | 12 um at most | 11.86 to 11.91 um | `scripts/check_utilization.py`, release 1.2 |
 | Die | | 383.7 x 790.6 um (303,314 um2) | release 1.2 |
-| Skew, both levels | 120 ps at most | 27.1 ps at SS, 51.9 ps at FF | `scripts/clock_report.py` (48 items) on the ECO top, release 1.2 |
-| Slice clock pins | within 15 ps of each other | 345.4 to 349.3 ps at SS, 3.8 ps apart | same |
-| Slice port registers | within 15 ps of the mean | 12.4 ps (SS), 8.5 ps (FF) | same |
-| Static IR drop | 1% slice, 2% top | slice 0.35%, top 1.90% (worst rail) | whole sign-off runs, release 1.2 |
-| Power at TT, workload activity | | slice 67.0 mW, top 548.8 mW | same |
-| SRAM power | 3 mW assumed | 3.93 to 3.97 mW each, no power added | `scripts/sram_power.py`, release 1.2 |
-| SLVT share | 35% per level | slice 9.3% (placed), top 7.2% (routed ECO top; 4.1% placed in release 1.1) | `scripts/check_slvt_share.py`, release 1.2 |
-| Pass-through registers | exactly one per partition | one on each of 1,728 bits | `scripts/check_pass_through.py`, release 1.2 |
-| Scan chains | 16 per partition, 4 at the top, shift at 100 MHz | 16 slice chains (10,228 flops) and top chains 16 to 19 (4,399 flops) shift a pattern end to end | `scripts/scan_shift.py`, release 1.2 |
-| Mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 20 of 20; top after the ECO 29 of 30 (one more drawn was equivalent) and 20 of 20, survivor top mutant 0 | whole sign-off runs, release 1.2 |
+| Insertion delay, both levels | 650 ps at most | registers 565.5 to 609.8 ps after `clk` at SS (596.7 to 623.8 in release 1.2) | `scripts/clock_report.py` (48 items) on the ECO top, release 1.3 work |
+| Skew, both levels | 120 ps at most | 44.2 ps at SS, 56.4 ps at FF | same |
+| Slice clock pins | within 15 ps of each other | 341.0 to 347.5 ps at SS, 6.6 ps apart | same |
+| Slice port registers | within 15 ps of the mean | 11.6 ps (SS) | same |
+| Static IR drop | 1% slice, 2% top | slice 0.29%, top 1.40% (worst rail) | whole sign-off runs, release 1.3 work |
+| Power at TT, workload activity | slice at most 60.3 mW | slice 49.35 mW (66.98 in release 1.2), top 408.1 mW (548.8) | same |
+| Power at TT, idle activity | slice at most half of release 1.2's | slice 21.14 mW against 66.93 mW, from the cycles the bench counts as idle; the top is not measured idle | `make power-check`, release 1.3 work |
+| SRAM power | 3 mW assumed | 2.91 to 2.95 mW each behind the gates, 0.1 mW added for the drop | `scripts/sram_power.py`, release 1.3 work |
+| SLVT share | 35% per level | slice 10.5% (placed), top 8.3% (routed ECO top) | `scripts/check_slvt_share.py`, release 1.3 work |
+| Pass-through registers | exactly one per partition | one on each of 1,728 bits | `scripts/check_pass_through.py`, release 1.3 work |
+| Scan chains | 16 per partition, 4 at the top, shift at 100 MHz | 16 slice chains (10,236 flops) and top chains 16 to 19 (4,399 flops) shift a pattern end to end | `scripts/scan_shift.py`, release 1.3 work |
+| Mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 20 of 20; ECO top 28 of 30 (one more was equivalent) and 19 of 20, survivors in `signoff/pending` | whole sign-off runs, release 1.3 work |
 | Coverage | 90% of lines and branches | coverage check PASS on both levels | same |
 | Router and deck violations | none | 0 and 0 at both levels | same |
 | CI wall time | 30 minutes aimed at | 1,456 s, `.ci/run` on a fresh clone of `9c2f58d` with an empty home folder, with other runs on half the cores | `runs/README.rst`, section 2 |
 
 ## Status
 
-RTL freeze is declared at commit `8dd158f`, the last commit that changed
-`rtl/`. The partition outline is frozen with it (`SLICE_OUTLINE` in
-`flow/slice/config.mk`). Later RTL changes need a reason from a report, a
-review finding or a failing test.
+RTL freeze is declared at commit `8dd158f`. The frozen RTL was changed once
+since, for release 1.3, with the power report of release 1.2's slice as the
+reason (clock gating). The partition outline stays frozen (`SLICE_OUTLINE` in
+`flow/slice/config.mk`), and the slice's sign-off checks its ports, pins, pin
+order and outline against release 1.2's floorplan (`[frozen]`, start built by
+`make -f flow/slice.mk frozen-start-slice`).
 
-Closed: the slice and the top after engineering change 1 signed off in
-release 1.2, as both levels were in releases 1.0 and 1.1 (SIGNOFF PASS with
-the release bars); the ECO's netlist proved equal to the patched RTL; flat timing of both levels on budget versions 1 and 2
-(`runs/budget_v1.rst`, `runs/budget_v2.rst`); benches, mutants and coverage
-at both levels; the four-state reset check; the scan shift simulation of every
-chain; equivalence of the routed slice and the routed top with their RTL; the
-early sign-off of both placed levels; the Murphi models; the hand-off views
-(`make handoff`).
+Closed in the release 1.3 work: the clock-gated slice and the ECO top signed
+off (SIGNOFF PASS, recorded); equivalence of the routed slice, the routed top
+and the ECO top with their RTL by the project's own check (which folds the
+tree builder's copies of clock gates into their gates, so those copies are
+taken, not proved, there; sign-off's own equivalence checks prove them); the
+four-state reset check with every clock gate's enable known after the reset;
+flat timing in eight contexts; the clock report across both levels (48
+items); the scan shift simulation of every chain; both power goals of the
+slice (`make power-check`); the early sign-off of both placed levels.
 
-The top holds budget version 2 at every slice port in all eight placements
-(`make budget-check`, run by `make signoff` after flat timing): its flow
-repairs against budget views of the slice, and the top of commit `2c131c0`
-keeps every limit of both modes with at least 6.8 ps left
-(`runs/budget_hold_1.1.rst`, `doc/integration.rst`, section 7). The top of
-release 1.0 missed 8 of those limits.
+Open:
 
-The ECO top keeps every limit too, least margin 6.4 ps; its repair moved the
-`pt_out` maximum by -17 ps and the shift `scan_out` maximum by -23 ps, both
-still held (`runs/eco_1.rst`, section 7). The ECO moved existing cells: no
-free site of a new cell's width was left in the routed top, so 262 logic
-cells shifted in their rows, and three clock buffers moved for a reason not
-found (`runs/eco_1.rst`, sections 4 and 5).
-
-Open, with no item in `signoff/pending`: the slice's hold at `media_credit` is
-met at sign-off by 2.7 ps only (`runs/closure_v2.rst`). The minimums of the
-media and south pass-through outputs keep 6.8 to 8.2 ps, and a rebuild of the
-top moved them by up to 10 ps. Slice mutant 101 and top mutant 92, which
-enable SRAMs in idle cycles, are now caught, since both benches check the
-SRAM chip-enable rule of the specification, section 3.5, at the SRAM model's
-pins (`runs/mutants_1.2.rst`). Top mutant 0 still survives the mutant runs. It
-changes no slice output and no SRAM pin, which `make miter-proof` (outside CI,
-about two minutes) proves from a start of zeros, 50 of 50 ports, while it
-disproves a control mutant. The equivalence checker gave no answer on it.
+* The release run of release 1.3 (`make signoff SIGNOFF_FLAGS=--release`
+  in a clean clone of the release commit, then `make handoff`) has not been
+  made, for want of time after the sign-off records, so release 1.3 is not
+  named and the figures above are those of the recorded runs.
+* The budget check on the rebuilt ECO top holds 69 of 72 limits: the
+  `media_cmd` maximum uses 4.8 ps and the `sreq_credit` maximum 2.9 ps (both
+  modes) more than budget version 2 gives. Flat timing is clean, so the
+  slice's own slack covers them. The top was rebuilt on the gated slice's
+  views, and the margins moved by -25 to +37 ps against release 1.2's ECO top
+  (`build/checks/eco_budget_margins.txt`, `make budget-margins-eco` against
+  release 1.2's flat timing).
+* The ECO top's surviving mutants (3 and 105, the SRAM gate held open, and 0)
+  stand in `signoff/pending`, with their causes; their better tests wait for
+  the bench, which is locked for release 1.3.
+* The slice's idle power rests on 59 idle cycles of one bench run, and the
+  top's idle power is not measured.
+* The ECO's netlist change is derived by simulation; the sign-off
+  equivalence check proves the result, and caught one wrong derivation
+  (`runs/eco_1_release_1.3.rst`, section 6).
 
 ## Release 1.2
 
