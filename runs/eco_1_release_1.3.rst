@@ -192,8 +192,8 @@ Static IR drop, top    1.90%                 1.40%
 The mutants check passes with 28 of 30 and 19 of 20 caught. Mutant 3
 (the SRAM gate's enable held at 1) and control mutant 105 (the gate's latch
 held open) change only how often the SRAM is clocked, which the locked bench
-does not see, and mutant 0 survives as in release 1.2. All three stand in
-``signoff/pending``.
+does not see, and mutant 0 survives as in release 1.2. All three are listed
+in Surviving mutants of release 1.3.
 
 The project's own checks on the ECO top give: flat timing 16 and 16 items
 clean in both modes; the clock report 48 of 48 (registers 565.5 to 609.8 ps

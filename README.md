@@ -65,7 +65,7 @@ figure, rests on the macro's typical-only views and is an estimate.
 | SLVT share | 35% per level | slice 10.5% (placed), top 8.3% (routed ECO top) | `scripts/check_slvt_share.py`, release 1.3 work |
 | Pass-through registers | exactly one per partition | one on each of 1,728 bits | `scripts/check_pass_through.py`, release 1.3 work |
 | Scan chains | 16 per partition, 4 at the top, shift at 100 MHz | 16 slice chains (10,236 flops) and top chains 16 to 19 (4,399 flops) shift a pattern end to end | `scripts/scan_shift.py`, release 1.3 work |
-| Mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 20 of 20; ECO top 28 of 30 (one more was equivalent) and 19 of 20, survivors in `signoff/pending` | whole sign-off runs, release 1.3 work |
+| Mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 20 of 20; ECO top 28 of 30 (one more was equivalent) and 19 of 20, survivors in `runs/mutants_1.3.rst` | whole sign-off runs, release 1.3 work |
 | Coverage | 90% of lines and branches | coverage check PASS on both levels | same |
 | Router and deck violations | none | 0 and 0 at both levels | same |
 | CI wall time | 30 minutes aimed at | 1,456 s, `.ci/run` on a fresh clone of `9c2f58d` with an empty home folder, with other runs on half the cores | `runs/README.rst`, section 2 |
@@ -103,7 +103,7 @@ Open:
   (`build/checks/eco_budget_margins.txt`, `make budget-margins-eco` against
   release 1.2's flat timing).
 * The ECO top's surviving mutants (3 and 105, the SRAM gate held open, and 0)
-  stand in `signoff/pending`, with their causes; their better tests wait for
+  are listed with their causes in `runs/mutants_1.3.rst`; their better tests wait for
   the bench, which is locked for release 1.3.
 * The slice's idle power rests on 59 idle cycles of one bench run, and the
   top's idle power is not measured.
