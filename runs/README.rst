@@ -421,6 +421,7 @@ Landing (last commit)  Wall time (s)    Aim (s)         Result
 ``bab7834``            805              1,800           passed
 ``c259e71``            965              1,800           passed
 ``9c2f58d``            1,456            1,800           passed
+``05e32e9``            976, stopped     1,800           failed
 =====================  ===============  ==============  =======
 
 The run of ``9c2f58d`` is ``.ci/run`` on a fresh clone with an empty home
@@ -429,3 +430,10 @@ sign-off run held the other cores at the same time. It is the first with the
 ECO stage, the ECO bench and the ECO's equivalence check in CI. ``9c2f58d``
 differs from the released commit in documents, the hand-off script and its
 test, and the ECO's row of ``runs/signoff.csv``.
+
+The run of ``05e32e9`` is ``.ci/run`` on a fresh clone with an empty home
+folder, made during the release 1.3 work. Every step passed but the ECO's
+bench run, which the sign-off command stopped on two rows of
+``signoff/pending`` whose keys named no check; the rows were moved to
+``runs/mutants_1.3.rst``. The run was stopped after 976 s and not made again
+on the later commits.
