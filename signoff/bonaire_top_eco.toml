@@ -15,7 +15,7 @@ gds   = "build/eco/final/bonaire_top.gds"
 # Frozen against the routed top before the change
 # ----------------------------------------------------------------------------
 # Placement and the clock tree are kept. The ECO removes the 5 cells whose
-# logic it replaces and the 13 gates of three OR chains that it rebuilds as
+# logic it replaces and the 14 gates of three OR chains that it rebuilds as
 # trees, and its three new scan flops are sinks of register tree leaves.
 # The fill around new and repaired cells is taken out and laid again.
 [frozen]
@@ -23,23 +23,23 @@ start  = "build/top/final/bonaire_top.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["_18935_", "_19247_", "_19249_", "_19641_", "_19752_", "_19234_", "_19235_", "_19236_",
           "_19237_", "_19238_", "_19239_", "_19240_", "_19241_", "_19242_", "_19243_", "_19244_",
-          "_19245_", "_19787_",
+          "_19245_", "_19246_", "_19787_",
           "u_north.u_csr_file.select_commit_q$_DFF_P_", "u_north.u_sequencer.soft_commit_q$_SDFF_PP0_",
           "u_north.u_sequencer.soft_held_q$_SDFF_PP0_"]
-reason = "engineering change 1 changes the register file, the commit sequencer and the status read path of the routed top; it removes the five cells whose logic it replaces and the 13 gates of three OR chains of the routed top that it rebuilds as trees, since the change feeds a later term into their heads, and its three new registers are scan flops on leaves of the register tree"
+reason = "engineering change 1 changes the register file, the commit sequencer and the status read path of the routed top; it removes the five cells whose logic it replaces and the 14 gates of three OR chains of the routed top that it rebuilds as trees, since the change feeds a later term into their heads, and its three new registers are scan flops on leaves of the register tree"
 
 # Targets of the ECO, from its change list by scripts/eco_targets.py, which
-# make eco runs against these goals: 98 cells added and 18 removed, 30 repair
-# buffers and 24 resized cells allowed, no cell moved, and 380 nets (237 of
+# make eco runs against these goals: 113 cells added and 19 removed, 30 repair
+# buffers and 24 resized cells allowed, no cell moved, and 396 nets (252 of
 # the change, its new scan flops and removed cells, and 108 of the repair,
 # with 10% for wires that the router moves aside).
 [[goal]]
 figure = "cells_added"
-max    = 128
+max    = 143
 
 [[goal]]
 figure = "cells_removed"
-max    = 18
+max    = 19
 
 [[goal]]
 figure = "cells_resized"
@@ -51,7 +51,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 380
+max    = 396
 
 # ----------------------------------------------------------------------------
 # Macros
