@@ -396,6 +396,24 @@ which is positive. The runs are listed in this table.
      - n/a
      - 0
      - 4,196.6
+   * - Top rebuilt with raised budget-view amounts, ECO (g3)
+     - Engineering change 1 in release 1.3: run record
+     - sign-off timing checks only, PASS; budget check 71 of 72 (``media_valid`` maximum 4.8 ps over)
+     - +11.5
+     - 0
+     - +9.1
+     - n/a
+     - 0
+     - not kept
+   * - Top rebuilt with the ``media_valid`` offset, ECO of release 1.3 (g5)
+     - Engineering change 1 in release 1.3: run record
+     - sign-off, PASS (recorded); budget check 72 of 72
+     - +17.5
+     - 0
+     - +6.3
+     - n/a
+     - 0
+     - 4,170.7
 
 2 Continuous integration
 ========================

@@ -159,35 +159,62 @@ Three faults showed on this top, and each was mended at its cause.
   (``_10602_``, ``_10603_`` and ``_10605_`` in place of ``_10584_``), which
   the sign-off equivalence and rtl checks prove.
 
-The change list then holds 98 new cells, 3 of them registers, and removes 18
-cells, 5 whose logic it replaces and 13 gates of three OR chains. The layout
-script applies it in under a minute. Every cell of the routed top keeps its
-place, the flow reads setup +5.4 ps at SS and hold +3.5 ps at FF, and the
-scan chains check passes (chains 16 to 19 of 1,416, 1,416, 1,419 and 148
+The first top built on the gated slice (run g2) gave a change list of 98
+new cells, 3 of them registers, and 18 removed cells, 5 whose logic it
+replaces and 13 gates of three OR chains. Its ECO top signed off (SIGNOFF
+PASS, recorded), but the budget check held only 69 of 72 limits: the
+``media_cmd`` maximum at slice 5 used 506.8 ps against 502, and the
+``sreq_credit`` maximum at slice 0 194.9 ps against 192, in both modes. The
+top's layout flow repairs against budget views, whose offset at each port is
+the slice's slack on the budget, a calibration from release 1.0 and an
+amount of ``flow/top/budget_adjust.tsv``. The flow read 15.2 ps of slack on
+the ``media_cmd`` path, and its offsets at these ports did not cover what the
+gated slice left. Each took its miss and 5 ps more, as the earlier entries
+of that table did.
+
+The top rebuilt with them (run g3, timed by the sign-off command's timing
+checks alone and by the flat timing) held both, and missed the
+``media_valid`` maximum at slice 1 by 4.8 ps instead. There the calibration
+(-30.9 ps) exceeds the slice's slack on the budget (6.0 ps), so the port's
+offset stood at 0, whatever its amount, and the flow read 2.3 ps of slack on
+a path that carries two hold buffers. Its amount now gives it an offset of
+9.8 ps. The top so rebuilt (run g5) holds all 72 limits (section 7).
+
+Each rebuilt top has new repair buffers and nets, so the change list is
+derived again on it and the goals with it: on the top of run g5 it holds 113
+new cells, 3 of them registers, and removes 19 cells, 5 whose logic it
+replaces and 14 gates of three OR chains (``_19234_`` to ``_19246_`` and
+``_19787_``). The layout script applies it in under a minute. Every cell of
+the routed top keeps its place, the flow reads setup +7.7 ps at SS and hold
+-2.6 ps at FF on its own extraction (sign-off reads +6.3 ps, section 7), and
+the scan chains check passes (chains 16 to 19 of 1,417, 1,416, 1,418 and 148
 flops).
 
 7 Sign-off and own checks
 =========================
 
-The whole sign-off run of the ECO top, recorded with ``--record``, ends in
-SIGNOFF PASS with 30 checks passed. Its ``[frozen]`` table keeps ports, pins,
-pin order, outline, placement and clock tree, with the 18 removed cells and
-the three new flops as the only exceptions. Its figures are given in this
-table beside those of release 1.2's ECO.
+The whole sign-off run of the ECO top of run g5, recorded with
+``--record``, ends in SIGNOFF PASS with 30 checks passed (47 minutes on 13
+jobs). Its ``[frozen]`` table keeps ports, pins, pin order, outline,
+placement and clock tree with 0 changes, the 19 removed cells and the three
+new flops being the only exceptions. Its figures are given in this table
+beside those of release 1.2's ECO and of run g2, the first top on the gated
+slice, whose record it replaces.
 
-=====================  ====================  ====================
-Figure                 Release 1.2           Release 1.3
-=====================  ====================  ====================
-Cells added            41 (target 45)        119 (target 128)
-Cells removed          7 (10)                18 (18)
-Cells resized          57 (64)               0 (24)
-Cells moved            435 (450)             0 (0)
-Nets rerouted          1,214 (1,300)         244 (380)
-Setup slack, SS        +4.0 ps               +10.2 ps
-Hold slack, FF         +7.7 ps               +12.8 ps
-Power, TT, workload    548.8 mW              408.1 mW
-Static IR drop, top    1.90%                 1.40%
-=====================  ====================  ====================
+=====================  ====================  ====================  ====================
+Figure                 Release 1.2           Run g2                Run g5, release 1.3
+=====================  ====================  ====================  ====================
+Cells added            41 (target 45)        119 (target 128)      138 (target 143)
+Cells removed          7 (10)                18 (18)               19 (19)
+Cells resized          57 (64)               0 (24)                1 (24)
+Cells moved            435 (450)             0 (0)                 0 (0)
+Nets rerouted          1,214 (1,300)         244 (380)             275 (396)
+Setup slack, SS        +4.0 ps               +10.2 ps              +17.5 ps
+Hold slack, FF         +7.7 ps               +12.8 ps              +6.3 ps
+Power, TT, workload    548.8 mW              408.1 mW              407.8 mW
+Static IR drop, top    1.90%                 1.40%                 1.40%
+Budget check           72 of 72              69 of 72              72 of 72
+=====================  ====================  ====================  ====================
 
 The mutants check passes with 28 of 30 and 19 of 20 caught. Mutant 3
 (the SRAM gate's enable held at 1) and control mutant 105 (the gate's latch
@@ -195,24 +222,33 @@ held open) change only how often the SRAM is clocked, which the locked bench
 does not see, and mutant 0 survives as in release 1.2. All three are listed
 in Surviving mutants of release 1.3.
 
-The project's own checks on the ECO top give: flat timing 16 and 16 items
-clean in both modes; the clock report 48 of 48 (registers 565.5 to 609.8 ps
-at SS, slice clock pins 341.0 to 347.5 ps, skew 44.2 ps at SS and 56.4 ps at
-FF); scan shift of chains 16 to 19 (4,399 flops); the equivalence check of
-the ECO top with the patched RTL, EQUIVALENT. The budget check holds 69 of 72
-limits. The ``media_cmd`` maximum (slice 5, 4.8 ps) and the ``sreq_credit``
-maximum (slice 0, 2.9 ps, in both modes) use more outside delay than budget
-version 2 gives, on the top rebuilt with the gated slice's views; the ECO's
-held repair does not reach these paths. Against release 1.2's ECO top the
-least margins moved by -24.9 to +37.4 ps.
+The budget check on the flat timing of run g5 (both modes, from the
+parasitics of the sign-off command's timing checks on the same layout)
+holds 72 of 72 limits. The least margins are 1.3 ps at the ``media_valid``
+minimum (slice 7, FF), 4.9 ps at the ``media_credit`` minimum and 6.2 ps at
+the ``pt_out`` minimum; every maximum keeps 15.8 ps or more. Against release
+1.2's ECO top the least margins moved by -32.6 to +85.8 ps in func mode
+(``runs/budget_margins_1.3.txt``), and by -115.2 ps at the shift
+``scan_out`` maximum, which keeps 180.7 ps. The top is rebuilt on another
+slice, so the 2 ps comparison of the held repair (section 4) applies to
+release 1.2's ECO and not to this top. The other own checks of this top are
+given with the release run (``runs/release_1.3.rst``).
+
+``runs/eco_north_1.3.png`` shows the north end of the spine after the
+change, drawn by ``scripts/eco_picture.py`` from the routed top's DEF and the
+ECO top's (``--before build/top/final/bonaire_top.def --after
+build/eco/final/bonaire_top.def``, the kit's cell LEFs, the slice's and the
+SRAM's): 138 cells added in red, the one resized cell in yellow, no cell
+shifted.
 
 8 Not done or weak
 ==================
 
-- The budget check misses the three limits above, met in flat timing only by
-  the slice's own slack.
+- The budget views' calibration of release 1.0 is stale at the media
+  ports: the amounts of ``flow/top/budget_adjust.tsv`` grew with each miss
+  rather than from a new calibration on the gated slice. The least margin
+  left is 1.3 ps (``media_valid`` minimum).
 - The repair allowance of the targets was taken from trial runs.
 - The derivation of the netlist change rests on simulation, and one
   derivation was wrong until the patterns were widened; the sign-off
   equivalence check is what proves the result.
-- The ECO's pictures were not drawn again.
