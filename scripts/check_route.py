@@ -27,7 +27,8 @@ def pending_keys(path):
 
 def main():
     parser = argparse.ArgumentParser(description="Router violations and final slack of each level.")
-    parser.add_argument("--pending", type=Path, default=ROOT / "signoff/pending")
+    parser.add_argument("--pending", type=Path, default=ROOT / "signoff/own_pending",
+                        help="open items of the own checks, one key and reason a line")
     parser.add_argument("--work", action="append", default=[],
                         help="LEVEL=FOLDER, the flow's work folder of a level")
     parser.add_argument("--only", action="append", default=[],

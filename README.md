@@ -99,6 +99,12 @@ Open:
   each rebuilt top's misses (`flow/top/budget_adjust.tsv`,
   `runs/eco_1_release_1.3.rst`, section 6). The budget check holds 72 of 72,
   with 1.3 ps left at the `media_valid` minimum.
+* The layout flow's own extraction reads -2.6 ps of hold at FF at the
+  `media_credit` inputs of the rebuilt top and of the ECO top, where flat
+  timing with sign-off's parasitics keeps 4.9 ps on budget version 2 and
+  sign-off's worst hold is +6.3 ps. The router check lists it as open
+  (`signoff/own_pending`, with the reason); the flow cannot pad these paths
+  within their maximum.
 * The ECO top's surviving mutants (3 and 105, the SRAM gate held open, and 0)
   are listed with their causes in `runs/mutants_1.3.rst`; their better tests wait for
   the bench, which is locked for release 1.3.
