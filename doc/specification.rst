@@ -1234,25 +1234,25 @@ existing load enable, so the multiplexer that held the value goes away. The
 test enable of every gate is ``scan_en``, which opens all gates in shift. The
 groups are listed in this table, with their flops as synthesized.
 
-=====================  ========  ====  ===========================================
-Group                  Gates     Flops Enable
-=====================  ========  ====  ===========================================
-SRAM clock             8         --    reset, chip enable, or chip enable of
-                                       the cycle before (``!rst_n || sram_ce
-                                       || sram_ce_last``)
-SRAM inputs            8         1,088 access chosen (``write_now || issue_init
-                                       || issue_read``)
-Read word              8         1,336 read sampled in the cycle before
-                                       (``read2``)
-Held word              8         1,024 ``read3``
-Walker entry           8         1,792 entry taken or held
-                                       (``hold_take``, ``hold_state`` not idle)
-Request queue places   20        1,420 word written to that place
-                                       (``port_valid``, ``write_ptr``)
-Media queue places     8         640   command pushed to that place
-                                       (``push``, ``write_ptr``)
+=====================  ========  =====  ===========================================
+Group                  Gates     Flops  Enable
+=====================  ========  =====  ===========================================
+SRAM clock             8         --     reset, chip enable, or chip enable of
+                                        the cycle before (``!rst_n || sram_ce
+                                        || sram_ce_last``)
+SRAM inputs            8         1,088  access chosen (``write_now || issue_init
+                                        || issue_read``)
+Read word              8         1,336  read sampled in the cycle before
+                                        (``read2``)
+Held word              8         1,024  ``read3``
+Walker entry           8         1,792  entry taken or held
+                                        (``hold_take``, ``hold_state`` not idle)
+Request queue places   20        1,420  word written to that place
+                                        (``port_valid``, ``write_ptr``)
+Media queue places     8         640    command pushed to that place
+                                        (``push``, ``write_ptr``)
 Total                  68        7,300
-=====================  ========  ====  ===========================================
+=====================  ========  =====  ===========================================
 
 The SRAM clock passes the edge that samples an access and the next one, so
 that the macro's pins are last sampled with the chip enable at 0. That edge

@@ -46,19 +46,19 @@ group's registers and gates by name (``scripts/power_groups.py``) on the
 routed slices of release 1.2 and 1.3, as this table shows. The cells of 1.3
 include the gates and the tree builder's copies of them.
 
-======================  ===========  ======================  ======================
-Group                   Cells        Workload (mW)           Idle (mW)
-                        1.2 / 1.3    1.2 / 1.3               1.2 / 1.3
-======================  ===========  ======================  ======================
-SRAM clock              8 / 16       31.20 / 23.10           31.17 / 1.04
-SRAM inputs             1,088 / 1,152 1.86 / 1.79            1.82 / 0.08
-Read word               1,336 / 1,429 2.33 / 2.18            2.22 / 0.09
-Held word               1,024 / 1,091 1.75 / 1.65            1.67 / 0.06
-Walker entry            1,792 / 1,890 2.99 / 0.17            3.00 / 0.10
-Request queue places    1,420 / 1,534 2.33 / 0.52            2.28 / 0.62
-Media queue places      640 / 648    1.08 / 0.05             1.08 / 0.01
-Ungated registers       2,928 / 2,936 6.59 / 6.42            7.03 / 6.88
-======================  ===========  ======================  ======================
+======================  =============  ======================  ======================
+Group                   Cells          Workload (mW)           Idle (mW)
+                        1.2 / 1.3      1.2 / 1.3               1.2 / 1.3
+======================  =============  ======================  ======================
+SRAM clock              8 / 16         31.20 / 23.10           31.17 / 1.04
+SRAM inputs             1,088 / 1,152  1.86 / 1.79             1.82 / 0.08
+Read word               1,336 / 1,429  2.33 / 2.18             2.22 / 0.09
+Held word               1,024 / 1,091  1.75 / 1.65             1.67 / 0.06
+Walker entry            1,792 / 1,890  2.99 / 0.17             3.00 / 0.10
+Request queue places    1,420 / 1,534  2.33 / 0.52             2.28 / 0.62
+Media queue places      640 / 648      1.08 / 0.05             1.08 / 0.01
+Ungated registers       2,928 / 2,936  6.59 / 6.42             7.03 / 6.88
+======================  =============  ======================  ======================
 
 The SRAM inputs, read word and held word load on every lookup, which the
 workload makes in most cycles, so they save little there and nearly all
@@ -145,3 +145,26 @@ simulation shifts all 16 chains (10,236 flops) through the gates.
 * The slice's floorplan utilization is 60.8% in its frozen outline, below
   the 63% starting target, since the gates took out the hold multiplexers.
   The utilization check reports it as waived, with that reason.
+
+6 Both levels in the release run
+================================
+
+The release run of release 1.3 (``runs/release_1.3.rst``) judged the gated
+slice and the ECO top built on it. Power at TT with workload activity, by
+level, is given in this table; the top's figure holds its eight slices.
+
+=====================================  ===============  ===============
+Figure                                 Release 1.2      Release 1.3
+=====================================  ===============  ===============
+Slice, workload (sign-off)             66.98 mW         49.35 mW
+Slice, workload (power script)         67.05 mW         48.06 mW
+Slice, idle (power script)             66.93 mW         21.14 mW
+ECO top, workload (sign-off)           548.84 mW        407.77 mW
+ECO top, idle                          not measured     not measured
+Registers after ``clk`` at SS          596.7-623.8 ps   569.0-614.6 ps
+=====================================  ===============  ===============
+
+The top's idle power was not measured: the power script simulates the slice
+alone, and no idle window of the top bench was set up. Registers of both
+levels reach at most 614.6 ps after ``clk`` at SS (the clock report of the
+release run), within the 650 ps of the plan.

@@ -36,18 +36,18 @@ timing in both modes (16 and 16 items), the budget check (72 of 72, least
 slice clock pins 3.9 ps apart at SS, skew 27.4 ps at SS and 51.9 ps at FF),
 SRAM power (3.931 to 3.974 mW) and the scan shift of every chain.
 
-==============================  ================  ================
+==============================  =================  ================
 Figure                          ``bonaire_slice``  ``bonaire_top``
-==============================  ================  ================
-Setup slack, SS                 +14.5 ps          +3.6 ps
-Hold slack, FF                  +2.7 ps           +7.0 ps
-Power, TT, workload activity    66.98 mW          548.83 mW
-Static IR drop, worst rail      0.351%            1.904%
-Standard-cell area              7,513.4 um2       4,029.8 um2
-Cells, all levels               38,310            319,324
-Mutants caught, all             100%              96.7%
-Mutants caught, control         95%               95%
-==============================  ================  ================
+==============================  =================  ================
+Setup slack, SS                 +14.5 ps           +3.6 ps
+Hold slack, FF                  +2.7 ps            +7.0 ps
+Power, TT, workload activity    66.98 mW           548.83 mW
+Static IR drop, worst rail      0.351%             1.904%
+Standard-cell area              7,513.4 um2        4,029.8 um2
+Cells, all levels               38,310             319,324
+Mutants caught, all             100%               96.7%
+Mutants caught, control         95%                95%
+==============================  =================  ================
 
 The slice's figures equal release 1.0's. The top's equal its whole run of
 b8 (``runs/signoff.csv``). Against release 1.0 the top's setup slack fell

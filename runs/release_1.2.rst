@@ -61,20 +61,20 @@ The figures are given in this table. The ECO top's come from its sign-off
 run without functional checks (run e5), its mutants from the ``--record``
 run.
 
-==============================  ================  ====================
+==============================  =================  ====================
 Figure                          ``bonaire_slice``  ``bonaire_top_eco``
-==============================  ================  ====================
-Setup slack, SS                 +14.5 ps          +4.0 ps
-Hold slack, FF                  +2.7 ps           +7.7 ps
-Power, TT, workload activity    66.98 mW          548.84 mW
-Static IR drop, worst rail      0.351%            1.904%
-Standard-cell area              7,513.4 um2       4,033.8 um2
-Cells added, removed            n/a               41, 7
-Cells resized, moved            n/a               57, 435
-Nets rerouted                   n/a               1,214
-Mutants caught, all             100%              29 of 30
-Mutants caught, control         100%              100%
-==============================  ================  ====================
+==============================  =================  ====================
+Setup slack, SS                 +14.5 ps           +4.0 ps
+Hold slack, FF                  +2.7 ps            +7.7 ps
+Power, TT, workload activity    66.98 mW           548.84 mW
+Static IR drop, worst rail      0.351%             1.904%
+Standard-cell area              7,513.4 um2        4,033.8 um2
+Cells added, removed            n/a                41, 7
+Cells resized, moved            n/a                57, 435
+Nets rerouted                   n/a                1,214
+Mutants caught, all             100%               29 of 30
+Mutants caught, control         100%               100%
+==============================  =================  ====================
 
 Against release 1.1 the top's setup slack rose from +3.6 to +4.0 ps and its
 hold from +7.0 to +7.7 ps. Budget version 2 holds at all 72 limits, least

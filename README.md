@@ -10,64 +10,66 @@ columns around a spine (`bonaire_top`), with 64 SRAMs of 256 x 128 bits.
 
 <img src="runs/top_routed.png" width="320" alt="Routed top level: two columns of four slices around the spine">
 
-Release 1.3 gates the slice clock for power (Bonaire-SRE specification,
-section 13, and `runs/clock_gating.rst`). 68 clock gates behind one wrapper
-take the slice from 66.98 to 49.35 mW at TT with workload activity in
-sign-off, and its idle power from 66.93 to 21.14 mW by the project's power
-script. The slice keeps its outline, ports, pins and pin order, and budget
-version 2. The top is rebuilt on the new slice views, and engineering change 1
-is applied to it again without moving any cell of the routed top
-(`runs/eco_1_release_1.3.rst`). Both levels end in SIGNOFF PASS in runs
-recorded with `--record` (the slice and `bonaire_top_eco`). The release run of
-release 1.3, one `make signoff SIGNOFF_FLAGS=--release` in a clean clone,
-has not been made yet, so release 1.3 is not named.
+Release 1.3 is commit `b8966d3`. It gates the slice clock for power
+(Bonaire-SRE specification, section 13, and `runs/clock_gating.rst`). 68
+clock gates behind one wrapper take the slice from 66.98 to 49.35 mW at TT
+with workload activity in sign-off, and its idle power from 66.93 to 21.14 mW
+by the project's power script. The slice keeps its outline, ports, pins and
+pin order, and budget version 2. The top is rebuilt on the new slice views,
+and engineering change 1 is applied to it again without moving any cell of
+the routed top (`runs/eco_1_release_1.3.rst`). One `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of the release commit ended with
+SIGNOFF PASS at both levels and every own script passing, in 77 minutes 38
+seconds (`runs/release_1.3.rst`).
 
 Release 1.2 (`498c928`) added engineering change 1, a software commit through
 the AXI4-Lite registers (`COMMIT` at 0x018 and `STATUS` bit 4), to the
 signed-off top of release 1.1 as a functional ECO (`runs/eco_1.rst`,
 `runs/release_1.2.rst`). Release 1.1 (`028c1dc`) and release 1.0 (`f3cbc12`)
-are the earlier releases.
+are the earlier releases (see below).
 
 ## Targets and results
 
-The figures come from the whole sign-off runs recorded with `--record` of
-the clock-gated slice and of the ECO top of release 1.3 (`runs/signoff.csv`)
-and the project's own scripts on those layouts, unless the last column names
-another run. Every slack that crosses an SRAM, and every power and drop
-figure, rests on the macro's typical-only views and is an estimate.
+The figures come from the release run of release 1.3 (`runs/release_1.3.rst`):
+the whole sign-off of the clock-gated slice and of the ECO top with the
+release bars, and the project's own scripts on those layouts, unless the
+last column names another run. The release run's figures equal those of the
+recorded runs g1 and g5 (`runs/signoff.csv`). Every slack that crosses an
+SRAM, and every power and drop figure, rests on the macro's typical-only
+views and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 714 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +7.8 ps, hold +9.2 ps, gating checks included, SIGNOFF PASS | whole sign-off of the slice, release 1.3 work |
-| Core clock, top | same | setup +17.5 ps, hold +6.3 ps, SIGNOFF PASS | whole sign-off of the ECO top (run g5), release 1.3 work |
-| Flat timing, eight contexts | clean | 16 of 16 items in each mode, SS and FF | `make flat-timing-eco` on the ECO top, release 1.3 work |
-| Budget version 2 at every slice port | held | 72 of 72 limits, least margin 1.3 ps (`media_valid` minimum) | `make budget-check-eco` on run g5, release 1.3 work |
-| ECO size | targets derived from the change list | 138 cells added, 19 removed, 1 resized, 0 moved, 275 nets rerouted, within 143, 19, 24, 0, 396 | `frozen` check of the ECO's sign-off, release 1.3 work |
-| Cells, whole design | about 315,000 | 272,972 logic cells, all levels (8 x 32,516 + 12,844); 319,367 before clock gating | release 1.3 work |
+| Core clock, slice | 714 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +7.8 ps, hold +9.2 ps, gating checks included, SIGNOFF PASS | release 1.3 run |
+| Core clock, top | same | setup +17.5 ps, hold +6.3 ps, SIGNOFF PASS (ECO top) | release 1.3 run |
+| Flat timing, eight contexts | clean | 16 of 16 items in each mode, SS and FF | `make flat-timing-eco`, release 1.3 run |
+| Budget version 2 at every slice port | held | 72 of 72 limits, least margin 1.3 ps (`media_valid` minimum) | `make budget-check-eco`, release 1.3 run |
+| ECO size | targets derived from the change list | 138 cells added, 19 removed, 1 resized, 0 moved, 275 nets rerouted, within 143, 19, 24, 0, 396 | `frozen` check of the ECO's sign-off, release 1.3 run |
+| Cells, whole design | about 315,000 | 272,972 logic cells, all levels (8 x 32,516 + 12,844); 319,367 before clock gating | release 1.3 run |
 | Ways per slice | 4 to 12, planned 8 | 8, nearest to 315,000 cells | first synthesis, `runs/trial_synthesis.rst` |
-| SRAMs | 64 | 64 (8 per slice) | release 1.2 |
-| Read rate, one slice | 100% | 100% (slice and top benches) | release 1.2 |
-| Store rate, new line bit | 50% | 50% (slice and top benches) | release 1.2 |
-| Slice port to media port | 7 cycles at most | 6 cycles | slice bench, run `workload`, release 1.0 |
-| Partition starting utilization | 63% | 62.8% at RTL freeze; 60.8% with clock gating in the frozen outline, waived | `scripts/check_utilization.py`, release 1.3 work |
-| Partition outline | about 1.2:1, fixed at RTL freeze; die area at most 28,250 um2 | 156.816 x 180.090 um (1.15:1), 28,241 um2, frozen | release 1.2 |
-| Channels between partitions | 12 um at most | 11.86 to 11.91 um | `scripts/check_utilization.py`, release 1.2 |
-| Die | | 383.7 x 790.6 um (303,314 um2) | release 1.2 |
-| Insertion delay, both levels | 650 ps at most | registers 565.5 to 609.8 ps after `clk` at SS (596.7 to 623.8 in release 1.2) | `scripts/clock_report.py` (48 items) on the ECO top, release 1.3 work |
-| Skew, both levels | 120 ps at most | 44.2 ps at SS, 56.4 ps at FF | same |
-| Slice clock pins | within 15 ps of each other | 341.0 to 347.5 ps at SS, 6.6 ps apart | same |
-| Slice port registers | within 15 ps of the mean | 11.6 ps (SS) | same |
-| Static IR drop | 1% slice, 2% top | slice 0.29%, top 1.40% (worst rail) | whole sign-off runs, release 1.3 work |
-| Power at TT, workload activity | slice at most 60.3 mW | slice 49.35 mW (66.98 in release 1.2), top 407.8 mW (548.8) | same |
-| Power at TT, idle activity | slice at most half of release 1.2's | slice 21.14 mW against 66.93 mW, from the cycles the bench counts as idle; the top is not measured idle | `make power-check`, release 1.3 work |
-| SRAM power | 3 mW assumed | 2.91 to 2.95 mW each behind the gates, 0.1 mW added for the drop | `scripts/sram_power.py`, release 1.3 work |
-| SLVT share | 35% per level | slice 10.5% (placed), top 8.3% (routed ECO top) | `scripts/check_slvt_share.py`, release 1.3 work |
-| Pass-through registers | exactly one per partition | one on each of 1,728 bits | `scripts/check_pass_through.py`, release 1.3 work |
-| Scan chains | 16 per partition, 4 at the top, shift at 100 MHz | 16 slice chains (10,236 flops) and top chains 16 to 19 (4,399 flops) shift a pattern end to end | `scripts/scan_shift.py`, release 1.3 work |
-| Mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 20 of 20; ECO top 28 of 30 (one more was equivalent) and 19 of 20, survivors in `runs/mutants_1.3.rst` | whole sign-off runs, release 1.3 work |
-| Coverage | 90% of lines and branches | coverage check PASS on both levels | same |
-| Router and deck violations | none | 0 and 0 at both levels | same |
-| CI wall time | 30 minutes aimed at | 1,456 s, `.ci/run` on a fresh clone of `9c2f58d` with an empty home folder, with other runs on half the cores | `runs/README.rst`, section 2 |
+| SRAMs | 64 | 64 (8 per slice) | release 1.3 run |
+| Read rate, one slice | 100% | 100% (slice and top benches) | release 1.3 run |
+| Store rate, new line bit | 50% | 50% (slice and top benches) | release 1.3 run |
+| Slice port to media port | 7 cycles at most | 6 cycles | slice bench, run `workload`, release 1.3 run |
+| Partition starting utilization | 63% | 62.8% at RTL freeze; 60.8% with clock gating in the frozen outline, waived | `scripts/check_utilization.py`, release 1.3 run |
+| Partition outline | about 1.2:1, fixed at RTL freeze; die area at most 28,250 um2 | 156.816 x 180.090 um (1.15:1), 28,241 um2, frozen | `[frozen]` check of the slice, release 1.3 run |
+| Channels between partitions | 12 um at most | 11.86 to 11.91 um | `scripts/check_utilization.py`, release 1.3 run |
+| Die | | 383.7 x 790.6 um (303,314 um2) | release 1.3 run |
+| Insertion delay, both levels | 650 ps at most | registers 569.0 to 614.6 ps after `clk` at SS (596.7 to 623.8 in release 1.2) | `scripts/clock_report.py` (48 items) on the ECO top, release 1.3 run |
+| Skew, both levels | 120 ps at most | 45.7 ps at SS, 61.2 ps at FF | same |
+| Slice clock pins | within 15 ps of each other | 344.4 to 352.4 ps at SS, 8.0 ps apart | same |
+| Slice port registers | within 15 ps of the mean | 9.6 ps (SS) | slice layout flow's clock report, release 1.3 run |
+| Static IR drop | 1% slice, 2% top | slice 0.29%, top 1.40% (worst rail) | release 1.3 run |
+| Power at TT, workload activity | slice at most 60.3 mW | slice 49.35 mW in sign-off (66.98 in release 1.2), 48.06 mW by the power script; top 407.8 mW (548.8) | release 1.3 run |
+| Power at TT, idle activity | slice at most half of release 1.2's | slice 21.14 mW against 66.93 mW, from the cycles the bench counts as idle; the top is not measured idle | `make power-check`, release 1.3 run |
+| SRAM power | 3 mW assumed | 2.91 to 3.31 mW each behind the gates, 0.1 mW added for the drop | `scripts/sram_power.py`, release 1.3 run |
+| SLVT share | 35% per level | slice 10.5% (placed), top 10.9% (routed ECO top) | `scripts/check_slvt_share.py`, release 1.3 run |
+| Pass-through registers | exactly one per partition | one on each of 1,728 bits | `scripts/check_pass_through.py`, release 1.3 run |
+| Scan chains | 16 per partition, 4 at the top, shift at 100 MHz | 16 slice chains (10,236 flops) and top chains 16 to 19 (4,399 flops) shift a pattern end to end | `scripts/scan_shift.py`, release 1.3 run |
+| Mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 20 of 20; ECO top 28 of 30 (one more was equivalent) and 19 of 20, survivors in `runs/mutants_1.3.rst` | release 1.3 run |
+| Coverage | 90% of lines and branches | slice 99.7% and 99.1%, ECO top 99.8% and 99.4% | release 1.3 run |
+| Router and deck violations | none | 0 and 0 at both levels | release 1.3 run |
+| CI wall time | 30 minutes aimed at | 1,460 s, `.ci/run` on a fresh clone of `b8966d3` with an empty home folder, with other runs on half the cores | `runs/README.rst`, section 2 |
 
 ## Status
 
@@ -78,8 +80,8 @@ reason (clock gating). The partition outline stays frozen (`SLICE_OUTLINE` in
 order and outline against release 1.2's floorplan (`[frozen]`, start built by
 `make -f flow/slice.mk frozen-start-slice`).
 
-Closed in the release 1.3 work: the clock-gated slice and the ECO top signed
-off (SIGNOFF PASS, recorded); equivalence of the routed slice, the routed top
+Closed in release 1.3: the clock-gated slice and the ECO top signed off
+(SIGNOFF PASS, recorded and in the release run); equivalence of the routed slice, the routed top
 and the ECO top with their RTL by the project's own check (which folds the
 tree builder's copies of clock gates into their gates, so those copies are
 taken, not proved, there; sign-off's own equivalence checks prove them); the
@@ -90,10 +92,6 @@ slice (`make power-check`); the early sign-off of both placed levels.
 
 Open:
 
-* The release run of release 1.3 (`make signoff SIGNOFF_FLAGS=--release`
-  in a clean clone of the release commit, then `make handoff`) has not been
-  made, for want of time after the sign-off records, so release 1.3 is not
-  named and the figures above are those of the recorded runs.
 * The top's budget views rest on a calibration of release 1.0, which the
   gated slice made stale at the media ports; their amounts were raised from
   each rebuilt top's misses (`flow/top/budget_adjust.tsv`,
@@ -113,6 +111,18 @@ Open:
 * The ECO's netlist change is derived by simulation; the sign-off
   equivalence check proves the result, and caught one wrong derivation
   (`runs/eco_1_release_1.3.rst`, section 6).
+
+## Release 1.3
+
+Release 1.3 is commit `b8966d3`. A fresh clone with an empty `build/` ran
+`make -j 3 signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVEL_JOBS=13` in 77
+minutes 38 seconds, without a change to the clone: both levels end in
+SIGNOFF PASS with the release bars, the lock and record checks included, and
+every own script passes. `make handoff` in the same clone passes its 23
+items, with a manifest that names the commit. For chip integration the
+slice's power and timing views change; its ports, pins, outline, budget and
+register map do not (Bonaire-SRE integration notes, section 9). The run and
+its figures against release 1.2 are in `runs/release_1.3.rst`.
 
 ## Release 1.2
 
@@ -164,7 +174,8 @@ The test command, which CI runs, is
 
 It runs the benches, mutants and coverage through the sign-off command, the
 reference model's tests and its replay of every bench trace, the flow of both
-levels at full size to GDS, the check of router violations and final slack,
+levels at full size to GDS, the check of router violations and final slack
+(with the open items of `signoff/own_pending`),
 the floorplan and own checks, the early sign-off, the
 equivalence checks and the four-state reset check, and for the ECO its stage
 through routing with the router and slack check, its bench, trace check,
@@ -202,7 +213,7 @@ versions and the step each one runs are listed in
 | `murphi/` | Murphi models of the messages and of the slice pipeline |
 | `constraints/` | SDC of each level by mode (`func`, `shift`) |
 | `flow/` | Layout configuration and scripts of each level |
-| `signoff/` | Sign-off configurations, locked limits and the pending list |
+| `signoff/` | Sign-off configurations, locked limits, the sign-off command's pending list (`pending`) and the own checks' open items (`own_pending`) |
 | `scripts/` | The project's own checks |
 | `doc/` | Specification, interface, design review and integration notes |
 | `runs/` | Run table, run records, sign-off excerpts and layout pictures |
