@@ -31,10 +31,11 @@ Patch                 Files   Lines added  Lines removed
 ``eco/rtl.patch``     4       37           5
 ``eco/model.patch``   2       132          39
 ``eco/murphi.patch``  1       174          10
-``eco/bench.patch``   1       1,226 lines in all
+``eco/bench.patch``   1       n/a          n/a
 ====================  ======  ===========  =============
 
-The RTL change adds three registers (``select_commit_q`` in the register
+The bench patch has 1,226 lines in all; its added and removed lines were not
+counted apart. The RTL change adds three registers (``select_commit_q`` in the register
 file, ``soft_commit_q`` and ``soft_held_q`` in the sequencer), a term in the
 sequencer's start condition, the early-start rule and the status bit.
 
@@ -113,7 +114,7 @@ Cells removed       7      10      7 of the change list
 Cells resized       57     64      repair sizing and threshold-voltage swaps
 Cells moved         435    450     262 shifted to make room, the rest by repair
 Nets rerouted       1,214  1,300   changed, shifted and repaired cells' nets
-Fillers and taps    256,879 before, 256,669 after
+Fillers and taps    n/a    n/a     256,879 before, 256,669 after
 ==================  =====  ======  ==============================================
 
 Three clock buffers of the routed top (``clk_pair_south_buffer``,
