@@ -160,11 +160,18 @@ Slice, workload (sign-off)             66.98 mW         49.35 mW
 Slice, workload (power script)         67.05 mW         48.06 mW
 Slice, idle (power script)             66.93 mW         21.14 mW
 ECO top, workload (sign-off)           548.84 mW        407.77 mW
-ECO top, idle                          not measured     not measured
+ECO top, idle (estimate, see below)    535-549 mW       169-182 mW
 Registers after ``clk`` at SS          596.7-623.8 ps   569.0-614.6 ps
 =====================================  ===============  ===============
 
 The top's idle power was not measured: the power script simulates the slice
-alone, and no idle window of the top bench was set up. Registers of both
+alone, and no idle window of the top bench was set up. An estimate composed of
+measured parts, not a measurement, bounds it. Eight idle slices draw 8 x
+21.14 = 169.1 mW by the power script. The top's own cells draw 12.9 mW at
+workload in the release run's sign-off (407.77 mW less 394.84 mW of slices),
+most of it in their clock tree and 4,405 ungated registers, which are clocked
+in every cycle; their idle power is taken as at most that figure. The ECO
+top's idle power is so estimated at 169 to 182 mW, against 535 to 549 mW for
+release 1.2 (8 x 66.93 mW and the top's own cells). Registers of both
 levels reach at most 614.6 ps after ``clk`` at SS (the clock report of the
 release run), within the 650 ps of the plan.

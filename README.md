@@ -61,7 +61,7 @@ views and is an estimate.
 | Slice port registers | within 15 ps of the mean | 9.6 ps (SS) | slice layout flow's clock report, release 1.3 run |
 | Static IR drop | 1% slice, 2% top | slice 0.29%, top 1.40% (worst rail) | release 1.3 run |
 | Power at TT, workload activity | slice at most 60.3 mW | slice 49.35 mW in sign-off (66.98 in release 1.2), 48.06 mW by the power script; top 407.8 mW (548.8) | release 1.3 run |
-| Power at TT, idle activity | slice at most half of release 1.2's | slice 21.14 mW against 66.93 mW, from the cycles the bench counts as idle; the top is not measured idle | `make power-check`, release 1.3 run |
+| Power at TT, idle activity | slice at most half of release 1.2's | slice 21.14 mW against 66.93 mW, from the cycles the bench counts as idle; the top is not measured idle, estimated at 169 to 182 mW (535 to 549 in release 1.2) from its parts (`runs/clock_gating.rst`, section 6) | `make power-check`, release 1.3 run |
 | SRAM power | 3 mW assumed | 2.91 to 3.31 mW each behind the gates, 0.1 mW added for the drop | `scripts/sram_power.py`, release 1.3 run |
 | SLVT share | 35% per level | slice 10.5% (placed), top 10.9% (routed ECO top) | `scripts/check_slvt_share.py`, release 1.3 run |
 | Pass-through registers | exactly one per partition | one on each of 1,728 bits | `scripts/check_pass_through.py`, release 1.3 run |
