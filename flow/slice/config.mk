@@ -61,6 +61,10 @@ export PLACE_DENSITY       = 0.60
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL     = $(SLICE_FLOW_DIR)/resize.tcl
+export SPARE_TCL           = $(PROJECT_DIR)/flow/spares.tcl
+export SPARE_TABLE         = $(PROJECT_DIR)/flow/spares.tsv
+export SPARE_CLUSTERS      = 8
+export SPARE_CLOCK         = clk
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair

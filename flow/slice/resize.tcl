@@ -7,3 +7,6 @@
 # repaired here already, so that the placed slack reads true.
 estimate_parasitics -placement
 repair_timing_helper -setup -skip_last_gasp
+
+# Spare cells
+source $::env(SPARE_TCL)

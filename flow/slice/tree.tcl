@@ -7,6 +7,12 @@
 # net here and goes onto the register tree once it is built (cts.tcl), in
 # place of a leaf buffer.
 set block [ord::get_db_block]
+
+# Spare cells keep the places that detailed placement gave them
+foreach inst [$block getInsts] {
+  if {[string match spare_c* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
 set ::sram_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SRAM_MASTER)} continue

@@ -7,3 +7,6 @@
 # repaired here, before detailed placement legalizes the changes.
 estimate_parasitics -placement
 repair_timing_helper -setup
+
+# Spare cells
+source $::env(SPARE_TCL)

@@ -7,6 +7,11 @@ source $::env(TOP_FLOW_DIR)/clock.tcl
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# Spare cells keep the places that detailed placement gave them
+foreach inst [$block getInsts] {
+  if {[string match spare_c* [$inst getName]]} { $inst setPlacementStatus FIRM }
+}
+
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
