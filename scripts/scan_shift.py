@@ -422,8 +422,9 @@ def main():
             ports, instances, loads = read_netlist(netlist, args.top)
             chains = trace_all(ports, instances, loads, selected)
 
-        # every scan flop on exactly one chain
-        scan_flops = {name for name, (cell, _) in instances.items() if cell_kind(cell) == "flop"}
+        # every scan flop on exactly one chain; spare flops stay off them
+        scan_flops = {name for name, (cell, _) in instances.items()
+                      if cell_kind(cell) == "flop" and not re.match(r"spare_c\d+_", name)}
         placed = [name for chain in chains.values() for name in chain["flops"]]
         orphans = scan_flops - set(placed) if selected is None or args.all_on_chains else set()
 

@@ -7,6 +7,7 @@
 Traces chains 16 to 19 of bonaire_top from scan_in to scan_out through
 buffers and inverters, and exits 1 on a broken, branched or missing chain,
 a chain that mixes clocks or takes the wrong one, or a scan flop on no chain.
+Spare flops stay off the chains until a change uses them.
 """
 
 import re
@@ -15,6 +16,7 @@ import sys
 CHAINS = {16: "clk", 17: "clk", 18: "clk", 19: "csr_clk"}
 PASS_CELL = re.compile(r"^(BUF|INV|HB)")
 SCAN_CELL = re.compile(r"^SDF")
+SPARE_CELL = re.compile(r"^spare_c\d+_")
 
 
 def read_netlist(path):
@@ -83,7 +85,7 @@ def follow(net, cells, loads, target):
 def check(path):
     cells, assigns = read_netlist(path)
     driver, loads = index(cells, assigns)
-    scan = {name for name, (master, _) in cells.items() if SCAN_CELL.match(master)}
+    scan = {name for name, (master, _) in cells.items() if SCAN_CELL.match(master) and not SPARE_CELL.match(name)}
     misses, stitched, lengths = [], set(), {}
 
     for chain, clock in CHAINS.items():
