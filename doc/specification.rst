@@ -1332,3 +1332,188 @@ gate's setup, at SS with 5% OCV.
 * SRAM read: the SRAM's clock passes its gate in place of its leaf buffer,
   so the read path of cycle 3 keeps the clock arrival of release 1.2 within
   the difference of the two cells' delays.
+
+14 Spare cells
+==============
+
+Release 1.4 places spare cells in the base layers of both levels, so that a
+later functional or timing change can be made in metal alone, with the same
+cells in the same places, fill included. The ports, pins, outline, register
+map and budget version 2 are not changed, and engineering change 1 uses no
+spare.
+
+14.1 Mix
+--------
+
+Every cluster holds the same 50 cells of the regular-threshold library and
+the tie cells of their inputs. The mix is given in this table. The flow
+reads it from ``flow/spares.tsv``.
+
+=================  =====  ===================================================
+Cell               Count  Use
+=================  =====  ===================================================
+``SDFHx1``         4      a register, the scan twin of the logic's flops
+``NAND2x1``        4      any function from one cell type, inverting
+``NOR2x1``         4      any function from one cell type, inverting
+``AND2x2``         2      enable and select terms
+``OR2x2``          2      enable and select terms
+``AND3x1``         2      decode terms
+``OR3x1``          2      decode terms
+``AND4x1``         1      wide decode and count terms
+``OR4x1``          1      wide decode and count terms
+``AOI21x1``        2      and-or terms of state logic
+``OAI21x1``        2      and-or terms of state logic
+``AO21x1``         2      a gated term on an existing net
+``OA21x2``         1      a gated term on an existing net
+``AO22x1``         2      two-way select
+``OA22x2``         1      two-way select
+``AO32x1``         1      the most common complex gate of the slice
+``XOR2x2``         1      compare and count bits
+``XNOR2x2``        1      compare and count bits
+``INVx1``          4      two inverter pairs, for polarity or a short delay
+``INVx3``          2      a stronger inverter pair
+``BUFx2``          2      repair buffer
+``BUFx4``          2      repair buffer for a longer wire
+``BUFx6f``         1      repair buffer for a heavy load
+``HB1xp67``        2      hold delay, the hold repair's own cell
+``HB2xp67``        1      hold delay, longer
+``HB4xp67``        1      hold delay, longest
+=================  =====  ===================================================
+
+A cluster takes 5.759 um2 of cells and 0.350 um2 of eight ``TIELOx1``, 6.109
+um2 in all. Each level has 8 clusters in the slice and 12 in the top, as
+derived in section 14.2.
+
+14.2 Density
+------------
+
+The mix and the density follow from a change the size of engineering change
+1 in its first form, which added 35 cells at the north end of the spine: 32
+gates copied from synthesis, one inverter and three flops (Bonaire-SRE
+engineering change 1, section 3). A metal-only change must build the same
+logic from the spares' cell types. The logic of the two levels, counted on
+the routed netlists of the first layout of release 1.4 (run s1, buffers, inverters, hold
+buffers, flops and clock gates left out), is divided as this table shows.
+
+=====================================  ===============  ===============  =========
+Logic cells                            Slice            Top              Spares
+=====================================  ===============  ===============  =========
+Two-input gates (NAND, NOR, AND, OR,   2,529 (17%)      2,052 (38%)      14 (45%)
+XOR, XNOR)
+AND and OR of three to five inputs     1,521 (10%)      942 (17%)        6 (19%)
+AOI and OAI                            1,420 (9%)       929 (17%)        4 (13%)
+AO and OA                              9,058 (60%)      1,487 (28%)      7 (23%)
+Adders                                 480 (3%)         0                0
+All                                    15,008           5,410            31
+=====================================  ===============  ===============  =========
+
+The slice's AO and OA cells are mostly the wide select gates of synthesis
+(``AO32``, ``OA332``, ``AO332``), which a change builds from two or three
+smaller gates. Taking one spare for each two-input, wide or AOI gate and two
+for each AO or OA gate, a gate of the slice's mix takes 1.6 spares and one of
+the top's 1.3. The 33 gates of a change the size of engineering change 1
+therefore take about 53 spare gates in the slice and 43 in the top, and its
+three flops take three of the four spare flops of one cluster. One cluster
+holds 31 logic gates, 6 inverters, 5 buffers and 4 delay cells, so such a
+change is made from the cluster nearest it and one neighbour (62 logic gates
+and 8 flops), which in both levels stand at most 75 um apart (section 14.3).
+
+A metal-only timing repair can add no cell of its own. Setup is mended by a
+spare buffer on a long wire or heavy load, or by moving a load to a stronger
+spare gate, and hold by a spare delay cell or inverter pair in the early
+path. Each cluster has three inverter pairs, five buffers of three strengths
+and four delay cells of three lengths, so one cluster mends about four paths
+without using its logic gates.
+
+The spares of both levels are counted in this table. The slice's cells are
+counted once per slice.
+
+======================  ======  =======  =========  =================
+Level                   Spares  Ties     Area       Share of cells
+======================  ======  =======  =========  =================
+``bonaire_slice``       400     64       48.9 um2   0.67% of the area
+``bonaire_top``         600     96       73.3 um2   1.7% of the area
+Die, 8 slices and top   3,800   608      464.3 um2
+======================  ======  =======  =========  =================
+
+14.3 Placement
+--------------
+
+Spares are placed by query, after the first global placement, among the
+registers that they would serve. The flow groups the places of the level's
+scan flops into as many clusters as the level has (k-means, seeded by the
+farthest register each time), and places each cluster at the register nearest
+the mean of its group, which always lies in the standard-cell area and never
+on a macro. Detailed placement then legalizes the spares with the rest of the
+logic. The greatest distance from a register of the logic to its nearest
+cluster measures the density.
+
+In the slice, the eight clusters stand in the standard-cell area: two in the
+east strip, two in the channel between the SRAM rows and four in the way-unit
+columns. No register is more than 39.6 um from its nearest cluster. In the
+top, the clusters stand in the spine beside the four row stations and the
+north end, and in the north strip beside the two pass-through stations. The
+farthest register and the clusters' places of each build are printed by the
+flow and given in the release's run record.
+
+A spare used at a register's far side adds up to twice that distance of wire.
+By the wire figures of section 8.6, 80 um of M5 costs about 90 ps behind an
+``x1`` gate and about 30 ps behind a spare ``BUFx4``, against the 390 ps that
+a 714 ps path spends on the 190 um pass-through hop. The top first had eight
+clusters, which left row-station registers 87 um from a cluster, about 180 um
+of wire and 90 ps behind a buffer. Twelve clusters keep every register of the
+top within about the slice's distance.
+
+14.4 Connections
+----------------
+
+Every spare input, the flops' data, scan input and scan enable included, is
+tied low by a ``TIELOx1`` of its own cluster, and no tie drives more than 16
+inputs, eight ties to a cluster's 113 inputs. No input is joined to a supply
+rail directly. The tie cell's output keeps the gate oxide of the spares'
+inputs away from the rail, which is the practice against charge damage, and
+a change frees one input by cutting its short wire to the tie. Spare outputs
+are left open. Constant inputs give the spares no timing path and keep their
+outputs at a fixed level, so the spares draw only leakage.
+
+The spare flops are ``SDFHx1`` scan flops on the ungated ``clk`` net, so the
+clock tree builder takes them as sinks and balances them with the logic's
+registers. A change that uses one therefore finds a clock at the tree's
+insertion and skew already. This costs 32 sinks in the slice, 0.3% of its
+10,236 registers, and 48 in the top, 1.1% of its 4,402. At about 1.85 uW a
+flop at 1.4 GHz from its clock pin, an estimate from the Liberty, that is
+0.06 mW in the slice and 0.09 mW in the top, in idle cycles too. Their
+data inputs are tied, so they launch and capture nothing, and the hold repair
+finds no path through them. They are on no scan chain. A change that uses one
+also stitches it: it cuts the scan input and scan enable from their tie,
+joins the scan enable to the nearest leaf of the ``scan_en`` tree, and places
+the flop in the chain of its clock between two neighbours, taking the net that
+fed the next flop's scan input as its own and driving that pin from its
+output. The chain checks and the scan shift simulation then count it.
+
+14.5 Flow
+---------
+
+The spares are created at the end of the placement repair, once the scan
+chains are stitched, so scan stitching never sees them. Every spare but the
+flops, every tie and every tie net is marked dont touch, so the setup, hold
+and design repairs neither size nor buffer them. The flops are left free, as
+a dont-touch flop stops the tree builder. Once the tree stage starts, every
+spare is fixed in place, so the tree builder's, the repair's and the ECO's
+legalization place around them. Fill is inserted into empty sites only, and
+keeps the spares. The project's spare check (``scripts/check_spares.py``)
+reads the final layout of each level and finds the mix of each cluster, every
+input on a tie net of at most 16 loads, the flop clocks on ``clk``, every
+output open, no spare on a scan chain, and every spare where and as it was
+placed.
+
+14.6 Cost
+---------
+
+The spares add 48.9 um2 to the slice's standard cells, 0.17% of its core, and
+its placed utilization with them is 62.4% (section 8.1). They add 464 cells to
+each slice and 696 to the top, 4,408 to the die, which are counted apart from
+the logic's cells. Their power is that of the spare flops' clock pins, about
+0.06 mW in the slice and 0.09 mW in the top, and their leakage. The static drop moves by that share
+of the current, under 0.1% of either level's figure. The release's run record
+gives the measured figures.
