@@ -55,69 +55,83 @@ proc spare_nearest {point centers} {
   list $best $best_distance
 }
 
-# Seeds: the register nearest the mean, then each time the farthest one
-set sum_x 0.0
-set sum_y 0.0
-foreach point $points {
-  set sum_x [expr {$sum_x + [lindex $point 0]}]
-  set sum_y [expr {$sum_y + [lindex $point 1]}]
-}
-set mean [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-set first [lindex [spare_nearest $mean $points] 0]
-set centers [list [lindex $points $first]]
-while {[llength $centers] < $clusters} {
-  set far_point ""
-  set far_distance -1
+# Clusters of the register places: k-means seeded by the register nearest
+# the mean and then each time by the farthest one. The cluster stands at the
+# register nearest its mean, since a mean can fall on a macro.
+proc spare_clusters {points clusters} {
+  set count [llength $points]
+  set sum_x 0.0
+  set sum_y 0.0
   foreach point $points {
-    set distance [lindex [spare_nearest $point $centers] 1]
-    if {$distance > $far_distance} {
-      set far_point $point
-      set far_distance $distance
-    }
+    set sum_x [expr {$sum_x + [lindex $point 0]}]
+    set sum_y [expr {$sum_y + [lindex $point 1]}]
   }
-  lappend centers $far_point
+  set mean [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set centers [list [lindex $points [lindex [spare_nearest $mean $points] 0]]]
+  while {[llength $centers] < $clusters} {
+    set far_point ""
+    set far_distance -1
+    foreach point $points {
+      set distance [lindex [spare_nearest $point $centers] 1]
+      if {$distance > $far_distance} {
+        set far_point $point
+        set far_distance $distance
+      }
+    }
+    lappend centers $far_point
+  }
+
+  # Lloyd iterations
+  for {set round 0} {$round < 30} {incr round} {
+    for {set k 0} {$k < $clusters} {incr k} {
+      set cx($k) 0.0
+      set cy($k) 0.0
+      set cn($k) 0
+    }
+    foreach point $points {
+      set k [lindex [spare_nearest $point $centers] 0]
+      set cx($k) [expr {$cx($k) + [lindex $point 0]}]
+      set cy($k) [expr {$cy($k) + [lindex $point 1]}]
+      incr cn($k)
+    }
+    set moved 0.0
+    set next {}
+    for {set k 0} {$k < $clusters} {incr k} {
+      set center [lindex $centers $k]
+      if {$cn($k) > 0} {
+        set center [list [expr {$cx($k) / $cn($k)}] [expr {$cy($k) / $cn($k)}]]
+      }
+      set moved [expr {max($moved, [spare_distance $center [lindex $centers $k]])}]
+      lappend next $center
+    }
+    set centers $next
+    if {$moved < 0.1} break
+  }
+
+  set sites {}
+  foreach center $centers {
+    lappend sites [lindex $points [lindex [spare_nearest $center $points] 0]]
+  }
+  set farthest 0.0
+  set members [lrepeat $clusters 0]
+  foreach point $points {
+    lassign [spare_nearest $point $sites] k distance
+    set farthest [expr {max($farthest, $distance)}]
+    lset members $k [expr {[lindex $members $k] + 1}]
+  }
+  list $sites $farthest $members
 }
 
-# Lloyd iterations
-for {set round 0} {$round < 30} {incr round} {
-  for {set k 0} {$k < $clusters} {incr k} {
-    set cx($k) 0.0
-    set cy($k) 0.0
-    set cn($k) 0
+# Clusters are added until every register lies within the reach of one
+set reach $::env(SPARE_REACH)
+while 1 {
+  lassign [spare_clusters $points $clusters] sites farthest members
+  puts [format "Spares: %d clusters leave a register %.1f um from the nearest" $clusters $farthest]
+  if {$farthest <= $reach} break
+  incr clusters
+  if {$clusters > $count || $clusters > 64} {
+    utl::error FLW 963 "spares: no set of up to $clusters clusters reaches every register within $reach um"
   }
-  foreach point $points {
-    set k [lindex [spare_nearest $point $centers] 0]
-    set cx($k) [expr {$cx($k) + [lindex $point 0]}]
-    set cy($k) [expr {$cy($k) + [lindex $point 1]}]
-    incr cn($k)
-  }
-  set moved 0.0
-  set next {}
-  for {set k 0} {$k < $clusters} {incr k} {
-    set center [lindex $centers $k]
-    if {$cn($k) > 0} {
-      set center [list [expr {$cx($k) / $cn($k)}] [expr {$cy($k) / $cn($k)}]]
-    }
-    set moved [expr {max($moved, [spare_distance $center [lindex $centers $k]])}]
-    lappend next $center
-  }
-  set centers $next
-  if {$moved < 0.1} break
-}
-
-# A mean can fall on a macro, so each cluster stands at the register nearest
-# its mean, which lies in the standard-cell area.
-set sites {}
-for {set k 0} {$k < $clusters} {incr k} {
-  set sites_k [lindex [spare_nearest [lindex $centers $k] $points] 0]
-  lappend sites [lindex $points $sites_k]
-}
-set farthest 0.0
-set members [lrepeat $clusters 0]
-foreach point $points {
-  lassign [spare_nearest $point $sites] k distance
-  set farthest [expr {max($farthest, $distance)}]
-  lset members $k [expr {[lindex $members $k] + 1}]
 }
 
 # Cells, ties and places

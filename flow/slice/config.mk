@@ -64,6 +64,7 @@ export POST_RESIZE_TCL     = $(SLICE_FLOW_DIR)/resize.tcl
 export SPARE_TCL           = $(PROJECT_DIR)/flow/spares.tcl
 export SPARE_TABLE         = $(PROJECT_DIR)/flow/spares.tsv
 export SPARE_CLUSTERS      = 8
+export SPARE_REACH         = 40
 export SPARE_CLOCK         = clk
 
 # ----------------------------------------------------------------------------

@@ -56,7 +56,8 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan.tcl
 export POST_RESIZE_TCL = $(TOP_FLOW_DIR)/resize.tcl
 export SPARE_TCL       = $(TOP_ROOT)/flow/spares.tcl
 export SPARE_TABLE     = $(TOP_ROOT)/flow/spares.tsv
-export SPARE_CLUSTERS  = 12
+export SPARE_CLUSTERS  = 8
+export SPARE_REACH     = 40
 export SPARE_CLOCK     = clk
 
 # ----------------------------------------------------------------------------
