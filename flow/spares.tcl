@@ -134,6 +134,14 @@ while 1 {
   }
 }
 
+# Reach of a second cluster, for a change that needs two
+set second_farthest 0.0
+foreach point $points {
+  set distances {}
+  foreach site $sites { lappend distances [spare_distance $point $site] }
+  set second_farthest [expr {max($second_farthest, [lindex [lsort -real $distances] 1])}]
+}
+
 # Cells, ties and places
 set clock_net [$block findNet $::env(SPARE_CLOCK)]
 if {$clock_net eq "NULL"} {
@@ -198,4 +206,5 @@ for {set k 0} {$k < $clusters} {incr k} {
           $k $site_x $site_y [expr {[llength $spares] - $ties}] $ties [llength $inputs] [lindex $members $k]]
 }
 global_connect
-puts [format "Spares: %d clusters, farthest register %.1f um from its nearest cluster" $clusters $farthest]
+puts [format "Spares: %d clusters, farthest register %.1f um from its nearest cluster and %.1f um from its second" \
+        $clusters $farthest $second_farthest]
