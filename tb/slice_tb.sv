@@ -859,6 +859,7 @@ module slice_tb;
   localparam int     RATE_WINDOW  = 256;
   localparam int     CLEAR_WAIT   = 16;
   localparam int     WAIT_SLACK   = 4;
+  localparam int     IDLE_CYCLES  = 1200;
 
   localparam int SEND_REQUEST = 0;
   localparam int SEND_MARKER  = 1;
@@ -999,6 +1000,16 @@ module slice_tb;
   int sram_reset_cycles = 0;
   int sram_reset_age    = 0;
   bit sram_armed        = 0;
+
+  // idle stretch, inputs held from the start
+  bit                  idle_stretch   = 0;
+  int                  idle_left      = 0;
+  longint              idle_first     = 0;
+  bit [REQ_W-1:0]      idle_data      = '0;
+  bit [PT_W-1:0]       idle_pt        = '0;
+  bit                  idle_enable    = 0;
+  bit [THRESH_W-1:0]   idle_threshold = '0;
+  bit [PAGE_W-1:0]     idle_base      = '0;
 
   // one store and the last command of one entry, seen at the media port
   bit [31:0]       watch_tag   = '0;
@@ -1183,6 +1194,10 @@ module slice_tb;
   function automatic void sample();
     credit_in = 1'b0;
 
+    if (idle_stretch && {sreq_credit, cmt_done, cmt_early, media_valid, stat_shadow_read, stat_alloc, stat_full} !== '0)
+      fail($sformatf("output event in the idle stretch: credit %b done %b early %b media_valid %b stat %b%b%b",
+                     sreq_credit, cmt_done, cmt_early, media_valid, stat_shadow_read, stat_alloc, stat_full));
+
     if (pt_out !== pt_in) fail("pt_out is not pt_in of the previous cycle");
 
     if (rst_n === 1'b0) outputs_known = 1;
@@ -1249,9 +1264,11 @@ module slice_tb;
 
   function automatic void drive();
     sreq_valid   = 1'b0;
-    sreq_data    = {random_bus(), random_bus(), 16'(random_bus())};
     media_credit = 1'b0;
-    for (int i = 0; i < PT_W / 32; i++) pt_in[32*i +: 32] = random_bus();
+    if (!idle_stretch) begin
+      sreq_data = {random_bus(), random_bus(), 16'(random_bus())};
+      for (int i = 0; i < PT_W / 32; i++) pt_in[32*i +: 32] = random_bus();
+    end
 
     if (reset_left > 0) begin
       if (rst_n) begin
@@ -1302,11 +1319,57 @@ module slice_tb;
     while (sram_enable_pkg::messages.size() != 0) fail(sram_enable_pkg::messages.pop_front());
   endfunction
 
+  // --------------------------------------------------------------------------
+  // Idle stretch
+  // --------------------------------------------------------------------------
+  // Inputs of the stretch: no request or marker, request data and pass-through
+  // bus held at their last value, no media credit (all returned before it),
+  // configuration unchanged, reset released and scan_en 0.
+  function automatic void check_idle_inputs();
+    if (sreq_valid !== 1'b0 || sreq_data !== idle_data || pt_in !== idle_pt || media_credit !== 1'b0
+        || rst_n !== 1'b1 || scan_en !== 1'b0 || cfg_enable !== idle_enable
+        || cfg_threshold !== idle_threshold || cfg_shadow_base !== idle_base)
+      fail("inputs changed in the idle stretch");
+  endfunction
+
+  task automatic run_idle_stretch();
+    longint t0 = cycle;
+    longint edges;
+    drain();
+    while (sram_calm_cycles < QUIET) begin
+      step();
+      if (cycle - t0 > DRAIN_LIMIT) begin
+        fail("slice never calm before the idle stretch");
+        return;
+      end
+    end
+
+    idle_data      = sreq_data;
+    idle_pt        = pt_in;
+    idle_enable    = cfg_enable;
+    idle_threshold = cfg_threshold;
+    idle_base      = cfg_shadow_base;
+    idle_left      = IDLE_CYCLES;
+    step();
+    idle_first = cycle;
+    edges      = sram_enable_pkg::edges_total();
+    while (idle_left > 0 || idle_stretch) step();
+    edges = sram_enable_pkg::edges_total() - edges;
+
+    $display("idle stretch: %0d cycles from cycle %0d, %0d SRAM clock edges, %0d calm cycles at its end",
+             IDLE_CYCLES, idle_first, edges, sram_calm_cycles);
+    if (edges != 0) fail($sformatf("%0d SRAM clock edges in the idle stretch", edges));
+    if (sram_calm_cycles < IDLE_CYCLES + QUIET) fail("slice not calm through the idle stretch");
+  endtask
+
   always @(negedge clk) begin
     cycle++;
     board.cycle = cycle;
     sample();
+    idle_stretch = idle_left > 0;
+    if (idle_stretch) idle_left--;
     drive();
+    if (idle_stretch) check_idle_inputs();
     check_sram_enables();
     if (cycle > WATCHDOG) fail("watchdog: run did not end");
     if (cycle > WATCHDOG || board.errors >= ERROR_LIMIT) finish_run();
@@ -1541,6 +1604,7 @@ module slice_tb;
     drain();
     latency_probes(110);
     drain();
+    run_idle_stretch();
     $display("FIGURE read_rate_pct %0d", read_pct);
     $display("FIGURE store_rate_pct %0d", store_pct);
     $display("FIGURE latency_max %0d", board.latency_max);

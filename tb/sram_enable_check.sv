@@ -18,6 +18,11 @@ package sram_enable_pkg;
   logic       sram_zero  [$];
 
   // --------------------------------------------------------------------------
+  // SRAM clock pins
+  // --------------------------------------------------------------------------
+  longint     clock_edges  [$];
+
+  // --------------------------------------------------------------------------
   // Slices
   // --------------------------------------------------------------------------
   string      slice_name   [$];
@@ -68,6 +73,7 @@ package sram_enable_pkg;
     sram_we.push_back(1'b0);
     sram_addr.push_back('0);
     sram_zero.push_back(1'b1);
+    clock_edges.push_back(0);
     return sram_path.size() - 1;
   endfunction
 
@@ -76,6 +82,13 @@ package sram_enable_pkg;
     sram_we[id]   = we;
     sram_addr[id] = addr;
     sram_zero[id] = zero;
+    clock_edges[id]++;
+  endfunction
+
+  function automatic longint edges_total();
+    longint total = 0;
+    foreach (clock_edges[id]) total += clock_edges[id];
+    return total;
   endfunction
 
   // --------------------------------------------------------------------------
