@@ -1,7 +1,7 @@
 diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
 --- a/tb/top_tb.sv
 +++ b/tb/top_tb.sv
-@@ -23,8 +23,14 @@
+@@ -24,8 +24,14 @@
    localparam int          DRAIN_LIMIT    = 3000;
    localparam int          WALK_MINIMUM   = 256;
    localparam int          COMMIT_MARGIN  = 64;
@@ -16,7 +16,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
  
    localparam int MODE_NORMAL = 0;
    localparam int MODE_PAUSED = 1;
-@@ -162,6 +168,16 @@
+@@ -163,6 +169,16 @@
    } drain_t;
  
    typedef struct packed {
@@ -33,7 +33,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      logic [30:0] shadow;
      logic [3:0]  way;
      logic [63:0] lines;
-@@ -209,6 +225,16 @@
+@@ -210,6 +226,16 @@
    int           commit_accepted_total;
    int           last_done_cycle;
    bit           short_walk_noted;
@@ -50,7 +50,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
  
    // Scoreboard
    request_t     expect_queue [SLICES][$];
-@@ -269,6 +295,10 @@
+@@ -276,6 +302,10 @@
    logic [31:0]  axi_held_rdata;
    logic [1:0]   axi_held_rresp;
    logic [1:0]   axi_held_bresp;
@@ -61,7 +61,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
  
    // --------------------------------------------------------------------------
    // Utilities
-@@ -423,17 +453,24 @@
+@@ -430,17 +460,24 @@
        bench_shadow_reads[slice] = 0;
        bench_allocations[slice] = 0;
      end
@@ -89,7 +89,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      cfg_enable = 1'b0;
      cfg_threshold = THRESHOLD_RESET;
      cfg_shadow_base = '0;
-@@ -630,6 +667,10 @@
+@@ -637,6 +674,10 @@
          fail($sformatf("slice %0d WRITE tag %h to page %h sent while its entry is being walked",
                         slice, record.word[RQ_HTAG_LO +: HTAG_W], home));
        end
@@ -100,7 +100,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
        if (cfg_enable || entry.lines[line]) begin
          if (page != entry.shadow) begin
            fail($sformatf("slice %0d WRITE tag %h of page %h line %0d went to page %h, expected shadow %h",
-@@ -692,6 +733,10 @@
+@@ -699,6 +740,10 @@
      entry = entries[key];
      home = key[30:0];
      count = popcount(entry.lines);
@@ -111,7 +111,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      walk_commands[slice].delete();
      if (count <= int'(cfg_threshold)) begin
        for (int line = 0; line < LINES; line++) begin
-@@ -852,6 +897,7 @@
+@@ -859,6 +904,7 @@
    task automatic monitor_step();
      logic [PT_W-1:0] west_expect;
      logic [PT_W-1:0] east_expect;
@@ -119,7 +119,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      cycle++;
      if (csr_clk === 1'b1) begin
        axi_monitor();
-@@ -975,6 +1021,15 @@
+@@ -982,6 +1028,15 @@
        end
      end
  
@@ -135,7 +135,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      drive_step();
    endtask
  
-@@ -996,7 +1051,7 @@
+@@ -1003,7 +1058,7 @@
        commit_req <= 1'b1;
        commit_push--;
      end else begin
@@ -144,7 +144,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      end
  
      // Media controllers
-@@ -1055,7 +1110,7 @@
+@@ -1062,7 +1117,7 @@
    always @(negedge clk) begin
      bit calm;
      calm = rst_n === 1'b1 && ready_rose && outstanding() == 0 && commit_pending.size() == 0
@@ -153,7 +153,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      for (int slice = 0; slice < SLICES; slice++) begin
        calm &= !walk_active[slice] && slice_credits[slice] == buffer_size[slice];
      end
-@@ -1095,23 +1150,35 @@
+@@ -1127,23 +1182,35 @@
      end
    endfunction
  
@@ -192,7 +192,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
        return;
      end
  
-@@ -1140,9 +1207,32 @@
+@@ -1172,9 +1239,32 @@
      end
      if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1) begin
        axi_addresses_open++;
@@ -225,7 +225,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      end
      if (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1 && axi_reads_open > 0) begin
        axi_reads_open--;
-@@ -1158,6 +1248,32 @@
+@@ -1190,6 +1280,32 @@
      axi_held_bresp = s_axil_bresp;
    endfunction
  
@@ -258,7 +258,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    // --------------------------------------------------------------------------
    // Stimulus helpers
    // --------------------------------------------------------------------------
-@@ -1330,7 +1446,7 @@
+@@ -1362,7 +1478,7 @@
      #(period_ns * 0.2);
    endtask
  
@@ -267,7 +267,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      bit address_pending;
      bit data_pending;
      int waited;
-@@ -1341,7 +1457,7 @@
+@@ -1373,7 +1489,7 @@
      s_axil_awaddr <= address;
      s_axil_wvalid <= 1'b1;
      s_axil_wdata <= data;
@@ -276,7 +276,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      address_pending = 1'b1;
      data_pending = 1'b1;
      waited = 0;
-@@ -1435,6 +1551,11 @@
+@@ -1467,6 +1583,11 @@
        data = 'x;
        return;
      end
@@ -288,7 +288,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      @(negedge clk);
    endtask
  
-@@ -1607,6 +1728,43 @@
+@@ -1639,6 +1760,43 @@
      tick();
    endtask
  
@@ -332,7 +332,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    // --------------------------------------------------------------------------
    // Power-on reset
    // --------------------------------------------------------------------------
-@@ -1940,6 +2098,287 @@
+@@ -2034,6 +2192,287 @@
      for (int pair = 0; pair < SLICES / 2; pair++) begin
        commit_under_streams(2 * pair, 2 * pair + 1, 26 + pair);
      end
@@ -620,7 +620,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    endtask
  
    // Entries on both sides of a threshold of 3 in four ways of every slice: 4 set lines swap,
-@@ -2047,6 +2486,7 @@
+@@ -2141,6 +2580,7 @@
    task automatic test_core_reset();
      logic [31:0] status;
      logic [31:0] first_tag;
@@ -628,7 +628,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      configure(1'b1, 32, BASE_DEFAULT);
      load_slice(6, 19, 4, 10);
      for (int slice = 0; slice < SLICES; slice++) begin
-@@ -2119,6 +2559,109 @@
+@@ -2213,6 +2653,109 @@
      wait_commits();
    endtask
  
@@ -738,7 +738,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    // --------------------------------------------------------------------------
    // Test: CSR reset
    // --------------------------------------------------------------------------
-@@ -2192,21 +2735,193 @@
+@@ -2286,21 +2829,193 @@
      quiesce();
      wait_commits();
      axi_expect(CSR_COMMITS, 32'd2);
@@ -937,7 +937,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      logic [31:0] expected_threshold;
      configure(1'b1, 32, BASE_DEFAULT);
      for (int index = 0; index < 40; index++) begin
-@@ -2214,64 +2929,12 @@
+@@ -2308,64 +3023,12 @@
      end
      quiesce();
  
@@ -1007,7 +1007,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
        tick(8);
        expected_threshold = answered_early ? 32'(THRESHOLD_RESET) : 32'(70 + delay);
        when = answered_early ? "before" : "after";
-@@ -2288,6 +2951,30 @@
+@@ -2382,6 +3045,30 @@
        axi_expect(CSR_CTRL, 32'd0, 32'h1);
      end
  
@@ -1038,7 +1038,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      // Read attempted during a second core reset
      wait_ready();
      assert_core_reset(0.6);
-@@ -2363,6 +3050,7 @@
+@@ -2457,6 +3144,7 @@
        wait_ready();
        tick(4);
      end
@@ -1046,7 +1046,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
  
      // CSR reset with a read address offered
      @(posedge csr_clk);
-@@ -2391,6 +3079,40 @@
+@@ -2485,6 +3173,40 @@
      quiesce();
    endtask
  
@@ -1087,7 +1087,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    // --------------------------------------------------------------------------
    // Test: registers
    // --------------------------------------------------------------------------
-@@ -2404,7 +3126,7 @@
+@@ -2498,7 +3220,7 @@
    task automatic test_csr();
      logic [11:0] unmapped [6];
      logic [31:0] data;
@@ -1096,7 +1096,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      unmapped[1] = 12'h0fc;
      unmapped[2] = 12'h120;
      unmapped[3] = 12'h1a0;
-@@ -2415,9 +3137,10 @@
+@@ -2509,9 +3231,10 @@
      axi_expect(CSR_CTRL, 32'd0, 32'h1);
      axi_expect(CSR_THRESHOLD, 32'(THRESHOLD_RESET), 32'h7f);
      axi_expect(CSR_SHADOW_BASE, 32'd0, 32'h7fff_ffff);
@@ -1108,7 +1108,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      for (int slice = 0; slice < SLICES; slice++) begin
        axi_expect(CSR_SHADOW_READS + 12'(4 * slice), 32'd0);
        axi_expect(CSR_ALLOCATIONS + 12'(4 * slice), 32'd0);
-@@ -2439,7 +3162,7 @@
+@@ -2533,7 +3256,7 @@
      axi_expect(CSR_CTRL, 32'd0, 32'h1);
      axi_expect(CSR_THRESHOLD | 12'h003, 32'd127, 32'h7f);
      axi_write(CSR_STATUS, 32'hffff_ffff);
@@ -1117,7 +1117,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
  
      // Unmapped addresses read 0 and take no write
      foreach (unmapped[index]) begin
-@@ -2479,6 +3202,7 @@
+@@ -2573,6 +3296,7 @@
      axi_expect(CSR_COMMITS, 32'd2);
      axi_expect(CSR_EARLY, 32'd1);
      check_counters();
@@ -1125,7 +1125,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
  
      // A write clears each counter
      axi_write(CSR_COMMITS, 32'h1234_5678);
-@@ -2540,6 +3264,39 @@
+@@ -2634,6 +3358,39 @@
      distinct_counters();
    endtask
  
@@ -1165,7 +1165,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    // Responses held by the master, and accesses back to back
    task automatic held_responses();
      logic [31:0] patterns [4];
-@@ -2565,9 +3322,9 @@
+@@ -2659,9 +3416,9 @@
          axi_write(CSR_THRESHOLD, patterns[index] >> (8 * index));
          axi_expect(CSR_THRESHOLD, patterns[index] >> (8 * index), 32'h7f);
        end
@@ -1177,7 +1177,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      end
      axi_hold = 0;
  
-@@ -2575,7 +3332,7 @@
+@@ -2669,7 +3426,7 @@
      addresses = {CSR_SHADOW_BASE, CSR_THRESHOLD, CSR_SHADOW_BASE, CSR_THRESHOLD, CSR_CTRL};
      values = {32'h1555_4aaa, 32'd17, 32'h6aaa_3555, 32'd99, 32'd0};
      axi_write_series(addresses, values);
@@ -1186,7 +1186,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
                   CSR_THRESHOLD, CSR_COMMITS, CSR_SHADOW_BASE, CSR_SHADOW_BASE, CSR_THRESHOLD};
      values = {32'h6aaa_3555, 32'd99, 32'd0, 32'h8, 32'h6aaa_3555, 32'd0,
                32'd99, commits, 32'h6aaa_3555, 32'h6aaa_3555, 32'd99};
-@@ -2612,11 +3369,11 @@
+@@ -2706,11 +3463,11 @@
    task automatic wait_idle(string where);
      logic [31:0] status;
      status = '1;
@@ -1200,7 +1200,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
        fail($sformatf("STATUS %h, sequences still running %s", status, where));
      end
    endtask
-@@ -2674,7 +3431,7 @@
+@@ -2768,7 +3525,7 @@
      axi_expect(CSR_COMMITS, 32'd3);
  
      // Unmapped offsets beside and between the tables read 0 with the counters nonzero
@@ -1209,7 +1209,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
                  12'h1a0, 12'h1c0, 12'h1fc, 12'h500, 12'h540, 12'h580, 12'h900, 12'hffc};
      foreach (unmapped[index]) begin
        axi_expect(unmapped[index], 32'd0);
-@@ -2988,6 +3745,14 @@
+@@ -3082,6 +3839,14 @@
      commit_accepted_total = 0;
      last_done_cycle = 0;
      short_walk_noted = 1'b0;

@@ -18,6 +18,7 @@ module top_tb;
   localparam int          READY_LIMIT    = 400;
   localparam int          CREDIT_DELAY   = 16;
   localparam int          AXI_LIMIT      = 400;
+  localparam int          IDLE_CYCLES    = 1200;
   localparam int          DRAIN_CYCLES   = 64;
   localparam int          DRAIN_CREDITS  = 40;
   localparam int          DRAIN_LIMIT    = 3000;
@@ -254,6 +255,12 @@ module top_tb;
   logic [PT_W-1:0] pt_east_history [8];
   int           pt_count;
   int           pt_checked;
+
+  // Idle stretch, inputs held from its start
+  bit              idle_stretch = 1'b0;
+  int              idle_cycles  = 0;
+  logic [PT_W-1:0] idle_pt_west;
+  logic [PT_W-1:0] idle_pt_east;
 
   // Host words with the marker bit set, in percent
   int           marker_percent;
@@ -1075,6 +1082,31 @@ module top_tb;
     end
   end
 
+  // Idle stretch, judged at each rising edge of clk from the values that it samples
+  function automatic void idle_check();
+    idle_cycles++;
+    if (req_valid !== '0 || commit_req !== 1'b0 || s_axil_awvalid !== 1'b0 || s_axil_wvalid !== 1'b0
+        || s_axil_arvalid !== 1'b0) begin
+      fail($sformatf("bench sent in the idle stretch: req_valid %b commit_req %b aw %b w %b ar %b", req_valid,
+                     commit_req, s_axil_awvalid, s_axil_wvalid, s_axil_arvalid));
+    end
+    if (rst_n !== 1'b1 || csr_rst_n !== 1'b1 || media_credit !== '0 || scan_en !== 1'b0
+        || pt_west_in !== idle_pt_west || pt_east_in !== idle_pt_east) begin
+      fail("an input changed in the idle stretch");
+    end
+    if (commit_done !== 1'b0 || media_valid !== '0 || req_ready !== 2'b11 || s_axil_bvalid !== 1'b0
+        || s_axil_rvalid !== 1'b0) begin
+      fail($sformatf("output not quiet in the idle stretch: commit_done %b media_valid %b ready %b bvalid %b rvalid %b",
+                     commit_done, media_valid, req_ready, s_axil_bvalid, s_axil_rvalid));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (idle_stretch) begin
+      idle_check();
+    end
+  end
+
   // AXI4-Lite rules at each rising edge of csr_clk, which is also one of clk
   function automatic void axi_monitor();
     if (checks_on) begin
@@ -1657,6 +1689,67 @@ module top_tb;
     quiesce();
   endtask
 
+  // Status and every counter register, in one order
+  task automatic read_counters(output logic [31:0] values [3 * SLICES + 3]);
+    axi_read(CSR_STATUS, values[0]);
+    axi_read(CSR_COMMITS, values[1]);
+    axi_read(CSR_EARLY, values[2]);
+    for (int slice = 0; slice < SLICES; slice++) begin
+      axi_read(CSR_SHADOW_READS + 12'(4 * slice), values[3 + 3 * slice]);
+      axi_read(CSR_ALLOCATIONS + 12'(4 * slice), values[4 + 3 * slice]);
+      axi_read(CSR_FULL_STALLS + 12'(4 * slice), values[5 + 3 * slice]);
+    end
+  endtask
+
+  // No request, commit or register access for IDLE_CYCLES once the top is calm. Every SRAM
+  // stays unclocked, and the registers read the same before and after.
+  task automatic idle_stretch_run();
+    logic [31:0] counts_before [3 * SLICES + 3];
+    logic [31:0] counts_after [3 * SLICES + 3];
+    longint      edges;
+    int          waited;
+    int          first;
+    waited = 0;
+    while (sram_calm_cycles < 32 && waited < DRAIN_LIMIT) begin
+      tick();
+      waited++;
+    end
+    if (sram_calm_cycles < 32) begin
+      fail("top never calm before the idle stretch");
+    end
+    read_counters(counts_before);
+    tick(2);
+
+    idle_pt_west = pt_west_in;
+    idle_pt_east = pt_east_in;
+    idle_cycles = 0;
+    first = cycle;
+    edges = sram_enable_pkg::edges_total();
+    idle_stretch = 1'b1;
+    tick(IDLE_CYCLES);
+    idle_stretch = 1'b0;
+    edges = sram_enable_pkg::edges_total() - edges;
+    $display("INFO idle stretch: %0d cycles from cycle %0d, %0d SRAM clock edges, %0d calm cycles at its end",
+             idle_cycles, first, edges, sram_calm_cycles);
+    if (idle_cycles != IDLE_CYCLES) begin
+      fail($sformatf("idle stretch judged %0d cycles, %0d expected", idle_cycles, IDLE_CYCLES));
+    end
+    if (edges != 0) begin
+      fail($sformatf("%0d SRAM clock edges in the idle stretch", edges));
+    end
+    if (sram_calm_cycles < IDLE_CYCLES + 32) begin
+      fail("top not calm through the idle stretch");
+    end
+
+    read_counters(counts_after);
+    for (int index = 0; index < 3 * SLICES + 3; index++) begin
+      if (counts_after[index] !== counts_before[index]) begin
+        fail($sformatf("register %0d of the counter list read %h before the idle stretch and %h after", index,
+                       counts_before[index], counts_after[index]));
+      end
+    end
+  endtask
+
   task automatic test_workload();
     int read_rate;
     int store_rate;
@@ -1693,6 +1786,7 @@ module top_tb;
     end
     quiesce();
     wait_commits();
+    idle_stretch_run();
   endtask
 
   // --------------------------------------------------------------------------
