@@ -1332,6 +1332,15 @@ gate's setup, at SS with 5% OCV.
 * SRAM read: the SRAM's clock passes its gate in place of its leaf buffer,
   so the read path of cycle 3 keeps the clock arrival of release 1.2 within
   the difference of the two cells' delays.
+* SRAM clock: the slice and top benches count the rising edges at the clock
+  pin of every SRAM model in every run. Outside reset an SRAM must take one
+  edge in a cycle whose edge, or the edge before it, samples the chip enable
+  at 1, and no edge in any other cycle. Once the reset has reached every way
+  unit, each SRAM must take every edge. The slice bench takes this to be the
+  case from the third edge with ``rst_n`` low at the slice, and the top bench
+  from the tenth with ``rst_n`` low at the top's port, which the way units of
+  row 3 see five edges later. The first 16 cycles after a reset ends are not
+  judged.
 
 14 Spare cells
 ==============

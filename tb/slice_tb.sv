@@ -1308,14 +1308,16 @@ module slice_tb;
 
   // Judged from the third cycle of the first reset, when every unit of the
   // slice has taken it. The slice counts as idle once its clear has returned
-  // the first credit and it has been calm for QUIET cycles.
+  // the first credit and it has been calm for QUIET cycles. An edge after
+  // three edges in reset finds every way unit in reset.
   function automatic void check_sram_enables();
     bit calm = rst_n && first_credit_seen && slice_calm() && cycle - media_last_cmd > 1;
+    bit held = sram_reset_cycles >= 3;
     sram_calm_cycles  = calm ? sram_calm_cycles + 1 : 0;
     sram_reset_cycles = rst_n ? 0 : sram_reset_cycles + 1;
     sram_reset_age    = rst_n ? sram_reset_age + 1 : 0;
     if (sram_reset_cycles >= 3) sram_armed = 1;
-    sram_enable_pkg::close_cycle(sram_armed, sram_calm_cycles >= QUIET, sram_reset_age < 16);
+    sram_enable_pkg::close_cycle(sram_armed, sram_calm_cycles >= QUIET, sram_reset_age < 16, held);
     while (sram_enable_pkg::messages.size() != 0) fail(sram_enable_pkg::messages.pop_front());
   endfunction
 

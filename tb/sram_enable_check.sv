@@ -21,6 +21,11 @@ package sram_enable_pkg;
   // SRAM clock pins
   // --------------------------------------------------------------------------
   longint     clock_edges  [$];
+  longint     edges_seen   [$];
+  logic       ce_level     [$];
+  logic       ce_next      [$];
+  logic       ce_edge      [$];
+  logic       ce_last      [$];
 
   // --------------------------------------------------------------------------
   // Slices
@@ -34,6 +39,10 @@ package sram_enable_pkg;
 
   longint     judged_cycles = 0;
   longint     quiet_cycles  = 0;
+  longint     clock_cycles  = 0;
+  longint     access_edges  = 0;
+  longint     trailing_edges = 0;
+  longint     reset_edges   = 0;
   int         violations    = 0;
   string      messages [$];
 
@@ -74,6 +83,11 @@ package sram_enable_pkg;
     sram_addr.push_back('0);
     sram_zero.push_back(1'b1);
     clock_edges.push_back(0);
+    edges_seen.push_back(0);
+    ce_level.push_back(1'b0);
+    ce_next.push_back(1'b0);
+    ce_edge.push_back(1'b0);
+    ce_last.push_back(1'b0);
     return sram_path.size() - 1;
   endfunction
 
@@ -85,10 +99,57 @@ package sram_enable_pkg;
     clock_edges[id]++;
   endfunction
 
+  function automatic void enable_level(int id, logic ce);
+    ce_level[id] = ce;
+  endfunction
+
   function automatic longint edges_total();
     longint total = 0;
     foreach (clock_edges[id]) total += clock_edges[id];
     return total;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // SRAM clock edges
+  // --------------------------------------------------------------------------
+  // Called once half a cycle after each rising edge of clk. An SRAM's clock
+  // passes the edge that samples its chip enable at 1 and the next edge, and
+  // every edge while its way unit is in reset. Outside reset an SRAM therefore
+  // takes one edge in a cycle whose edge or the edge before sampled the chip
+  // enable at 1, and none in any other cycle. The chip enable is a register,
+  // so the level seen at one call is the one that the next edge samples.
+  // While held is 1 the slice has been in reset long enough for every way
+  // unit to have taken it, and each SRAM must take the edge.
+  function automatic void close_clock(bit judge, bit resetting, bit held);
+    foreach (sram_path[id]) begin
+      longint edges  = clock_edges[id] - edges_seen[id];
+      bit     access;
+      edges_seen[id] = clock_edges[id];
+      ce_last[id]    = ce_edge[id];
+      ce_edge[id]    = ce_next[id];
+      ce_next[id]    = ce_level[id];
+      if (!judge) continue;
+
+      if (held) begin
+        reset_edges += edges;
+        if (edges != 1)
+          note($sformatf("%0d clock edges at %s in a cycle of core reset", edges, sram_path[id]));
+        continue;
+      end
+      if (resetting) continue;
+
+      access = ce_edge[id] === 1'b1 || ce_last[id] === 1'b1;
+      if (access) access_edges += edges;
+      if (access && ce_edge[id] !== 1'b1) trailing_edges += edges;
+      if (edges > 1)
+        note($sformatf("%0d clock edges at %s in one cycle", edges, sram_path[id]));
+      else if (edges == 1 && !access)
+        note($sformatf("clock edge at %s with the chip enable 0 at it and at the edge before", sram_path[id]));
+      else if (edges == 0 && access)
+        note($sformatf("no clock edge at %s with the chip enable %b at it and %b at the edge before",
+                       sram_path[id], ce_edge[id], ce_last[id]));
+    end
+    if (judge && !held && !resetting) clock_cycles++;
   endfunction
 
   // --------------------------------------------------------------------------
@@ -99,7 +160,8 @@ package sram_enable_pkg;
   // to 255 on consecutive edges), or one of them writing (a way write). While
   // the bench knows the slice to be idle, every SRAM is off. A clear may stop
   // short only in a core reset.
-  function automatic void close_cycle(bit judge, bit quiet, bit resetting);
+  function automatic void close_cycle(bit judge, bit quiet, bit resetting, bit held = 0);
+    close_clock(judge, resetting, held);
     if (!judge) begin
       foreach (clear_next[slice]) clear_next[slice] = 0;
       return;
@@ -186,6 +248,12 @@ package sram_enable_pkg;
     end
     lines.push_back($sformatf("INFO SRAM enable check: %0d SRAMs, %0d edges judged, %0d of them idle, %0d violations",
                               sram_path.size(), judged_cycles, quiet_cycles, violations));
+    lines.push_back($sformatf("INFO SRAM clock check: %0d cycles judged, %0d edges of accesses, %0d of them trailing, %0d edges in reset, %0d edges in all",
+                              clock_cycles, access_edges, trailing_edges, reset_edges, edges_total()));
+    if (clock_cycles == 0 || access_edges == 0 || trailing_edges == 0) begin
+      lines.push_back("ERROR SRAM clock check: no access edge or no trailing edge was judged");
+      failures++;
+    end
     if (sram_path.size() != expected_srams) begin
       lines.push_back($sformatf("ERROR SRAM enable check: %0d SRAMs probed, %0d expected", sram_path.size(), expected_srams));
       failures++;

@@ -1055,9 +1055,12 @@ module top_tb;
   end
 
   // SRAM enables of every slice, judged at the falling edge from the state that
-  // the rising edge left. The top is idle after 32 calm cycles.
+  // the rising edge left. The top is idle after 32 calm cycles. The reset
+  // reaches the way units of row 3 five edges after rst_n falls at the port,
+  // so after ten low cycles every SRAM must take each edge.
   int sram_calm_cycles = 0;
   int sram_reset_age   = 0;
+  int sram_reset_low   = 0;
 
   always @(negedge clk) begin
     bit calm;
@@ -1068,7 +1071,8 @@ module top_tb;
     end
     sram_calm_cycles = calm ? sram_calm_cycles + 1 : 0;
     sram_reset_age = (rst_n === 1'b1) ? sram_reset_age + 1 : 0;
-    sram_enable_pkg::close_cycle(checks_on, sram_calm_cycles >= 32, sram_reset_age < 16);
+    sram_reset_low = (rst_n === 1'b1) ? 0 : sram_reset_low + 1;
+    sram_enable_pkg::close_cycle(checks_on, sram_calm_cycles >= 32, sram_reset_age < 16, sram_reset_low >= 10);
     while (sram_enable_pkg::messages.size() != 0) begin
       fail(sram_enable_pkg::messages.pop_front());
     end

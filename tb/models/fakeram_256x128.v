@@ -16,13 +16,17 @@ module fakeram_256x128 (
   integer i;
 
 `ifdef SRAM_ENABLE_CHECK
-  // Pins at each sampling edge, for the benches' chip-enable check
+  // Pins at each sampling edge and the chip enable's level, for the benches'
+  // chip-enable and clock checks
   int probe;
 
   initial probe = sram_enable_pkg::enrol($sformatf("%m"));
 
   always @(posedge clk)
     sram_enable_pkg::sample(probe, ce_in, we_in, addr_in, wd_in == 128'b0);
+
+  always @(ce_in)
+    sram_enable_pkg::enable_level(probe, ce_in);
 `endif
 
   // Contents start unknown
