@@ -1342,6 +1342,59 @@ gate's setup, at SS with 5% OCV.
   row 3 see five edges later. The first 16 cycles after a reset ends are not
   judged.
 
+13.6 Idle stretch
+-----------------
+
+The run ``workload`` of the slice bench and of the top bench ends with an
+idle stretch of 1,200 cycles. It starts once the bench has drained the
+slice or the top and counts it as idle (section 13.1), for at least 12
+cycles at the slice and 32 at the top. The bench signal ``idle_stretch`` at
+the top of each bench is 1 from the falling edge of ``clk`` before the first
+rising edge of the stretch to the falling edge after the last, so that a
+power run can take its activity from that window. The inputs of the slice
+in the stretch are given in this table.
+
+======================================================  =========================================
+Input                                                   In the idle stretch
+======================================================  =========================================
+``clk``                                                 running at its period
+``rst_n``                                               1
+``sreq_valid``                                          0, so no request or marker is sent
+``sreq_data``                                           held at its last value
+``cfg_enable``, ``cfg_threshold``, ``cfg_shadow_base``  held at the values of the workload
+``media_credit``                                        0, since every credit was returned before
+                                                        the stretch
+``pt_in``                                               held at its last value
+``scan_en``, ``scan_in``                                0
+======================================================  =========================================
+
+The inputs of the top in the stretch are given in this table.
+
+=========================================================  =========================================
+Input                                                      In the idle stretch
+=========================================================  =========================================
+``clk``, ``csr_clk``                                       running at their periods
+``rst_n``, ``csr_rst_n``                                   1
+``req0_valid``, ``req1_valid``                             0, so no request is sent
+``req0_data``, ``req1_data``                               held at their last values
+``commit_req``                                             0
+``s_axil_awvalid``, ``s_axil_wvalid``, ``s_axil_arvalid``  0, so no register is read or written
+Other ``s_axil_*`` inputs                                  held at their last values
+``media0_credit`` to ``media7_credit``                     0, since every credit was returned before
+                                                           the stretch
+``pt_west_in``, ``pt_east_in``                             held at their last values
+``scan_en``, ``scan_in``                                   0
+=========================================================  =========================================
+
+In every cycle of the stretch the bench checks that it sends nothing and
+that its inputs keep these values. At the slice, ``sreq_credit``,
+``cmt_done``, ``cmt_early``, ``media_valid`` and the three ``stat_*``
+outputs must stay 0, and ``pt_out`` must follow ``pt_in``. At the top,
+``commit_done``, every ``media*_valid``, ``s_axil_bvalid`` and
+``s_axil_rvalid`` must stay 0, both request readies must stay 1, and the
+pass-through outputs must follow their inputs. No SRAM may take a clock
+edge in the stretch. The top bench also reads ``STATUS`` and every counter
+register before and after the stretch, and each must read the same.
 14 Spare cells
 ==============
 

@@ -153,7 +153,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      for (int slice = 0; slice < SLICES; slice++) begin
        calm &= !walk_active[slice] && slice_credits[slice] == buffer_size[slice];
      end
-@@ -1131,23 +1186,35 @@
+@@ -1136,23 +1191,35 @@
      end
    endfunction
  
@@ -192,7 +192,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
        return;
      end
  
-@@ -1176,9 +1243,32 @@
+@@ -1181,9 +1248,32 @@
      end
      if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1) begin
        axi_addresses_open++;
@@ -225,7 +225,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      end
      if (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1 && axi_reads_open > 0) begin
        axi_reads_open--;
-@@ -1194,6 +1284,32 @@
+@@ -1199,6 +1289,32 @@
      axi_held_bresp = s_axil_bresp;
    endfunction
  
@@ -258,7 +258,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    // --------------------------------------------------------------------------
    // Stimulus helpers
    // --------------------------------------------------------------------------
-@@ -1366,7 +1482,7 @@
+@@ -1371,7 +1487,7 @@
      #(period_ns * 0.2);
    endtask
  
@@ -267,7 +267,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      bit address_pending;
      bit data_pending;
      int waited;
-@@ -1377,7 +1493,7 @@
+@@ -1382,7 +1498,7 @@
      s_axil_awaddr <= address;
      s_axil_wvalid <= 1'b1;
      s_axil_wdata <= data;
@@ -276,7 +276,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      address_pending = 1'b1;
      data_pending = 1'b1;
      waited = 0;
-@@ -1471,6 +1587,11 @@
+@@ -1476,6 +1592,11 @@
        data = 'x;
        return;
      end
@@ -288,7 +288,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      @(negedge clk);
    endtask
  
-@@ -1643,6 +1764,43 @@
+@@ -1648,6 +1769,43 @@
      tick();
    endtask
  
@@ -332,7 +332,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    // --------------------------------------------------------------------------
    // Power-on reset
    // --------------------------------------------------------------------------
-@@ -2038,6 +2196,287 @@
+@@ -2042,6 +2200,287 @@
      for (int pair = 0; pair < SLICES / 2; pair++) begin
        commit_under_streams(2 * pair, 2 * pair + 1, 26 + pair);
      end
@@ -620,7 +620,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    endtask
  
    // Entries on both sides of a threshold of 3 in four ways of every slice: 4 set lines swap,
-@@ -2145,6 +2584,7 @@
+@@ -2149,6 +2588,7 @@
    task automatic test_core_reset();
      logic [31:0] status;
      logic [31:0] first_tag;
@@ -628,7 +628,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      configure(1'b1, 32, BASE_DEFAULT);
      load_slice(6, 19, 4, 10);
      for (int slice = 0; slice < SLICES; slice++) begin
-@@ -2217,6 +2657,109 @@
+@@ -2221,6 +2661,109 @@
      wait_commits();
    endtask
  
@@ -738,7 +738,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    // --------------------------------------------------------------------------
    // Test: CSR reset
    // --------------------------------------------------------------------------
-@@ -2290,21 +2833,193 @@
+@@ -2294,21 +2837,193 @@
      quiesce();
      wait_commits();
      axi_expect(CSR_COMMITS, 32'd2);
@@ -937,7 +937,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      logic [31:0] expected_threshold;
      configure(1'b1, 32, BASE_DEFAULT);
      for (int index = 0; index < 40; index++) begin
-@@ -2312,64 +3027,12 @@
+@@ -2316,64 +3031,12 @@
      end
      quiesce();
  
@@ -1007,7 +1007,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
        tick(8);
        expected_threshold = answered_early ? 32'(THRESHOLD_RESET) : 32'(70 + delay);
        when = answered_early ? "before" : "after";
-@@ -2386,6 +3049,30 @@
+@@ -2390,6 +3053,30 @@
        axi_expect(CSR_CTRL, 32'd0, 32'h1);
      end
  
@@ -1038,7 +1038,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      // Read attempted during a second core reset
      wait_ready();
      assert_core_reset(0.6);
-@@ -2461,6 +3148,7 @@
+@@ -2465,6 +3152,7 @@
        wait_ready();
        tick(4);
      end
@@ -1046,7 +1046,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
  
      // CSR reset with a read address offered
      @(posedge csr_clk);
-@@ -2489,6 +3177,40 @@
+@@ -2493,6 +3181,40 @@
      quiesce();
    endtask
  
@@ -1087,7 +1087,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    // --------------------------------------------------------------------------
    // Test: registers
    // --------------------------------------------------------------------------
-@@ -2502,7 +3224,7 @@
+@@ -2506,7 +3228,7 @@
    task automatic test_csr();
      logic [11:0] unmapped [6];
      logic [31:0] data;
@@ -1096,7 +1096,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      unmapped[1] = 12'h0fc;
      unmapped[2] = 12'h120;
      unmapped[3] = 12'h1a0;
-@@ -2513,9 +3235,10 @@
+@@ -2517,9 +3239,10 @@
      axi_expect(CSR_CTRL, 32'd0, 32'h1);
      axi_expect(CSR_THRESHOLD, 32'(THRESHOLD_RESET), 32'h7f);
      axi_expect(CSR_SHADOW_BASE, 32'd0, 32'h7fff_ffff);
@@ -1108,7 +1108,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      for (int slice = 0; slice < SLICES; slice++) begin
        axi_expect(CSR_SHADOW_READS + 12'(4 * slice), 32'd0);
        axi_expect(CSR_ALLOCATIONS + 12'(4 * slice), 32'd0);
-@@ -2537,7 +3260,7 @@
+@@ -2541,7 +3264,7 @@
      axi_expect(CSR_CTRL, 32'd0, 32'h1);
      axi_expect(CSR_THRESHOLD | 12'h003, 32'd127, 32'h7f);
      axi_write(CSR_STATUS, 32'hffff_ffff);
@@ -1117,7 +1117,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
  
      // Unmapped addresses read 0 and take no write
      foreach (unmapped[index]) begin
-@@ -2577,6 +3300,7 @@
+@@ -2581,6 +3304,7 @@
      axi_expect(CSR_COMMITS, 32'd2);
      axi_expect(CSR_EARLY, 32'd1);
      check_counters();
@@ -1125,7 +1125,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
  
      // A write clears each counter
      axi_write(CSR_COMMITS, 32'h1234_5678);
-@@ -2638,6 +3362,39 @@
+@@ -2642,6 +3366,39 @@
      distinct_counters();
    endtask
  
@@ -1165,7 +1165,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    // Responses held by the master, and accesses back to back
    task automatic held_responses();
      logic [31:0] patterns [4];
-@@ -2663,9 +3420,9 @@
+@@ -2667,9 +3424,9 @@
          axi_write(CSR_THRESHOLD, patterns[index] >> (8 * index));
          axi_expect(CSR_THRESHOLD, patterns[index] >> (8 * index), 32'h7f);
        end
@@ -1177,7 +1177,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      end
      axi_hold = 0;
  
-@@ -2673,7 +3430,7 @@
+@@ -2677,7 +3434,7 @@
      addresses = {CSR_SHADOW_BASE, CSR_THRESHOLD, CSR_SHADOW_BASE, CSR_THRESHOLD, CSR_CTRL};
      values = {32'h1555_4aaa, 32'd17, 32'h6aaa_3555, 32'd99, 32'd0};
      axi_write_series(addresses, values);
@@ -1186,7 +1186,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
                   CSR_THRESHOLD, CSR_COMMITS, CSR_SHADOW_BASE, CSR_SHADOW_BASE, CSR_THRESHOLD};
      values = {32'h6aaa_3555, 32'd99, 32'd0, 32'h8, 32'h6aaa_3555, 32'd0,
                32'd99, commits, 32'h6aaa_3555, 32'h6aaa_3555, 32'd99};
-@@ -2710,11 +3467,11 @@
+@@ -2714,11 +3471,11 @@
    task automatic wait_idle(string where);
      logic [31:0] status;
      status = '1;
@@ -1200,7 +1200,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
        fail($sformatf("STATUS %h, sequences still running %s", status, where));
      end
    endtask
-@@ -2772,7 +3529,7 @@
+@@ -2776,7 +3533,7 @@
      axi_expect(CSR_COMMITS, 32'd3);
  
      // Unmapped offsets beside and between the tables read 0 with the counters nonzero
@@ -1209,7 +1209,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
                  12'h1a0, 12'h1c0, 12'h1fc, 12'h500, 12'h540, 12'h580, 12'h900, 12'hffc};
      foreach (unmapped[index]) begin
        axi_expect(unmapped[index], 32'd0);
-@@ -3086,6 +3843,14 @@
+@@ -3090,6 +3847,14 @@
      commit_accepted_total = 0;
      last_done_cycle = 0;
      short_walk_noted = 1'b0;

@@ -1326,10 +1326,11 @@ module slice_tb;
   // --------------------------------------------------------------------------
   // Inputs of the stretch: no request or marker, request data and pass-through
   // bus held at their last value, no media credit (all returned before it),
-  // configuration unchanged, reset released and scan_en 0.
+  // configuration unchanged, reset released and scan inputs 0.
   function automatic void check_idle_inputs();
-    if (sreq_valid !== 1'b0 || sreq_data !== idle_data || pt_in !== idle_pt || media_credit !== 1'b0
-        || rst_n !== 1'b1 || scan_en !== 1'b0 || cfg_enable !== idle_enable
+    if (sreq_valid !== 1'b0) fail("request or marker sent in the idle stretch");
+    if (sreq_data !== idle_data || pt_in !== idle_pt || media_credit !== 1'b0
+        || rst_n !== 1'b1 || scan_en !== 1'b0 || scan_in !== '0 || cfg_enable !== idle_enable
         || cfg_threshold !== idle_threshold || cfg_shadow_base !== idle_base)
       fail("inputs changed in the idle stretch");
   endfunction

@@ -259,8 +259,8 @@ module top_tb;
   // Idle stretch, inputs held from its start
   bit              idle_stretch = 1'b0;
   int              idle_cycles  = 0;
-  logic [PT_W-1:0] idle_pt_west;
-  logic [PT_W-1:0] idle_pt_east;
+  localparam int   HELD_W       = 2 * REQ_W + 2 * PT_W + 62 + CHAINS + TOP_CHAINS;
+  logic [HELD_W-1:0] idle_inputs;
 
   // Host words with the marker bit set, in percent
   int           marker_percent;
@@ -1087,6 +1087,11 @@ module top_tb;
   end
 
   // Idle stretch, judged at each rising edge of clk from the values that it samples
+  function automatic logic [HELD_W-1:0] held_inputs();
+    return {req_data[0], req_data[1], s_axil_awaddr, s_axil_wdata, s_axil_wstrb, s_axil_araddr, s_axil_bready,
+            s_axil_rready, pt_west_in, pt_east_in, scan_in};
+  endfunction
+
   function automatic void idle_check();
     idle_cycles++;
     if (req_valid !== '0 || commit_req !== 1'b0 || s_axil_awvalid !== 1'b0 || s_axil_wvalid !== 1'b0
@@ -1095,7 +1100,7 @@ module top_tb;
                      commit_req, s_axil_awvalid, s_axil_wvalid, s_axil_arvalid));
     end
     if (rst_n !== 1'b1 || csr_rst_n !== 1'b1 || media_credit !== '0 || scan_en !== 1'b0
-        || pt_west_in !== idle_pt_west || pt_east_in !== idle_pt_east) begin
+        || held_inputs() !== idle_inputs) begin
       fail("an input changed in the idle stretch");
     end
     if (commit_done !== 1'b0 || media_valid !== '0 || req_ready !== 2'b11 || s_axil_bvalid !== 1'b0
@@ -1724,8 +1729,7 @@ module top_tb;
     read_counters(counts_before);
     tick(2);
 
-    idle_pt_west = pt_west_in;
-    idle_pt_east = pt_east_in;
+    idle_inputs = held_inputs();
     idle_cycles = 0;
     first = cycle;
     edges = sram_enable_pkg::edges_total();
