@@ -103,9 +103,11 @@ Open:
   sign-off's worst hold is +6.3 ps. The router check lists it as open
   (`signoff/own_pending`, with the reason); the flow cannot pad these paths
   within their maximum.
-* The ECO top's surviving mutants (3 and 105, the SRAM gate held open, and 0)
-  are listed with their causes in `runs/mutants_1.3.rst`; their better tests wait for
-  the bench, which is locked for release 1.3.
+* The ECO top's mutant 0 survives, with its cause and its miter proof in
+  `runs/mutants_1.4.rst`. Mutants 3 and 105 (the SRAM gate held open), which
+  survived release 1.3, are caught by the benches' SRAM clock check since
+  commit `c8969c7` (29 of 30 and 20 of 20 in the ECO top's mutants check);
+  the slice's mutants were not run again.
 * The slice's idle power rests on 59 idle cycles of one bench run, and the
   top's idle power is not measured.
 * The ECO's netlist change is derived by simulation; the sign-off
