@@ -81,6 +81,15 @@ own-checks:
 	python3 scripts/check_slvt_share.py $(SLICE_PLACED) build/top/placed/bonaire_top.def
 	python3 scripts/check_pass_through.py $(SLICE_PLACED) build/top/placed/bonaire_top.def \
 	  --lib $(SLICE_VIEWS)/bonaire_slice_slow.lib
+	$(call spare_check,flow/slice/config.mk,bonaire_slice,$(SLICE_FINAL)/bonaire_slice.def,$(SLICE_PLACED))
+	$(call spare_check,flow/top/config.mk,bonaire_top,$(TOP_FINAL)/bonaire_top.def,$(TOP_PLACED))
+
+# Spare cells of a final DEF against their mix and a reference DEF:
+# $(call spare_check,CONFIG,LEVEL,DEF,REFERENCE). The spares are added just
+# before detailed placement, so the placed DEF holds their first legal places.
+spare_setting = $(shell sed -n 's/^export $(2) *= *//p' $(1))
+spare_check   = python3 scripts/check_spares.py --mix flow/spares.tsv --level $(2) --def $(3) --reference $(4) \
+                  --clusters $(call spare_setting,$(1),SPARE_CLUSTERS) --clock $(call spare_setting,$(1),SPARE_CLOCK)
 
 own-checks-signoff: own-checks flat-timing
 	$(MAKE) --no-print-directory budget-check
@@ -130,6 +139,7 @@ ci-layout: flow-top
 	$(MAKE) --no-print-directory floorplan-checks own-checks early equiv
 	$(MAKE) --no-print-directory eco TOOL_CPUS=$(TOOL_CPUS)
 	python3 scripts/check_route.py --only bonaire_top=build/eco
+	$(MAKE) --no-print-directory spare-check-eco
 	$(MAKE) --no-print-directory equiv-eco
 
 ci-quick: model-test fourstate

@@ -27,7 +27,7 @@ ECO_BUDGET_MARGINS = $(ECO_BUDGET_CHECK) \
   --against func=$(ECO_REFERENCE_FLAT) --against shift=$(ECO_REFERENCE_FLAT_SHIFT) \
   --against-name $(ECO_REFERENCE_NAME) --margins $(ECO_CHECKS)/eco_budget_margins.txt
 
-.PHONY: own-checks-eco own-checks-signoff-eco flat-timing-eco budget-check-eco budget-margins-eco
+.PHONY: own-checks-eco own-checks-signoff-eco flat-timing-eco budget-check-eco budget-margins-eco spare-check-eco
 
 # ----------------------------------------------------------------------------
 # Layout checks
@@ -40,6 +40,11 @@ own-checks-eco:
 	python3 scripts/check_slvt_share.py $(ECO_TOP_DEF)
 	python3 scripts/check_pass_through.py $(ECO_TOP_DEF) --lib $(SLICE_VIEWS)/bonaire_slice_slow.lib
 	python3 scripts/check_top_floorplan.py $(ECO_TOP_DEF)
+	$(MAKE) --no-print-directory spare-check-eco
+
+# The change must leave every spare of the routed top as it was.
+spare-check-eco:
+	$(call spare_check,flow/top/config.mk,bonaire_top_eco,$(ECO_TOP_DEF),$(TOP_FINAL)/bonaire_top.def)
 
 # ----------------------------------------------------------------------------
 # Checks of the signed-off top

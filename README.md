@@ -180,8 +180,11 @@ levels at full size to GDS, the check of router violations and final slack
 (with the open items of `signoff/own_pending`),
 the floorplan and own checks, the early sign-off, the
 equivalence checks and the four-state reset check, and for the ECO its stage
-through routing with the router and slack check, its bench, trace check,
-equivalence and four-state checks. `make signoff` rebuilds every level from a
+through routing with the router and slack check, the spare-cell check, its
+bench, trace check, equivalence and four-state checks. The spare-cell check
+(`scripts/check_spares.py`) holds each level's routed spares to the mix of
+`flow/spares.tsv`, tied, open and off the scan chains, and in the places that
+detailed placement gave them (for the ECO top, the places of the routed top). `make signoff` rebuilds every level from a
 clean checkout to GDS, the ECO included, runs the equivalence and four-state
 checks, the whole sign-off command on the slice and then the top after the
 ECO, and the own checks (`SIGNOFF_FLAGS=--release` adds the release bars; a
