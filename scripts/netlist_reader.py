@@ -505,8 +505,13 @@ class VerilogParser:
 
 
 def read_verilog(path, top=None, buses=None):
-    """A flat Design from a structural netlist, with its hierarchy joined."""
-    modules = VerilogParser(read_text(path), path).modules()
+    """A flat Design from a structural netlist, with its hierarchy joined. A
+    list of paths reads the modules of every file, the top's file last."""
+    paths = [str(one) for one in path] if isinstance(path, (list, tuple)) else [str(path)]
+    modules = {}
+    for one in paths:
+        modules.update(VerilogParser(read_text(one), one).modules())
+    path = paths[-1]
     if not modules:
         raise ReadError(f"{path}: no module")
     if top is None:

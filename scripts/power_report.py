@@ -3,25 +3,32 @@
 # power_report.py : slice power by part under workload and idle activity
 # ============================================================================
 
-"""Power of a routed slice at TT under two activities of one simulation.
+"""Power of a routed level at TT under two activities of one simulation.
 
 The workload window holds every cycle after the reset and the SRAM clear,
-from the cycle in which the bench has seen the first request credit, with
-rst_n high, to the end of the run. The idle window holds the cycles in which
-the bench's sram_calm_cycles is at least --quiet. Each net's toggles and high
-time in a window come from the value dump, and OpenSTA gives each instance's
-power from them with the SPEF and the SDC. The dump must hold the bench's
-clk, rst_n, cycle, first_credit_seen and sram_calm_cycles beside the
-netlist's nets, as scripts/power_dump.sv writes it (make power-slice runs
-the simulation and this script).
+from the cycle in which the bench's --running flag (first_credit_seen at the
+slice) is set, with rst_n high, to the end of the run. The idle window holds
+the cycles in which the bench's sram_calm_cycles is at least --quiet, or,
+with --idle-signal, the cycles in which that bench flag is 1, which then
+leave the workload window. Each net's toggles and high time in a window come
+from the value dump, and OpenSTA gives each instance's power from them with
+the SPEF and the SDC. The dump must hold the bench's clk, rst_n, cycle and
+flags beside the netlist's nets, as scripts/power_dump.sv writes it (make
+power-slice runs the simulation and this script).
+
+A top is given with each partition that it places (--block NETLIST=SPEF).
+The dump then holds each partition instance's nets in a scope of its own
+below the top's.
 
   power_report.py --netlist N.v --spef N.spef --sdc F.sdc --lib A.lib ...
                   --vcd D.vcd --out DIR         (or @FILE for arguments)
 
-DIR/summary.txt holds the table by part, DIR/WINDOW/instances.tsv each
-instance's power. The run exits 1 on a missing input, a dump line it cannot
-read, an empty window, driven nets without activity beyond --max-missing,
-or an instance without a power figure.
+DIR/summary.txt holds the table by part (and by level for a top),
+DIR/WINDOW/instances.tsv each instance's power. The run exits 1 on a missing
+input, a dump line it cannot read, an empty window, an idle stretch shorter
+than --min-idle-cycles, an --idle-low net that is not 0 all idle window,
+driven nets without activity beyond --max-missing, or an instance without a
+power figure.
 """
 
 import argparse
@@ -72,6 +79,8 @@ class Window:
         self.first_cycle = None
         self.last_cycle = None
         self.stretches = 0
+        self.run = 0
+        self.longest = 0
 
     def clock(self, time):
         return self.elapsed + (time - self.since if self.open else 0)
@@ -82,10 +91,13 @@ class Window:
             if self.first_cycle is None:
                 self.first_cycle = self.cycle
             self.last_cycle = self.cycle
+            self.run += 1
+            self.longest = max(self.longest, self.run)
 
     def set(self, open_now, time, cycle):
         if open_now and not self.open:
             self.stretches += 1
+            self.run = 0
         if open_now != self.open:
             self.elapsed = self.clock(time)
             self.since = time
@@ -115,13 +127,14 @@ def bit_names(name, width, index):
 class Dump:
     """Per-net toggles, high time and unknown time of a VCD, in each window."""
 
-    BENCH = ("clk", "rst_n", "cycle", "first_credit_seen", "sram_calm_cycles")
-
-    def __init__(self, path, bench_scope, dut_scope, quiet):
+    def __init__(self, path, bench_scope, dut_scope, quiet, running="first_credit_seen", idle_signal=None):
         self.path = Path(path)
         self.bench_scope = bench_scope.split(".")
         self.dut_scope = dut_scope.split(".")
         self.quiet = quiet
+        self.running = running
+        self.idle_signal = idle_signal
+        self.BENCH = ("clk", "rst_n", "cycle", running, "sram_calm_cycles") + ((idle_signal,) if idle_signal else ())
         self.windows = [Window(name) for name in WINDOWS]
         self.net_slot = {}
         self.slots = 0
@@ -173,9 +186,12 @@ class Dump:
         index = statement[5] if len(statement) == 7 else None
         if scope == self.bench_scope and name in self.BENCH:
             self.bench_code[name] = code
-        if scope != self.dut_scope:
+        depth = len(self.dut_scope)
+        if scope[:depth] != self.dut_scope:
             return
-        names = bit_names(name, width, index)
+        # A partition's nets take its instance path, as the timer names them.
+        prefix = "".join(f"{part}/" for part in scope[depth:])
+        names = [prefix + net for net in bit_names(name, width, index)]
         slots = self.code_slots.get(code)
         if slots is None:
             slots = list(range(self.slots, self.slots + width))
@@ -231,10 +247,15 @@ class Dump:
                 for window in windows:
                     window.close_cycle()
                 cycle = as_int(bench["cycle"])
-                calm = as_int(bench["sram_calm_cycles"])
-                running = bench["rst_n"] == "1" and as_int(bench["first_credit_seen"]) == 1
-                windows[0].set(running, now, cycle)
-                windows[1].set(running and calm is not None and calm >= self.quiet, now, cycle)
+                running = bench["rst_n"] == "1" and as_int(bench[self.running]) == 1
+                if self.idle_signal:
+                    idle = running and as_int(bench[self.idle_signal]) == 1
+                    windows[0].set(running and not idle, now, cycle)
+                else:
+                    calm = as_int(bench["sram_calm_cycles"])
+                    idle = running and calm is not None and calm >= self.quiet
+                    windows[0].set(running, now, cycle)
+                windows[1].set(idle, now, cycle)
             last_clk = clk
             # The run ends here, so changes at its last time start no cycle.
             if final:
@@ -383,6 +404,9 @@ def run_timer(args, window, activity, folder):
     environment = dict(os.environ,
                        POWER_LIBS=" ".join(str(Path(lib).resolve()) for lib in args.lib),
                        POWER_NETLIST=str(Path(args.netlist).resolve()),
+                       POWER_BLOCK_NETLISTS=" ".join(str(Path(netlist).resolve()) for netlist, _ in args.blocks),
+                       POWER_BLOCK_SPEFS=" ".join(f"{instance} {Path(spef).resolve()}"
+                                                  for instance, spef in args.block_instances),
                        POWER_TOP=args.top,
                        POWER_SDC=str(Path(args.sdc).resolve()),
                        POWER_SPEF=str(Path(args.spef).resolve()),
@@ -432,7 +456,13 @@ def timer_total_mw(path):
     raise PowerError(f"{path}: no Total line")
 
 
+def level_of(name, blocks):
+    head = name.split("/", 1)[0]
+    return head if "/" in name and head in blocks else "own cells"
+
+
 def part_of(name, cell, clock_in, clock_out):
+    name = name.rsplit("/", 1)[-1]
     if SRAM_CELL.search(cell):
         return "SRAMs"
     if CLOCK_GATE_CELL.search(cell):
@@ -457,11 +487,18 @@ def main():
     parser.add_argument("--sdc", required=True, help="functional SDC")
     parser.add_argument("--lib", action="append", required=True, help="TT Liberty file, once each")
     parser.add_argument("--vcd", required=True, help="value dump of the workload run on the netlist")
+    parser.add_argument("--block", action="append", default=[], metavar="NETLIST=SPEF",
+                        help="routed netlist of a partition that the top places, with its parasitics")
     parser.add_argument("--out", required=True, help="output folder")
     parser.add_argument("--top", help="design name (default: the netlist's top module)")
     parser.add_argument("--bench-scope", default="slice_tb", help="scope of the bench's variables")
     parser.add_argument("--dut-scope", default="slice_tb.dut", help="scope of the netlist's nets")
     parser.add_argument("--quiet", type=int, default=QUIET, help="calm cycles from which the slice is idle")
+    parser.add_argument("--running", default="first_credit_seen", help="bench flag set once the reset and clear are over")
+    parser.add_argument("--idle-signal", help="bench flag that is 1 in the idle stretch, in place of --quiet")
+    parser.add_argument("--min-idle-cycles", type=int, default=0, help="cycles that one idle stretch must hold")
+    parser.add_argument("--idle-low", action="append", default=[], metavar="NET",
+                        help="request net of the design that must be 0 in every idle cycle")
     parser.add_argument("--max-missing", type=float, default=0.5,
                         help="percent of driven nets that may lack activity")
     parser.add_argument("--max-unknown", type=float, default=5.0,
@@ -489,23 +526,43 @@ def measure(args):
     for lib in args.lib:
         if not Path(lib).is_file():
             raise PowerError(f"Liberty {lib}: no such file")
+    args.blocks = []
+    for block in args.block:
+        netlist, _, spef = block.partition("=")
+        if not spef:
+            raise PowerError(f"--block {block}: expected NETLIST=SPEF")
+        for label, path in [("block netlist", netlist), ("block SPEF", spef)]:
+            if not Path(path).is_file():
+                raise PowerError(f"{label} {path}: no such file")
+        args.blocks.append((netlist, spef))
     if not shutil.which(args.sta.split()[0]):
         raise PowerError(f"timer {args.sta}: not found")
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
     try:
-        design = reader.read_verilog(args.netlist, args.top)
+        design = reader.read_verilog([netlist for netlist, _ in args.blocks] + [args.netlist], args.top)
+        args.block_instances = block_instances(args, design.name)
     except reader.ReadError as error:
         raise PowerError(str(error))
     args.top = design.name
     if not design.cells:
         raise PowerError(f"{args.netlist}: no instance")
 
-    dump = Dump(args.vcd, args.bench_scope, args.dut_scope, args.quiet)
+    dump = Dump(args.vcd, args.bench_scope, args.dut_scope, args.quiet, args.running, args.idle_signal)
     dump.read()
     if dump.scan_enable_high:
         raise PowerError(f"{args.vcd}: scan_en is high in the workload window; it must be held at 0")
+    idle_window = dump.windows[1]
+    if idle_window.longest < args.min_idle_cycles:
+        raise PowerError(f"{args.vcd}: the longest idle stretch holds {idle_window.longest} cycles; "
+                         f"at least {args.min_idle_cycles} must")
+    for net in args.idle_low:
+        slot = dump.net_slot.get(net)
+        if slot is None:
+            raise PowerError(f"{args.vcd}: the idle-low net {net} is not dumped")
+        if dump.high[1][slot] or dump.unknown[1][slot]:
+            raise PowerError(f"{args.vcd}: {net} is not 0 all through the idle window")
 
     results = {}
     lines = []
@@ -528,10 +585,19 @@ def measure(args):
     workload, idle = dump.windows
     lines.append(f"Power of {args.top} at TT: {Path(args.netlist).resolve()}")
     lines.append("")
-    lines.append(f"{'window':10} {'cycles':>8} {'first':>8} {'last':>8} {'stretches':>10} {'unknown':>8}")
+    for netlist, spef in args.blocks:
+        placed = [instance for instance, path in args.block_instances if path == spef]
+        lines.append(f"  placing {len(placed)} x {Path(netlist).resolve()}")
+    lines.append("")
+    lines.append(f"{'window':10} {'cycles':>8} {'first':>8} {'last':>8} {'stretches':>10} {'longest':>8} "
+                 f"{'unknown':>8}")
     for k, window in enumerate(dump.windows):
         lines.append(f"{window.name:10} {window.cycles:8d} {window.first_cycle:8d} {window.last_cycle:8d} "
-                     f"{window.stretches:10d} {100 * dump.unknown_share(k):7.2f}%")
+                     f"{window.stretches:10d} {window.longest:8d} {100 * dump.unknown_share(k):7.2f}%")
+    if args.idle_signal:
+        lines.append(f"idle window: {args.idle_signal} high, left out of the workload window")
+    for net in args.idle_low:
+        lines.append(f"idle window: {net} 0 in every cycle")
     lines.append(f"idle share {100.0 * idle.cycles / workload.cycles:.1f}% of the workload window's cycles")
     lines.append("")
     lines.append(f"{'part (mW)':14} {'instances':>9} {'workload':>10} {'idle':>10}")
@@ -543,6 +609,13 @@ def measure(args):
                  f"{results['idle']['total']:10.3f}")
     lines.append(f"{'  leakage':14} {'':9} {results['workload']['leakage']:10.3f} {results['idle']['leakage']:10.3f}")
     lines.append("")
+    if args.block_instances:
+        lines.append(f"{'level (mW)':14} {'instances':>9} {'workload':>10} {'idle':>10}")
+        counts = results["workload"]["level_counts"]
+        for level in ["own cells"] + [instance for instance, _ in args.block_instances]:
+            lines.append(f"{level:14} {counts[level]:9d} {results['workload']['levels'][level]:10.3f} "
+                         f"{results['idle']['levels'][level]:10.3f}")
+        lines.append("")
     for window in WINDOWS:
         lines.append(f"{window} total {results[window]['total']:.3f} mW "
                      f"(timer's own total {results[window]['timer_total']:.3f} mW)")
@@ -560,6 +633,9 @@ def check(args, design, window, rows, missing_nets, driven, unknown_nets, folder
         raise PowerError(f"{window}: the timer reports {len(extra)} instances that the netlist lacks, such as {extra[0]}")
     parts = Counter()
     counts = Counter()
+    levels = Counter()
+    level_counts = Counter()
+    blocks = {instance for instance, _ in args.block_instances}
     leakage = 0.0
     for name, (cell, clock_in, clock_out, figures) in rows.items():
         internal, switching, leak, total = figures
@@ -568,6 +644,9 @@ def check(args, design, window, rows, missing_nets, driven, unknown_nets, folder
         part = part_of(name, cell, clock_in, clock_out)
         parts[part] += total * 1e3
         counts[part] += 1
+        level = level_of(name, blocks)
+        levels[level] += total * 1e3
+        level_counts[level] += 1
         leakage += leak * 1e3
 
     share = 100.0 * len(missing_nets) / max(driven, 1)
@@ -581,7 +660,25 @@ def check(args, design, window, rows, missing_nets, driven, unknown_nets, folder
         raise PowerError(f"{window}: instances add up to {total:.4f} mW, the timer's total is {timer_total:.4f} mW")
     print(f"{window}: {driven - len(missing_nets)} of {driven} driven nets with activity "
           f"({unknown_nets} nets unknown all window)")
-    return {"parts": parts, "counts": counts, "total": total, "timer_total": timer_total, "leakage": leakage}
+    return {"parts": parts, "counts": counts, "total": total, "timer_total": timer_total, "leakage": leakage,
+            "levels": levels, "level_counts": level_counts}
+
+
+def block_instances(args, top):
+    """Instances of the top that place a partition, each with its SPEF."""
+    spef_of = {}
+    for netlist, spef in args.blocks:
+        for name in reader.VerilogParser(reader.read_text(netlist), netlist).modules():
+            spef_of[name] = spef
+    if not spef_of:
+        return []
+    modules = reader.VerilogParser(reader.read_text(args.netlist), args.netlist).modules()
+    if top not in modules:
+        raise reader.ReadError(f"{args.netlist}: no module {top}")
+    found = [(name, spef_of[master]) for master, name, _ in modules[top].instances if master in spef_of]
+    if not found:
+        raise reader.ReadError(f"{args.netlist}: {top} places none of the partitions {' '.join(sorted(spef_of))}")
+    return found
 
 
 if __name__ == "__main__":

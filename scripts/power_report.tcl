@@ -5,10 +5,16 @@
 foreach file $::env(POWER_LIBS) {
   read_liberty $file
 }
+foreach file $::env(POWER_BLOCK_NETLISTS) {
+  read_verilog $file
+}
 read_verilog $::env(POWER_NETLIST)
 link_design $::env(POWER_TOP)
 read_sdc $::env(POWER_SDC)
 read_spef $::env(POWER_SPEF)
+foreach {instance file} $::env(POWER_BLOCK_SPEFS) {
+  read_spef -path $instance $file
+}
 set_propagated_clock [all_clocks]
 
 set out $::env(POWER_OUT)
@@ -16,7 +22,13 @@ set out $::env(POWER_OUT)
 # ----------------------------------------------------------------------------
 # Clock network
 # ----------------------------------------------------------------------------
-set instances [get_cells -hierarchical *]
+# Partition instances hold cells, so only leaf instances are counted.
+set instances {}
+foreach inst [get_cells -hierarchical *] {
+  if {[$inst is_leaf]} {
+    lappend instances $inst
+  }
+}
 foreach inst $instances {
   set clock_in($inst) 0
   set outputs 0
@@ -60,7 +72,7 @@ set missing [open $out/missing.txt w]
 set driven 0
 foreach pin [get_pins -hierarchical -filter "direction == output" *] {
   set net [$pin net]
-  if {$net eq "NULL"} {
+  if {$net eq "NULL" || [$pin is_hierarchical]} {
     continue
   }
   incr driven

@@ -20,37 +20,64 @@ sys.path.insert(0, str(ROOT / "scripts"))
 import power_report  # noqa: E402
 
 PERIOD = 714
+BENCH_CODES = {"clk": "K", "rst_n": "R"}
 NETS = ["clk", "rst_n", "scan_en", "a", "y", "en", "gclk", "gclk_buf", "q1", "n1", "d2", "q2"]
 
 
 # ----------------------------------------------------------------------------
 # Value dump of the tiny case
 # ----------------------------------------------------------------------------
-def write_vcd(path, cycles=30, idle_from=21, drop=(), extra_line=None):
+def write_vcd(path, cycles=30, idle_from=21, drop=(), extra_line=None, top=False, stretch=None, request=None):
     """Bench and netlist values in the order the slice bench gives them: the
     bench acts at each falling edge, the flops at each rising edge. Input a
     toggles every cycle until idle_from and then stays high, so the clock
-    gate closes. Nets in drop are left out of the dump."""
-    codes = {name: chr(33 + index) for index, name in enumerate(NETS)}
-    lines = ["$timescale 1 ps $end", "$scope module slice_tb $end",
-             f"$var reg 1 {codes['clk']} clk $end", f"$var reg 1 {codes['rst_n']} rst_n $end",
-             "$scope module dut $end"]
-    lines += [f"$var wire 1 {codes[name]} {name} $end" for name in NETS if name not in drop]
-    lines += ["$upscope $end", "$var reg 64 C cycle [63:0] $end", "$var reg 1 F first_credit_seen $end",
-              "$var integer 32 Q sram_calm_cycles [31:0] $end", "$upscope $end", "$enddefinitions $end"]
+    gate closes. Nets in drop are left out of the dump. With top, the dump is
+    that of tiny_top, whose two tiny instances follow a alike, and the bench
+    raises idle_stretch in the cycles of stretch and req in cycle request."""
+    if top:
+        scopes = [("dut", {"clk": "clk", "rst_n": "rst_n", "scan_en": "scan_en", "a": "a", "a_buf": "a",
+                           "req": "req", "busy": "req", "y0": "y", "y1": "y"}),
+                  ("u_tiny0", dict({name: name for name in NETS}, a="a")),
+                  ("u_tiny1", {name: name for name in NETS})]
+        bench, running = "top_tb", "ready_rose"
+    else:
+        scopes = [("dut", {name: name for name in NETS})]
+        bench, running = "slice_tb", "first_credit_seen"
+    codes = {}
+    lines = ["$timescale 1 ps $end", f"$scope module {bench} $end", "$var reg 1 K clk $end",
+             "$var reg 1 R rst_n $end"]
+    for depth, (scope, nets) in enumerate(scopes):
+        lines.append(f"$scope module {scope} $end")
+        for name, source in nets.items():
+            if name not in drop:
+                code = f"n{sum(len(listed) for listed in codes.values())}"
+                codes.setdefault(source, []).append(code)
+                lines.append(f"$var wire 1 {code} {name} $end")
+        if depth == 0 and len(scopes) == 1:
+            lines.append("$upscope $end")
+        elif depth > 0:
+            lines.append("$upscope $end")
+    if len(scopes) > 1:
+        lines.append("$upscope $end")
+    lines += ["$var reg 64 C cycle [63:0] $end", f"$var reg 1 F {running} $end",
+              "$var integer 32 Q sram_calm_cycles [31:0] $end"]
+    if stretch:
+        lines.append("$var reg 1 S idle_stretch $end")
+    lines += ["$upscope $end", "$enddefinitions $end"]
 
-    values = {name: "x" for name in NETS}
-    values.update(clk="0", rst_n="0", scan_en="0", a="0")
-    lines += ["#0", "$dumpvars"]
-    lines += [f"{value}{codes[name]}" for name, value in values.items() if name not in drop]
-    lines += ["b0 C", "0F", "b0 Q", "$end"]
+    values = {name: "x" for name in NETS + ["req"]}
+    values.update(clk="0", rst_n="0", scan_en="0", a="0", req="0")
+    lines += ["#0", "$dumpvars", "0K", "0R"]
+    lines += [f"{value}{code}" for name, value in values.items() for code in codes.get(name, [])]
+    lines += ["b0 C", "0F", "b0 Q"] + (["0S"] if stretch else []) + ["$end"]
     invert = {"0": "1", "1": "0", "x": "x"}
 
     def change(name, value):
         if values[name] != value:
             values[name] = value
-            if name not in drop:
-                lines.append(f"{value}{codes[name]}")
+            lines.extend(f"{value}{code}" for code in codes.get(name, []))
+            if name in BENCH_CODES:
+                lines.append(f"{value}{BENCH_CODES[name]}")
 
     def settle():
         q1, reset = values["q1"], values["rst_n"]
@@ -75,11 +102,14 @@ def write_vcd(path, cycles=30, idle_from=21, drop=(), extra_line=None):
         lines.append(f"#{cycle * PERIOD}")
         calm = max(0, cycle - idle_from + 12) if cycle >= 10 else 0
         lines += [f"b{cycle:b} C", f"{1 if cycle >= 6 else 0}F", f"b{calm:b} Q"]
+        if stretch:
+            lines.append(f"{1 if stretch[0] <= cycle <= stretch[1] else 0}S")
         change("clk", "0")
         change("gclk", "0")
         change("gclk_buf", "0")
         change("rst_n", "1" if cycle >= 4 else "0")
         change("a", str(cycle % 2) if cycle < idle_from else "1")
+        change("req", "1" if cycle == request else "0")
         settle()
         if extra_line and cycle == 8:
             lines.append(extra_line)
@@ -171,6 +201,59 @@ def test_instance_without_power_fails(tmp_path):
     result = run(tmp_path, tmp_path / "tiny.vcd", netlist=tmp_path / "tiny.v")
     assert result.returncode == 1
     assert "instance u_macro (fakeram_256x128) has no power figure" in result.stderr
+
+
+# ----------------------------------------------------------------------------
+# Top with partitions and an idle stretch
+# ----------------------------------------------------------------------------
+TOP_ARGUMENTS = ["--block", f"{CASE / 'tiny.v'}={CASE / 'tiny.spef'}", "--bench-scope", "top_tb",
+                 "--dut-scope", "top_tb.dut", "--running", "ready_rose", "--idle-signal", "idle_stretch",
+                 "--idle-low", "req"]
+
+
+def run_top(tmp_path, *extra, **vcd):
+    write_vcd(tmp_path / "top.vcd", top=True, **vcd)
+    return run(tmp_path, tmp_path / "top.vcd", *TOP_ARGUMENTS, *extra, netlist=CASE / "tiny_top.v",
+               spef=CASE / "tiny_top.spef")
+
+
+def test_top_stretch_and_levels(tmp_path):
+    result = run_top(tmp_path, "--min-idle-cycles", "9", stretch=(21, 30))
+    assert result.returncode == 0, result.stderr + result.stdout
+    windows = dict(re.findall(r"^(workload|idle) +(\d+ +\d+ +\d+ +\d+ +\d+) ", result.stdout, re.M))
+    assert windows["workload"].split() == ["15", "6", "20", "1", "15"]
+    assert windows["idle"].split() == ["9", "21", "29", "1", "9"]
+    levels = dict(re.findall(r"^(own cells|u_tiny0|u_tiny1) +(\d+) ", result.stdout, re.M))
+    assert levels == {"own cells": "2", "u_tiny0": "8", "u_tiny1": "8"}
+    counts = dict(re.findall(r"^(flops|clock gates|clock tree|hold buffers|other logic) +(\d+) ", result.stdout, re.M))
+    assert counts == {"flops": "4", "clock gates": "2", "clock tree": "2", "hold buffers": "2", "other logic": "8"}
+
+    # Each partition's gated branch loses its power in the stretch.
+    power = {}
+    for window in ("workload", "idle"):
+        table = power_report.read_instances(tmp_path / "out" / window / "instances.tsv")
+        power[window] = {name: figures[3] for name, (_, _, _, figures) in table.items()}
+    for instance in ("u_tiny0", "u_tiny1"):
+        assert power["idle"][f"{instance}/clkbuf_0"] < 0.5 * power["workload"][f"{instance}/clkbuf_0"]
+        assert power["idle"][f"{instance}/flop_1"] < power["workload"][f"{instance}/flop_1"]
+
+
+def test_top_short_stretch_fails(tmp_path):
+    result = run_top(tmp_path, "--min-idle-cycles", "10", stretch=(24, 30))
+    assert result.returncode == 1
+    assert "the longest idle stretch holds 6 cycles; at least 10 must" in result.stderr
+
+
+def test_top_request_in_stretch_fails(tmp_path):
+    result = run_top(tmp_path, stretch=(21, 30), request=25)
+    assert result.returncode == 1
+    assert "req is not 0 all through the idle window" in result.stderr
+
+
+def test_top_partition_nets_without_activity_fail(tmp_path):
+    result = run_top(tmp_path, stretch=(21, 30), drop=("gclk_buf",))
+    assert result.returncode == 1
+    assert "have no activity, such as u_tiny" in result.stderr
 
 
 # ----------------------------------------------------------------------------
