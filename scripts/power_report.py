@@ -579,7 +579,8 @@ def measure(args):
         rows = read_instances(folder / "instances.tsv")
         missing_nets = [line for line in (folder / "missing.txt").read_text().splitlines() if line]
         driven = int((folder / "driven.txt").read_text().split()[0])
-        results[window] = check(args, design, window, rows, missing_nets, driven, unknown_nets, folder)
+        still = still_instances(design, dump, k, rows)
+        results[window] = check(args, design, window, rows, missing_nets, driven, unknown_nets, folder, still)
 
     # Summary
     workload, idle = dump.windows
@@ -617,6 +618,9 @@ def measure(args):
                          f"{results['idle']['levels'][level]:10.3f}")
         lines.append("")
     for window in WINDOWS:
+        if results[window]["still"]:
+            lines.append(f"{window}: {results[window]['still']} kit cells at 0 W, every net of each held still")
+    for window in WINDOWS:
         lines.append(f"{window} total {results[window]['total']:.3f} mW "
                      f"(timer's own total {results[window]['timer_total']:.3f} mW)")
     summary = "\n".join(lines)
@@ -624,7 +628,25 @@ def measure(args):
     return summary
 
 
-def check(args, design, window, rows, missing_nets, driven, unknown_nets, folder):
+def still_instances(design, dump, k, rows):
+    """Kit cells with a zero figure whose every net holds still in window k.
+    The kit's inverter views give no leakage in some held states, so the
+    timer's 0 W is then a figure and not a missing one."""
+    zero = {name for name, (cell, _, _, figures) in rows.items()
+            if figures[3] == 0.0 and reader.STANDARD_CELL.search(cell)}
+    nets = {}
+    for (instance, _), net in design.pin_net.items():
+        if instance in zero:
+            nets.setdefault(instance, []).append(net)
+    still = set()
+    for instance, names in nets.items():
+        slots = [dump.net_slot.get(name) for name in names]
+        if all(slot is not None and dump.toggles[k][slot] == 0 for slot in slots):
+            still.add(instance)
+    return still
+
+
+def check(args, design, window, rows, missing_nets, driven, unknown_nets, folder, still=frozenset()):
     absent = [name for name in design.cells if name not in rows]
     if absent:
         raise PowerError(f"{window}: {len(absent)} netlist instances have no power figure, such as {absent[0]}")
@@ -639,7 +661,7 @@ def check(args, design, window, rows, missing_nets, driven, unknown_nets, folder
     leakage = 0.0
     for name, (cell, clock_in, clock_out, figures) in rows.items():
         internal, switching, leak, total = figures
-        if any(math.isnan(value) for value in figures) or total <= 0.0:
+        if any(math.isnan(value) for value in figures) or (total <= 0.0 and name not in still):
             raise PowerError(f"{window}: instance {name} ({cell}) has no power figure")
         part = part_of(name, cell, clock_in, clock_out)
         parts[part] += total * 1e3
@@ -661,7 +683,7 @@ def check(args, design, window, rows, missing_nets, driven, unknown_nets, folder
     print(f"{window}: {driven - len(missing_nets)} of {driven} driven nets with activity "
           f"({unknown_nets} nets unknown all window)")
     return {"parts": parts, "counts": counts, "total": total, "timer_total": timer_total, "leakage": leakage,
-            "levels": levels, "level_counts": level_counts}
+            "levels": levels, "level_counts": level_counts, "still": len(still)}
 
 
 def block_instances(args, top):

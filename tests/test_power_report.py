@@ -27,13 +27,15 @@ NETS = ["clk", "rst_n", "scan_en", "a", "y", "en", "gclk", "gclk_buf", "q1", "n1
 # ----------------------------------------------------------------------------
 # Value dump of the tiny case
 # ----------------------------------------------------------------------------
-def write_vcd(path, cycles=30, idle_from=21, drop=(), extra_line=None, top=False, stretch=None, request=None):
+def write_vcd(path, cycles=30, idle_from=21, drop=(), extra_line=None, top=False, stretch=None, request=None,
+              high=()):
     """Bench and netlist values in the order the slice bench gives them: the
     bench acts at each falling edge, the flops at each rising edge. Input a
     toggles every cycle until idle_from and then stays high, so the clock
     gate closes. Nets in drop are left out of the dump. With top, the dump is
     that of tiny_top, whose two tiny instances follow a alike, and the bench
-    raises idle_stretch in the cycles of stretch and req in cycle request."""
+    raises idle_stretch in the cycles of stretch and req in cycle request.
+    Nets in high are added to the slice's dump, held at 1."""
     if top:
         scopes = [("dut", {"clk": "clk", "rst_n": "rst_n", "scan_en": "scan_en", "a": "a", "a_buf": "a",
                            "req": "req", "busy": "req", "y0": "y", "y1": "y"}),
@@ -41,7 +43,7 @@ def write_vcd(path, cycles=30, idle_from=21, drop=(), extra_line=None, top=False
                   ("u_tiny1", {name: name for name in NETS})]
         bench, running = "top_tb", "ready_rose"
     else:
-        scopes = [("dut", {name: name for name in NETS})]
+        scopes = [("dut", dict({name: name for name in NETS}, **{name: "one" for name in high}))]
         bench, running = "slice_tb", "first_credit_seen"
     codes = {}
     lines = ["$timescale 1 ps $end", f"$scope module {bench} $end", "$var reg 1 K clk $end",
@@ -66,7 +68,7 @@ def write_vcd(path, cycles=30, idle_from=21, drop=(), extra_line=None, top=False
     lines += ["$upscope $end", "$enddefinitions $end"]
 
     values = {name: "x" for name in NETS + ["req"]}
-    values.update(clk="0", rst_n="0", scan_en="0", a="0", req="0")
+    values.update(clk="0", rst_n="0", scan_en="0", a="0", req="0", one="1")
     lines += ["#0", "$dumpvars", "0K", "0R"]
     lines += [f"{value}{code}" for name, value in values.items() for code in codes.get(name, [])]
     lines += ["b0 C", "0F", "b0 Q"] + (["0S"] if stretch else []) + ["$end"]
@@ -201,6 +203,21 @@ def test_instance_without_power_fails(tmp_path):
     result = run(tmp_path, tmp_path / "tiny.vcd", netlist=tmp_path / "tiny.v")
     assert result.returncode == 1
     assert "instance u_macro (fakeram_256x128) has no power figure" in result.stderr
+
+
+def test_zero_figure_taken_only_where_nets_hold_still(tmp_path):
+    netlist = (CASE / "tiny.v").read_text().replace(
+        "endmodule", " wire held;\n INVx1_ASAP7_75t_R still_inv (.A(scan_en), .Y(held));\nendmodule")
+    (tmp_path / "tiny.v").write_text(netlist)
+    write_vcd(tmp_path / "tiny.vcd", high=("held",))
+    dump = power_report.Dump(tmp_path / "tiny.vcd", "slice_tb", "slice_tb.dut", 12)
+    dump.read()
+    design = power_report.reader.read_verilog(str(tmp_path / "tiny.v"))
+    zero = [0.0, 0.0, 0.0, 0.0]
+    rows = {"still_inv": ("INVx1_ASAP7_75t_R", False, False, zero),
+            "inv_1": ("INVx1_ASAP7_75t_R", False, False, zero),
+            "flop_2": ("DFFHQNx1_ASAP7_75t_R", True, False, [1e-6, 0.0, 1e-10, 1e-6])}
+    assert power_report.still_instances(design, dump, 0, rows) == {"still_inv"}
 
 
 # ----------------------------------------------------------------------------
