@@ -22,7 +22,7 @@ power-slice:
 	$(call power_sim,$(POWER_SIM_DIR)) || { tail -5 $(POWER_SIM_DIR)/sim.log; exit 1; }
 	@grep -q '^BENCH PASS' $(POWER_SIM_DIR)/sim.log || { echo "power-slice: the bench did not pass"; exit 1; }
 	taskset -c $(POWER_CPUS) python3 scripts/power_report.py --netlist $(POWER_NETLIST) --spef $(POWER_SPEF) \
-	  --sdc $(POWER_SDC) @$(POWER_SIM_DIR)/libs.args --vcd $(POWER_SIM_DIR)/slice.vcd \
+	  --sdc $(POWER_SDC) @$(POWER_SIM_DIR)/libs.args --vcd $(POWER_SIM_DIR)/power.vcd \
 	  --out $(POWER_OUT) --threads $(POWER_THREADS)
 
 # Release 1.3's bars: idle at most half of release 1.2's, from this script on

@@ -13,6 +13,9 @@ module power_dump;
     $dumpfile(file);
     $dumpvars(1, slice_tb.clk, slice_tb.rst_n, slice_tb.cycle, slice_tb.first_credit_seen,
               slice_tb.sram_calm_cycles);
+`ifdef POWER_IDLE_STRETCH
+    $dumpvars(1, slice_tb.idle_stretch);
+`endif
     $dumpvars(1, slice_tb.dut);
   end
 
