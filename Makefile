@@ -89,7 +89,8 @@ own-checks:
 # before detailed placement, so the placed DEF holds their first legal places.
 spare_setting = $(shell sed -n 's/^export $(2) *= *//p' $(1))
 spare_check   = python3 scripts/check_spares.py --mix flow/spares.tsv --level $(2) --def $(3) --reference $(4) \
-                  --clusters $(call spare_setting,$(1),SPARE_CLUSTERS) --clock $(call spare_setting,$(1),SPARE_CLOCK)
+                  --clusters $(call spare_setting,$(1),SPARE_CLUSTERS) --clock $(call spare_setting,$(1),SPARE_CLOCK) \
+                  --reach $(call spare_setting,$(1),SPARE_REACH)
 
 own-checks-signoff: own-checks flat-timing
 	$(MAKE) --no-print-directory budget-check

@@ -427,6 +427,31 @@ def check_unchanged(tally, label, layout, spares, reference, clusters, reference
                                    f"of {reference_path}")
 
 
+def check_reach(tally, label, layout, spares, library, clusters, reach):
+    """Every register of the logic within reach of a spare of some cluster."""
+    cells = defaultdict(list)
+    for name, (cluster, _) in spares.cells.items():
+        place = layout.place(name)
+        if place is not None:
+            cells[cluster].append(place[:2])
+    registers = [name for name, (master, *_) in layout.components.items()
+                 if not name.startswith("spare_") and master in library
+                 and library[master].kind() == "register" and layout.place(name) is not None]
+    if not registers or len(cells) != clusters:
+        tally.item(False, f"{label} reach: {len(registers)} registers, {len(cells)} of {clusters} clusters placed")
+        return
+    farthest, second, worst = 0.0, 0.0, None
+    for name in registers:
+        x, y = layout.place(name)[:2]
+        distances = sorted(min(math.hypot(x - cx, y - cy) for cx, cy in places) for places in cells.values())
+        if distances[0] > farthest:
+            farthest, worst = distances[0], name
+        if len(distances) > 1:
+            second = max(second, distances[1])
+    tally.item(farthest <= reach, f"{label} every one of {len(registers)} registers within {reach:g} um of a spare: "
+                                  f"farthest {farthest:.1f} um ({worst}), {second:.1f} um to a second cluster")
+
+
 def summarize(label, layout, spares, library, clusters):
     print(f"{label} spares by master:")
     masters = Counter(layout.master(name) for name in spares.cells)
@@ -447,7 +472,7 @@ def summarize(label, layout, spares, library, clusters):
         print(f"  {cluster:7d} {len(names):6d} {flops:6d} {len(tie_names):5d} {where}")
 
 
-def check_level(tally, mix, clusters, clock, tie_fanout, final_path, reference_path, level):
+def check_level(tally, mix, clusters, clock, tie_fanout, final_path, reference_path, level, reach=None):
     try:
         started = time.time()
         layout = read_layout(final_path)
@@ -458,6 +483,17 @@ def check_level(tally, mix, clusters, clock, tie_fanout, final_path, reference_p
     label = level or layout.name
     print(f"{label}: {len(layout.components)} components and {len(layout.net_pins)} nets in {final_path}, "
           f"{len(reference.components)} components in {reference_path}, read in {time.time() - started:.1f} s")
+
+    # The flow adds clusters beyond the least count until every register is
+    # within reach, so the count is the one the placed layout was given.
+    indices = {int(found.group(1)) for found in map(SPARE_NAME.match, reference.components) if found}
+    if not indices:
+        tally.item(False, f"{label} no spare in {reference_path}")
+        return
+    placed = max(indices) + 1
+    tally.item(placed >= clusters and indices == set(range(placed)),
+               f"{label} {placed} clusters placed, at least {clusters} asked, numbered 0 to {placed - 1}")
+    clusters = placed
 
     spares = Spares(layout, clusters)
     if not spares.cells:
@@ -482,19 +518,22 @@ def check_level(tally, mix, clusters, clock, tie_fanout, final_path, reference_p
     check_mix(tally, label, layout, spares, mix, clusters, library, tie_fanout)
     check_connections(tally, label, layout, spares, library, clock, tie_fanout)
     check_unchanged(tally, label, layout, spares, reference, clusters, reference_path)
+    if reach is not None:
+        check_reach(tally, label, layout, spares, library, clusters, reach)
     summarize(label, layout, spares, library, clusters)
 
 
 def main():
     parser = argparse.ArgumentParser(description="Spare-cell clusters of one level against their mix.")
     parser.add_argument("--mix", required=True, help="table of one cluster's masters and counts")
-    parser.add_argument("--clusters", type=int, required=True)
+    parser.add_argument("--clusters", type=int, required=True, help="least number of clusters")
     parser.add_argument("--clock", default="clk", help="clock port that the spare flops' tree starts from")
     parser.add_argument("--tie-fanout", type=int, default=TIE_FANOUT)
     parser.add_argument("--def", dest="final", required=True, help="final DEF of the level")
     parser.add_argument("--reference", required=True,
                         help="DEF whose spares the final DEF must match in master, place and orientation")
     parser.add_argument("--level", help="name in the item lines, the DEF's design by default")
+    parser.add_argument("--reach", type=float, help="greatest distance in um from a register to a spare")
     args = parser.parse_args()
 
     tally = Tally()
@@ -507,7 +546,8 @@ def main():
     if args.clusters < 1 or args.tie_fanout < 1:
         tally.item(False, f"{label}: {args.clusters} clusters, tie fanout {args.tie_fanout}")
         return tally.close()
-    check_level(tally, mix, args.clusters, args.clock, args.tie_fanout, args.final, args.reference, args.level)
+    check_level(tally, mix, args.clusters, args.clock, args.tie_fanout, args.final, args.reference, args.level,
+                args.reach)
     return tally.close()
 
 
