@@ -12,13 +12,6 @@ source $::env(TOP_CONSTRAINTS)/bonaire_top.func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_path_exceptions -from [get_ports {scan_in[*]}]
 
-# Sign-off's extraction puts the slice clock pins later than the router's,
-# with 5 to 17% more capacitance on the trunk, and reads hold at FF 8 to
-# 11 ps worse on the paths that the top launches into a slice. The media
-# credits run from their ports into the slices with no register between, so
-# the flow repairs their hold 12 ps early.
-set_input_delay {*}$core_clock -min -12 [get_ports media*_credit]
-
 # The chains' last links run from slice 7 in the far corner to the scan_out
 # ports, which the functional SDC leaves as false paths. The flow holds them
 # to the slice's scan_out budget in shift mode instead (4,069 ps outside the

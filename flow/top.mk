@@ -39,12 +39,14 @@ TOP_SLICE_FAST_LIB ?= $(TOP_VIEWS)/bonaire_slice_fast.lib
 TOP_BUDGET_PORTS    =
 endif
 
-# The flow's slack on these views lay above the flat slack on the budget by
-# up to the amounts in budget_calibration.tsv, measured on release 1.0, so
-# each port's offset takes that amount as well and no margin of its own. The
-# views are compared with the netlist at the slice clock pins' transition in
-# the top (ps).
-TOP_BUDGET_MARGIN       ?= 0
+# Each port's offset also takes a calibration, the most that the flow's slack
+# on these views lay above the flat slack on the budget over the eight
+# placements (make budget-calibration-top), and a guard band for what a
+# rebuild of the top moves: one standard deviation of the gap between the two
+# placements of a row, rounded up. The views are compared with the netlist at
+# the slice clock pins' transition in the top (ps).
+TOP_BUDGET_GUARD_slow   ?= 4
+TOP_BUDGET_GUARD_fast   ?= 2
 TOP_BUDGET_CALIBRATION   = $(TOP_ROOT)/flow/top/budget_calibration.tsv
 TOP_BUDGET_ADJUST        = $(TOP_ROOT)/flow/top/budget_adjust.tsv
 TOP_CLOCK_SLEW_slow      = 46
@@ -69,7 +71,7 @@ top_flow   = $(call pnr_flow,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_SETTINGS) $(1))
 top_report = $(call top_flow,run RUN_SCRIPT=$(TOP_ROOT)/flow/top/report_stage.tcl \
                TOP_STAGE=$(1) TOP_STAGE_SDC=$(2) RUN_LOG_NAME_STEM=top_$(1))
 
-.PHONY: synth-top synth-top-netlist budget-views-top floorplan-top place-top cts-top grt-top route-top final-top check-top image-top image-routed-top early-top clean-top
+.PHONY: synth-top synth-top-netlist budget-views-top budget-calibration-top floorplan-top place-top cts-top grt-top route-top final-top check-top image-top image-routed-top early-top clean-top
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -86,12 +88,12 @@ synth-top:
 budget-views-top:
 	python3 $(TOP_ROOT)/scripts/budget_view.py --corner slow --clock-slew $(TOP_CLOCK_SLEW_slow) \
 	  --lib $(TOP_VIEWS)/bonaire_slice_slow.lib --netlist $(TOP_ROOT)/build/slice/final/bonaire_slice.v \
-	  --spef $(TOP_SLICE_ROUTED)/6_final.spef --sdc $(TOP_BUDGET_SDC) --margin $(TOP_BUDGET_MARGIN) \
+	  --spef $(TOP_SLICE_ROUTED)/6_final.spef --sdc $(TOP_BUDGET_SDC) --margin $(TOP_BUDGET_GUARD_slow) \
 	  --corrections $(TOP_BUDGET_CALIBRATION) --adjust $(TOP_BUDGET_ADJUST) --tool "$(TIMER)" \
 	  --out $(TOP_VIEWS)/bonaire_slice_slow.budget.lib --port-sdc $(TOP_VIEWS)/bonaire_slice_slow.budget.sdc
 	python3 $(TOP_ROOT)/scripts/budget_view.py --corner fast --clock-slew $(TOP_CLOCK_SLEW_fast) \
 	  --lib $(TOP_VIEWS)/bonaire_slice_fast.lib --netlist $(TOP_ROOT)/build/slice/final/bonaire_slice.v \
-	  --spef $(TOP_SLICE_ROUTED)/6_final.spef --sdc $(TOP_BUDGET_SDC) --margin $(TOP_BUDGET_MARGIN) \
+	  --spef $(TOP_SLICE_ROUTED)/6_final.spef --sdc $(TOP_BUDGET_SDC) --margin $(TOP_BUDGET_GUARD_fast) \
 	  --corrections $(TOP_BUDGET_CALIBRATION) --adjust $(TOP_BUDGET_ADJUST) --tool "$(TIMER)" \
 	  --out $(TOP_VIEWS)/bonaire_slice_fast.budget.lib --port-sdc $(TOP_VIEWS)/bonaire_slice_fast.budget.sdc
 
@@ -173,6 +175,29 @@ image-top:
 	QT_QPA_PLATFORM=offscreen $(call top_flow,run OPENROAD_EXE=$(shell command -v openroad) \
 	  RUN_SCRIPT=$(TOP_ROOT)/flow/top/save_image.tcl RUN_LOG_NAME_STEM=top_image \
 	  TOP_IMAGE_DEF=$(TOP_PLACED) TOP_IMAGE_PNG=$(TOP_IMAGE))
+
+# ----------------------------------------------------------------------------
+# Budget view calibration
+# ----------------------------------------------------------------------------
+# The flow's slack at every slice pin of the routed top, on the views that it
+# was built with, against flat timing of the same top (make flat-timing after
+# sign-off's extraction). This target writes budget_calibration.tsv, which is
+# committed with it.
+TOP_BUDGET_SLACK       = $(TOP_BUILD)/budget_slack.tsv
+TOP_BUDGET_GAPS        = $(TOP_BUILD)/budget_gaps.tsv
+TOP_BUDGET_PATH_REPORT = $(TOP_BUILD)/budget_paths.rpt
+TOP_BUDGET_PATHS      ?=
+TOP_BUDGET_SOURCE     ?= the routed top of commit $(shell git -C $(TOP_ROOT) rev-parse --short HEAD) and its flat timing
+
+budget-calibration-top:
+	$(call top_flow,run RUN_SCRIPT=$(TOP_ROOT)/flow/top/budget_slack.tcl RUN_LOG_NAME_STEM=top_budget_slack \
+	  TOP_BUDGET_SLACK=$(TOP_BUDGET_SLACK) TOP_BUDGET_PATHS="$(TOP_BUDGET_PATHS)" \
+	  TOP_BUDGET_PATH_REPORT=$(TOP_BUDGET_PATH_REPORT))
+	python3 $(TOP_ROOT)/scripts/budget_calibration.py --flow $(TOP_BUDGET_SLACK) \
+	  --offsets slow=$(TOP_VIEWS)/bonaire_slice_slow.budget.offsets.tsv \
+	  --offsets fast=$(TOP_VIEWS)/bonaire_slice_fast.budget.offsets.tsv \
+	  --flat $(TOP_ROOT)/build/checks/flat --guard slow=$(TOP_BUDGET_GUARD_slow) --guard fast=$(TOP_BUDGET_GUARD_fast) \
+	  --source "$(TOP_BUDGET_SOURCE)" --gaps $(TOP_BUDGET_GAPS) --out $(TOP_BUDGET_CALIBRATION)
 
 # ----------------------------------------------------------------------------
 # Early sign-off of the placed top
