@@ -24,10 +24,10 @@ foreach line [split [read $table] "\n"] {
 close $table
 set tie_master [$db findMaster TIELOx1_ASAP7_75t_R]
 
-# Register places
+# Register places, scan flops and the reset synchronizers alike
 set points {}
 foreach inst [$block getInsts] {
-  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  if {![regexp {^(SDF|DFF|ASYNC_DFF)} [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
   lappend points [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
