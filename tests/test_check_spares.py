@@ -41,7 +41,7 @@ def test_spares_in_their_clusters_tied_open_and_unmoved_pass():
                  "ok    spare_block no spare pin but the clock shares a net with another cell or a port",
                  "ok    spare_block 10 spares and ties keep master, place and orientation"):
         assert line in result.stdout
-    assert result.stdout.rstrip().endswith("10 passed, 0 failed")
+    assert result.stdout.rstrip().endswith("11 passed, 0 failed")
 
 
 # ----------------------------------------------------------------------------
@@ -53,7 +53,7 @@ def test_a_removed_spare_fails_its_cluster_and_the_comparison():
     assert ("FAIL  spare_block cluster 1: 3 cells of a mix of 4 (1 flops), 1 tie cells: 1 wrong: "
             "1 NAND2x1_ASAP7_75t_R, 2 listed") in result.stdout
     assert "spare_c1_2 in the reference, gone" in result.stdout
-    assert result.stdout.rstrip().endswith("8 passed, 2 failed")
+    assert result.stdout.rstrip().endswith("9 passed, 2 failed")
 
 
 def test_a_connected_spare_output_fails():
@@ -61,7 +61,7 @@ def test_a_connected_spare_output_fails():
     assert result.returncode == 1
     assert "FAIL  spare_block 8 spare outputs open: 1 wrong: spare_c0_3/Y on spare_use with reg1/D" in result.stdout
     assert "spare_c0_3/Y on spare_use reaches reg1/D" in result.stdout
-    assert result.stdout.rstrip().endswith("8 passed, 2 failed")
+    assert result.stdout.rstrip().endswith("9 passed, 2 failed")
 
 
 def test_a_moved_or_flipped_spare_fails():
@@ -69,7 +69,7 @@ def test_a_moved_or_flipped_spare_fails():
     assert result.returncode == 1
     assert "spare_c0_0 moved from (4.320, 2.700) N to (4.860, 2.700) N" in result.stdout
     assert "spare_c1_3 moved from (14.040, 8.370) FS to (14.040, 8.370) N" in result.stdout
-    assert result.stdout.rstrip().endswith("9 passed, 1 failed")
+    assert result.stdout.rstrip().endswith("10 passed, 1 failed")
 
 
 def test_a_spare_flop_on_the_scan_chain_fails():
@@ -77,7 +77,7 @@ def test_a_spare_flop_on_the_scan_chain_fails():
     assert result.returncode == 1
     assert "spare_c1_0/SI on chain_0, no spare tie net" in result.stdout
     assert "spare_c1_0/SI on chain_0 reaches reg0/QN, reg1/SI" in result.stdout
-    assert result.stdout.rstrip().endswith("8 passed, 2 failed")
+    assert result.stdout.rstrip().endswith("9 passed, 2 failed")
 
 
 def test_a_resized_spare_fails(tmp_path):
@@ -146,3 +146,23 @@ def test_a_bad_mix_table_fails(tmp_path):
     assert result.returncode == 1
     assert "cannot read 'NAND2x1_ASAP7_75t_R\\ttwo\\tany function'" in result.stdout
     assert result.stdout.rstrip().endswith("0 passed, 1 failed")
+
+
+# ----------------------------------------------------------------------------
+# Cluster count and reach
+# ----------------------------------------------------------------------------
+def test_fewer_clusters_than_asked_fail():
+    result = subprocess.run([sys.executable, str(SCRIPT), "--mix", str(SPARES / "mix.tsv"), "--clusters", "3",
+                             "--def", str(SPARES / "good.def"), "--reference", str(SPARES / "placed.def")],
+                            capture_output=True, text=True, check=False, cwd=ROOT)
+    assert result.returncode == 1
+    assert "FAIL  spare_block 2 clusters placed, at least 3 asked, numbered 0 to 1" in result.stdout
+
+
+def test_a_register_beyond_reach_fails():
+    near = check(SPARES / "good.def", SPARES / "placed.def", SPARES / "mix.tsv", "--reach", "1000")
+    assert near.returncode == 0, near.stdout
+    assert "ok    spare_block every one of" in near.stdout
+    far = check(SPARES / "good.def", SPARES / "placed.def", SPARES / "mix.tsv", "--reach", "0.001")
+    assert far.returncode == 1
+    assert "FAIL  spare_block every one of" in far.stdout
