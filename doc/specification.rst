@@ -1407,7 +1407,7 @@ spare.
 14.1 Mix
 --------
 
-Every cluster holds the same 50 cells of the regular-threshold library and
+Every cluster holds the same 52 cells of the regular-threshold library and
 the tie cells of their inputs. The mix is given in this table. The flow
 reads it from ``flow/spares.tsv``.
 
@@ -1440,11 +1440,11 @@ Cell               Count  Use
 ``HB1xp67``        2      hold delay, the hold repair's own cell
 ``HB2xp67``        1      hold delay, longer
 ``HB4xp67``        1      hold delay, longest
+``TIEHIx1``        2      a constant 1, such as an ``OAI21`` used as a ``NOR2``
 =================  =====  ===================================================
 
-A cluster takes 5.759 um2 of cells and 0.350 um2 of eight ``TIELOx1``, 6.109
-um2 in all. Each level has 8 clusters in the slice and 12 in the top, as
-derived in section 14.2.
+A cluster takes 5.847 um2 of cells and 0.350 um2 of eight ``TIELOx1`` for
+its inputs, 6.196 um2 in all.
 
 14.2 Density
 ------------
@@ -1454,7 +1454,7 @@ The mix and the density follow from a change the size of engineering change
 gates copied from synthesis, one inverter and three flops (Bonaire-SRE
 engineering change 1, section 3). A metal-only change must build the same
 logic from the spares' cell types. The logic of the two levels, counted on
-the routed netlists of the first layout of release 1.4 (run s1, buffers, inverters, hold
+the routed netlists of run s1 without its spares (buffers, inverters, hold
 buffers, flops and clock gates left out), is divided as this table shows.
 
 =====================================  ===============  ===============  =========
@@ -1470,61 +1470,88 @@ All                                    15,008           5,410            31
 =====================================  ===============  ===============  =========
 
 The slice's AO and OA cells are mostly the wide select gates of synthesis
-(``AO32``, ``OA332``, ``AO332``), which a change builds from two or three
-smaller gates. Taking one spare for each two-input, wide or AOI gate and two
-for each AO or OA gate, a gate of the slice's mix takes 1.6 spares and one of
-the top's 1.3. The 33 gates of a change the size of engineering change 1
-therefore take about 53 spare gates in the slice and 43 in the top, and its
-three flops take three of the four spare flops of one cluster. One cluster
-holds 31 logic gates, 6 inverters, 5 buffers and 4 delay cells, so such a
-change is made from the cluster nearest it and one neighbour (62 logic gates
-and 8 flops), which in both levels stand at most 75 um apart (section 14.3).
+(``AO32``, ``OA332``, ``AO332``), each of which a change builds from three or
+four smaller gates, and an AOI or OAI gate other than the 21 forms takes two.
+Counting three spares for each AO, OA or adder cell and one for each other
+gate, a gate of the slice's mix takes 2.25 spares and one of the top's 1.56.
+The 33 gates of a change the size of engineering change 1 therefore take
+about 74 spare gates in the slice and 52 in the top, and its three flops take
+three of the four spare flops of one cluster. One cluster holds 31 logic
+gates, 6 inverters, 5 buffers and 4 delay cells. Such a change is made from
+the three nearest clusters in the slice and the two nearest in the top. The
+cell types were set from the counts above and not from a synthesis of sample
+changes onto the spare types alone, so a change rich in one type (wide
+``OA332`` selects, say) takes more clusters than this count gives.
+
+A change to the way unit must be made in all eight of its copies. The eight
+slice clusters serve the eight way units and the pipeline together, so such a
+change is limited to about 31 / 2.25 = 14 gates and 4 flops in each way unit
+if every cluster gives all its logic to it. A larger one is a base-layer
+change.
 
 A metal-only timing repair can add no cell of its own. Setup is mended by a
-spare buffer on a long wire or heavy load, or by moving a load to a stronger
-spare gate, and hold by a spare delay cell or inverter pair in the early
-path. Each cluster has three inverter pairs, five buffers of three strengths
-and four delay cells of three lengths, so one cluster mends about four paths
-without using its logic gates.
+spare buffer on a long wire or heavy load, or by moving a load to a spare
+gate, and hold by a spare delay cell or inverter pair in the early path.
+Each cluster has three inverter pairs, five buffers of three strengths and
+four delay cells of three lengths, so one cluster mends a few single paths
+within its reach. A spare is of the regular threshold, slower than a
+low-threshold cell it would take a load from. A shortfall over a whole bus
+or corner, such as the hold of the pass-through hops, is a base-layer
+change.
 
-The spares of both levels are counted in this table. The slice's cells are
-counted once per slice.
+The spares of both levels are counted in this table, for the layouts of run
+s3. The slice's cells are counted once per slice.
 
-======================  ======  =======  =========  =================
-Level                   Spares  Ties     Area       Share of cells
-======================  ======  =======  =========  =================
-``bonaire_slice``       400     64       48.9 um2   0.67% of the area
-``bonaire_top``         600     96       73.3 um2   1.7% of the area
-Die, 8 slices and top   3,800   608      464.3 um2
-======================  ======  =======  =========  =================
+======================  ========  ======  ======  ==========  ==================
+Level                   Clusters  Spares  Ties    Area (um2)  Share of the
+                                                              standard-cell area
+======================  ========  ======  ======  ==========  ==================
+``bonaire_slice``       8         416     64      49.6        0.7%
+``bonaire_top``         17        884     136     105.3       2.3%
+Die, 8 slices and top   81        4,212   648     501.9
+======================  ========  ======  ======  ==========  ==================
 
 14.3 Placement
 --------------
 
 Spares are placed by query, after the first global placement, among the
-registers that they would serve. The flow groups the places of the level's
-scan flops into as many clusters as the level has (k-means, seeded by the
-farthest register each time), and places each cluster at the register nearest
-the mean of its group, which always lies in the standard-cell area and never
-on a macro. Detailed placement then legalizes the spares with the rest of the
-logic. The greatest distance from a register of the logic to its nearest
-cluster measures the density.
+registers that they would serve. The flow groups the places of every register
+of the level, scan flops and reset synchronizers alike, into clusters
+(k-means, seeded by the farthest register each time), and places each
+cluster at the register nearest the mean of its group, which always lies in
+the standard-cell area and never on a macro. Starting from eight, it adds
+clusters until no register is more than 40 um in a straight line from its
+nearest cluster (``SPARE_REACH``). Detailed placement then legalizes the
+spares with the rest of the logic, and no cell of a slice cluster ends more
+than 5.2 um from its cluster's mean in run s3.
 
 In the slice, the eight clusters stand in the standard-cell area: two in the
 east strip, two in the channel between the SRAM rows and four in the way-unit
-columns. No register is more than 39.6 um from its nearest cluster. In the
-top, the clusters stand in the spine beside the four row stations and the
-north end, and in the north strip beside the two pass-through stations. The
-farthest register and the clusters' places of each build are printed by the
-flow and given in the release's run record.
+columns. In the top, the 17 clusters stand in the spine beside the four row
+stations and the north end, and in the north strip beside the two
+pass-through stations. The farthest register from its nearest cluster and
+from its second nearest are given in this table for run s3.
 
-A spare used at a register's far side adds up to twice that distance of wire.
-By the wire figures of section 8.6, 80 um of M5 costs about 90 ps behind an
-``x1`` gate and about 30 ps behind a spare ``BUFx4``, against the 390 ps that
-a 714 ps path spends on the 190 um pass-through hop. The top first had eight
-clusters, which left row-station registers 87 um from a cluster, about 180 um
-of wire and 90 ps behind a buffer. Twelve clusters keep every register of the
-top within about the slice's distance.
+==================  ===========  =============  ================
+Level               Clusters     Nearest (um)   Second (um)
+==================  ===========  =============  ================
+``bonaire_slice``   8            39.6           77.0
+``bonaire_top``     17           39.9           77.7
+==================  ===========  =============  ================
+
+Routed wire runs along x and y, so 40 um in a straight line is at most 57 um
+of wire, and a spare used at a register's far side adds up to 113 um there
+and back. By the wire figures of section 8.6 that costs about 50 ps behind a
+spare ``BUFx4`` and about 150 ps behind an ``x1`` gate, against the 390 ps
+that a 714 ps path spends on the 190 um pass-through hop. The second cluster,
+which a change of the size of engineering change 1 needs, is at most 78 um
+away, up to 110 um of wire one way. Its gates therefore serve the change's
+logic that has slack, and the nearest cluster serves its critical part.
+
+Only registers are queried. The port buffers in the top's 8 um edge strips
+and the hold buffers in the channels between the slice rows are 150 um or
+more from the nearest spare, so a metal-only repair of a media or
+pass-through port is not planned. Such a repair is a base-layer change.
 
 14.4 Connections
 ----------------
@@ -1533,25 +1560,32 @@ Every spare input, the flops' data, scan input and scan enable included, is
 tied low by a ``TIELOx1`` of its own cluster, and no tie drives more than 16
 inputs, eight ties to a cluster's 113 inputs. No input is joined to a supply
 rail directly. The tie cell's output keeps the gate oxide of the spares'
-inputs away from the rail, which is the practice against charge damage, and
-a change frees one input by cutting its short wire to the tie. Spare outputs
-are left open. Constant inputs give the spares no timing path and keep their
-outputs at a fixed level, so the spares draw only leakage.
+inputs away from the rail, and a change frees one input by cutting its short
+wire to the tie. A change that needs a 1 takes a spare ``TIEHIx1``. Spare
+outputs are left open. Constant inputs give the spares no timing path and
+keep their outputs at a fixed level, so the spares draw only leakage.
 
 The spare flops are ``SDFHx1`` scan flops on the ungated ``clk`` net, so the
 clock tree builder takes them as sinks and balances them with the logic's
 registers. A change that uses one therefore finds a clock at the tree's
 insertion and skew already. This costs 32 sinks in the slice, 0.3% of its
-10,236 registers, and 48 in the top, 1.1% of its 4,402. At about 1.85 uW a
-flop at 1.4 GHz from its clock pin, an estimate from the Liberty, that is
-0.06 mW in the slice and 0.09 mW in the top, in idle cycles too. Their
-data inputs are tied, so they launch and capture nothing, and the hold repair
-finds no path through them. They are on no scan chain. A change that uses one
-also stitches it: it cuts the scan input and scan enable from their tie,
-joins the scan enable to the nearest leaf of the ``scan_en`` tree, and places
-the flop in the chain of its clock between two neighbours, taking the net that
+10,236 registers, and 68 in the top, 1.5% of its 4,402. No spare flop is on
+``csr_clk``, so a change to the AXI4-Lite registers takes a ``clk`` spare
+onto a leaf of the ``csr_clk`` tree, with the timing of that leaf checked at
+SS and FF in both modes. A spare flop used in a gated group of the slice is
+clocked by the group's gate copy or holds its value through a spare
+``AO22``. Their data inputs are tied, so they launch and capture nothing, and
+the hold repair finds no path through them.
+
+The spare flops are on no scan chain. A change that uses one also stitches
+it: it cuts the scan input and scan enable from their tie, joins the scan
+enable to the nearest leaf of the ``scan_en`` tree, and places the flop in
+the shortest chain of its clock between two neighbours, taking the net that
 fed the next flop's scan input as its own and driving that pin from its
-output. The chain checks and the scan shift simulation then count it.
+output. The flop adds one inversion to that chain, which the scan shift
+simulation follows, and two new shift paths, which are timed at FF in shift
+mode. The spare check then needs the list of used spares, which it does not
+take in release 1.4.
 
 14.5 Flow
 ---------
@@ -1565,17 +1599,23 @@ spare is fixed in place, so the tree builder's, the repair's and the ECO's
 legalization place around them. Fill is inserted into empty sites only, and
 keeps the spares. The project's spare check (``scripts/check_spares.py``)
 reads the final layout of each level and finds the mix of each cluster, every
-input on a tie net of at most 16 loads, the flop clocks on ``clk``, every
-output open, no spare on a scan chain, and every spare where and as it was
-placed.
+input on a tie net of at most 16 loads, the flop clocks on the tree of
+``clk``, every output open, no spare on a scan chain, every spare where and
+as it was placed, and every register within the reach of a spare.
+
+A later change is metal-only when its sign-off configuration freezes
+``base_layers`` against the final layout of release 1.4, which the sign-off
+command compares cell by cell, fill and taps included.
 
 14.6 Cost
 ---------
 
-The spares add 48.9 um2 to the slice's standard cells, 0.17% of its core, and
-its placed utilization with them is 62.4% (section 8.1). They add 464 cells to
-each slice and 696 to the top, 4,408 to the die, which are counted apart from
-the logic's cells. Their power is that of the spare flops' clock pins, about
-0.06 mW in the slice and 0.09 mW in the top, and their leakage. The static drop moves by that share
-of the current, under 0.1% of either level's figure. The release's run record
-gives the measured figures.
+The spares add 49.6 um2 to the slice's standard cells, 0.18% of its core.
+The utilization check gives the placed slice with them in the release's run
+record. They add 480 cells to each slice and 1,020 to the top, 4,860 to the
+die, which are counted apart from the logic's cells. Their power is that of
+the spare flops' clock pins and their share of the tree, about 2.7 uW a flop
+by the figures of section 13.1 (18.95 mW for 10,228 flops and 8.44 mW of
+tree), 0.09 mW in the slice and 0.18 mW in the top, and their leakage. The
+static drop moves by that share of the current, under 0.2% of either
+level's figure.

@@ -62,6 +62,7 @@ own-checks-signoff-eco: own-checks-eco flat-timing-eco
 	python3 scripts/scan_shift.py --netlist $(ECO_TOP_NETLIST) --top bonaire_top \
 	  --chains 16-19 --all-on-chains --black-box $(SLICE_FINAL)/bonaire_slice.v \
 	  --build $(ECO_CHECKS)/eco_scan --cpus $(CHECK_CPUS)
+	$(MAKE) --no-print-directory power-top POWER_CPUS=$(CHECK_CPUS)
 
 # Both modes, from the change's sign-off run with its extracted parasitics
 flat-timing-eco:
