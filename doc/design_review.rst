@@ -18,7 +18,9 @@ from the budget check of release 1.0. E1 to E5 come from the one review of
 the plan of engineering change 1 (release 1.2), made before its design work.
 G1 to G12 come from the one review of the clock-gating plan of release 1.3
 (Bonaire-SRE specification, section 13), made from the requirements and the
-plan alone before its RTL. The failures that the protocol models found are listed as rules in
+plan alone before its RTL. S1 to S13 come from the one review of the
+spare-cell plan of release 1.4 (Bonaire-SRE specification, section 14), made
+from the requirements and the first form of that plan alone. The failures that the protocol models found are listed as rules in
 Bonaire-SRE specification, section 10.
 
 The column "Covered by" names the testbench runs, models, sign-off checks and
@@ -453,3 +455,16 @@ The cases are listed in this table.
    report.","Run. Every SRAM gate is fed beside an ungated register's leaf; a first
    layout that fed three beside gated leaves failed the sign-off equivalence
    check."
+   "S1","A change to the way unit is made in all eight copies: 8 x 33 gates at 1.6 spares each is more than the slice's 248 spare logic gates.","major","The plan states the limit, about 14 gates and 4 flops in each way unit from all eight clusters; a larger way-unit change is a base-layer change (specification, section 14.2).","Specification, section 14.2.","Written; no trial change was made."
+   "S2","The ratio of spares per gate took two cells for a wide select gate; ``OA332`` takes four and ``AO332`` three, so a change of 33 slice gates needs about 74 spares, more than two clusters.","major","Three spares for each AO, OA or adder cell: 2.25 in the slice and 1.56 in the top, so such a change takes the three nearest clusters in the slice and two in the top. The mix was not derived from a synthesis onto the spare types.","Specification, section 14.2.","Written; the mapping synthesis was not run and is listed as open."
+   "S3","Only the nearest cluster was measured, in a straight line, with no limit, though a change needs two clusters.","major","The flow adds clusters until every register is within 40 um of one (``SPARE_REACH``), prints the second cluster's distance, and the spare check fails a register beyond reach; the wire cost is given for 57 um of routed wire each way.","``scripts/check_spares.py`` reach item on each level's final layout; its test fails at a reach of 0.001 um.","Run s3: slice 39.6 and 77.0 um, top 39.9 and 77.7 um; the check's first run failed the top at 44.0 um on a reset synchronizer that the query left out, which the query now takes."
+   "S4","Clusters follow registers only, so the top's port strips and row channels, with the port and hold buffers, are 150 um or more from a spare.","major","Not fixed. The plan says that a metal-only repair of a media or pass-through port is not planned and is a base-layer change.","Specification, section 14.3.","Open."
+   "S5","A metal-only timing repair reaches few paths: the detour and the regular-threshold spares cost more than the slack of the critical paths, and the pass-through hold needs hundreds of delay cells.","minor","The plan states that spares mend single paths within reach and that a bus or corner shortfall is a base-layer change; the unmeasured count of paths a cluster was removed.","Specification, section 14.2.","Written; no trial repair was made."
+   "S6","Only tie-low cells: a change that needs a constant 1 has no source but a spare inverter.","minor","Two ``TIEHIx1`` in each cluster.","Spare check, cluster mix items.","Run s3: each cluster holds them."
+   "S7","No spare flop is on ``csr_clk``, and a spare in a gated group of the slice needs a gate copy or a hold select.","minor","Not fixed. The plan says how such a change is made and what it must time.","Specification, section 14.4.","Open."
+   "S8","Stitching a used spare flop: chain length, one more inversion, new shift paths, and the spare check failing once a spare is used.","minor","The plan puts the flop into the shortest chain of its clock, times the new shift paths at FF, and lets the scan shift simulation follow the inversion. The spare check takes no list of used spares yet.","Specification, section 14.4.","Open for the list of used spares."
+   "S9","What the sign-off checks make of tied, unchained spare flops and open outputs is not stated.","unclear","Spare flops are outside the RTL, on no chain, with tied inputs; the chain and scan-shift checks leave ``spare_c*`` flops out.","Whole sign-off of both levels (structure, equiv, rtl, timing, LVS, antenna, mutants), CI's router and slack check.","Partial sign-off of the first slice with spares (equiv, rtl, structure, frozen, placement, clocks, slack) passed; the whole sign-off is in the release's run record."
+   "S10","No run shows that a metal-only rewire reaches every spare pin and routes clean of DRC and antenna faults.","unclear","Every spare input is routed to its tie in the base layout, so each input pin has access; no output was routed and no trial change was made.","A trial metal-only change on a copy of each final layout.","Open."
+   "S11","Nothing shows that a later change kept the base layers.","minor","A metal-only change's sign-off configuration freezes ``base_layers`` against release 1.4's final layout, which the sign-off command compares cell by cell with fill.","Sign-off ``frozen`` check of the next change.","Written; applies to the next change."
+   "S12","A cluster point can fall in the media-queue fence or an SRAM halo and be pushed away by legalization.","minor","The point is a register of the logic, and the spread of each cluster's cells is measured.","Run s3, cluster spread.","Run s3: no slice spare ends more than 5.2 um from its cluster's mean."
+   "S13","Numbers of section 14 did not agree with the rest: utilization basis, area share, cluster counts not derived, the flop power figure's source.","minor","Corrected: counts derived by reach, area share per level, flop power from section 13.1 with the tree's share (2.7 uW), utilization taken from the utilization check of the release run.","Specification, section 14.","Written."
