@@ -14,32 +14,33 @@ gds   = "build/eco/final/bonaire_top.gds"
 # ----------------------------------------------------------------------------
 # Frozen against the routed top before the change
 # ----------------------------------------------------------------------------
-# Placement and the clock tree are kept. The ECO removes the 5 cells whose
-# logic it replaces and the 14 gates of three OR chains that it rebuilds as
-# trees, and its three new scan flops are sinks of register tree leaves.
+# Placement and the clock tree are kept. The ECO removes the 35 cells whose
+# logic it replaces or whose OR chains it rebuilds as trees, and its three
+# new scan flops are sinks of register tree leaves.
 # The fill around new and repaired cells is taken out and laid again.
 [frozen]
 start  = "build/top/final/bonaire_top.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_18935_", "_19247_", "_19249_", "_19641_", "_19752_", "_19234_", "_19235_", "_19236_",
-          "_19237_", "_19238_", "_19239_", "_19240_", "_19241_", "_19242_", "_19243_", "_19244_",
-          "_19245_", "_19246_", "_19787_",
-          "u_north.u_csr_file.select_commit_q$_DFF_P_", "u_north.u_sequencer.soft_commit_q$_SDFF_PP0_",
-          "u_north.u_sequencer.soft_held_q$_SDFF_PP0_"]
-reason = "engineering change 1 changes the register file, the commit sequencer and the status read path of the routed top; it removes the five cells whose logic it replaces and the 14 gates of three OR chains of the routed top that it rebuilds as trees, since the change feeds a later term into their heads, and its three new registers are scan flops on leaves of the register tree"
+except = ["_19137_", "_19662_", "_19919_", "_20002_", "_20004_", "_20006_", "_20007_", "_20008_", "_20009_",
+          "_20016_", "_20017_", "_20019_", "_20021_", "_20030_", "_20031_", "_20032_", "rebuffer7426",
+          "rebuffer8463", "remap8259", "remap8260", "remap8274", "remap8275", "remap8276", "remap8309",
+          "_20036_", "_20043_", "_20053_", "_20067_", "_20078_", "_20094_", "_20117_", "_20122_", "_20155_",
+          "_20182_", "_20198_", "u_north.u_csr_file.select_commit_q$_DFF_P_",
+          "u_north.u_sequencer.soft_commit_q$_SDFF_PP0_", "u_north.u_sequencer.soft_held_q$_SDFF_PP0_"]
+reason = "engineering change 1 changes the register file, the commit sequencer and the status read path of the routed top; it removes the 35 cells of the routed top whose logic it replaces or whose OR chains it rebuilds as trees, since the change feeds a later term into their heads, and its three new registers are scan flops on leaves of the register tree"
 
 # Targets of the ECO, from its change list by scripts/eco_targets.py, which
-# make eco runs against these goals: 113 cells added and 19 removed, 30 repair
-# buffers and 24 resized cells allowed, no cell moved, and 396 nets (252 of
+# make eco runs against these goals: 152 cells added and 35 removed, 30 repair
+# buffers and 24 resized cells allowed, no cell moved, and 547 nets (389 of
 # the change, its new scan flops and removed cells, and 108 of the repair,
 # with 10% for wires that the router moves aside).
 [[goal]]
 figure = "cells_added"
-max    = 143
+max    = 182
 
 [[goal]]
 figure = "cells_removed"
-max    = 19
+max    = 35
 
 [[goal]]
 figure = "cells_resized"
@@ -51,7 +52,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 396
+max    = 547
 
 # ----------------------------------------------------------------------------
 # Macros
