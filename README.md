@@ -10,23 +10,16 @@ columns around a spine (`bonaire_top`), with 64 SRAMs of 256 x 128 bits.
 
 <img src="runs/top_routed.png" width="320" alt="Routed top level: two columns of four slices around the spine">
 
-Release 1.3 is commit `b8966d3`. It gates the slice clock for power
-(Bonaire-SRE specification, section 13, and `runs/clock_gating.rst`). 68
-clock gates behind one wrapper take the slice from 66.98 to 49.35 mW at TT
-with workload activity in sign-off, and its idle power from 66.93 to 21.14 mW
-by the project's power script. The slice keeps its outline, ports, pins and
-pin order, and budget version 2. The top is rebuilt on the new slice views,
-and engineering change 1 is applied to it again without moving any cell of
-the routed top (`runs/eco_1_release_1.3.rst`). One `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of the release commit ended with
-SIGNOFF PASS at both levels and every own script passing, in 77 minutes 38
-seconds (`runs/release_1.3.rst`).
+The releases are listed in the table below, each with its run record. Work
+after release 1.3 adds spare cells to the base layers of both levels
+(Bonaire-SRE specification, section 14) and is not yet released.
 
-Release 1.2 (`498c928`) added engineering change 1, a software commit through
-the AXI4-Lite registers (`COMMIT` at 0x018 and `STATUS` bit 4), to the
-signed-off top of release 1.1 as a functional ECO (`runs/eco_1.rst`,
-`runs/release_1.2.rst`). Release 1.1 (`028c1dc`) and release 1.0 (`f3cbc12`)
-are the earlier releases (see below).
+| Release | Commit | What changed | Run record |
+|---|---|---|---|
+| 1.0 | `f3cbc12` | first signed-off slice and top on budget version 2 | `runs/release_1.0.rst` |
+| 1.1 | `028c1dc` | top rebuilt, budget version 2 held at every slice port | `runs/release_1.1.rst` |
+| 1.2 | `498c928` | engineering change 1, a software commit through the AXI4-Lite registers, as a functional ECO of the routed top | `runs/release_1.2.rst`, `runs/eco_1.rst` |
+| 1.3 | `b8966d3` | slice clock gating (66.98 to 49.35 mW a slice at TT), top rebuilt on it, engineering change 1 applied again without moving a cell | `runs/release_1.3.rst` |
 
 ## Targets and results
 
@@ -113,60 +106,6 @@ Open:
 * The ECO's netlist change is derived by simulation; the sign-off
   equivalence check proves the result, and caught one wrong derivation
   (`runs/eco_1_release_1.3.rst`, section 6).
-
-## Release 1.3
-
-Release 1.3 is commit `b8966d3`. A fresh clone with an empty `build/` ran
-`make -j 3 signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVEL_JOBS=13` in 77
-minutes 38 seconds, without a change to the clone: both levels end in
-SIGNOFF PASS with the release bars, the lock and record checks included, and
-every own script passes. `make handoff` in the same clone passes its 23
-items, with a manifest that names the commit. For chip integration the
-slice's power and timing views change; its ports, pins, outline, budget and
-register map do not (Bonaire-SRE integration notes, section 9). The run and
-its figures against release 1.2 are in `runs/release_1.3.rst`.
-
-## Release 1.2
-
-Release 1.2 is commit `498c928`. The change is a set of patches in
-`eco/` (RTL, reference model, Murphi message model and top bench) that
-`make eco-tree` applies to a copy of the tree, so that release 1.1 still
-builds from its own files with `make`. `make eco` synthesizes the patched
-RTL, derives the netlist change (`scripts/eco_patch.py`: 8 nets of the routed
-top get new drivers, 35 cells added, 7 removed), applies it to the routed top
-of release 1.1 with `flow/eco/eco.tcl`, routes and repairs incrementally and
-finishes the top (`runs/eco_1.rst`, picture `runs/eco_north.png`). Its
-sign-off configuration is `signoff/bonaire_top_eco.toml`, with the locked
-limits of the top and a `[frozen]` table against release 1.1's routed top.
-`make budget-margins-eco` sets the ECO's budget margins beside run b8's. The
-release run and its figures are in `runs/release_1.2.rst`.
-
-## Release 1.1
-
-Release 1.1 is commit `028c1dc`. A fresh clone with an empty `build/` ran
-`make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVEL_JOBS=14` in 75 minutes 36
-seconds: both levels end in SIGNOFF PASS with the release bars, every own
-script passes, the budget check included, and `make handoff` passes
-(`runs/release_1.1.rst`). The slice is the one of release 1.0; the top keeps
-budget version 2 at every slice port. Its setup slack is +3.6 ps and its hold
-+7.0 ps, 548.8 mW at TT.
-
-## Release 1.0
-
-Release 1.0 is commit `f3cbc12`. It was made from a fresh clone with an empty
-`build/` by
-
-    make signoff SIGNOFF_FLAGS=--release SIGNOFF_LEVEL_JOBS=14
-    make handoff
-
-which rebuilt both levels to GDS, ran the equivalence and four-state checks,
-the whole sign-off of each level with the release bars (`signoff run
---release`) and the own scripts, in 69 minutes 50 seconds, and then wrote the
-hand-off views with their manifest to `build/handoff` (22 views and both
-budget records, all present). The run, its figures and two earlier attempts
-that failed are recorded in `runs/release_1.0.rst`; the notes for chip
-integration are in `doc/integration.rst`. Nothing generated is committed
-except the run records and layout pictures under `runs/`.
 
 ## Building and testing
 
