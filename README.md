@@ -99,7 +99,7 @@ Open:
 * The ECO top's mutant 0 survives, with its cause and its miter proof in
   `runs/mutants_1.4.rst`. Mutants 3 and 105 (the SRAM gate held open), which
   survived release 1.3, are caught by the benches' SRAM clock check since
-  commit `c8969c7` (29 of 30 and 20 of 20 in the ECO top's mutants check);
+  commit `1e7bd5a` (29 of 30 and 20 of 20 in the ECO top's mutants check);
   the slice's mutants were not run again.
 * The slice's idle power rests on 59 idle cycles of one bench run, and the
   top's idle power is not measured.
