@@ -15,7 +15,7 @@ each SRAM model's clock pin and judge them against the rule for the SRAM
 clock (Bonaire-SRE specification, sections 13.2 and 13.5), and the
 ``workload`` runs end with an idle stretch of 1,200 cycles (section 13.6).
 One ``signoff run signoff/bonaire_top_eco.toml --only mutants -j 2`` on
-commit ``d942116`` (the same bench) (999 s, on two cores) gave the counts in this table.
+commit ``d942116``, whose bench is that of this record (999 s, on two cores), gave the counts in this table.
 
 ==============  ==================  ====================  ===============
 Draw            Release 1.3         After the change      Bar
