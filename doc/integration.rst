@@ -266,3 +266,20 @@ slice's power and timing views change.
 
 The ECO of engineering change 1 is applied again to the rebuilt top, now
 without moving any cell of the routed top (``runs/eco_1_release_1.3.rst``).
+
+10 Changes after release 1.3
+============================
+
+The work after release 1.3 places spare cells in the base layers of both
+levels (Bonaire-SRE specification, section 14). The ports, pins, pin order,
+outline, budget version 2, the register map and the clocks are unchanged. For
+chip integration the GDS and the power views of both levels change.
+
+* Each slice holds 8 clusters of 52 spare cells and 64 tie cells, 480 cells
+  and 49.6 um2, and the top 17 clusters, 1,020 cells and 105.3 um2. The
+  spares are fixed cells with tied inputs and open outputs. A later change
+  that uses them changes the metal layers only.
+* The spare flops are sinks of the ``clk`` trees of both levels, and their
+  clock pins draw about 0.09 mW in each slice and 0.18 mW in the top.
+* The top is rebuilt with its spares, and engineering change 1 is applied to
+  it again, with targets from its new change list.
