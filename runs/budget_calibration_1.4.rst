@@ -108,6 +108,13 @@ The calibration made from run s3 (``make budget-calibration-top`` on
 ``d1b0e58``) changes by up to 100 ps at some ports, so it has not reached a
 fixed point: ``sreq_credit`` goes from 68.2 to 148.9 ps at SS, and
 ``cmt_done``, ``cmt_early``, ``stat_alloc`` and ``stat_full`` from about 0 to
--30 to -40 ps. A top built on it (run c2) is reported below when it ends.
-The calibration in the repository is the first one until a top built on a
-later one passes the budget check.
+-30 to -40 ps. A top built on it (run c2, eight threads, from an empty build
+folder) was stopped by the flow's judge after global route, with -39.4 ps of
+setup at SS on the views against its bar of -10 ps: the 148.9 ps of
+``sreq_credit`` tighten the view's arc by far more than that arc's own path
+lacks, because the flat path that sets the gap runs through ``rst_n`` from a
+row station. The calibration must therefore take its gap from the modelled
+arc's own path and not from the port's worst flat path. That change is not
+made. The calibration in the repository stays the first one, run s3's top
+misses the ``media_valid`` minimum by 4.9 ps, and the budget is not yet held
+without per-miss amounts.
