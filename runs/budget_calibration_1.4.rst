@@ -110,10 +110,11 @@ fixed point: ``sreq_credit`` goes from 68.2 to 148.9 ps at SS, and
 ``cmt_done``, ``cmt_early``, ``stat_alloc`` and ``stat_full`` from about 0 to
 -30 to -40 ps. A top built on it (run c2, eight threads, from an empty build
 folder) was stopped by the flow's judge after global route, with -39.4 ps of
-setup at SS on the views against its bar of -10 ps: the 148.9 ps of
-``sreq_credit`` tighten the view's arc by far more than that arc's own path
-lacks, because the flat path that sets the gap runs through ``rst_n`` from a
-row station. The calibration must therefore take its gap from the modelled
+setup at SS on the views against its bar of -10 ps. Its failing path was not
+read before the build folder was cleared. The largest change of that
+calibration is the 148.9 ps of ``sreq_credit``, whose gap is set by a flat
+path through ``rst_n`` from a row station (section 2) and not by the
+modelled arc, so the calibration should take its gap from the modelled
 arc's own path and not from the port's worst flat path. That change is not
 made. The calibration in the repository stays the first one, run s3's top
 misses the ``media_valid`` minimum by 4.9 ps, and the budget is not yet held
