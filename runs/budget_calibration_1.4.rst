@@ -111,7 +111,7 @@ fixed point: ``sreq_credit`` goes from 68.2 to 148.9 ps at SS, and
 -30 to -40 ps. A top built on it (run c2, eight threads, from an empty build
 folder) was stopped by the flow's judge after global route, with -39.4 ps of
 setup at SS on the views against its bar of -10 ps. Its failing path was not
-read before the build folder was cleared. The largest change of that
+read. The largest change of that
 calibration is the 148.9 ps of ``sreq_credit``, whose gap is set by a flat
 path through ``rst_n`` from a row station (section 2) and not by the
 modelled arc, so the calibration should take its gap from the modelled
