@@ -423,6 +423,42 @@ which is positive. The runs are listed in this table.
      - n/a
      - 0
      - 7,241.9 / 4,170.7
+   * - Spare cells, eight clusters at each level (s1)
+     - Spare cells of release 1.4: run record
+     - routed; ECO stopped at its old targets
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not kept
+   * - Spare clusters to a reach of 40 um, tie-high spares (s2)
+     - Spare cells of release 1.4: run record
+     - routed; spare check failed at the top (44.0 um)
+     - +6.3 / +11.0 (flow)
+     - n/a
+     - +15.3 / -1.2 (flow)
+     - n/a
+     - 0
+     - not kept
+   * - Every register queried for spares, first budget calibration (s3)
+     - Spare cells of release 1.4: run record; Budget calibration of release 1.4: run record
+     - sign-off slack; flat timing 16 of 16; budget check 68 of 72
+     - +12.0 / +5.2
+     - 0
+     - +13.8 / +6.8
+     - n/a
+     - 0
+     - see the sign-off row
+   * - Top on the second budget calibration (c2)
+     - Budget calibration of release 1.4: run record
+     - global route, stopped by the flow's judge
+     - -39.4 (views)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not kept
 
 2 Continuous integration
 ========================
