@@ -16,6 +16,7 @@ SPINE_PINS = ("clk", "rst_n", "sreq_", "cfg_", "stat_", "cmt_", "scan_")
 MEDIA_PINS = ("media_",)
 BUFFER_CELL = re.compile(r"^(BUF|INV|HB|CKINVDC)\w*x")
 SCAN_CELL = re.compile(r"^SDF")
+SPARE = re.compile(r"^spare_c\d+_")
 
 
 def read_config(path):
@@ -288,9 +289,12 @@ def main():
 
     # Scan chains
     chains = int(settings.get("SCAN_CHAINS", "0"))
-    flops = sum(1 for v in components.values() if SCAN_CELL.match(v[0]))
+    # Spare flops stay off the chains until a change uses them
+    flops = sum(1 for k, v in components.items() if SCAN_CELL.match(v[0]) and not SPARE.match(k))
+    spares = sum(1 for k, v in components.items() if SCAN_CELL.match(v[0]) and SPARE.match(k))
     plain = sum(1 for v in components.values() if re.match(r"^DFF", v[0]))
-    report.check("scan flops", flops > 0 and plain == 0, "%d scan flops, %d plain flops" % (flops, plain))
+    report.check("scan flops", flops > 0 and plain == 0,
+                 "%d scan flops, %d plain flops, %d spare flops" % (flops, plain, spares))
     if not args.unstitched:
         complete, lengths = trace_chains(components, pins, nets, chains)
         report.check("scan chains", chains == 16 and complete == chains and sum(lengths) == flops,
