@@ -181,6 +181,13 @@ own-checks-slice-signoff:
 	python3 scripts/scan_shift.py
 	$(MAKE) --no-print-directory power-check POWER_CPUS=$(TOOL_CPUS)
 
+# Maps of the routed slice and ECO top with their spare clusters in red
+spare-pictures:
+	python3 scripts/spare_picture.py --def $(SLICE_FINAL)/bonaire_slice.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --out runs/slice_spares.png
+	python3 scripts/spare_picture.py --def build/eco/final/bonaire_top.def \
+	  --lef $(SLICE_VIEWS)/bonaire_slice.lef --out runs/top_spares.png --width 260
+
 handoff:
 	python3 scripts/handoff.py --out build/handoff
 

@@ -68,7 +68,15 @@ which a cluster stands, so their distances differ by the spread of a
 cluster. No slice spare of run s3 lies more than 5.2 um from its cluster's
 mean.
 
-4 Not done
+4 Pictures
+==========
+
+``make spare-pictures`` (``scripts/spare_picture.py``) draws the final
+layouts of run s3 with the logic in grey, the SRAMs and slices in blue and
+each spare cluster in red: ``runs/slice_spares.png`` and
+``runs/top_spares.png`` (the ECO top).
+
+5 Not done
 ==========
 
 No trial metal-only change was made on either level, so the reach of every
