@@ -2,18 +2,18 @@ name,figure,value
 bonaire_slice,bench_latency_max,6
 bonaire_slice,bench_read_rate_pct,100
 bonaire_slice,bench_store_rate_pct,50
-bonaire_slice,cell_area_um2,7241.87
+bonaire_slice,cell_area_um2,7361.54
 bonaire_slice,core_area_um2,28241
 bonaire_slice,die_area_um2,28241
 bonaire_slice,excepted_endpoints,0
 bonaire_slice,exceptions,1
-bonaire_slice,hold_slack_ns,0.009162
+bonaire_slice,hold_slack_ns,0.013756
 bonaire_slice,period_ns,0.714
-bonaire_slice,power_mw,49.3544
-bonaire_slice,setup_slack_ns,0.007755
+bonaire_slice,power_mw,40.3399
+bonaire_slice,setup_slack_ns,0.012037
 bonaire_slice,synth_cells,32533
-bonaire_slice,timed_endpoints,56086
-bonaire_slice,wire_length_um,511709
+bonaire_slice,timed_endpoints,56002
+bonaire_slice,wire_length_um,504212
 bonaire_top,bench_read_rate_pct,100
 bonaire_top,bench_store_rate_pct,50
 bonaire_top,cell_area_um2,4029.78
