@@ -43,10 +43,13 @@ ECO_LIST    := $(ECO_BUILD)/bonaire_top.f
 .PHONY: eco-synth
 
 # The tree is synchronised first, and a make of its own then finds its files.
+# The slice's views are inputs too: a netlist made on older views gave
+# another change list than a clean build.
 eco-synth: eco-tree
 	$(MAKE) --no-print-directory $(ECO_NETLIST)
 
-$(ECO_NETLIST): $(wildcard $(ECO_TREE)/rtl/*) $(ECO_ROOT)/tools/synth_top.tcl $(ECO_ROOT)/constraints/bonaire_top.func.sdc
+$(ECO_NETLIST): $(wildcard $(ECO_TREE)/rtl/*) $(ECO_ROOT)/tools/synth_top.tcl $(ECO_ROOT)/constraints/bonaire_top.func.sdc \
+                $(TOP_VIEWS)/bonaire_slice_slow.lib $(TOP_SLICE_LEF)
 	mkdir -p $(ECO_SYNTH)
 	sed 's#^rtl/#$(ECO_TREE)/rtl/#' $(ECO_TREE)/rtl/bonaire_top.f > $(ECO_LIST)
 	NUM_CORES=$(TOOL_THREADS) $(call synth_script,$(ECO_ROOT)/tools/synth_top.tcl, \
