@@ -23,7 +23,7 @@ after release 1.3 adds spare cells to the base layers of both levels
 
 ## Targets and results
 
-The figures come from the release run of release 1.3 (`runs/release_1.3.rst`):
+Where the last column names run s3 (the layouts with spare cells after release 1.3), the figure is from that run. The other figures come from the release run of release 1.3 (`runs/release_1.3.rst`):
 the whole sign-off of the clock-gated slice and of the ECO top with the
 release bars, and the project's own scripts on those layouts, unless the
 last column names another run. The release run's figures equal those of the
@@ -33,7 +33,7 @@ views and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 714 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +7.8 ps, hold +9.2 ps, gating checks included, SIGNOFF PASS | release 1.3 run |
+| Core clock, slice | 714 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +12.0 ps, hold +13.8 ps, gating checks included, SIGNOFF PASS (+7.8 and +9.2 in release 1.3) | whole sign-off of run s3, recorded |
 | Core clock, top | same | setup +17.5 ps, hold +6.3 ps, SIGNOFF PASS (ECO top) | release 1.3 run |
 | Flat timing, eight contexts | clean | 16 of 16 items in each mode, SS and FF | `make flat-timing-eco`, release 1.3 run |
 | Budget version 2 at every slice port | held | 72 of 72 limits, least margin 1.3 ps (`media_valid` minimum) | `make budget-check-eco`, release 1.3 run |
@@ -54,11 +54,12 @@ views and is an estimate.
 | Slice port registers | within 15 ps of the mean | 9.6 ps (SS) | slice layout flow's clock report, release 1.3 run |
 | Static IR drop | 1% slice, 2% top | slice 0.29%, top 1.40% (worst rail) | release 1.3 run |
 | Power at TT, workload activity | slice at most 60.3 mW | slice 49.35 mW in sign-off (66.98 in release 1.2), 48.06 mW by the power script; top 407.8 mW (548.8) | release 1.3 run |
-| Power at TT, idle activity | slice at most half of release 1.2's | slice 21.14 mW against 66.93 mW, from the cycles the bench counts as idle; the top is not measured idle, estimated at 169 to 182 mW (535 to 549 in release 1.2) from its parts (`runs/clock_gating.rst`, section 6) | `make power-check`, release 1.3 run |
+| Power at TT, idle activity | slice at most half of release 1.2's | slice 11.21 mW against 66.93 mW over the bench's idle stretch of 1,200 cycles (run s3, `make power-check`); in release 1.3 21.14 mW from the cycles the bench counted as idle; the top is not measured idle, estimated at 169 to 182 mW (535 to 549 in release 1.2) from its parts (`runs/clock_gating.rst`, section 6) | `make power-check`, release 1.3 run |
 | SRAM power | 3 mW assumed | 2.91 to 3.31 mW each behind the gates, 0.1 mW added for the drop | `scripts/sram_power.py`, release 1.3 run |
 | SLVT share | 35% per level | slice 10.5% (placed), top 10.9% (routed ECO top) | `scripts/check_slvt_share.py`, release 1.3 run |
 | Pass-through registers | exactly one per partition | one on each of 1,728 bits | `scripts/check_pass_through.py`, release 1.3 run |
 | Scan chains | 16 per partition, 4 at the top, shift at 100 MHz | 16 slice chains (10,236 flops) and top chains 16 to 19 (4,399 flops) shift a pattern end to end | `scripts/scan_shift.py`, release 1.3 run |
+| Spare cells | clusters within reach of the logic, for a metal-only change | 8 clusters in the slice and 17 in the top, every register within 40 um, 480 cells a slice and 1,020 in the top, apart from the logic's cells | `scripts/check_spares.py`, run s3 |
 | Mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 20 of 20; ECO top 28 of 30 (one more was equivalent) and 19 of 20, survivors in `runs/mutants_1.3.rst` | release 1.3 run |
 | Coverage | 90% of lines and branches | slice 99.7% and 99.1%, ECO top 99.8% and 99.4% | release 1.3 run |
 | Router and deck violations | none | 0 and 0 at both levels | release 1.3 run |
@@ -73,39 +74,42 @@ reason (clock gating). The partition outline stays frozen (`SLICE_OUTLINE` in
 order and outline against release 1.2's floorplan (`[frozen]`, start built by
 `make -f flow/slice.mk frozen-start-slice`).
 
-Closed in release 1.3: the clock-gated slice and the ECO top signed off
-(SIGNOFF PASS, recorded and in the release run); equivalence of the routed slice, the routed top
-and the ECO top with their RTL by the project's own check (which folds the
-tree builder's copies of clock gates into their gates, so those copies are
-taken, not proved, there; sign-off's own equivalence checks prove them); the
-four-state reset check with every clock gate's enable known after the reset;
-flat timing in eight contexts; the clock report across both levels (48
-items); the scan shift simulation of every chain; both power goals of the
-slice (`make power-check`); the early sign-off of both placed levels.
+Closed after release 1.3, not yet released:
+
+* Spare cells in the base layers of both levels, placed by query to a reach
+  of 40 um from every register (8 clusters in the slice, 17 in the top, 52
+  cells each), held by the spare check (`scripts/check_spares.py`) in CI and
+  in `make signoff`; the plan and its review are in the specification,
+  section 14, and the design review, S1 to S13 (`runs/spares_1.4.rst`).
+* The slice with spares signed off (SIGNOFF PASS, recorded).
+* Mutants 3 and 105 of the ECO top are caught by the benches' SRAM clock
+  check (29 of 30 and 20 of 20, `runs/mutants_1.4.rst`).
+* Both benches end their workload run with a checked idle stretch of 1,200
+  cycles (specification, section 13.6), and the slice's idle power is
+  measured over it: 11.21 mW at TT by the power script (21.14 mW over 59
+  idle cycles in release 1.3).
+* The budget calibration is made by `make budget-calibration-top`, and the
+  per-miss amounts are removed (`runs/budget_calibration_1.4.rst`).
 
 Open:
 
-* The top's budget views rest on a calibration of release 1.0, which the
-  gated slice made stale at the media ports; their amounts were raised from
-  each rebuilt top's misses (`flow/top/budget_adjust.tsv`,
-  `runs/eco_1_release_1.3.rst`, section 6). The budget check holds 72 of 72,
-  with 1.3 ps left at the `media_valid` minimum.
-* The layout flow's own extraction reads -2.6 ps of hold at FF at the
-  `media_credit` inputs of the rebuilt top and of the ECO top, where flat
-  timing with sign-off's parasitics keeps 4.9 ps on budget version 2 and
-  sign-off's worst hold is +6.3 ps. The router check lists it as open
-  (`signoff/own_pending`, with the reason); the flow cannot pad these paths
-  within their maximum.
-* The ECO top's mutant 0 survives, with its cause and its miter proof in
-  `runs/mutants_1.4.rst`. Mutants 3 and 105 (the SRAM gate held open), which
-  survived release 1.3, are caught by the benches' SRAM clock check since
-  commit `1e7bd5a` (29 of 30 and 20 of 20 in the ECO top's mutants check);
-  the slice's mutants were not run again.
-* The slice's idle power rests on 59 idle cycles of one bench run, and the
-  top's idle power is not measured.
+* The budget check holds 68 of 72 limits on the top of run s3: the
+  `media_valid` minimum at `u_slice2` misses by 4.9 ps in both modes. A
+  second calibration did not converge (run c2), because a port's gap is taken
+  from its worst flat path, which for `sreq_credit` is not the modelled arc.
+* The ECO top with spares is not yet signed off, and its idle power at TT
+  (`make power-top`) is not yet measured; release 1.4 is not made.
+* The layout flow's own extraction reads -9.5 ps of hold at the
+  `media_credit` inputs of the top, where sign-off reads +6.8 ps; the router
+  check lists it as open (`signoff/own_pending`).
+* No trial metal-only change has been made, so the routing reach of the spare
+  outputs is not shown (design review S10); the top's port strips, the
+  `csr_clk` domain and a list of used spares for the spare check are not
+  served (S4, S7, S8).
+* The ECO top's mutant 0 survives, with its miter proof
+  (`runs/mutants_1.4.rst`).
 * The ECO's netlist change is derived by simulation; the sign-off
-  equivalence check proves the result, and caught one wrong derivation
-  (`runs/eco_1_release_1.3.rst`, section 6).
+  equivalence check proves the result.
 
 ## Building and testing
 
