@@ -175,3 +175,29 @@ top's idle power is so estimated at 169 to 182 mW, against 535 to 549 mW for
 release 1.2 (8 x 66.93 mW and the top's own cells). Registers of both
 levels reach at most 614.6 ps after ``clk`` at SS (the clock report of the
 release run), within the 650 ps of the plan.
+
+7 Idle power over the idle stretch
+==================================
+
+After release 1.3 the slice and top benches end their ``workload`` run with
+an idle stretch of 1,200 cycles with no request, marker, commit or register
+access (Bonaire-SRE specification, section 13.6), and the power script takes
+the stretch as its idle window, marked by the bench's ``idle_stretch``. The
+slice of run s3 (with spare cells) gives these figures at TT
+(``make power-check``, one simulation of the routed netlist).
+
+===============  ============  ==========  ===================================
+Part             Workload      Idle        Release 1.3, idle (59 cycles)
+===============  ============  ==========  ===================================
+SRAMs            22.90 mW      1.03 mW
+Flops            10.89 mW      5.30 mW
+Clock gates      2.07 mW       0.43 mW
+Clock tree       4.56 mW       4.31 mW
+Hold buffers     0.50 mW       0.00 mW
+Other logic      6.99 mW       0.14 mW
+Total            47.90 mW      11.21 mW    21.14 mW
+===============  ============  ==========  ===================================
+
+The idle figure is 16.7% of release 1.2's 66.93 mW, within the goal of half.
+The sign-off power check of the same slice reads 40.34 mW, because its
+workload window now holds the idle stretch too.
