@@ -488,7 +488,18 @@ Landing (last commit)  Wall time (s)    Aim (s)         Result
 ``2b07a67``            1,338            1,800           passed
 ``6376490``            1,417            1,800           failed
 ``b8966d3``            1,460            1,800           passed
+``1b12dcf``            1,369, stopped   1,800           failed
 =====================  ===============  ==============  =======
+
+The run of ``1b12dcf`` is ``.ci/run`` on a fresh clone with an empty home
+folder, made beside a whole sign-off run on the same machine. It failed at
+the slice floorplan check, which counted the 32 spare flops as scan flops
+missing from the chains. ``make ci`` was then made again in the same clone
+after the fix (``8540d6f``), not from an empty build folder, and failed at
+the ECO targets: the ECO's synthesis in the working tree had been made on
+older slice views, so its change list differed from the clean build's. Both
+faults are mended, and the later make of ``make ci`` in that clone is given
+in the closing record of this work.
 
 The run of ``9c2f58d`` is ``.ci/run`` on a fresh clone with an empty home
 folder and ``TOOL_CPUS=8-14``, since the release run of release 1.2 and a
