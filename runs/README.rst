@@ -498,8 +498,8 @@ missing from the chains. ``make ci`` was then made again in the same clone
 after the fix (``8540d6f``), not from an empty build folder, and failed at
 the ECO targets: the ECO's synthesis in the working tree had been made on
 older slice views, so its change list differed from the clean build's. Both
-faults are mended, and the later make of ``make ci`` in that clone is given
-in the closing record of this work.
+faults are mended, and a third ``make ci`` in that clone, at ``e522853``,
+passed. No fresh clone of the later commits was timed.
 
 The run of ``9c2f58d`` is ``.ci/run`` on a fresh clone with an empty home
 folder and ``TOOL_CPUS=8-14``, since the release run of release 1.2 and a
