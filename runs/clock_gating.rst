@@ -201,3 +201,23 @@ Total            47.90 mW      11.21 mW    21.14 mW
 The idle figure is 16.7% of release 1.2's 66.93 mW, within the goal of half.
 The sign-off power check of the same slice reads 40.34 mW, because its
 workload window now holds the idle stretch too.
+
+The whole ECO top of run s3 was simulated as one netlist, the ECO top's
+routed netlist with the routed slice in each of its eight places, over the
+top bench's ``workload`` run and its idle stretch (``make power-top``, 29
+minutes of analysis on three threads). Its figures at TT are given in this
+table beside release 1.3's estimate.
+
+==========================  ============  ==========  ==========================
+Level                       Workload      Idle        Release 1.3, idle
+==========================  ============  ==========  ==========================
+Top's own cells             13.11 mW      11.83 mW    at most 12.9 mW (bound)
+Each slice                  16.63 to      11.21 mW    21.14 mW (slice bench)
+                            26.63 mW
+Whole top                   159.85 mW     101.47 mW   169 to 182 mW (estimate)
+==========================  ============  ==========  ==========================
+
+The top bench loads each slice more lightly than the slice bench, so the
+workload figures are not those of the sign-off's power check. The idle
+figure is measured, and it lies below release 1.3's estimate because each
+idle slice draws 11.21 mW over the stretch.
