@@ -489,6 +489,7 @@ Landing (last commit)  Wall time (s)    Aim (s)         Result
 ``6376490``            1,417            1,800           failed
 ``b8966d3``            1,460            1,800           passed
 ``1b12dcf``            1,369, stopped   1,800           failed
+``3208e6c``            1,999            1,800           passed
 =====================  ===============  ==============  =======
 
 The run of ``1b12dcf`` is ``.ci/run`` on a fresh clone with an empty home
@@ -499,7 +500,10 @@ after the fix (``8540d6f``), not from an empty build folder, and failed at
 the ECO targets: the ECO's synthesis in the working tree had been made on
 older slice views, so its change list differed from the clean build's. Both
 faults are mended, and a third ``make ci`` in that clone, at ``e522853``,
-passed. No fresh clone of the later commits was timed.
+passed. The run of ``3208e6c`` is ``.ci/run`` on a fresh clone with an empty
+home folder, made beside the whole sign-off of the ECO top and the top's
+power run on the same machine, which took most of the cores; it passed, over
+the aim.
 
 The run of ``9c2f58d`` is ``.ci/run`` on a fresh clone with an empty home
 folder and ``TOOL_CPUS=8-14``, since the release run of release 1.2 and a
