@@ -459,6 +459,15 @@ which is positive. The runs are listed in this table.
      - n/a
      - n/a
      - not kept
+   * - Slice and ECO top with spare cells, whole sign-off recorded (s3)
+     - Spare cells of release 1.4: run record
+     - sign-off, PASS at both levels; budget check 68 of 72, SRAM power check failed
+     - +12.0 / +5.4
+     - 0
+     - +13.8 / +6.9
+     - n/a
+     - 0
+     - 7,361.5 / 4,265.3
 
 2 Continuous integration
 ========================

@@ -34,7 +34,7 @@ views and is an estimate.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, slice | 714 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +12.0 ps, hold +13.8 ps, gating checks included, SIGNOFF PASS (+7.8 and +9.2 in release 1.3) | whole sign-off of run s3, recorded |
-| Core clock, top | same | setup +17.5 ps, hold +6.3 ps, SIGNOFF PASS (ECO top) | release 1.3 run |
+| Core clock, top | same | setup +5.4 ps, hold +6.9 ps, SIGNOFF PASS (ECO top; +17.5 and +6.3 in release 1.3) | whole sign-off of run s3, recorded |
 | Flat timing, eight contexts | clean | 16 of 16 items in each mode, SS and FF | `make flat-timing-eco`, release 1.3 run |
 | Budget version 2 at every slice port | held | 72 of 72 limits, least margin 1.3 ps (`media_valid` minimum) | `make budget-check-eco`, release 1.3 run |
 | ECO size | targets derived from the change list | 138 cells added, 19 removed, 1 resized, 0 moved, 275 nets rerouted, within 143, 19, 24, 0, 396 | `frozen` check of the ECO's sign-off, release 1.3 run |
@@ -81,7 +81,12 @@ Closed after release 1.3, not yet released:
   cells each), held by the spare check (`scripts/check_spares.py`) in CI and
   in `make signoff`; the plan and its review are in the specification,
   section 14, and the design review, S1 to S13 (`runs/spares_1.4.rst`).
-* The slice with spares signed off (SIGNOFF PASS, recorded).
+* The slice and the ECO top with spares signed off (SIGNOFF PASS at both
+  levels, recorded in `runs/signoff.csv`); the own scripts of that run
+  pass but for the two open items below.
+* The whole ECO top's idle power measured at TT by one netlist simulation
+  of the top (`make power-top`): 101.47 mW, against release 1.3's estimate
+  of 169 to 182 mW (`runs/clock_gating.rst`, section 7).
 * Mutants 3 and 105 of the ECO top are caught by the benches' SRAM clock
   check (29 of 30 and 20 of 20, `runs/mutants_1.4.rst`).
 * Both benches end their workload run with a checked idle stretch of 1,200
@@ -93,12 +98,17 @@ Closed after release 1.3, not yet released:
 
 Open:
 
-* The budget check holds 68 of 72 limits on the top of run s3: the
-  `media_valid` minimum at `u_slice2` misses by 4.9 ps in both modes. A
-  second calibration did not converge (run c2), because a port's gap is taken
-  from its worst flat path, which for `sreq_credit` is not the modelled arc.
-* The ECO top with spares is not yet signed off, and its idle power at TT
-  (`make power-top`) is not yet measured; release 1.4 is not made.
+* The budget check holds 68 of 72 limits: the `media_valid` minimum at
+  `u_slice2` misses by 4.9 ps on the top of run s3 and 5.1 ps on its ECO top,
+  in both modes. A second calibration did not converge (run c2), because a
+  port's gap is taken from its worst flat path, which for `sreq_credit` is
+  not the modelled arc.
+* The SRAM power check (`scripts/sram_power.py`) fails on the slice of run
+  s3: each SRAM reads 2.24 to 2.55 mW with the 0.1 mW added, under the 3 mW that the
+  static drop must assume. The likely cause is that the sign-off power window,
+  the whole workload run, now holds the benches' idle stretch. The amount added for the drop must be raised and
+  the slice's drop judged again.
+* Release 1.4 is not made: no release run, hand-off or release record.
 * The layout flow's own extraction reads -9.5 ps of hold at the
   `media_credit` inputs of the top, where sign-off reads +6.8 ps; the router
   check lists it as open (`signoff/own_pending`).
