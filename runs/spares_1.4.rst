@@ -76,7 +76,27 @@ layouts of run s3 with the logic in grey, the SRAMs and slices in blue and
 each spare cluster in red: ``runs/slice_spares.png`` and
 ``runs/top_spares.png`` (the ECO top).
 
-5 Not done
+5 Sign-off of run s3
+====================
+
+The whole sign-off of the slice and of the ECO top built on run s3's top,
+each with ``--record``, ended in SIGNOFF PASS. The own scripts of that run
+gave these results.
+
+* Passed: utilization, SLVT share, pass-through registers (1,728 bits), the
+  spare check at all three levels, the floorplan checks, flat timing (16 of
+  16 in each mode), the clock report (48 of 48), the top's chains, the slice
+  scan shift simulation, and the slice's power goals (``make
+  power-check``).
+* Failed: the budget check of the ECO top, 68 of 72, with the
+  ``media_valid`` minimum at ``u_slice2`` 5.1 ps over the budget in both
+  modes (Bonaire-SRE budget calibration of release 1.4), and the SRAM power
+  check, whose SRAMs read 2.24 to 2.55 mW with the 0.1 mW added, under the 3
+  mW assumed for the static drop.
+* Not run to its end in that run: the scan shift simulation of the ECO top's
+  chains.
+
+6 Not done
 ==========
 
 No trial metal-only change was made on either level, so the reach of every
