@@ -85,16 +85,16 @@ gave these results.
 
 * Passed: utilization, SLVT share, pass-through registers (1,728 bits), the
   spare check at all three levels, the floorplan checks, flat timing (16 of
-  16 in each mode), the clock report (48 of 48), the top's chains, the slice
-  scan shift simulation, and the slice's power goals (``make
-  power-check``).
+  16 in each mode), the clock report (48 of 48), the top's chains, and the
+  slice's power goals (``make power-check``, run on the same slice before
+  the sign-off).
 * Failed: the budget check of the ECO top, 68 of 72, with the
   ``media_valid`` minimum at ``u_slice2`` 5.1 ps over the budget in both
   modes (Bonaire-SRE budget calibration of release 1.4), and the SRAM power
   check, whose SRAMs read 2.24 to 2.55 mW with the 0.1 mW added, under the 3
   mW assumed for the static drop.
-* Not run to its end in that run: the scan shift simulation of the ECO top's
-  chains.
+* Not run, since make stopped at the SRAM power check: the slice's scan
+  shift simulation. The ECO top's was run after it, by hand.
 
 6 Not done
 ==========
