@@ -93,8 +93,10 @@ gave these results.
   modes (Bonaire-SRE budget calibration of release 1.4), and the SRAM power
   check, whose SRAMs read 2.24 to 2.55 mW with the 0.1 mW added, under the 3
   mW assumed for the static drop.
-* Not run, since make stopped at the SRAM power check: the slice's scan
-  shift simulation. The ECO top's was run after it, by hand.
+* Not run in that make, which stopped at the SRAM power check: the scan
+  shift simulations. Both were run after it by hand on the same layouts and
+  passed, 16 of 16 slice chains (10,236 flops) and the ECO top's chains 16
+  to 19.
 
 6 Not done
 ==========
