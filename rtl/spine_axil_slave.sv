@@ -43,6 +43,7 @@ module spine_axil_slave (
   } state_t;
 
   state_t      state_q;
+  logic        core_seen_q;
   logic        core_up_q;
   logic        aw_held_q;
   logic        w_held_q;
@@ -75,20 +76,18 @@ module spine_axil_slave (
   // --------------------------------------------------------------------------
   // Channel acceptance
   // --------------------------------------------------------------------------
-  // Core reset seen on csr_clk
+  // The core reset reaches csr_clk only through this two-flop synchronizer,
+  // since its assertion is asynchronous. Every other register here changes
+  // on csr_clk edges alone, so no two of them can take the core reset's
+  // assertion on different sides of one edge.
   always_ff @(posedge csr_clk) begin
-    core_up_q <= core_rst_n;
+    core_seen_q <= core_rst_n;
+    core_up_q   <= core_seen_q;
   end
 
-  // The synchronized core reset asserts at once, and the sampled copy holds
-  // the readies low for the csr_clk cycle in which it is released.
-  assign open           = csr_rst_n & core_rst_n & core_up_q;
+  // The CSR reset resets every register that its assertion reaches here.
+  assign open           = csr_rst_n & core_up_q;
 
-  // The constraints false-path clk to the readies, which holds only while
-  // the sampled copy is still low when the core reset is released.
-  always @(posedge core_rst_n) begin
-    assert (!core_up_q);
-  end
   assign s_axil_awready = ~aw_held_q & open;
   assign s_axil_wready  = ~w_held_q & open;
   assign s_axil_arready = ~ar_held_q & open;
@@ -114,15 +113,17 @@ module spine_axil_slave (
   // Byte address bits are ignored
   assign unused_byte_addr = {s_axil_awaddr[1:0], s_axil_araddr[1:0]};
 
+  // A free channel register follows its channel, so that it holds the
+  // transfer's payload from the handshake on without taking the readies.
   always_ff @(posedge csr_clk) begin
-    if (aw_take) begin
+    if (s_axil_awvalid & ~aw_held_q) begin
       aw_addr_q <= {s_axil_awaddr[11:2], 2'b00};
     end
-    if (w_take) begin
+    if (s_axil_wvalid & ~w_held_q) begin
       w_data_q <= s_axil_wdata;
       w_strb_q <= s_axil_wstrb;
     end
-    if (ar_take) begin
+    if (s_axil_arvalid & ~ar_held_q) begin
       ar_addr_q <= {s_axil_araddr[11:2], 2'b00};
     end
   end
@@ -135,9 +136,10 @@ module spine_axil_slave (
   assign start_write = (state_q == IDLE) & ~csr_ack & write_held;
   assign start_read  = (state_q == IDLE) & ~csr_ack & ~write_held & ar_held_q;
 
-  // An acknowledge counts only outside a core reset. A core reset clears the
-  // registers just written, so the request stays up and is served again.
-  assign complete = (state_q == REQUEST) & csr_ack & core_rst_n;
+  // An acknowledge counts only while the synchronizer shows the core out of
+  // reset. A core reset clears the register file, so a request that it finds
+  // up stays up and is served again after the reset.
+  assign complete = (state_q == REQUEST) & csr_ack & core_up_q;
 
   always_ff @(posedge csr_clk) begin
     if (!csr_rst_n) begin

@@ -47,6 +47,7 @@ module spine_skid_buffer
 
   logic                   accept;
   logic [1:0]             write;
+  logic [1:0]             load;
   logic [REQ_W-1:0]       in_word;
   logic [SLICES-1:0]      in_target;
 
@@ -58,6 +59,12 @@ module spine_skid_buffer
   assign accept      = in_valid & in_ready;
   assign write[0]    = accept & ~write_q;
   assign write[1]    = accept & write_q;
+  // The free slot that the next transfer fills takes the port's word in every
+  // cycle in which the buffer is ready, so that the port reset's asynchronous
+  // assertion, which drops the ready output, reaches only registers that the
+  // core reset resets. The word counts once the slot is valid.
+  assign load[0]     = in_valid & ready_q & ~write_q;
+  assign load[1]     = in_valid & ready_q & write_q;
   assign slot_popped = {pop & read_q, pop & ~read_q};
   assign slot_kept   = valid_q & ~slot_popped;
   assign valid_next  = slot_kept | write;
@@ -90,14 +97,23 @@ module spine_skid_buffer
   end
 
   // Age masks name the other lane's slots holding older entries
+  // The age masks take the other lane's writes, which the port reset reaches,
+  // so the core reset resets them.
   for (genvar slot = 0; slot < 2; slot++) begin : g_slot
     always_ff @(posedge clk) begin
-      if (write[slot]) begin
+      if (load[slot]) begin
         data_q[slot]   <= in_word;
         target_q[slot] <= in_target;
-        older_q[slot]  <= new_older;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        older_q[slot] <= '0;
+      end else if (write[slot]) begin
+        older_q[slot] <= new_older;
       end else begin
-        older_q[slot]  <= older_q[slot] & ~other_popped;
+        older_q[slot] <= older_q[slot] & ~other_popped;
       end
     end
   end
