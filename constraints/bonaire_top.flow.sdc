@@ -6,11 +6,14 @@
 # constraints are found through the flow's settings.
 source $::env(TOP_CONSTRAINTS)/bonaire_top.func.sdc
 
-# The flow leaves scan_en free and times scan_in, so that the shift paths get
-# hold repair and scan_en a buffer tree. Sign-off's modes hold scan_en by
-# case analysis.
+# The flow leaves scan_en free and times the chain links into the slices (the
+# top's scan_in to slice 0, and each slice's scan_out to the next slice's
+# scan_in), so that the shift paths get hold repair and scan_en a buffer tree.
+# Sign-off's modes hold scan_en by case analysis. An exception is taken back
+# only by an unset of its own form, so the unset names the pins of the
+# functional false path.
 unset_case_analysis [get_ports scan_en]
-unset_path_exceptions -from [get_ports {scan_in[*]}]
+unset_path_exceptions -through [get_pins {u_slice*/scan_in[*]}]
 
 # The chains' last links run from slice 7 in the far corner to the scan_out
 # ports, which the functional SDC leaves as false paths. The flow holds them

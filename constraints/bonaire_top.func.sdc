@@ -104,12 +104,6 @@ set_input_delay  {*}$csr_clock -min 0   $axil_in
 set_output_delay {*}$csr_clock -max 640 $axil_out
 set_output_delay {*}$csr_clock -min 0   $axil_out
 
-# The synchronized core reset clears the readies at once through the
-# synchronizer's clear pin. Its release on a clk edge is held off the readies
-# by the copy sampled on csr_clk, so no clk edge reaches these outputs. An
-# assertion in the AXI4-Lite slave checks that order in every bench run.
-set_false_path -from [get_clocks clk] -to [get_ports {s_axil_awready s_axil_wready s_axil_arready}]
-
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
