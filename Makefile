@@ -18,7 +18,7 @@ SIGNOFF_JOBS ?= 3
 LEVELS       := bonaire_slice bonaire_top
 
 .PHONY: all ci ci-bench ci-layout ci-quick own-checks own-checks-signoff test bench mutants model-test trace-check flow-slice flow-top \
-        floorplan-checks early equiv fourstate budget-record budget-check signoff handoff clean
+        floorplan-checks early equiv fourstate reset-reach reset-reach-eco budget-record budget-check signoff handoff clean
 
 all: flow-slice flow-top
 
@@ -105,6 +105,20 @@ own-checks-signoff: own-checks flat-timing
 
 fourstate: fourstate-slice fourstate-top
 
+# No register may take a reset's asynchronous assertion unless that reset
+# resets it. The slices' reset inputs come from registers of the top, which
+# the top's run shows, and the slice has no asynchronous reset of its own.
+RESET_REACH = python3 scripts/check_reset_reach.py --model tb/models/fakeram_256x128.v
+reset-reach:
+	$(RESET_REACH) --files rtl/bonaire_slice.f --top bonaire_slice --expect-sources 0 --work build/checks/reset_reach/slice
+	$(RESET_REACH) --files rtl/bonaire_top.f --top bonaire_top --blackbox bonaire_slice --expect-sources 2 \
+	  --work build/checks/reset_reach/top
+
+reset-reach-eco:
+	cd $(ECO_TREE) && python3 $(CURDIR)/scripts/check_reset_reach.py --model $(CURDIR)/tb/models/fakeram_256x128.v \
+	  --files rtl/bonaire_top.f --top bonaire_top --blackbox bonaire_slice --expect-sources 2 \
+	  --work $(CURDIR)/build/checks/reset_reach/eco
+
 # The top's outside delay at every slice port, from the flat timing of both
 # modes, against budget version 2. In shift mode the top's I/O ports take the
 # chip's shift budget, so ports joined to them keep their maximum in func.
@@ -143,9 +157,10 @@ ci-layout: flow-top
 	$(MAKE) --no-print-directory spare-check-eco
 	$(MAKE) --no-print-directory equiv-eco
 
-ci-quick: model-test fourstate
+ci-quick: model-test fourstate reset-reach
 	$(MAKE) --no-print-directory eco-tree
 	$(MAKE) --no-print-directory fourstate-eco
+	$(MAKE) --no-print-directory reset-reach-eco
 
 test: ci
 

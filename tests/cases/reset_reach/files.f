@@ -1,0 +1,2 @@
+tests/cases/reset_reach/sync_reset.sv
+tests/cases/reset_reach/handshake.sv
