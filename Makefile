@@ -153,7 +153,7 @@ ci-layout: flow-top
 	python3 scripts/check_route.py
 	$(MAKE) --no-print-directory floorplan-checks own-checks early equiv
 	$(MAKE) --no-print-directory eco TOOL_CPUS=$(TOOL_CPUS)
-	python3 scripts/check_route.py --only bonaire_top=build/eco
+	python3 scripts/check_route.py --only bonaire_top_eco=bonaire_top:build/eco
 	$(MAKE) --no-print-directory spare-check-eco
 	$(MAKE) --no-print-directory equiv-eco
 

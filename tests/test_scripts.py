@@ -241,7 +241,7 @@ def test_scan_shift_fails_on_flops_off_the_chosen_chains(tmp_path):
 # ----------------------------------------------------------------------------
 # Router violations and final slack
 # ----------------------------------------------------------------------------
-def routed_level(folder, level, violations, setup, hold):
+def routed_level(folder, level, violations, setup, hold, hold_end="u_core/data_q/D"):
     reports = folder / "reports/asap7" / level / "base"
     logs = folder / "logs/asap7" / level / "base"
     reports.mkdir(parents=True)
@@ -250,6 +250,21 @@ def routed_level(folder, level, violations, setup, hold):
     (reports / "5_route_drc.rpt").write_text(marker * violations)
     (logs / "6_report.json").write_text(
         f'{{"finish__timing__setup__ws": {setup}, "finish__timing__hold__ws": {hold}}}')
+    rule = "=" * 74 + "\n"
+
+    def section(header, paths):
+        text = rule + f"finish {header}\n" + "-" * 74 + "\n"
+        for endpoint, slack in paths:
+            state = "MET" if slack >= 0 else "VIOLATED"
+            text += (f"Startpoint: u_core/start_q\nEndpoint: {endpoint}\n"
+                     f"                                {slack:8.2f}   slack ({state})\n\n")
+        return text
+
+    (reports / "6_finish.rpt").write_text(
+        section("report_worst_slack", []) +
+        section("report_checks -path_delay min", [("u_other/q_reg/D", hold + 20.0), (hold_end, hold)]) +
+        section("report_checks -path_delay max", [("u_core/sum_q/D", setup)]) +
+        section("report_checks -unconstrained", []))
 
 
 def test_route_check_fails_on_violations_and_negative_slack_unless_listed(tmp_path):
@@ -261,13 +276,66 @@ def test_route_check_fails_on_violations_and_negative_slack_unless_listed(tmp_pa
     result = run("check_route.py", "--pending", empty, *works)
     assert result.returncode == 1
     assert "FAIL  bonaire_top: 2 router violations" in result.stdout
-    assert "FAIL  bonaire_top: final setup slack -4.0 ps" in result.stdout
+    assert "FAIL  bonaire_top: final setup slack -4.0 ps at u_core/sum_q/D" in result.stdout
+    assert "ok    bonaire_slice: final hold slack +3.0 ps at u_core/data_q/D" in result.stdout
     assert "4 passed, 2 failed" in result.stdout
     listed = tmp_path / "listed"
-    listed.write_text("route_drc_bonaire_top    two shorts\nroute_setup_bonaire_top  4 ps\n")
+    listed.write_text("route_drc_bonaire_top    2     -           two shorts\n"
+                      "route_setup_bonaire_top  -4.0  u_core/*_q/D  4 ps\n")
     result = run("check_route.py", "--pending", listed, *works)
-    assert result.returncode == 0
-    assert "open  bonaire_top: 2 router violations" in result.stdout
+    assert result.returncode == 0, result.stdout
+    assert "open  bonaire_top: 2 router violations (listed as route_drc_bonaire_top at 2)" in result.stdout
+    assert "open  bonaire_top: final setup slack -4.0 ps at u_core/sum_q/D" in result.stdout
+
+
+def test_route_check_holds_a_listed_miss_to_its_figure_and_endpoint(tmp_path):
+    routed_level(tmp_path / "eco", "bonaire_top", 0, 3.0, -9.5, hold_end="u_slice1/media_credit")
+    work = ("--only", f"bonaire_top_eco=bonaire_top:{tmp_path / 'eco'}")
+    pending = tmp_path / "pending"
+
+    pending.write_text("route_hold_bonaire_top_eco  -9.5  u_slice*/media_credit  flow's view\n")
+    result = run("check_route.py", "--pending", pending, *work)
+    assert result.returncode == 0, result.stdout
+    assert "open  bonaire_top_eco: final hold slack -9.5 ps at u_slice1/media_credit" in result.stdout
+
+    pending.write_text("route_hold_bonaire_top_eco  -9.4  u_slice*/media_credit  flow's view\n")
+    result = run("check_route.py", "--pending", pending, *work)
+    assert result.returncode == 1
+    assert "worse than the -9.4 listed as route_hold_bonaire_top_eco" in result.stdout
+
+    pending.write_text("route_hold_bonaire_top_eco  -9.5  u_slice*/media_cmd*  flow's view\n")
+    result = run("check_route.py", "--pending", pending, *work)
+    assert result.returncode == 1
+    assert "ending at u_slice1/media_credit, not at u_slice*/media_cmd*" in result.stdout
+
+    pending.write_text("route_hold_bonaire_top  -9.5  u_slice*/media_credit  the other top's row\n")
+    result = run("check_route.py", "--pending", pending, *work)
+    assert result.returncode == 1
+    assert "FAIL  bonaire_top_eco: final hold slack -9.5 ps" in result.stdout
+
+
+def test_route_check_fails_on_a_met_item_still_listed_and_on_a_bad_row(tmp_path):
+    routed_level(tmp_path / "top", "bonaire_top", 0, 3.0, 1.0)
+    work = ("--only", f"bonaire_top={tmp_path / 'top'}")
+    pending = tmp_path / "pending"
+    pending.write_text("route_hold_bonaire_top  -2.0  u_core/*  old miss\n")
+    result = run("check_route.py", "--pending", pending, *work)
+    assert result.returncode == 1
+    assert "the item is met and its row must go" in result.stdout
+    pending.write_text("route_hold_bonaire_top  the reason alone\n")
+    result = run("check_route.py", "--pending", pending, *work)
+    assert result.returncode != 0
+    assert "passed" not in result.stdout
+
+
+def test_route_check_fails_without_the_final_report(tmp_path):
+    routed_level(tmp_path / "top", "bonaire_top", 0, 3.0, 1.0)
+    (tmp_path / "top/reports/asap7/bonaire_top/base/6_finish.rpt").unlink()
+    empty = tmp_path / "pending"
+    empty.write_text("")
+    result = run("check_route.py", "--pending", empty, "--only", f"bonaire_top={tmp_path / 'top'}")
+    assert result.returncode == 1
+    assert "no routed layout (6_finish.rpt missing" in result.stdout
 
 
 # ----------------------------------------------------------------------------
