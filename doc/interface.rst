@@ -373,8 +373,9 @@ table.
 
 The slave takes one access at a time. Address bits 1:0 are ignored. Every
 response is OKAY. A read of an unmapped address returns 0, and a write to one
-has no effect. The ready outputs are 0 while either ``csr_rst_n`` or the core
-reset is asserted (section 10).
+has no effect. The ready outputs are 0 while ``csr_rst_n`` is asserted, and
+while the slave sees the core reset through its synchronizer, from two or
+three ``csr_clk`` cycles after ``rst_n`` asserts (section 10).
 
 7.2 Register map
 ----------------
@@ -718,17 +719,30 @@ commands already sent stay done, because the media controller has carried
 them out. All credit counters restart at 0. The configuration registers and
 counters return to their reset values. After the reset each slice clears its
 SRAMs and returns its credits, and the request ports accept again when every
-slice has done so. An AXI4-Lite access that has not been answered when the
-core reset asserts waits and completes after it. A configuration write
-answered before the reset is lost with the register it wrote, which returns to
-its reset value. The AXI4-Lite ready outputs are 0 while the core is in reset.
+slice has done so.
+
+The AXI4-Lite slave sees the core reset through a two-flop synchronizer on
+``csr_clk``, at the second ``csr_clk`` rising edge after ``rst_n`` asserts, or
+at the third where the assertion falls within the first edge's setup window.
+Until that edge it serves accesses as before. An access that has not been
+answered when the slave sees the core reset, that is, whose ``s_axil_bvalid``
+(``s_axil_rvalid``) is not yet 1 after that edge, waits and completes once
+after the reset. An access answered earlier counts as answered before the
+reset, so a configuration write answered so is lost with the register it
+wrote, which returns to its reset value. The AXI4-Lite ready outputs are 0
+after the edge at which the slave sees the core reset, until the second
+``csr_clk`` rising edge after the synchronized core reset is released, which
+happens at the second ``clk`` rising edge that samples ``rst_n`` high. A
+transfer that the slave takes at that edge or before waits in the slave like
+one taken before the assertion.
 
 From release 1.2, the outcome of a ``COMMIT`` write is stated by its write
-response. A write answered before the core reset asserts loses its request if
-the request is still held or its sequence still runs, as for ``commit_req``.
-Commands that its sequence has already sent stay done, and a sequence that had
-ended is not undone. A write not answered when the core reset asserts waits
-and is made again after the reset, even where its first access had already
+response. A write answered before the slave sees the core reset loses its
+request if the request is still held or its sequence still runs, as for
+``commit_req``. Commands that its sequence has already sent stay done, and a
+sequence that had ended is not undone. A write not answered when the slave
+sees the core reset waits and is made again after the reset, even where its
+first access had already
 started or held a request. Its sequence then runs while the slices clear their
 SRAMs, its markers wait for the slices' first credits like any request word,
 and ``COMMIT_COUNT`` counts its end. A CSR reset alone cancels a ``COMMIT``

@@ -112,9 +112,20 @@ other registers use synchronous reset, because no ASAP7 scan flop has an
 asynchronous reset. The synchronized core reset passes one register per row
 down the spine and reaches the ``rst_n`` pin of a slice in row r 3 + r clock
 edges after it rises at the port. Each unit of the slice registers it once
-more. Each ready and credit output is gated by its domain's synchronized
-reset, which asserts at once, and no port accepts a transfer while the logic
-behind it is in reset. At the slice, ``sreq_credit`` is a register ANDed with
+more. The request readies, ``commit_done`` and the slices' credits are gated
+by the core reset, which asserts at once, and the AXI4-Lite readies by the
+CSR reset. A register may take a signal that a reset's asynchronous assertion
+changes only if that reset also resets it, or through a two-flop synchronizer
+on its own clock, because registers that take such a change at one edge can
+resolve it differently. The AXI4-Lite slave therefore sees the core reset
+through a synchronizer on ``csr_clk``, two or three ``csr_clk`` cycles after
+``rst_n`` asserts, and an access that it takes in those cycles waits in the
+slave, which is not in reset, until the register file has left its reset. The
+free slots of the request skid buffers and of the slave's channel registers
+load their port's word whenever they are free, so that a ready dropped by a
+reset reaches only registers that the reset resets. ``make reset-reach``
+checks the rule on the RTL of both levels. No port accepts a transfer while
+the logic behind it is in reset. At the slice, ``sreq_credit`` is a register ANDed with
 ``rst_n``, the one path through a single gate from an input pin to an output
 pin of the slice. The configuration registers and counters are core-domain
 registers reset by ``rst_n`` alone. A core reset also resets the far ends of
@@ -301,7 +312,8 @@ Each request port has a skid buffer of two slots, used as a circular buffer.
 ``req0_ready`` and ``req1_ready`` are registered. A ready is 1 when every
 slice has returned its first credit after reset and the buffer is not full
 after the pop and the acceptance of the cycle, and it is ANDed with the port
-reset gate of section 2. The spine clears the marker bit (bit 47) of each host
+reset gate of section 2. The free slot takes the port's word whenever the
+buffer is ready, and becomes valid only at a transfer. The spine clears the marker bit (bit 47) of each host
 request as it enters the buffer and decodes the target slice from address bits
 14:12 to one-hot.
 
@@ -346,14 +358,17 @@ The AXI4-Lite slave runs on ``csr_clk``. It holds one write and one read and
 serves them one at a time, the write first. For each access it raises a level
 request to the register file, which registers the request and the decoded
 address for one cycle, makes the access and raises an acknowledge. The slave
-completes the access only when it sees the acknowledge while the core's
-synchronized reset is released. An access not yet answered when a core reset
-asserts is therefore made again and served after it. A configuration write
-answered before the reset is lost with the register it wrote, which the reset
-returns to its reset value, but media commands already sent stay done. Each
-AXI4-Lite ready is 1 only while the slave holds no access of its kind and both
-synchronized resets are released, and while the core reset, sampled once more
-on ``csr_clk``, is released as well.
+completes the access only when it sees the acknowledge while its own
+synchronizer of the core reset shows the reset released. An access not yet
+answered when the slave sees a core reset is therefore made again and served
+after it. A configuration write answered before then is lost with the
+register it wrote, which the reset returns to its reset value, but media
+commands already sent stay done. Each AXI4-Lite ready is 1 only while the
+slave holds no access of its kind, the synchronized CSR reset is released and
+the slave's synchronizer shows the core reset released. The readies are thus
+0 from the second or third ``csr_clk`` rising edge after ``rst_n`` asserts
+until the second ``csr_clk`` rising edge after the synchronized core reset is
+released (Bonaire-SRE interface, section 10).
 
 From release 1.2 the register file decodes ``COMMIT`` at 0x018. A write access
 to it with byte 0 enabled and ``START`` set raises ``soft_commit`` to the
@@ -1041,6 +1056,8 @@ the walker while the media queue fills
 Each reset alone in mid-traffic, and an access in the       10
 first cycle after it
 AXI4-Lite access during a core reset                        7.1, 10
+Core reset asserted at a ``csr_clk`` edge of an AXI4-Lite   10
+access, the slave's registers taking either side
 Media credits in the first cycles after a core reset        5.1
 Software commit against ``commit_req``, ``cmt_early``, a    9.8, 10
 running or held sequence and each reset (release 1.2)
