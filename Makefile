@@ -7,6 +7,7 @@ include flow/slice.mk
 include flow/top.mk
 include tools/equiv.mk
 include tools/fourstate.mk
+include tools/race.mk
 include murphi/model.mk
 include tools/own_checks.mk
 include eco/eco.mk
@@ -157,7 +158,7 @@ ci-layout: flow-top
 	$(MAKE) --no-print-directory spare-check-eco
 	$(MAKE) --no-print-directory equiv-eco
 
-ci-quick: model-test fourstate reset-reach
+ci-quick: model-test fourstate reset-reach race-check race-check-mutant
 	$(MAKE) --no-print-directory eco-tree
 	$(MAKE) --no-print-directory fourstate-eco
 	$(MAKE) --no-print-directory reset-reach-eco

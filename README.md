@@ -132,7 +132,9 @@ reference model's tests and its replay of every bench trace, the flow of both
 levels at full size to GDS, the check of router violations and final slack
 (with the open items of `signoff/own_pending`),
 the floorplan and own checks, the early sign-off, the
-equivalence checks and the four-state reset check, and for the ECO its stage
+equivalence checks, the four-state reset check and the core reset race check
+of the AXI4-Lite slave (`make race-check`, with the slave of 093d7a5 as the
+mutant it must catch), and for the ECO its stage
 through routing with the router and slack check, the spare-cell check, its
 bench, trace check, equivalence and four-state checks. The spare-cell check
 (`scripts/check_spares.py`) holds each level's routed spares to the mix of
