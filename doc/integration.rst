@@ -80,9 +80,12 @@ parasitics, release 1.0, commit ``f3cbc12``). The port budgets count from the me
 those arrivals. The chip's registers on the other side of each port must be clocked
 to the same arrival for the budgets to hold.
 
-``rst_n`` may be asserted at any time and is released through a synchronizer
-inside the block. It must also reset the far ends of the request, commit and
-media channels, which share it. Each media controller returns its first credit
+``rst_n`` may be asserted at any time, must stay asserted for at least 8
+cycles of ``clk``, and is released through a synchronizer inside the block.
+It must also reset the far ends of the request, commit and media channels,
+which share it. The slices may still send media commands in the first cycles
+of the reset, which the media controller drops (Bonaire-SRE interface,
+section 10). Each media controller returns its first credit
 no earlier than Bonaire-SRE interface, section 5.1 allows, since a slice leaves
 reset up to eight cycles after the port. The earliest cycle for a first
 media credit is therefore the 16th after ``rst_n`` is seen deasserted at the

@@ -713,6 +713,17 @@ synchronizer at the north end of the spine. The core reset reaches each slice
 through one register per row, so slice N leaves reset at most eight cycles
 after ``rst_n`` rises.
 
+``rst_n`` must stay asserted for at least 8 cycles of ``clk``. A slice in row
+r sees the assertion r + 1 ``clk`` edges after the port, and its media output
+register one edge later. ``mediaN_valid`` may therefore still be 1 in up to
+four cycles after the cycle in which ``rst_n`` asserts (r + 1 for row r), or
+one cycle more where the assertion falls within the setup window of the next
+``clk`` edge. The media controller, which is then in reset, drops these
+commands like those not yet sent. The 8 cycles cover these commands, and they
+are four ``csr_clk`` cycles, so the AXI4-Lite slave's synchronizer samples the
+core reset and the slave sees it, at the third ``csr_clk`` edge at the latest,
+before ``rst_n`` is released.
+
 A core reset alone drops every request in flight, every media command not yet
 sent and a running commit sequence, including its ``commit_done``. Media
 commands already sent stay done, because the media controller has carried
