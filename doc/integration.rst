@@ -81,22 +81,19 @@ those arrivals. The chip's registers on the other side of each port must be cloc
 to the same arrival for the budgets to hold.
 
 ``rst_n`` may be asserted at any time, must stay asserted for at least 8
-cycles of ``clk``, and is released through a synchronizer inside the block.
-It must also reset the far ends of the request, commit and media channels,
-which share it. The slices may still send media commands in the first cycles
-of the reset, which the media controller drops (Bonaire-SRE interface,
-section 10). Each media controller returns its first credit
-no earlier than Bonaire-SRE interface, section 5.1 allows, since a slice leaves
-reset up to eight cycles after the port. The earliest cycle for a first
-media credit is therefore the 16th after ``rst_n`` is seen deasserted at the
-top port, and the top bench's ``core_reset`` run returns credits from that
-cycle with a three-buffer controller. The request ports accept again 271
-cycles after the release of ``rst_n`` (Bonaire-SRE specification, section
-4), once every slice has cleared its SRAMs and returned its first credit. The
-top bench requires the ready between 256 and 400 cycles after the release in
-each of its reset runs. ``csr_rst_n`` may be asserted alone and
-resets only the AXI4-Lite slave. The outcome of each reset is specified in
-Bonaire-SRE interface, section 10.
+cycles of ``clk``, and is released through a synchronizer inside the block. It
+must also reset the far ends of the request, commit and media channels, which
+share it. The slices may still send media commands in the first cycles of the
+reset, which the media controller drops (Bonaire-SRE interface, section 10).
+Each media controller returns its first credit no earlier than cycle 16 after
+the release of ``rst_n`` (Bonaire-SRE interface, section 5.1), and the top
+bench's ``core_reset`` run returns credits from that cycle with a three-buffer
+controller. The request ports accept again 271 cycles after the release of
+``rst_n`` (Bonaire-SRE specification, section 4), once every slice has cleared
+its SRAMs and returned its first credit. The top bench requires the ready
+between 256 and 400 cycles after the release in each of its reset runs.
+``csr_rst_n`` may be asserted alone and resets only the AXI4-Lite slave. The
+outcome of each reset is specified in Bonaire-SRE interface, section 10.
 
 4 Pass-through bus
 ==================

@@ -184,9 +184,10 @@ of the page number, and a slice sees only its own pages.
 ========
 
 ``commit_req`` is sampled every cycle. Each cycle in which it is 1 is one
-commit request. A request that arrives while a commit sequence runs is held,
-and any number of requests held together start one sequence when the current
-one ends. ``commit_done`` is 1 for exactly one cycle when a sequence ends that
+commit request, except that a ``commit_req`` while ``rst_n`` is asserted, or
+in cycle 0 or 1 after its release (section 10), is ignored. A request that
+arrives while a commit sequence runs is held, and any number of requests held
+together start one sequence when the current one ends. ``commit_done`` is 1 for exactly one cycle when a sequence ends that
 began after the held request was accepted. A request accepted in the same
 cycle as a request word belongs after that request word, so its commit covers
 it.
@@ -232,8 +233,8 @@ command, and a command is sent only while the slice holds a credit. Each cycle
 in which ``mediaN_credit`` is 1 returns one credit. A slice holds at most 16
 credits. Every credit counter is 0 after a core reset. The media controller,
 which shares ``rst_n``, returns its buffer count (at most 16) as credit pulses
-after the reset, never earlier than the 16th cycle after ``rst_n`` is seen
-deasserted at the top port, because a slice leaves reset up to eight cycles
+after the reset, never earlier than cycle 16 after the release of ``rst_n``,
+counted as section 10 gives, because a slice leaves reset up to eight cycles
 after the port. At the slice port the first credit may come in the cycle after
 the slice's own ``rst_n`` is sampled high.
 
@@ -709,9 +710,11 @@ the commit sequencer together, and a software request reaches it as a
 =========
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer at the north end of the spine. The core reset reaches each slice
-through one register per row, so slice N leaves reset at most eight cycles
-after ``rst_n`` rises.
+synchronizer at the north end of the spine. Cycles after the release of
+``rst_n`` are counted from cycle 0, the cycle at whose end the synchronizer
+first samples ``rst_n`` high. The core reset reaches each slice through one
+register per row, so slice N leaves reset at most eight cycles after ``rst_n``
+rises.
 
 ``rst_n`` must stay asserted for at least 8 cycles of ``clk``. A slice in row
 r sees the assertion r + 1 ``clk`` edges after the port, and its media output
