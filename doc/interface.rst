@@ -333,7 +333,8 @@ shadow page for one epoch (section 8.2).
 
 The shadow page of a new entry in way W of set S is ``SHADOW_BASE + 256*W +
 S`` (31 bits, modulo 2^31). It is stored in the entry, so a later change of
-``SHADOW_BASE`` affects only new entries.
+``SHADOW_BASE`` affects only new entries. Section 7.2 gives when software may
+change it.
 
 6 Pass-through bus
 ==================
@@ -449,8 +450,15 @@ release 1.2. In earlier releases 0x018 is unmapped and ``STATUS`` bit 4 reads
      - 0
      - stores of slice N that found their set full
 
-A configuration write reaches the slices within eight cycles of its write
-response. Software changes ``SHADOW_BASE`` only while ``ENABLE`` is 0.
+A configuration write applies to every request word accepted from the first
+``clk`` cycle in which its ``s_axil_bvalid`` is 1, and to every commit
+requested from that cycle on. A word accepted earlier may see either value.
+
+Software changes ``SHADOW_BASE`` only while no entry is live, that is, while
+``ENABLE`` is 0 and after the end of a commit requested no earlier than the
+first cycle of ``s_axil_bvalid`` of the write that cleared ``ENABLE``. A change
+while an entry of the old base is live can give a new entry the shadow page of
+that entry.
 
 8 Slice
 =======
