@@ -375,16 +375,20 @@ table.
 
 The slave takes one access at a time. Address bits 1:0 are ignored. Every
 response is OKAY. A read of an unmapped address returns 0, and a write to one
-has no effect. The ready outputs are 0 while ``csr_rst_n`` is asserted, and
-while the slave sees the core reset through its synchronizer, from two or
-three ``csr_clk`` cycles after ``rst_n`` asserts (section 10).
+has no effect. The write strobes act as section 7.2 gives. The ready outputs
+are 0 while ``csr_rst_n`` is asserted, and while the slave sees the core reset
+through its synchronizer, from two or three ``csr_clk`` cycles after ``rst_n``
+asserts (section 10).
 
 7.2 Register map
 ----------------
 
 The registers are listed in this table. All are core-domain registers reset by
-``rst_n`` alone. The counters wrap at 2^32. A write of any value to a counter
-clears it, and an event in the cycle of that write is counted after the clear,
+``rst_n`` alone. Bits that the table does not list read 0, and writes to them
+have no effect. Byte strobes apply to ``CTRL``, ``SWAP_THRESHOLD`` and
+``SHADOW_BASE``, whose bytes with a strobe of 0 keep their value. The counters
+wrap at 2^32. A write of any value to a counter clears it whatever its
+strobes, and an event in the cycle of that write is counted after the clear,
 so the counter then reads 1. ``COMMIT`` and ``STATUS`` bit 4 are present from
 release 1.2. In earlier releases 0x018 is unmapped and ``STATUS`` bit 4 reads
 0.
@@ -417,7 +421,9 @@ release 1.2. In earlier releases 0x018 is unmapped and ``STATUS`` bit 4 reads
      - RO
      - 0
      - 0: sequence running, 1: host commit held, 2: early commit held, 3: all
-       slices ready, 4: software commit held
+       slices ready, set once every slice has cleared its SRAMs and returned
+       its first credit after the core reset, as for the request readies
+       (section 3.1), 4: software commit held
    * - 0x010
      - ``COMMIT_COUNT``
      - RO, write clears
@@ -448,7 +454,8 @@ release 1.2. In earlier releases 0x018 is unmapped and ``STATUS`` bit 4 reads
      - ``FULL_STALLS[N]``
      - RO, write clears
      - 0
-     - stores of slice N that found their set full
+     - stores of slice N that found their set full while ``ENABLE`` was 1,
+       each counted once, at its first lookup that found the set full
 
 A configuration write applies to every request word accepted from the first
 ``clk`` cycle in which its ``s_axil_bvalid`` is 1, and to every commit
