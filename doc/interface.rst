@@ -660,16 +660,16 @@ command, so no request is lost when the channel has no credit.
 
 The software commit request of section 4 is present from release 1.2. Its
 order against the request words is given at the ports by two cycles of the
-``COMMIT`` write, the cycle in which the slave has taken both the write address
-and the write data, and the cycle of ``s_axil_bvalid``. Every request word
-accepted before the first of these cycles is ahead of the markers of the
-request's sequence and belongs to the committing epoch. Every word accepted
-after the cycle of ``s_axil_bvalid`` is behind them and belongs to the new
-epoch. For a word accepted in either cycle or between them, the order is free.
-A software request that is held follows the rule of section 9.3 for held
-requests instead. Its marker follows every request word accepted before its
-own sequence begins, so the words accepted while it is held belong to the
-committing epoch, also after ``s_axil_bvalid``.
+``COMMIT`` write, the cycle in which the slave has taken both the write
+address and the write data, and the first ``clk`` cycle in which
+``s_axil_bvalid`` is 1. Every request word accepted before the first of these
+cycles is ahead of the markers of the request's sequence and belongs to the
+committing epoch. Every word accepted after the second is behind them and
+belongs to the new epoch. For a word accepted in either cycle or between them,
+the order is free. A software request that is held follows the rule of section
+9.3 for held requests instead. Its marker follows every request word accepted
+before its own sequence begins, so the words accepted while it is held belong
+to the committing epoch, also after ``s_axil_bvalid``.
 
 The outcome of a software request that meets another request, a sequence or a
 reset is given in this table. Requests of the same cycle are those that reach
@@ -702,20 +702,22 @@ the commit sequencer together, and a software request reaches it as a
        software request while one is held adds nothing, and ``STATUS`` bit 4
        stays 1
    * - Core reset while the request is held
-     - The request is dropped and ``STATUS`` bit 4 reads 0. A write not yet
-       answered is made again after the reset (section 10)
+     - The request is dropped and ``STATUS`` bit 4 reads 0. A write not
+       answered before the reset (section 10) is made again after it
    * - Core reset while its sequence runs
      - The sequence stops without ``commit_done``. Media commands already sent
        stay done, including a SWAP, whose page map is persistent. A write not
-       yet answered is made again after the reset (section 10)
-   * - Core reset after the write was answered
+       answered before the reset is made again after it
+   * - Core reset, the write answered before it
      - The request is lost if it was still held or its sequence still ran. A
        sequence that had ended stays done. ``COMMIT_COUNT`` returns to 0 with
        the other counters
-   * - Core reset before the write was answered
+   * - Core reset, the write not answered before it
      - The write waits and is made again after the reset, even where its first
        access had already started or held a request. Its sequence runs while
-       the slices clear their SRAMs, and ``COMMIT_COUNT`` reads 1 at its end
+       the slices clear their SRAMs, its markers wait for the slices' first
+       credits like any request word, and ``COMMIT_COUNT`` reads 1 at its
+       end
    * - CSR reset alone, before the slave passed the write to the register file
      - The write is cancelled and makes no request
    * - CSR reset alone, after the slave passed the write to the register file
@@ -753,30 +755,20 @@ slice has done so.
 The AXI4-Lite slave sees the core reset through a two-flop synchronizer on
 ``csr_clk``, at the second ``csr_clk`` rising edge after ``rst_n`` asserts, or
 at the third where the assertion falls within the first edge's setup window.
-Until that edge it serves accesses as before. An access that has not been
-answered when the slave sees the core reset, that is, whose ``s_axil_bvalid``
-(``s_axil_rvalid``) is not yet 1 after that edge, waits and completes once
-after the reset. An access answered earlier counts as answered before the
-reset, so a configuration write answered so is lost with the register it
-wrote, which returns to its reset value. The AXI4-Lite ready outputs are 0
+Until that edge it serves accesses as before. An access is answered before
+the core reset when its ``s_axil_bvalid`` (``s_axil_rvalid``) has become 1 at
+or before that edge. Such an access was made before the reset, so a
+configuration write answered before it is lost with the register it wrote,
+which returns to its reset value. An access not answered before the core reset
+waits and completes once after it. The AXI4-Lite ready outputs are 0
 after the edge at which the slave sees the core reset, until the second
 ``csr_clk`` rising edge after the synchronized core reset is released, which
 happens at the second ``clk`` rising edge that samples ``rst_n`` high. A
 transfer that the slave takes at that edge or before waits in the slave like
 one taken before the assertion.
 
-From release 1.2, the outcome of a ``COMMIT`` write is stated by its write
-response. A write answered before the slave sees the core reset loses its
-request if the request is still held or its sequence still runs, as for
-``commit_req``. Commands that its sequence has already sent stay done, and a
-sequence that had ended is not undone. A write not answered when the slave
-sees the core reset waits and is made again after the reset, even where its
-first access had already
-started or held a request. Its sequence then runs while the slices clear their
-SRAMs, its markers wait for the slices' first credits like any request word,
-and ``COMMIT_COUNT`` counts its end. A CSR reset alone cancels a ``COMMIT``
-write that the slave has not yet passed to the register file. A write that has
-been passed has made its request.
+From release 1.2, the outcome of a ``COMMIT`` write against each reset follows
+from whether it was answered before the core reset, as section 9.8 gives.
 
 A CSR reset alone stops the AXI4-Lite slave and cancels an access that has not
 reached the core registers. The configuration, the counters and the traffic are
