@@ -187,10 +187,15 @@ of the page number, and a slice sees only its own pages.
 commit request, except that a ``commit_req`` while ``rst_n`` is asserted, or
 in cycle 0 or 1 after its release (section 10), is ignored. A request that
 arrives while a commit sequence runs is held, and any number of requests held
-together start one sequence when the current one ends. ``commit_done`` is 1 for exactly one cycle when a sequence ends that
-began after the held request was accepted. A request accepted in the same
-cycle as a request word belongs after that request word, so its commit covers
-it.
+together start one sequence when the current one ends (section 9.3).
+``commit_done`` is 1 for exactly one cycle when a sequence ends that began
+after the held request was accepted. A request accepted in the same cycle as
+a request word belongs after that request word, so its commit covers it.
+
+With no entry to walk in any slice and no request or command queued,
+``commit_done`` comes 20 cycles after ``commit_req`` (``commit_req`` in cycle
+t, ``commit_done`` in cycle t + 20). This is the least time from a
+``commit_req`` to the ``commit_done`` that answers it.
 
 A sequence sends a commit marker to each slice, behind every request accepted
 before the sequence began. Each slice commits every entry written before its
@@ -601,10 +606,13 @@ buffer, so a younger request never overtakes an older one to its slice.
 Every request accepted before or in the cycle of ``commit_req`` reaches its
 slice before that commit's marker and belongs to the committing epoch. A
 ``commit_req`` that arrives during a sequence is held (section 4), and its
-marker follows every request accepted before its own sequence begins, so the
-requests accepted while it is held belong to the committing epoch as well.
-Requests accepted after the sequence has begun belong to the new epoch. The
-order in which the eight slices finish is free.
+sequence begins in the cycle of the ``commit_done`` that ends the running
+sequence, or in the cycle in which that ``commit_done`` would come where the
+running sequence ends without one. Every request accepted before that cycle,
+including those accepted while the request was held, reaches its slice ahead
+of the held sequence's markers and belongs to the committing epoch. Every
+request accepted in that cycle or later is behind them and belongs to the new
+epoch. The order in which the eight slices finish is free.
 
 9.4 Requests during a commit
 ----------------------------
