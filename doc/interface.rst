@@ -128,12 +128,13 @@ combinational path runs from an input port to an output port.
 -------------
 
 Each lane is a valid/ready channel. A request is transferred in a cycle in
-which ``reqN_valid`` and ``reqN_ready`` are both 1. ``reqN_ready`` is
-registered and may fall in the cycle after a transfer. Each lane has a
-two-entry skid buffer, so a lane can accept one request every cycle while its
-slice has credits. ``reqN_ready`` is 0 while ``rst_n`` is asserted and stays 0
-after the reset until every slice has cleared its SRAMs and returned its first
-credit (section 10).
+which ``reqN_valid`` and ``reqN_ready`` are both 1. The spine takes a word
+only at a transfer, so a source is free to drop ``reqN_valid`` or change
+``reqN_data`` before it. ``reqN_ready`` is registered and may fall in the
+cycle after a transfer. Each lane has a two-entry skid buffer, so a lane can
+accept one request every cycle while its slice has credits. ``reqN_ready`` is
+0 while ``rst_n`` is asserted and stays 0 after the reset until every slice
+has cleared its SRAMs and returned its first credit (section 10).
 
 3.2 Request word
 ----------------
