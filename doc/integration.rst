@@ -115,25 +115,14 @@ below it, with equal x positions.
 =======
 
 The supply nets are ``VDD`` and ``VSS``. The top's M8 and M9 straps cover the
-whole die and are fed from bump points on M9, placed as a flip-chip array would
-place them. The static drop is held to 3% of the supply on each rail from those
-points down, 1% in the slice and 2% in the top, and the chip's drop above the
-bumps is outside this share. The slice's supply pins are its M6 straps (102
-shapes for each net), which the top's grid joins from above. Each SRAM draws
-about 3.9 mW at 1.4 GHz by its typical-only view (3.93 to 3.97 mW,
-``scripts/sram_power.py``), above the 3 mW that the power analysis must
-assume, so no power is added for them. The figures of the whole sign-off runs
-of release 1.0 (commit ``f3cbc12``) are given in this table. Power is taken on the activity
-of the workload run, and it and the drops rest on the SRAM's typical-only
-view, so they are estimates.
-
-======================  =================  =================
-Figure                  ``bonaire_slice``  ``bonaire_top``
-======================  =================  =================
-Power                   67.0 mW            549.2 mW
-Static drop, worst      0.35%              1.90%
-Share of the 3%         1%                 2%
-======================  =================  =================
+whole die and are fed from bump points on M9, placed as a flip-chip array
+would place them. The static drop is held to 3% of the supply on each rail
+from those points down, 1% in the slice and 2% in the top, and the chip's drop
+above the bumps is outside this share. The slice's supply pins are its M6
+straps (102 shapes for each net), which the top's grid joins from above.
+The SRAM power on which sign-off judges the drop, the power and drop of the
+latest runs, and the SRAM power check that run s3 failed are given in
+Bonaire-SRE specification, section 8.5.
 
 6 Scan
 ======
@@ -253,7 +242,8 @@ the register map and the clocks are unchanged. For chip integration the
 slice's power and timing views change.
 
 * Power at TT with workload activity falls from 66.98 to 49.35 mW a slice in
-  sign-off (0.8 mW of it added so that the SRAMs count at 3 mW each), and
+  sign-off (0.8 mW of it the 0.1 mW added to each SRAM for the drop,
+  Bonaire-SRE specification, section 8.5), and
   idle power from 66.93 to 21.14 mW by the project's power script. Eight
   slices draw about 141 mW less at workload.
 * The slice's registers are clocked about 17 ps earlier after its clock pin

@@ -742,26 +742,39 @@ The top's M8 and M9 grid carries the current of the whole die from the bumps
 to the slices. The slice grid carries only the slice's current, over at most
 180 um, from its M6 straps to its M1 rails.
 
-The SRAM's Liberty gives 1.345 pJ on each clock edge and 0.13 mW of leakage,
-which is 1.345 x 2 x 1.4 + 0.13 = 3.9 mW at 1.4 GHz, about 250 mW for the 64
-SRAMs. The power report of the placed slice gave 31.4 mW for its eight SRAMs.
-The whole sign-off of the slice on budget version 2 (release 1.0, commit ``f3cbc12``) gives
-31.6 mW for them, 3.93 to 3.97 mW each (``scripts/sram_power.py`` on that
-run's power report). That is above the 3 mW per SRAM that the power analysis
-must assume, so no power is added for the SRAMs. Adding 3 mW to the Liberty
-figure would count each SRAM at 6.9 mW. The figure rests on the typical-only
-SRAM view and is an estimate.
+The drop must be judged with at least 3 mW for each SRAM. The SRAM's Liberty
+gives 1.345 pJ on each clock edge and 0.13 mW of leakage, which is 1.345 x 2 x
+1.4 + 0.13 = 3.9 mW at 1.4 GHz for an SRAM clocked in every cycle. Behind its
+clock gate (section 13.2) an SRAM is clocked only around its accesses and
+draws less. Sign-off therefore adds 0.1 mW to the power of each SRAM
+(``power.macro_mw`` in ``signoff/bonaire_slice.toml``), 0.8 mW a slice, and
+judges the drop of both levels on that power, since the top counts each slice
+at the slice's sign-off power. Power is taken at TT on the activity of the
+workload run. The project's SRAM power check (``scripts/sram_power.py``, in
+``make own-checks-slice-signoff``) reads each SRAM's power from the slice's
+sign-off report and fails an SRAM that stays under 3 mW with the 0.1 mW
+added.
 
-The static drop of the whole sign-off runs of the slice and the top on budget
-version 2 (release 1.0, commit ``f3cbc12``) is given in this table. Added, the two levels
-drop 2.21% on ``VDD`` and 2.06% on ``VSS``, within the 3%.
+The figures of the release run of release 1.3 (commit ``b8966d3``) and of run
+s3, the layouts with spare cells, are given in this table. The top is the ECO
+top, and a drop is that of the worse rail. The figures rest on the SRAM's
+typical-only view and are estimates.
 
-=====================  ========  ========  ========
-Level                  ``VDD``   ``VSS``   Limit
-=====================  ========  ========  ========
-``bonaire_slice``      0.30%     0.35%     1%
-``bonaire_top``        1.90%     1.71%     2%
-=====================  ========  ========  ========
+=======================  =================  =================  ========
+Figure                   Release 1.3 run    Run s3             Limit
+=======================  =================  =================  ========
+SRAM, each, by script    2.91 to 3.31 mW    2.24 to 2.55 mW
+SRAM power check         passed             failed             3 mW
+Slice power              49.35 mW           40.34 mW
+Top power                407.8 mW           335.3 mW
+Static drop, slice       0.29%              not recorded       1%
+Static drop, top         1.40%              not recorded       2%
+=======================  =================  =================  ========
+
+In run s3 every SRAM stays under 3 mW with the 0.1 mW added, so that run's
+sign-off judged the drop on less SRAM power than is assumed, and its drop is
+not shown to meet the limits. The release run of release 1.3 drops 1.70%
+across both levels, within the 3%.
 
 8.6 Pass-through wire
 ---------------------
