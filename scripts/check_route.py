@@ -65,13 +65,20 @@ def worst_path(report, check):
     except StopIteration:
         return None, None
     paths = []
-    endpoint = None
+    endpoint = pin = None
     for line in lines[start + 1:]:
         if line.startswith("finish "):
             break
         match = re.match(r"Endpoint:\s+(\S+)", line)
         if match:
-            endpoint = match.group(1)
+            endpoint, pin = match.group(1), None
+        # A block's endpoint names only the instance: its pin is the data path's last
+        elif endpoint is not None and "/" not in endpoint:
+            match = re.search(r"\s(" + re.escape(endpoint) + r"/\S+) \(", line)
+            if match:
+                pin = match.group(1)
+            elif "data arrival time" in line and pin is not None:
+                endpoint = pin
         match = re.match(r"\s*(-?\d+(?:\.\d+)?)\s+slack \((MET|VIOLATED)\)", line)
         if match and endpoint is not None:
             paths.append((float(match.group(1)), endpoint))

@@ -644,3 +644,24 @@ def test_budget_record_sets_each_mode_against_its_own_sdc(tmp_path):
                  "--flat", f"func={CASES / 'budget_record' / 'good'}", "--out", tmp_path / "budget")
     assert result.returncode == 1
     assert "--mode-sdc test=other.sdc: not MODE=SDC of a mode given by --flat" in result.stdout
+
+
+def test_route_check_names_the_pin_of_a_block_endpoint(tmp_path):
+    routed_level(tmp_path / "top", "bonaire_top", 0, 3.0, 1.0)
+    report = tmp_path / "top/reports/asap7/bonaire_top/base/6_finish.rpt"
+    block = ("Startpoint: media6_credit (input port clocked by clk)\n"
+             "Endpoint: u_slice6 (rising edge-triggered flip-flop clocked by clk)\n"
+             "                 37.34    0.56  965.05 v u_slice6/media_credit (bonaire_slice)\n"
+             "                                965.05   data arrival time\n"
+             "                 47.17    8.31 1005.21 ^ u_slice6/clk (bonaire_slice)\n"
+             "                                -14.15   slack (VIOLATED)\n\n")
+    text = report.read_text().replace("finish report_checks -path_delay max\n" + "-" * 74 + "\n",
+                                      "finish report_checks -path_delay max\n" + "-" * 74 + "\n" + block)
+    report.write_text(text)
+    (tmp_path / "top/logs/asap7/bonaire_top/base/6_report.json").write_text(
+        '{"finish__timing__setup__ws": -14.15, "finish__timing__hold__ws": 1.0}')
+    pending = tmp_path / "pending"
+    pending.write_text("route_setup_bonaire_top  -14.2  u_slice6/media_credit  the flow's view\n")
+    result = run("check_route.py", "--pending", pending, "--only", f"bonaire_top={tmp_path / 'top'}")
+    assert result.returncode == 0, result.stdout
+    assert "open  bonaire_top: final setup slack -14.2 ps at u_slice6/media_credit" in result.stdout
