@@ -153,7 +153,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      for (int slice = 0; slice < SLICES; slice++) begin
        calm &= !walk_active[slice] && slice_credits[slice] == buffer_size[slice];
      end
-@@ -1136,23 +1191,35 @@
+@@ -1136,13 +1191,15 @@
      end
    endfunction
  
@@ -170,6 +170,9 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      end
 +    axi_response_watch();
    end
+ 
+   // The slave's handshake outputs as they stood just before each rising edge of csr_clk. The
+@@ -1179,12 +1236,22 @@
  
    // Each response answers one accepted access, and stays unchanged while the master holds it
    function automatic void axi_protocol();
@@ -192,7 +195,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
        return;
      end
  
-@@ -1181,9 +1248,32 @@
+@@ -1213,9 +1280,32 @@
      end
      if (s_axil_awvalid === 1'b1 && s_axil_awready === 1'b1) begin
        axi_addresses_open++;
@@ -225,7 +228,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      end
      if (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1 && axi_reads_open > 0) begin
        axi_reads_open--;
-@@ -1199,6 +1289,32 @@
+@@ -1231,6 +1321,32 @@
      axi_held_bresp = s_axil_bresp;
    endfunction
  
@@ -258,7 +261,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    // --------------------------------------------------------------------------
    // Stimulus helpers
    // --------------------------------------------------------------------------
-@@ -1371,7 +1487,7 @@
+@@ -1403,7 +1519,7 @@
      #(period_ns * 0.2);
    endtask
  
@@ -267,7 +270,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      bit address_pending;
      bit data_pending;
      int waited;
-@@ -1382,7 +1498,7 @@
+@@ -1415,7 +1531,7 @@
      s_axil_awaddr <= address;
      s_axil_wvalid <= 1'b1;
      s_axil_wdata <= data;
@@ -276,7 +279,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      address_pending = 1'b1;
      data_pending = 1'b1;
      waited = 0;
-@@ -1476,6 +1592,11 @@
+@@ -1512,6 +1628,11 @@
        data = 'x;
        return;
      end
@@ -288,7 +291,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      @(negedge clk);
    endtask
  
-@@ -1648,6 +1769,43 @@
+@@ -1687,6 +1808,43 @@
      tick();
    endtask
  
@@ -332,7 +335,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    // --------------------------------------------------------------------------
    // Power-on reset
    // --------------------------------------------------------------------------
-@@ -2042,6 +2200,287 @@
+@@ -2081,6 +2239,287 @@
      for (int pair = 0; pair < SLICES / 2; pair++) begin
        commit_under_streams(2 * pair, 2 * pair + 1, 26 + pair);
      end
@@ -620,7 +623,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    endtask
  
    // Entries on both sides of a threshold of 3 in four ways of every slice: 4 set lines swap,
-@@ -2149,6 +2588,7 @@
+@@ -2188,6 +2627,7 @@
    task automatic test_core_reset();
      logic [31:0] status;
      logic [31:0] first_tag;
@@ -628,7 +631,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      configure(1'b1, 32, BASE_DEFAULT);
      load_slice(6, 19, 4, 10);
      for (int slice = 0; slice < SLICES; slice++) begin
-@@ -2221,6 +2661,109 @@
+@@ -2260,6 +2700,109 @@
      wait_commits();
    endtask
  
@@ -738,7 +741,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    // --------------------------------------------------------------------------
    // Test: CSR reset
    // --------------------------------------------------------------------------
-@@ -2294,21 +2837,193 @@
+@@ -2335,21 +2878,198 @@
      quiesce();
      wait_commits();
      axi_expect(CSR_COMMITS, 32'd2);
@@ -752,6 +755,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
 +    bit data_pending;
 +    int waited;
 +    @(posedge csr_clk);
++    past_edge();
 +    s_axil_awvalid <= 1'b1;
 +    s_axil_awaddr <= CSR_COMMIT;
 +    s_axil_wvalid <= 1'b1;
@@ -762,12 +766,13 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
 +    edge_taken = 0;
 +    while ((address_pending || data_pending) && edge_taken < AXI_LIMIT) begin
 +      @(posedge csr_clk);
++      past_edge();
 +      edge_taken++;
-+      if (address_pending && s_axil_awready === 1'b1) begin
++      if (address_pending && seen_awready === 1'b1) begin
 +        address_pending = 1'b0;
 +        s_axil_awvalid <= 1'b0;
 +      end
-+      if (data_pending && s_axil_wready === 1'b1) begin
++      if (data_pending && seen_wready === 1'b1) begin
 +        data_pending = 1'b0;
 +        s_axil_wvalid <= 1'b0;
 +      end
@@ -860,7 +865,8 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    // Test: AXI4-Lite during a core reset
    // --------------------------------------------------------------------------
 +  // Write taken by the slave 0 to 11 cycles before rst_n falls, with the response watched up to
-+  // the reset. No write is answered while rst_n is asserted.
++  // the reset. A write may be answered until the slave sees the reset, two or three csr_clk cycles
++  // after rst_n falls, and counts as answered before the reset then. None is answered later.
 +  task automatic write_before_reset(logic [11:0] address, logic [31:0] data, int delay,
 +                                    output bit answered_early);
 +    bit address_pending;
@@ -869,6 +875,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
 +    bit reset_started;
 +    int waited;
 +    @(posedge csr_clk);
++    past_edge();
 +    s_axil_awvalid <= 1'b1;
 +    s_axil_awaddr <= address;
 +    s_axil_wvalid <= 1'b1;
@@ -879,11 +886,12 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
 +    waited = 0;
 +    while ((address_pending || data_pending) && waited < AXI_LIMIT) begin
 +      @(posedge csr_clk);
-+      if (address_pending && s_axil_awready === 1'b1) begin
++      past_edge();
++      if (address_pending && seen_awready === 1'b1) begin
 +        address_pending = 1'b0;
 +        s_axil_awvalid <= 1'b0;
 +      end
-+      if (data_pending && s_axil_wready === 1'b1) begin
++      if (data_pending && seen_wready === 1'b1) begin
 +        data_pending = 1'b0;
 +        s_axil_wvalid <= 1'b0;
 +      end
@@ -910,9 +918,9 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
 +          waited++;
 +          if (s_axil_bvalid === 1'b1) begin
 +            response_seen = 1'b1;
-+            answered_early = !reset_started;
-+            if (rst_n !== 1'b1) begin
-+              fail("write response while rst_n is asserted");
++            answered_early = !reset_started || rst_n !== 1'b1;
++            if (slave_sees_core_reset()) begin
++              fail("write response after the slave saw the core reset");
 +            end
 +          end
 +        end while (!response_seen && waited < AXI_LIMIT);
@@ -937,20 +945,24 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      logic [31:0] expected_threshold;
      configure(1'b1, 32, BASE_DEFAULT);
      for (int index = 0; index < 40; index++) begin
-@@ -2316,64 +3031,12 @@
+@@ -2357,68 +3077,13 @@
      end
      quiesce();
  
--    // Writes accepted 0 to 11 cycles before rst_n falls. A write answered before the reset is undone
--    // by it. With no delay the reset comes before any clk edge could have taken the write, so it
--    // must land after the reset. With a longer delay it may have landed before the reset and been
--    // lost, so either value is accepted then. No write is answered while rst_n is asserted.
-+    // Writes to SWAP_THRESHOLD. A write answered before the reset is undone by it. With no delay
-+    // the reset comes before any clk edge could have taken the write, so it must land after the
-+    // reset. With a longer delay it may have landed before the reset and been lost, so either
-+    // value is accepted then.
+-    // Writes accepted 0 to 11 cycles before rst_n falls. A write answered before the slave sees the
+-    // reset is undone by it, also where the answer comes in the two or three csr_clk cycles after
+-    // rst_n falls. With no delay the reset comes before any clk edge could have taken the write, so
+-    // it must land after the reset or be answered before the slave sees it. With a longer delay it
+-    // may have landed before the reset and been lost, so either value is accepted then. No write is
+-    // answered once the slave sees the reset.
++    // Writes to SWAP_THRESHOLD. A write answered before the slave sees the reset is undone by it,
++    // also where the answer comes in the two or three csr_clk cycles after rst_n falls. With no
++    // delay the reset comes before any clk edge could have taken the write, so it must land after
++    // the reset or be answered before the slave sees it. With a longer delay it may have landed
++    // before the reset and been lost, so either value is accepted then.
      for (int delay = 0; delay < 12; delay++) begin
 -      @(posedge csr_clk);
+-      past_edge();
 -      s_axil_awvalid <= 1'b1;
 -      s_axil_awaddr <= CSR_THRESHOLD;
 -      s_axil_wvalid <= 1'b1;
@@ -961,11 +973,12 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
 -      waited = 0;
 -      while ((address_pending || data_pending) && waited < AXI_LIMIT) begin
 -        @(posedge csr_clk);
--        if (address_pending && s_axil_awready === 1'b1) begin
+-        past_edge();
+-        if (address_pending && seen_awready === 1'b1) begin
 -          address_pending = 1'b0;
 -          s_axil_awvalid <= 1'b0;
 -        end
--        if (data_pending && s_axil_wready === 1'b1) begin
+-        if (data_pending && seen_wready === 1'b1) begin
 -          data_pending = 1'b0;
 -          s_axil_wvalid <= 1'b0;
 -        end
@@ -992,9 +1005,9 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
 -            waited++;
 -            if (s_axil_bvalid === 1'b1) begin
 -              response_seen = 1'b1;
--              answered_early = !reset_started;
--              if (rst_n !== 1'b1) begin
--                fail("write response while rst_n is asserted");
+-              answered_early = !reset_started || rst_n !== 1'b1;
+-              if (slave_sees_core_reset()) begin
+-                fail("write response after the slave saw the core reset");
 -              end
 -            end
 -          end while (!response_seen && waited < AXI_LIMIT);
@@ -1007,7 +1020,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
        tick(8);
        expected_threshold = answered_early ? 32'(THRESHOLD_RESET) : 32'(70 + delay);
        when = answered_early ? "before" : "after";
-@@ -2390,6 +3053,30 @@
+@@ -2435,6 +3100,30 @@
        axi_expect(CSR_CTRL, 32'd0, 32'h1);
      end
  
@@ -1038,7 +1051,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      // Read attempted during a second core reset
      wait_ready();
      assert_core_reset(0.6);
-@@ -2465,6 +3152,7 @@
+@@ -2510,6 +3199,7 @@
        wait_ready();
        tick(4);
      end
@@ -1046,7 +1059,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
  
      // CSR reset with a read address offered
      @(posedge csr_clk);
-@@ -2493,6 +3181,40 @@
+@@ -2540,6 +3230,40 @@
      quiesce();
    endtask
  
@@ -1087,7 +1100,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    // --------------------------------------------------------------------------
    // Test: registers
    // --------------------------------------------------------------------------
-@@ -2506,7 +3228,7 @@
+@@ -2553,7 +3277,7 @@
    task automatic test_csr();
      logic [11:0] unmapped [6];
      logic [31:0] data;
@@ -1096,7 +1109,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      unmapped[1] = 12'h0fc;
      unmapped[2] = 12'h120;
      unmapped[3] = 12'h1a0;
-@@ -2517,9 +3239,10 @@
+@@ -2564,9 +3288,10 @@
      axi_expect(CSR_CTRL, 32'd0, 32'h1);
      axi_expect(CSR_THRESHOLD, 32'(THRESHOLD_RESET), 32'h7f);
      axi_expect(CSR_SHADOW_BASE, 32'd0, 32'h7fff_ffff);
@@ -1108,7 +1121,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      for (int slice = 0; slice < SLICES; slice++) begin
        axi_expect(CSR_SHADOW_READS + 12'(4 * slice), 32'd0);
        axi_expect(CSR_ALLOCATIONS + 12'(4 * slice), 32'd0);
-@@ -2541,7 +3264,7 @@
+@@ -2588,7 +3313,7 @@
      axi_expect(CSR_CTRL, 32'd0, 32'h1);
      axi_expect(CSR_THRESHOLD | 12'h003, 32'd127, 32'h7f);
      axi_write(CSR_STATUS, 32'hffff_ffff);
@@ -1117,7 +1130,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
  
      // Unmapped addresses read 0 and take no write
      foreach (unmapped[index]) begin
-@@ -2581,6 +3304,7 @@
+@@ -2628,6 +3353,7 @@
      axi_expect(CSR_COMMITS, 32'd2);
      axi_expect(CSR_EARLY, 32'd1);
      check_counters();
@@ -1125,7 +1138,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
  
      // A write clears each counter
      axi_write(CSR_COMMITS, 32'h1234_5678);
-@@ -2642,6 +3366,39 @@
+@@ -2689,6 +3415,39 @@
      distinct_counters();
    endtask
  
@@ -1165,7 +1178,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    // Responses held by the master, and accesses back to back
    task automatic held_responses();
      logic [31:0] patterns [4];
-@@ -2667,9 +3424,9 @@
+@@ -2714,9 +3473,9 @@
          axi_write(CSR_THRESHOLD, patterns[index] >> (8 * index));
          axi_expect(CSR_THRESHOLD, patterns[index] >> (8 * index), 32'h7f);
        end
@@ -1177,7 +1190,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      end
      axi_hold = 0;
  
-@@ -2677,7 +3434,7 @@
+@@ -2724,7 +3483,7 @@
      addresses = {CSR_SHADOW_BASE, CSR_THRESHOLD, CSR_SHADOW_BASE, CSR_THRESHOLD, CSR_CTRL};
      values = {32'h1555_4aaa, 32'd17, 32'h6aaa_3555, 32'd99, 32'd0};
      axi_write_series(addresses, values);
@@ -1186,7 +1199,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
                   CSR_THRESHOLD, CSR_COMMITS, CSR_SHADOW_BASE, CSR_SHADOW_BASE, CSR_THRESHOLD};
      values = {32'h6aaa_3555, 32'd99, 32'd0, 32'h8, 32'h6aaa_3555, 32'd0,
                32'd99, commits, 32'h6aaa_3555, 32'h6aaa_3555, 32'd99};
-@@ -2714,11 +3471,11 @@
+@@ -2761,11 +3520,11 @@
    task automatic wait_idle(string where);
      logic [31:0] status;
      status = '1;
@@ -1200,7 +1213,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
        fail($sformatf("STATUS %h, sequences still running %s", status, where));
      end
    endtask
-@@ -2776,7 +3533,7 @@
+@@ -2823,7 +3582,7 @@
      axi_expect(CSR_COMMITS, 32'd3);
  
      // Unmapped offsets beside and between the tables read 0 with the counters nonzero
@@ -1209,7 +1222,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
                  12'h1a0, 12'h1c0, 12'h1fc, 12'h500, 12'h540, 12'h580, 12'h900, 12'hffc};
      foreach (unmapped[index]) begin
        axi_expect(unmapped[index], 32'd0);
-@@ -3090,6 +3847,14 @@
+@@ -3137,6 +3896,14 @@
      commit_accepted_total = 0;
      last_done_cycle = 0;
      short_walk_noted = 1'b0;

@@ -1119,7 +1119,7 @@ module top_tb;
   // AXI4-Lite rules at each rising edge of csr_clk, which is also one of clk
   function automatic void axi_monitor();
     if (checks_on) begin
-      if ((csr_rst_n !== 1'b1 || rst_n !== 1'b1)
+      if ((csr_rst_n !== 1'b1 || slave_sees_core_reset())
           && (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)) begin
         fail($sformatf("AXI4-Lite ready high in reset (csr_rst_n %b rst_n %b): aw %b w %b ar %b",
                        csr_rst_n, rst_n, s_axil_awready, s_axil_wready, s_axil_arready));
@@ -1144,6 +1144,38 @@ module top_tb;
       axi_protocol();
     end
   end
+
+  // The slave's handshake outputs as they stood just before each rising edge of csr_clk. The
+  // master tasks judge a handshake by these, since a simulator may resume a task that waits on
+  // the edge after the slave's registers have taken it.
+  logic seen_awready;
+  logic seen_wready;
+  logic seen_arready;
+  logic seen_bvalid;
+  logic seen_rvalid;
+
+  always @(negedge clk) begin
+    if (csr_clk === 1'b0) begin
+      #(half_ns * 0.8);
+      seen_awready = s_axil_awready;
+      seen_wready = s_axil_wready;
+      seen_arready = s_axil_arready;
+      seen_bvalid = s_axil_bvalid;
+      seen_rvalid = s_axil_rvalid;
+    end
+  end
+
+  // The slave sees a core reset through its synchronizer on csr_clk, at the second or third
+  // csr_clk edge after rst_n falls, and may answer and accept until then.
+  real core_reset_fall_ns;
+
+  always @(negedge rst_n) begin
+    core_reset_fall_ns = $realtime;
+  end
+
+  function automatic bit slave_sees_core_reset();
+    return rst_n !== 1'b1 && $realtime > core_reset_fall_ns + 6.5 * period_ns;
+  endfunction
 
   // Each response answers one accepted access, and stays unchanged while the master holds it
   function automatic void axi_protocol();
@@ -1377,6 +1409,7 @@ module top_tb;
     int waited;
     int held;
     @(posedge csr_clk);
+    past_edge();
     s_axil_bready <= (axi_hold == 0);
     s_axil_awvalid <= 1'b1;
     s_axil_awaddr <= address;
@@ -1388,11 +1421,12 @@ module top_tb;
     waited = 0;
     while (address_pending || data_pending) begin
       @(posedge csr_clk);
-      if (address_pending && s_axil_awready === 1'b1) begin
+      past_edge();
+      if (address_pending && seen_awready === 1'b1) begin
         address_pending = 1'b0;
         s_axil_awvalid <= 1'b0;
       end
-      if (data_pending && s_axil_wready === 1'b1) begin
+      if (data_pending && seen_wready === 1'b1) begin
         data_pending = 1'b0;
         s_axil_wvalid <= 1'b0;
       end
@@ -1412,10 +1446,10 @@ module top_tb;
     do begin
       @(posedge csr_clk);
       waited++;
-      if (s_axil_bvalid === 1'b1 && s_axil_bready === 1'b1) begin
+      if (seen_bvalid === 1'b1 && s_axil_bready === 1'b1) begin
         break;
       end
-      if (s_axil_bvalid === 1'b1) begin
+      if (seen_bvalid === 1'b1) begin
         held++;
         if (held >= axi_hold) begin
           past_edge();
@@ -1436,14 +1470,16 @@ module top_tb;
     int held;
     data = 'x;
     @(posedge csr_clk);
+    past_edge();
     s_axil_rready <= (axi_hold == 0);
     s_axil_arvalid <= 1'b1;
     s_axil_araddr <= address;
     waited = 0;
     do begin
       @(posedge csr_clk);
+      past_edge();
       waited++;
-    end while (s_axil_arready !== 1'b1 && waited <= AXI_LIMIT);
+    end while (seen_arready !== 1'b1 && waited <= AXI_LIMIT);
     s_axil_arvalid <= 1'b0;
     if (waited > AXI_LIMIT) begin
       fail($sformatf("AXI4-Lite read of %h not accepted", address));
@@ -1457,10 +1493,10 @@ module top_tb;
     do begin
       @(posedge csr_clk);
       waited++;
-      if (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1) begin
+      if (seen_rvalid === 1'b1 && s_axil_rready === 1'b1) begin
         break;
       end
-      if (s_axil_rvalid === 1'b1) begin
+      if (seen_rvalid === 1'b1) begin
         held++;
         if (held >= axi_hold) begin
           past_edge();
@@ -1494,6 +1530,7 @@ module top_tb;
     int count;
     count = addresses.size();
     @(posedge csr_clk);
+    past_edge();
     fork
       begin
         int waited;
@@ -1504,8 +1541,9 @@ module top_tb;
           waited = 0;
           do begin
             @(posedge csr_clk);
+            past_edge();
             waited++;
-          end while (s_axil_arready !== 1'b1 && waited <= AXI_LIMIT);
+          end while (seen_arready !== 1'b1 && waited <= AXI_LIMIT);
           if (waited > AXI_LIMIT) begin
             fail($sformatf("AXI4-Lite read of %h in a series not accepted", addresses[index]));
             break;
@@ -1527,10 +1565,10 @@ module top_tb;
           do begin
             @(posedge csr_clk);
             waited++;
-            if (s_axil_rvalid === 1'b1 && s_axil_rready === 1'b1) begin
+            if (seen_rvalid === 1'b1 && s_axil_rready === 1'b1) begin
               break;
             end
-            if (s_axil_rvalid === 1'b1) begin
+            if (seen_rvalid === 1'b1) begin
               held++;
               if (held >= hold) begin
                 past_edge();
@@ -1576,12 +1614,13 @@ module top_tb;
           waited = 0;
           while ((address_pending || data_pending) && waited <= AXI_LIMIT) begin
             @(posedge csr_clk);
+            past_edge();
             waited++;
-            if (address_pending && s_axil_awready === 1'b1) begin
+            if (address_pending && seen_awready === 1'b1) begin
               address_pending = 1'b0;
               s_axil_awvalid <= 1'b0;
             end
-            if (data_pending && s_axil_wready === 1'b1) begin
+            if (data_pending && seen_wready === 1'b1) begin
               data_pending = 1'b0;
               s_axil_wvalid <= 1'b0;
             end
@@ -1608,10 +1647,10 @@ module top_tb;
           do begin
             @(posedge csr_clk);
             waited++;
-            if (s_axil_bvalid === 1'b1 && s_axil_bready === 1'b1) begin
+            if (seen_bvalid === 1'b1 && s_axil_bready === 1'b1) begin
               break;
             end
-            if (s_axil_bvalid === 1'b1) begin
+            if (seen_bvalid === 1'b1) begin
               held++;
               if (held >= hold) begin
                 past_edge();
@@ -2264,13 +2303,15 @@ module top_tb;
 
         // Read in the first cycle after the reset
         @(posedge csr_clk);
+        past_edge();
         s_axil_arvalid <= 1'b1;
         s_axil_araddr <= CSR_CTRL;
         edges = 0;
         do begin
           @(posedge csr_clk);
+          past_edge();
           edges++;
-        end while (s_axil_arready !== 1'b1 && edges < 50);
+        end while (seen_arready !== 1'b1 && edges < 50);
         s_axil_arvalid <= 1'b0;
         $display("INFO read accepted at csr_clk edge %0d after csr_rst_n rose", edges + 1);
         if (edges + 1 > 4) begin
@@ -2316,12 +2357,15 @@ module top_tb;
     end
     quiesce();
 
-    // Writes accepted 0 to 11 cycles before rst_n falls. A write answered before the reset is undone
-    // by it. With no delay the reset comes before any clk edge could have taken the write, so it
-    // must land after the reset. With a longer delay it may have landed before the reset and been
-    // lost, so either value is accepted then. No write is answered while rst_n is asserted.
+    // Writes accepted 0 to 11 cycles before rst_n falls. A write answered before the slave sees the
+    // reset is undone by it, also where the answer comes in the two or three csr_clk cycles after
+    // rst_n falls. With no delay the reset comes before any clk edge could have taken the write, so
+    // it must land after the reset or be answered before the slave sees it. With a longer delay it
+    // may have landed before the reset and been lost, so either value is accepted then. No write is
+    // answered once the slave sees the reset.
     for (int delay = 0; delay < 12; delay++) begin
       @(posedge csr_clk);
+      past_edge();
       s_axil_awvalid <= 1'b1;
       s_axil_awaddr <= CSR_THRESHOLD;
       s_axil_wvalid <= 1'b1;
@@ -2332,11 +2376,12 @@ module top_tb;
       waited = 0;
       while ((address_pending || data_pending) && waited < AXI_LIMIT) begin
         @(posedge csr_clk);
-        if (address_pending && s_axil_awready === 1'b1) begin
+        past_edge();
+        if (address_pending && seen_awready === 1'b1) begin
           address_pending = 1'b0;
           s_axil_awvalid <= 1'b0;
         end
-        if (data_pending && s_axil_wready === 1'b1) begin
+        if (data_pending && seen_wready === 1'b1) begin
           data_pending = 1'b0;
           s_axil_wvalid <= 1'b0;
         end
@@ -2363,9 +2408,9 @@ module top_tb;
             waited++;
             if (s_axil_bvalid === 1'b1) begin
               response_seen = 1'b1;
-              answered_early = !reset_started;
-              if (rst_n !== 1'b1) begin
-                fail("write response while rst_n is asserted");
+              answered_early = !reset_started || rst_n !== 1'b1;
+              if (slave_sees_core_reset()) begin
+                fail("write response after the slave saw the core reset");
               end
             end
           end while (!response_seen && waited < AXI_LIMIT);
@@ -2468,11 +2513,13 @@ module top_tb;
 
     // CSR reset with a read address offered
     @(posedge csr_clk);
+    past_edge();
     s_axil_arvalid <= 1'b1;
     s_axil_araddr <= CSR_STATUS;
     #(period_ns * 0.5);
     csr_rst_n = 1'b0;
     @(posedge csr_clk);
+    past_edge();
     s_axil_arvalid <= 1'b0;
     repeat (4) @(posedge csr_clk);
     @(negedge csr_clk);
