@@ -515,16 +515,20 @@ def build_patch(old, new, prefix, ignored):
     forms = []
     cache = {}
     old.forced = {}
+    changing_points = set(changed)
     remaining = differing(cache)
     for round_index in range(40):
         if not remaining:
             break
+        # Only a net that reaches changing registers alone is given a new
+        # function: a register that keeps its next state keeps its logic
+        # too, its function and its depth.
         depth = backward(remaining, 30)
         ranked = []
         for net in depth:
             cone, points = forward(net)
             reach = len(points & set(remaining))
-            if reach:
+            if reach and points <= changing_points:
                 ranked.append((-reach, -depth[net], net, cone, points))
         ranked.sort(key=lambda entry: entry[:3])
         accepted = None
