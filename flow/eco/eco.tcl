@@ -435,6 +435,24 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
+# Repair works from its worst endpoint and stops where that endpoint does
+# not improve. A miss that the change does not reach, which the calls below
+# may not touch, would stop it before the change's own paths: on the rebuilt
+# top the flow's media_credit inputs did. Endpoints whose data nets lie
+# outside the cones leave the repair's setup view for the calls.
+set outside {}
+foreach path [find_timing_paths -path_delay max -slack_max 8 -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [$path pin]
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || ![dict exists $cone_nets [get_full_name $net]]} {
+    lappend outside $pin
+  }
+}
+puts "ECO: [llength $outside] endpoints outside the change left out of setup repair"
+if {[llength $outside]} {
+  set_false_path -setup -to $outside
+}
+
 # The change's own cells come from the patched synthesis, whose OR chains
 # can take the changed term first; on the top of release 1.3 one chain put
 # 14 gates in front of an existing chain (-347 ps). These cells alone may be
@@ -462,6 +480,9 @@ foreach object $held {
   $object setDoNotTouch 1
 }
 repair_timing -setup -setup_margin 8 -sequence {buffer vt_swap}
+if {[llength $outside]} {
+  unset_path_exceptions -setup -to $outside
+}
 repair_timing -hold -hold_margin 4 -skip_cell_moves -skip_placing_again -skip_size_down
 foreach object $held {
   $object setDoNotTouch 0
