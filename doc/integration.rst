@@ -266,7 +266,7 @@ outline, budget version 2, the register map and the clocks are unchanged. For
 chip integration the GDS and the power views of both levels change.
 
 * Each slice holds 8 clusters of 52 spare cells and 64 tie cells, 480 cells
-  and 49.6 um2, and the top 17 clusters, 1,020 cells and 105.3 um2. The
+  and 49.6 um2, and the top 15 clusters, 900 cells and 92.9 um2 (run r1). The
   spares are fixed cells with tied inputs and open outputs. A later change
   that uses them changes the metal layers only.
 * The spare flops are sinks of the ``clk`` trees of both levels, and their

@@ -1196,18 +1196,22 @@ Figure                 Limit         Meaning                                 Mea
 =======================
 
 Release 1.2 adds the software commit of Bonaire-SRE interface, sections 4 and
-9.8, as a functional ECO of the routed top of release 1.1 (commit
+9.8, as a functional ECO of the routed top, first that of release 1.1 (commit
 ``028c1dc``). The slice is not changed, and neither are the port lists of the
-two levels nor budget version 2. The RTL, constraints and scripts of release
-1.1 are not edited, so ``make`` still rebuilds its routed top. The changes to
-the RTL, the reference model, the message model and the benches are patches in
-``eco/`` that ``make eco-tree`` applies to a copy in ``build/eco/tree``.
+two levels nor budget version 2. The ECO's changes to the RTL, the reference
+model, the message model and the benches are patches in ``eco/`` that ``make
+eco-tree`` applies to a copy in ``build/eco/tree``, so ``make`` rebuilds the
+routed top from the RTL, constraints and scripts without them. The top's own
+RTL and flow constraints were changed after release 1.3 for the reset rule of
+section 2, and the ECO is applied again to the top rebuilt from them.
 
 The changed logic lies in the CSR register file, the commit sequencer and the
 status read path at the north end of the spine (``spine_csr_file``,
 ``spine_commit_sequencer`` and ``spine_north``). The ECO is a script on the
-routed top database of release 1.1 that adds and changes only the cells this
-logic needs. The routed top is filled, so the script removes the filler cells
+routed top database that adds and changes only the cells this logic needs. Its
+netlist change gives a new function only to nets of the routed top whose
+registers all change, so logic that feeds a register that keeps its next
+state keeps its cells and its depth. The routed top is filled, so the script removes the filler cells
 in the ECO area, places and legalizes the new cells there without moving
 existing logic cells, and fills again. Fillers are counted apart from the cells
 added and removed. New flops take their clock from an existing leaf of the
@@ -1216,7 +1220,7 @@ top's ``clk`` chains. Routing is incremental.
 
 The ECO has its own sign-off configuration, ``signoff/bonaire_top_eco.toml``,
 with the locked limits of the top, a ``[frozen]`` table against the routed top
-of release 1.1 that keeps at least its ports, pins, pin order and outline, and
+that keeps at least its ports, pins, pin order and outline, and
 its own targets for the cells added, removed and moved and the nets rerouted.
 Equivalence compares the ECO netlist with the patched RTL, and flat timing,
 the budget check and the project's own scripts run on the changed top.
@@ -1558,16 +1562,19 @@ than 5.2 um from its cluster's mean in run s3.
 
 In the slice, the eight clusters stand in the standard-cell area: two in the
 east strip, two in the channel between the SRAM rows and four in the way-unit
-columns. In the top, the 17 clusters stand in the spine beside the four row
+columns. In the top, the clusters stand in the spine beside the four row
 stations and the north end, and in the north strip beside the two
-pass-through stations. The farthest register from its nearest cluster and
-from its second nearest are given in this table for run s3.
+pass-through stations: 17 in run s3 and 15 in run r1, whose top carries the
+reset fix of section 2. The farthest register from its nearest cluster and
+from its second nearest are given in this table.
 
 ==================  ===========  =============  ================
 Level               Clusters     Nearest (um)   Second (um)
 ==================  ===========  =============  ================
 ``bonaire_slice``   8            39.6           77.0
 ``bonaire_top``     17           39.9           77.7
+``bonaire_top``,    15           35.8           81.2
+run r1
 ==================  ===========  =============  ================
 
 Routed wire runs along x and y, so 40 um in a straight line is at most 57 um
