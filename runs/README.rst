@@ -468,6 +468,33 @@ which is positive. The runs are listed in this table.
      - n/a
      - 0
      - 7,361.5 / 4,265.3
+   * - ECO on the top with the reset fix, first derivation (r1a)
+     - Core reset into the AXI4-Lite slave and scan links: run record
+     - ECO routed, stopped: its cone through ``before_q[1]`` missed setup
+     - -33.6 (flow)
+     - -3,010.0 (flow)
+     - +0.1 (flow)
+     - n/a
+     - 0
+     - not kept
+   * - ECO top with the derivation held to changing registers (r1b)
+     - Core reset into the AXI4-Lite slave and scan links: run record
+     - sign-off stopped: setup -3.0 ps from ``req0_valid``, the ECO's repair stalled
+     - -3.0
+     - -3.0
+     - n/a
+     - n/a
+     - 0
+     - not kept
+   * - Top with the reset fix and timed scan links, ECO top, whole sign-off recorded (r1)
+     - Core reset into the AXI4-Lite slave and scan links: run record
+     - sign-off, PASS at both levels; budget check 71 of 72, SRAM power check failed
+     - +12.0 / +1.1
+     - 0
+     - +13.8 / +12.7
+     - n/a
+     - 0
+     - 7,361.5 / 4,289.0
 
 2 Continuous integration
 ========================

@@ -12,7 +12,9 @@ columns around a spine (`bonaire_top`), with 64 SRAMs of 256 x 128 bits.
 
 The releases are listed in the table below, each with its run record. Work
 after release 1.3 adds spare cells to the base layers of both levels
-(Bonaire-SRE specification, section 14) and is not yet released.
+(Bonaire-SRE specification, section 14), and makes the AXI4-Lite slave take
+the core reset through a synchronizer of its own (`runs/axil_reset_1.4.rst`).
+It is not yet released.
 
 | Release | Commit | What changed | Run record |
 |---|---|---|---|
@@ -23,7 +25,7 @@ after release 1.3 adds spare cells to the base layers of both levels
 
 ## Targets and results
 
-Where the last column names run s3 (the layouts with spare cells after release 1.3), the figure is from that run. The other figures come from the release run of release 1.3 (`runs/release_1.3.rst`):
+Where the last column names run s3 (the layouts with spare cells after release 1.3) or run r1 (the top rebuilt with the reset fix, `runs/axil_reset_1.4.rst`), the figure is from that run. The other figures come from the release run of release 1.3 (`runs/release_1.3.rst`):
 the whole sign-off of the clock-gated slice and of the ECO top with the
 release bars, and the project's own scripts on those layouts, unless the
 last column names another run. The release run's figures equal those of the
@@ -33,11 +35,11 @@ views and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 714 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +12.0 ps, hold +13.8 ps, gating checks included, SIGNOFF PASS (+7.8 and +9.2 in release 1.3) | whole sign-off of run s3, recorded |
-| Core clock, top | same | setup +5.4 ps, hold +6.9 ps, SIGNOFF PASS (ECO top; +17.5 and +6.3 in release 1.3) | whole sign-off of run s3, recorded |
-| Flat timing, eight contexts | clean | 16 of 16 items in each mode, SS and FF | `make flat-timing-eco`, release 1.3 run |
-| Budget version 2 at every slice port | held | 72 of 72 limits, least margin 1.3 ps (`media_valid` minimum) | `make budget-check-eco`, release 1.3 run |
-| ECO size | targets derived from the change list | 138 cells added, 19 removed, 1 resized, 0 moved, 275 nets rerouted, within 143, 19, 24, 0, 396 | `frozen` check of the ECO's sign-off, release 1.3 run |
+| Core clock, slice | 714 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +12.0 ps, hold +13.8 ps, gating checks included, SIGNOFF PASS (+7.8 and +9.2 in release 1.3) | whole sign-off of runs s3 and r1, recorded |
+| Core clock, top | same | setup +1.1 ps, hold +12.7 ps, SIGNOFF PASS (ECO top; +5.4 and +6.9 on run s3, +17.5 and +6.3 in release 1.3) | whole sign-off of run r1, recorded |
+| Flat timing, eight contexts | clean | 16 of 16 items in each mode, SS and FF | `make flat-timing-eco`, run r1 |
+| Budget version 2 at every slice port | held | 71 of 72 limits: `media_credit` maximum 12.8 ps over at `u_slice6` (72 of 72 in release 1.3, with per-miss amounts) | `make budget-check-eco`, run r1 |
+| ECO size | targets derived from the change list | 123 cells added, 18 removed, 0 resized, 0 moved, 278 nets rerouted, within 142, 18, 24, 0, 416 | `frozen` check of the ECO's sign-off, run r1 |
 | Cells, whole design | about 315,000 | 272,972 logic cells, all levels (8 x 32,516 + 12,844); 319,367 before clock gating | release 1.3 run |
 | Ways per slice | 4 to 12, planned 8 | 8, nearest to 315,000 cells | first synthesis, `runs/trial_synthesis.rst` |
 | SRAMs | 64 | 64 (8 per slice) | release 1.3 run |
@@ -48,18 +50,18 @@ views and is an estimate.
 | Partition outline | about 1.2:1, fixed at RTL freeze; die area at most 28,250 um2 | 156.816 x 180.090 um (1.15:1), 28,241 um2, frozen | `[frozen]` check of the slice, release 1.3 run |
 | Channels between partitions | 12 um at most | 11.86 to 11.91 um | `scripts/check_utilization.py`, release 1.3 run |
 | Die | | 383.7 x 790.6 um (303,314 um2) | release 1.3 run |
-| Insertion delay, both levels | 650 ps at most | registers 569.0 to 614.6 ps after `clk` at SS (596.7 to 623.8 in release 1.2) | `scripts/clock_report.py` (48 items) on the ECO top, release 1.3 run |
-| Skew, both levels | 120 ps at most | 45.7 ps at SS, 61.2 ps at FF | same |
-| Slice clock pins | within 15 ps of each other | 344.4 to 352.4 ps at SS, 8.0 ps apart | same |
+| Insertion delay, both levels | 650 ps at most | registers 524.6 to 587.3 ps after `clk` at SS (569.0 to 614.6 in release 1.3) | `scripts/clock_report.py` (48 items) on the ECO top, run r1 |
+| Skew, both levels | 120 ps at most | 62.7 ps at SS, 54.5 ps at FF | same |
+| Slice clock pins | within 15 ps of each other | 342.4 to 352.9 ps at SS, 10.5 ps apart | same |
 | Slice port registers | within 15 ps of the mean | 9.6 ps (SS) | slice layout flow's clock report, release 1.3 run |
-| Static IR drop | 1% slice, 2% top | slice 0.29%, top 1.40% (worst rail) | release 1.3 run |
+| Static IR drop | 1% slice, 2% top | slice 0.28%, top 1.15% (worst rail) | whole sign-off of run r1 |
 | Power at TT, workload activity | slice at most 60.3 mW | slice 49.35 mW in sign-off (66.98 in release 1.2), 48.06 mW by the power script; top 407.8 mW (548.8) | release 1.3 run |
 | Power at TT, idle activity | slice at most half of release 1.2's | slice 11.21 mW against 66.93 mW over the bench's idle stretch of 1,200 cycles (run s3, `make power-check`); in release 1.3 21.14 mW from the cycles the bench counted as idle; the top is not measured idle, estimated at 169 to 182 mW (535 to 549 in release 1.2) from its parts (`runs/clock_gating.rst`, section 6) | `make power-check`, release 1.3 run |
 | SRAM power | 3 mW assumed | 2.91 to 3.31 mW each behind the gates, 0.1 mW added for the drop | `scripts/sram_power.py`, release 1.3 run |
 | SLVT share | 35% per level | slice 10.5% (placed), top 10.9% (routed ECO top) | `scripts/check_slvt_share.py`, release 1.3 run |
 | Pass-through registers | exactly one per partition | one on each of 1,728 bits | `scripts/check_pass_through.py`, release 1.3 run |
 | Scan chains | 16 per partition, 4 at the top, shift at 100 MHz | 16 slice chains (10,236 flops) and top chains 16 to 19 (4,399 flops) shift a pattern end to end | `scripts/scan_shift.py`, release 1.3 run |
-| Spare cells | clusters within reach of the logic, for a metal-only change | 8 clusters in the slice and 17 in the top, every register within 40 um, 480 cells a slice and 1,020 in the top, apart from the logic's cells | `scripts/check_spares.py`, run s3 |
+| Spare cells | clusters within reach of the logic, for a metal-only change | 8 clusters in the slice and 15 in the top (17 on run s3), every register within 40 um, 480 cells a slice and 900 in the top, apart from the logic's cells | `scripts/check_spares.py`, run r1 |
 | Mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 20 of 20; ECO top 28 of 30 (one more was equivalent) and 19 of 20, survivors in `runs/mutants_1.3.rst` | release 1.3 run |
 | Coverage | 90% of lines and branches | slice 99.7% and 99.1%, ECO top 99.8% and 99.4% | release 1.3 run |
 | Router and deck violations | none | 0 and 0 at both levels | release 1.3 run |
@@ -67,9 +69,11 @@ views and is an estimate.
 
 ## Status
 
-RTL freeze is declared at commit `8dd158f`. The frozen RTL was changed once
-since, for release 1.3, with the power report of release 1.2's slice as the
-reason (clock gating). The partition outline stays frozen (`SLICE_OUTLINE` in
+RTL freeze is declared at commit `8dd158f`. The frozen RTL was changed twice
+since: for release 1.3, with the power report of release 1.2's slice as the
+reason (clock gating), and after it in the top alone, where a reset's
+asynchronous assertion reached registers that it does not reset (the
+AXI4-Lite slave and the request skid buffers). The partition outline stays frozen (`SLICE_OUTLINE` in
 `flow/slice/config.mk`), and the slice's sign-off checks its ports, pins, pin
 order and outline against release 1.2's floorplan (`[frozen]`, start built by
 `make -f flow/slice.mk frozen-start-slice`).
@@ -77,13 +81,13 @@ order and outline against release 1.2's floorplan (`[frozen]`, start built by
 Closed after release 1.3, not yet released:
 
 * Spare cells in the base layers of both levels, placed by query to a reach
-  of 40 um from every register (8 clusters in the slice, 17 in the top, 52
+  of 40 um from every register (8 clusters in the slice, 15 in the top on run r1, 52
   cells each), held by the spare check (`scripts/check_spares.py`) in CI and
   in `make signoff`; the plan and its review are in the specification,
   section 14, and the design review, S1 to S13 (`runs/spares_1.4.rst`).
-* The slice and the ECO top with spares signed off (SIGNOFF PASS at both
-  levels, recorded in `runs/signoff.csv`); the own scripts of that run
-  pass but for the two open items below.
+* The slice and the ECO top with spares signed off on runs s3 and r1
+  (SIGNOFF PASS at both levels, recorded in `runs/signoff.csv`); the own
+  scripts of run r1 pass but for the budget and SRAM power items below.
 * The whole ECO top's idle power measured at TT by one netlist simulation
   of the top (`make power-top`): 101.47 mW, against release 1.3's estimate
   of 169 to 182 mW (`runs/clock_gating.rst`, section 7).
@@ -95,23 +99,42 @@ Closed after release 1.3, not yet released:
   idle cycles in release 1.3).
 * The budget calibration is made by `make budget-calibration-top`, and the
   per-miss amounts are removed (`runs/budget_calibration_1.4.rst`).
+* The AXI4-Lite slave sees the core reset through a two-flop synchronizer on
+  `csr_clk`, and no register of either level takes a reset's asynchronous
+  assertion unless that reset resets it (`make reset-reach`, in CI). The
+  race bench `make race-check` sweeps the assertion over 34 `csr_clk`
+  edges and catches the old slave's hang and lost writes
+  (`make race-check-mutant`); the interface, sections 7.1 and 10, gives the
+  timing of the readies and responses. The top's layout flow now times and
+  repairs the scan links into the slices. Run r1 rebuilt the top and the ECO
+  top on it (`runs/axil_reset_1.4.rst`).
+* The router check (`scripts/check_route.py`) holds each open item of
+  `signoff/own_pending` to its listed figure and endpoint, with a key for
+  each top.
+* The interface states a least `rst_n` width of 8 cycles, the commands that
+  may follow a core reset's assertion, the `SHADOW_BASE` rule, the
+  `commit_req` ignored right after a reset, and the register rules it left
+  unsaid; the specification states the SRAM power basis once (section 8.5).
 
 Open:
 
-* The budget check holds 68 of 72 limits: the `media_valid` minimum at
-  `u_slice2` misses by 4.9 ps on the top of run s3 and 5.1 ps on its ECO top,
-  in both modes. A second calibration did not converge (run c2), because a
+* The budget check holds 71 of 72 limits on the ECO top of run r1: the
+  `media_credit` maximum at `u_slice6` is 12.8 ps over budget in func mode
+  (on run s3 it held 68 of 72, with the `media_valid` minimum at `u_slice2`
+  5.1 ps short). A second calibration did not converge (run c2), because a
   port's gap is taken from its worst flat path, which for `sreq_credit` is
   not the modelled arc.
-* The SRAM power check (`scripts/sram_power.py`) fails on the slice of run
-  s3: each SRAM reads 2.24 to 2.55 mW with the 0.1 mW added, under the 3 mW that the
-  static drop must assume. The likely cause is that the sign-off power window,
-  the whole workload run, now holds the benches' idle stretch. The amount added for the drop must be raised and
-  the slice's drop judged again.
+* The SRAM power check (`scripts/sram_power.py`) fails on the slice of runs
+  s3 and r1: each SRAM reads 2.24 to 2.55 mW with the 0.1 mW added, under the
+  3 mW that the static drop must assume. The likely cause is that the
+  sign-off power window, the whole workload run, now holds the benches' idle
+  stretch. The amount added for the drop must be raised and the slice's drop
+  judged again.
 * Release 1.4 is not made: no release run, hand-off or release record.
-* The layout flow's own extraction reads -9.5 ps of hold at the
-  `media_credit` inputs of the top, where sign-off reads +6.8 ps; the router
-  check lists it as open (`signoff/own_pending`).
+* The layout flow's budget views leave the `media_credit` inputs of the
+  slices in rows 0 to 2 no window between setup and hold. On run r1 the flow
+  reads -14.1 ps of setup at `u_slice6/media_credit` on the top and on the
+  ECO top, listed in `signoff/own_pending` at that figure and endpoint.
 * No trial metal-only change has been made, so the routing reach of the spare
   outputs is not shown (design review S10); the top's port strips, the
   `csr_clk` domain and a list of used spares for the spare check are not
@@ -132,11 +155,12 @@ reference model's tests and its replay of every bench trace, the flow of both
 levels at full size to GDS, the check of router violations and final slack
 (with the open items of `signoff/own_pending`),
 the floorplan and own checks, the early sign-off, the
-equivalence checks, the four-state reset check and the core reset race check
-of the AXI4-Lite slave (`make race-check`, with the slave of 093d7a5 as the
-mutant it must catch), and for the ECO its stage
+equivalence checks, the four-state reset check, the reset-reach check of
+both levels' RTL (`make reset-reach`) and the core reset race check of the
+AXI4-Lite slave (`make race-check`, with the slave of `093d7a5` as the mutant
+it must catch), and for the ECO its stage
 through routing with the router and slack check, the spare-cell check, its
-bench, trace check, equivalence and four-state checks. The spare-cell check
+bench, trace check, equivalence, four-state and reset-reach checks. The spare-cell check
 (`scripts/check_spares.py`) holds each level's routed spares to the mix of
 `flow/spares.tsv`, tied, open and off the scan chains, and in the places that
 detailed placement gave them (for the ECO top, the places of the routed top). `make signoff` rebuilds every level from a
@@ -158,7 +182,8 @@ and the cycles in which the bench counts the slice as idle. `POWER_NETLIST`,
 
 Required tools: the installed `signoff` command (sign-off of every level; only
 SIGNOFF PASS counts as signed off), OpenROAD-flow-scripts with the ASAP7
-platform, OpenROAD and KLayout, Verilator, Python 3 with pytest, and rumur for
+platform, OpenROAD and KLayout, Yosys with `read_slang` (the reset-reach check
+and the miter proof), Verilator, Python 3 with pytest, and rumur for
 `make model`. The synthesis, layout, simulation and equivalence tools, their
 versions and the step each one runs are listed in
 [tools/README.rst](tools/README.rst).
