@@ -526,6 +526,7 @@ Landing (last commit)  Wall time (s)    Aim (s)         Result
 ``b8966d3``            1,460            1,800           passed
 ``1b12dcf``            1,369, stopped   1,800           failed
 ``3208e6c``            1,999            1,800           passed
+``882dba0``            1,082            1,800           passed
 =====================  ===============  ==============  =======
 
 The run of ``1b12dcf`` is ``.ci/run`` on a fresh clone with an empty home
@@ -540,6 +541,11 @@ passed. The run of ``3208e6c`` is ``.ci/run`` on a fresh clone with an empty
 home folder, made beside the whole sign-off of the ECO top and the top's
 power run on the same machine, which took most of the cores; it passed, over
 the aim.
+
+The run of ``882dba0`` is ``.ci/run`` on a fresh clone with an empty home
+folder, made while the ECO top's power run of run r1 took three cores. It is
+the first with the reset-reach and race checks, and its router checks met
+the open items of ``signoff/own_pending`` at their figures and endpoints.
 
 The run of ``9c2f58d`` is ``.ci/run`` on a fresh clone with an empty home
 folder and ``TOOL_CPUS=8-14``, since the release run of release 1.2 and a

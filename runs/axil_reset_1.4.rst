@@ -231,6 +231,9 @@ The own checks of that sign-off gave these results:
 * Scan shift: the slice's 16 chains and the ECO top's chains 16 to 19 pass.
 * Utilization, SLVT share, pass-through registers and the slice's power
   check (idle 11.21 mW, workload 47.90 mW) pass.
+* The whole ECO top's power at TT from one netlist simulation of the top
+  (``make power-top``): workload 160.28 mW and idle 101.81 mW, against
+  159.85 and 101.47 mW on run s3.
 * The SRAM power check fails as on run s3: each SRAM reads 2.24 to 2.55 mW
   with the 0.1 mW added, under the 3 mW that the static drop assumes.
 

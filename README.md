@@ -65,7 +65,7 @@ views and is an estimate.
 | Mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 20 of 20; ECO top 28 of 30 (one more was equivalent) and 19 of 20, survivors in `runs/mutants_1.3.rst` | release 1.3 run |
 | Coverage | 90% of lines and branches | slice 99.7% and 99.1%, ECO top 99.8% and 99.4% | release 1.3 run |
 | Router and deck violations | none | 0 and 0 at both levels | release 1.3 run |
-| CI wall time | 30 minutes aimed at | 1,460 s, `.ci/run` on a fresh clone of `b8966d3` with an empty home folder, with other runs on half the cores | `runs/README.rst`, section 2 |
+| CI wall time | 30 minutes aimed at | 1,082 s, `.ci/run` on a fresh clone of `882dba0` with an empty home folder, with a power run on three cores | `runs/README.rst`, section 2 |
 
 ## Status
 
@@ -89,8 +89,9 @@ Closed after release 1.3, not yet released:
   (SIGNOFF PASS at both levels, recorded in `runs/signoff.csv`); the own
   scripts of run r1 pass but for the budget and SRAM power items below.
 * The whole ECO top's idle power measured at TT by one netlist simulation
-  of the top (`make power-top`): 101.47 mW, against release 1.3's estimate
-  of 169 to 182 mW (`runs/clock_gating.rst`, section 7).
+  of the top (`make power-top`): 101.47 mW on run s3 and 101.81 mW on run
+  r1, against release 1.3's estimate of 169 to 182 mW
+  (`runs/clock_gating.rst`, section 7).
 * Mutants 3 and 105 of the ECO top are caught by the benches' SRAM clock
   check (29 of 30 and 20 of 20, `runs/mutants_1.4.rst`).
 * Both benches end their workload run with a checked idle stretch of 1,200
