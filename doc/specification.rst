@@ -756,25 +756,26 @@ workload run. The project's SRAM power check (``scripts/sram_power.py``, in
 sign-off report and fails an SRAM that stays under 3 mW with the 0.1 mW
 added.
 
-The figures of the release run of release 1.3 (commit ``b8966d3``) and of run
-s3, the layouts with spare cells, are given in this table. The top is the ECO
-top, and a drop is that of the worse rail. The figures rest on the SRAM's
-typical-only view and are estimates.
+The figures of the release run of release 1.3 (commit ``b8966d3``), of run
+s3, the layouts with spare cells, and of run r1, the top rebuilt with the
+reset fix of section 2, are given in this table. The top is the ECO top, and
+a drop is that of the worse rail. The figures rest on the SRAM's typical-only
+view and are estimates.
 
-=======================  =================  =================  ========
-Figure                   Release 1.3 run    Run s3             Limit
-=======================  =================  =================  ========
-SRAM, each, by script    2.91 to 3.31 mW    2.24 to 2.55 mW
-SRAM power check         passed             failed             3 mW
-Slice power              49.35 mW           40.34 mW
-Top power                407.8 mW           335.3 mW
-Static drop, slice       0.29%              not recorded       1%
-Static drop, top         1.40%              not recorded       2%
-=======================  =================  =================  ========
+=======================  ===============  ===============  ===============  ========
+Figure                   Release 1.3 run  Run s3           Run r1           Limit
+=======================  ===============  ===============  ===============  ========
+SRAM, each, by script    2.91 to 3.31 mW  2.24 to 2.55 mW  2.24 to 2.55 mW
+SRAM power check         passed           failed           failed           3 mW
+Slice power              49.35 mW         40.34 mW         40.34 mW
+Top power                407.8 mW         335.3 mW         335.7 mW
+Static drop, slice       0.29%            not recorded     0.28%            1%
+Static drop, top         1.40%            not recorded     1.15%            2%
+=======================  ===============  ===============  ===============  ========
 
-In run s3 every SRAM stays under 3 mW with the 0.1 mW added, so that run's
-sign-off judged the drop on less SRAM power than is assumed, and its drop is
-not shown to meet the limits. The release run of release 1.3 drops 1.70%
+In runs s3 and r1 every SRAM stays under 3 mW with the 0.1 mW added, so their
+sign-off judged the drop on less SRAM power than is assumed, and their drop
+is not shown to meet the limits. The release run of release 1.3 drops 1.70%
 across both levels, within the 3%.
 
 8.6 Pass-through wire
