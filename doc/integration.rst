@@ -88,7 +88,7 @@ reset, which the media controller drops (Bonaire-SRE interface, section 10).
 Each media controller returns its first credit no earlier than cycle 16 after
 the release of ``rst_n`` (Bonaire-SRE interface, section 5.1), and the top
 bench's ``core_reset`` run returns credits from that cycle with a three-buffer
-controller. The request ports accept again from cycle 272 after the release
+controller. The request ports accept again from cycle 271 after the release
 of ``rst_n`` (Bonaire-SRE specification, section 4), once every slice has cleared
 its SRAMs and returned its first credit. The top bench requires the ready
 between 256 and 400 cycles after the release in each of its reset runs.

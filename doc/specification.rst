@@ -350,7 +350,7 @@ Credit loop of a row 3 slice                   12 (10 in the spine, 2 in
 Write response to the new configuration        3
 at every slice
 Pass-through, ``pt_*_in`` to ``pt_*_out``      5
-``req0_ready`` after the release of            272, measured from cycle 0
+``req0_ready`` after the release of            271, measured from cycle 0
 ``rst_n``                                      of Bonaire-SRE interface,
                                                section 10
 =============================================  ==============================
