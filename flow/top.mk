@@ -52,6 +52,16 @@ TOP_BUDGET_ADJUST        = $(TOP_ROOT)/flow/top/budget_adjust.tsv
 TOP_CLOCK_SLEW_slow      = 46
 TOP_CLOCK_SLEW_fast      = 33
 
+# The top's spread at each port, from the flat timing of a signed-off top
+# (make budget-spread-top), against the room that the budget leaves once the
+# views and the repair's margins have taken theirs. Where it leaves none, the
+# fast view gives the hold repair its margin back, because the calibration's
+# hold figures vary least between tops.
+TOP_BUDGET_SPREAD        = $(TOP_ROOT)/flow/top/budget_spread.tsv
+TOP_BUDGET_WINDOW        = $(TOP_VIEWS)/budget_window.tsv
+TOP_BUDGET_FLAT         ?= $(TOP_ROOT)/build/checks/flat
+top_setting              = $(shell sed -n 's/^export $(1) *= *//p' $(TOP_ROOT)/flow/top/config.mk)
+
 # ----------------------------------------------------------------------------
 # Layout flow
 # ----------------------------------------------------------------------------
@@ -71,7 +81,7 @@ top_flow   = $(call pnr_flow,$(TOP_CONFIG),$(TOP_BUILD),$(TOP_SETTINGS) $(1))
 top_report = $(call top_flow,run RUN_SCRIPT=$(TOP_ROOT)/flow/top/report_stage.tcl \
                TOP_STAGE=$(1) TOP_STAGE_SDC=$(2) RUN_LOG_NAME_STEM=top_$(1))
 
-.PHONY: synth-top synth-top-netlist budget-views-top budget-calibration-top floorplan-top place-top cts-top grt-top route-top final-top check-top image-top image-routed-top early-top clean-top
+.PHONY: synth-top synth-top-netlist budget-views-top budget-spread-top budget-calibration-top floorplan-top place-top cts-top grt-top route-top final-top check-top image-top image-routed-top early-top clean-top
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -86,15 +96,20 @@ synth-top:
 	$(MAKE) --no-print-directory -f $(TOP_ROOT)/flow/top.mk synth-top-netlist
 
 budget-views-top:
+	python3 $(TOP_ROOT)/scripts/budget_window.py judge --sdc $(TOP_BUDGET_SDC) \
+	  --corrections $(TOP_BUDGET_CALIBRATION) --adjust $(TOP_BUDGET_ADJUST) \
+	  --guard slow=$(TOP_BUDGET_GUARD_slow) --guard fast=$(TOP_BUDGET_GUARD_fast) \
+	  --repair-margin slow=$(call top_setting,SETUP_SLACK_MARGIN) --repair-margin fast=$(call top_setting,HOLD_SLACK_MARGIN) \
+	  --spread $(TOP_BUDGET_SPREAD) --out $(TOP_BUDGET_WINDOW)
 	python3 $(TOP_ROOT)/scripts/budget_view.py --corner slow --clock-slew $(TOP_CLOCK_SLEW_slow) \
 	  --lib $(TOP_VIEWS)/bonaire_slice_slow.lib --netlist $(TOP_ROOT)/build/slice/final/bonaire_slice.v \
 	  --spef $(TOP_SLICE_ROUTED)/6_final.spef --sdc $(TOP_BUDGET_SDC) --margin $(TOP_BUDGET_GUARD_slow) \
-	  --corrections $(TOP_BUDGET_CALIBRATION) --adjust $(TOP_BUDGET_ADJUST) --tool "$(TIMER)" \
+	  --corrections $(TOP_BUDGET_CALIBRATION) --adjust $(TOP_BUDGET_ADJUST) --window $(TOP_BUDGET_WINDOW) --tool "$(TIMER)" \
 	  --out $(TOP_VIEWS)/bonaire_slice_slow.budget.lib --port-sdc $(TOP_VIEWS)/bonaire_slice_slow.budget.sdc
 	python3 $(TOP_ROOT)/scripts/budget_view.py --corner fast --clock-slew $(TOP_CLOCK_SLEW_fast) \
 	  --lib $(TOP_VIEWS)/bonaire_slice_fast.lib --netlist $(TOP_ROOT)/build/slice/final/bonaire_slice.v \
 	  --spef $(TOP_SLICE_ROUTED)/6_final.spef --sdc $(TOP_BUDGET_SDC) --margin $(TOP_BUDGET_GUARD_fast) \
-	  --corrections $(TOP_BUDGET_CALIBRATION) --adjust $(TOP_BUDGET_ADJUST) --tool "$(TIMER)" \
+	  --corrections $(TOP_BUDGET_CALIBRATION) --adjust $(TOP_BUDGET_ADJUST) --window $(TOP_BUDGET_WINDOW) --tool "$(TIMER)" \
 	  --out $(TOP_VIEWS)/bonaire_slice_fast.budget.lib --port-sdc $(TOP_VIEWS)/bonaire_slice_fast.budget.sdc
 
 synth-top-netlist:
@@ -187,7 +202,12 @@ TOP_BUDGET_SLACK       = $(TOP_BUILD)/budget_slack.tsv
 TOP_BUDGET_GAPS        = $(TOP_BUILD)/budget_gaps.tsv
 TOP_BUDGET_PATH_REPORT = $(TOP_BUILD)/budget_paths.rpt
 TOP_BUDGET_PATHS      ?=
+TOP_BUDGET_SPREAD_SOURCE ?= the flat timing in $(TOP_BUDGET_FLAT) at commit $(shell git -C $(TOP_ROOT) rev-parse --short HEAD)
 TOP_BUDGET_SOURCE     ?= the routed top of commit $(shell git -C $(TOP_ROOT) rev-parse --short HEAD) and its flat timing
+
+budget-spread-top:
+	python3 $(TOP_ROOT)/scripts/budget_window.py spread --flat $(TOP_BUDGET_FLAT) --sdc $(TOP_BUDGET_SDC) \
+	  --source "$(TOP_BUDGET_SPREAD_SOURCE)" --out $(TOP_BUDGET_SPREAD)
 
 budget-calibration-top:
 	$(call top_flow,run RUN_SCRIPT=$(TOP_ROOT)/flow/top/budget_slack.tcl RUN_LOG_NAME_STEM=top_budget_slack \

@@ -46,6 +46,24 @@ def read_corrections(path):
     return table
 
 
+def read_window(path):
+    """port -> ps of the hold repair's margin that the fast view takes back."""
+    lines = [line for line in Path(path).read_text().splitlines() if not line.startswith("#")]
+    header = ["port", "budget_ps", "taken_ps", "spread_ps", "room_ps", "hold_back_ps"]
+    if not lines or lines[0].split("\t") != header:
+        raise ValueError(f"{path}: no header")
+    table = {}
+    for number, line in enumerate(lines[1:], start=2):
+        fields = line.split("\t")
+        try:
+            if len(fields) != len(header):
+                raise ValueError
+            table[fields[0]] = float(fields[5])
+        except ValueError:
+            raise ValueError(f"{path}: line {number} is not {' '.join(header).upper()}") from None
+    return table
+
+
 def read_slack(path, column):
     lines = Path(path).read_text().splitlines()
     if not lines or lines[0].split("\t") != ["port", "direction", "setup_ps", "hold_ps"]:
@@ -152,6 +170,8 @@ def main():
     parser.add_argument("--corrections", required=True,
                         help="per port, how far the flow's slack on this view lay above the flat slack (ps)")
     parser.add_argument("--adjust", help="per port, ps added to the corrections, with a reason")
+    parser.add_argument("--window", required=True,
+                        help="per port, the hold repair margin taken back, from scripts/budget_window.py judge")
     parser.add_argument("--tool", required=True, help="timer command, given the script last")
     parser.add_argument("--out", required=True, help="budget view to write")
     parser.add_argument("--port-sdc", required=True, help="port delays of the top's south outputs to write")
@@ -169,6 +189,7 @@ def main():
                     raise ValueError(f"{args.adjust}: {port} has no correction to adjust")
                 for corner in extra:
                     corrections[port][corner] += extra[corner]
+        window = read_window(args.window)
         wrapper(args.netlist, f"{stem}.wrapper.v")
         plain_sdc(args.sdc, f"{stem}.plain.sdc", args.clock_slew)
     except (OSError, ValueError) as error:
@@ -210,8 +231,14 @@ def main():
         if family(port) not in corrections:
             tally.item(False, f"{port}: no correction in {args.corrections}")
             continue
+        if family(port) not in window:
+            tally.item(False, f"{port}: no row in {args.window}")
+            continue
+        # Where the budget leaves no room for both repair margins, the fast
+        # view gives the hold repair its margin back.
+        back = window[family(port)] if args.corner == "fast" else 0.0
         errors[port] = slack["view"][port][1] - slack["netlist"][port][1]
-        offsets[port] = max(0.0, value + errors[port] + corrections[family(port)][args.corner] + args.margin)
+        offsets[port] = max(0.0, value + errors[port] + corrections[family(port)][args.corner] + args.margin - back)
     if tally.failed:
         return tally.close()
     with open(f"{stem}.offsets.tsv", "w") as table:

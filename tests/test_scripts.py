@@ -9,6 +9,7 @@ import pathlib
 import shutil
 import re
 import subprocess
+import pytest
 import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[1]
@@ -418,6 +419,69 @@ def test_budget_check_leaves_ports_joined_to_top_ports_to_func_mode():
     assert "ok    shift: maximum of 18 bits joined to top I/O ports left to func mode" in result.stdout
     assert "pt_out max" not in result.stdout
     assert "FAIL  shift media_credit min at FF: u_slice7" in result.stdout
+
+
+# ----------------------------------------------------------------------------
+# Room between setup and hold on the budget views
+# ----------------------------------------------------------------------------
+WINDOW = CASES / "budget_window"
+
+
+def budget_window(tmp_path, spread, calibration="calibration.tsv"):
+    return run("budget_window.py", "judge", "--sdc", CASES / "budget_check" / "budget.sdc",
+               "--corrections", WINDOW / calibration, "--adjust", WINDOW / "adjust.tsv",
+               "--guard", "slow=4", "--guard", "fast=2", "--repair-margin", "slow=10", "--repair-margin", "fast=10",
+               "--spread", WINDOW / spread, "--out", tmp_path / "window.tsv")
+
+
+def test_budget_spread_takes_the_best_placement_of_each_bit(tmp_path):
+    result = run("budget_window.py", "spread", "--flat", CASES / "budget_check" / "held",
+                 "--sdc", CASES / "budget_check" / "budget.sdc", "--source", "a test", "--out", tmp_path / "spread.tsv")
+    assert result.returncode == 0, result.stdout
+    rows = [line.split("\t") for line in (tmp_path / "spread.tsv").read_text().splitlines() if not line.startswith("#")]
+    assert rows[0] == ["port", "spread_ps", "bit", "context"]
+    # media_credit at u_slice7: 400 + 10 - 22 used at SS, 0 + 10 - 1 at FF
+    assert ["media_credit", "379.0", "media_credit", "u_slice7"] in rows
+    assert not any(row[0].startswith(("scan", "pt_in")) for row in rows)
+
+
+def test_budget_spread_fails_without_flat_timing(tmp_path):
+    result = run("budget_window.py", "spread", "--flat", tmp_path, "--sdc", CASES / "budget_check" / "budget.sdc",
+                 "--source", "a test", "--out", tmp_path / "spread.tsv")
+    assert result.returncode == 1
+    assert "FAIL" in result.stdout
+
+
+def test_budget_window_takes_the_hold_margin_back_where_there_is_no_room(tmp_path):
+    result = budget_window(tmp_path, "spread.tsv")
+    assert result.returncode == 0, result.stdout
+    assert ("ok    media_credit: budget 400.0 ps, views and margins take 26.0, the top spends 379.0 "
+            "(media_credit at u_slice7), -5.0 ps left, +5.0 with the hold margin of 10 ps taken back") in result.stdout
+    assert "ok    rst_n: budget 200.0 ps, views and margins take 16.0, the top spends 179.0 (rst_n at u_slice7), +5.0 ps left" in result.stdout
+    back = {line.split("\t")[0]: line.split("\t")[5] for line in (tmp_path / "window.tsv").read_text().splitlines()[2:]}
+    assert back == {"media_cmd": "10.0", "media_credit": "10.0", "pt_out": "10.0", "rst_n": "0.0", "sreq_credit": "0.0"}
+
+
+def test_budget_window_fails_without_room_or_on_bad_tables(tmp_path):
+    result = budget_window(tmp_path, "spread_too_wide.tsv")
+    assert result.returncode == 1
+    assert "FAIL  media_credit: budget 400.0 ps, views and margins take 26.0, the top spends 395.0" in result.stdout
+    result = budget_window(tmp_path, "spread_missing.tsv")
+    assert result.returncode == 1
+    assert "no spread for sreq_credit" in result.stdout
+    result = budget_window(tmp_path, "spread_bad.tsv")
+    assert result.returncode == 1
+    assert "line 3 is not PORT SPREAD BIT CONTEXT" in result.stdout
+
+
+def test_budget_view_refuses_a_bad_window_table(tmp_path):
+    import budget_view
+    table = tmp_path / "window.tsv"
+    table.write_text("port\tbudget_ps\ttaken_ps\tspread_ps\troom_ps\thold_back_ps\nmedia_credit\t400\t26\t379\t-5\n")
+    with pytest.raises(ValueError, match="line 2"):
+        budget_view.read_window(table)
+    table.write_text("port\tbudget_ps\ttaken_ps\tspread_ps\troom_ps\thold_back_ps\nmedia_credit\t400\t26\t379\t-5\t10\n")
+    assert budget_view.read_window(table) == {"media_credit": 10.0}
 
 
 def test_budget_check_writes_the_margins_against_another_top(tmp_path):
