@@ -52,11 +52,15 @@ TOP_BUDGET_ADJUST        = $(TOP_ROOT)/flow/top/budget_adjust.tsv
 TOP_CLOCK_SLEW_slow      = 46
 TOP_CLOCK_SLEW_fast      = 33
 
-# The top's spread at each port, from the flat timing of a signed-off top
-# (make budget-spread-top), against the room that the budget leaves once the
-# views and the repair's margins have taken theirs. Where it leaves none, the
-# fast view gives the hold repair its margin back, because the calibration's
-# hold figures vary least between tops.
+# The hold repair's margin stays only at ports where the fast view's
+# calibration and guard band were seen below the flow's hold error at some
+# placement (flow/top/budget_gaps.tsv, from make budget-calibration-top).
+# Elsewhere the margin only spends the room between setup and hold. The room
+# is the budget less what the views and margins take and the spread that the
+# top needs from the maximum at SS to the minimum at FF (make
+# budget-spread-top, from a signed-off top's flat timing); a port without
+# room fails the views.
+TOP_BUDGET_GAPS_SEEN     = $(TOP_ROOT)/flow/top/budget_gaps.tsv
 TOP_BUDGET_SPREAD        = $(TOP_ROOT)/flow/top/budget_spread.tsv
 TOP_BUDGET_WINDOW        = $(TOP_VIEWS)/budget_window.tsv
 TOP_BUDGET_FLAT         ?= $(TOP_ROOT)/build/checks/flat
@@ -100,7 +104,7 @@ budget-views-top:
 	  --corrections $(TOP_BUDGET_CALIBRATION) --adjust $(TOP_BUDGET_ADJUST) \
 	  --guard slow=$(TOP_BUDGET_GUARD_slow) --guard fast=$(TOP_BUDGET_GUARD_fast) \
 	  --repair-margin slow=$(call top_setting,SETUP_SLACK_MARGIN) --repair-margin fast=$(call top_setting,HOLD_SLACK_MARGIN) \
-	  --spread $(TOP_BUDGET_SPREAD) --out $(TOP_BUDGET_WINDOW)
+	  --spread $(TOP_BUDGET_SPREAD) --gaps $(TOP_BUDGET_GAPS_SEEN) --out $(TOP_BUDGET_WINDOW)
 	python3 $(TOP_ROOT)/scripts/budget_view.py --corner slow --clock-slew $(TOP_CLOCK_SLEW_slow) \
 	  --lib $(TOP_VIEWS)/bonaire_slice_slow.lib --netlist $(TOP_ROOT)/build/slice/final/bonaire_slice.v \
 	  --spef $(TOP_SLICE_ROUTED)/6_final.spef --sdc $(TOP_BUDGET_SDC) --margin $(TOP_BUDGET_GUARD_slow) \

@@ -9,7 +9,7 @@ from pathlib import Path
 
 from budget_calibration import pairs
 from budget_check import TOP_PORT_JOINED, outside_delay
-from budget_record import CORNERS, family, port_budget, read_alone, read_budget, read_flat
+from budget_record import CORNERS, INSTANCES, family, port_budget, read_alone, read_budget, read_flat
 from budget_view import read_corrections
 from tally import Tally
 
@@ -31,6 +31,30 @@ def read_spread(path):
             table[fields[0]] = (float(fields[1]), fields[2], fields[3])
         except ValueError:
             raise ValueError(f"{path}: line {number} is not PORT SPREAD BIT CONTEXT") from None
+    return table
+
+
+def read_gaps(path):
+    """port -> the flow's hold gap over flat timing at each placement, from
+    the gaps table of scripts/budget_calibration.py."""
+    lines = [(number, line) for number, line in enumerate(Path(path).read_text().splitlines(), start=1)
+             if not line.startswith("#")]
+    header = ["port", "corner"] + INSTANCES + ["worst_bit"]
+    if not lines or lines[0][1].split("\t") != header:
+        raise ValueError(f"{path}: no header")
+    table = {}
+    for number, line in lines[1:]:
+        fields = line.split("\t")
+        try:
+            if len(fields) != len(header):
+                raise ValueError
+            values = [float(field) for field in fields[2:-1] if field != "-"]
+            if not values:
+                raise ValueError
+        except ValueError:
+            raise ValueError(f"{path}: line {number} is not PORT CORNER and a gap per placement") from None
+        if fields[1] == "fast":
+            table[fields[0]] = values
     return table
 
 
@@ -84,8 +108,10 @@ def spread(args):
 
 def judge(args):
     """The room that the views and the repair's margins leave each port
-    between its setup and hold, against the spread that the top needs.
-    Where there is none, the fast view takes the hold repair's margin back."""
+    between its setup and hold, against the spread that the top needs. The
+    fast view takes the hold repair's margin back at a port where its
+    calibration and guard band alone lay above the flow's hold error at
+    every placement, since the margin there only spends the room."""
     tally = Tally()
     try:
         budget = read_budget(args.sdc)
@@ -99,13 +125,16 @@ def judge(args):
         guard = {corner: float(value) for corner, value in pairs(args.guard, "--guard").items()}
         margin = {corner: float(value) for corner, value in pairs(args.repair_margin, "--repair-margin").items()}
         spreads = read_spread(args.spread)
+        gaps = read_gaps(args.gaps)
     except (OSError, ValueError) as error:
         tally.item(False, str(error))
         return tally.close()
 
-    missing = sorted(set(corrections) - set(spreads) - set(SKIPPED))
-    if missing:
-        tally.item(False, f"{args.spread}: no spread for {', '.join(missing)}")
+    for table, name in ((spreads, "spread"), (gaps, "hold gap")):
+        missing = sorted(set(corrections) - set(table) - set(SKIPPED))
+        if missing:
+            tally.item(False, f"no {name} for {', '.join(missing)}")
+    if tally.failed:
         return tally.close()
 
     rows = []
@@ -120,12 +149,14 @@ def judge(args):
             continue
         taken = sum(corrections[base][corner] + guard[corner] + margin[corner] for corner in CORNERS)
         room = width - taken - needed
-        back = margin["fast"] if room < 0 else 0.0
+        above = min(corrections[base]["fast"] + guard["fast"] - gap for gap in gaps[base])
+        back = margin["fast"] if above >= 0 else 0.0
         rows.append((base, width, taken, needed, room, back))
         tally.item(room + back >= 0,
                    f"{base}: budget {width:.1f} ps, views and margins take {taken:.1f}, the top spends {needed:.1f} "
-                   f"({bit} at {context}), {room:+.1f} ps left"
-                   + (f", {room + back:+.1f} with the hold margin of {back:.0f} ps taken back" if back else ""))
+                   f"({bit} at {context}), {room + back:+.1f} ps left; the fast view overstates the flow's hold error "
+                   f"by {above:+.1f} ps at the least, "
+                   + (f"so the hold margin of {back:.0f} ps is taken back" if back else "so the hold margin stays"))
 
     with open(args.out, "w") as out:
         out.write(f"# written by scripts/budget_window.py from {Path(args.spread).name} and "
@@ -154,6 +185,7 @@ def main():
     command.add_argument("--repair-margin", action="append", default=[], metavar="CORNER=PS",
                          help="the flow's repair margin: setup at slow, hold at fast")
     command.add_argument("--spread", required=True, help="table of make budget-spread-top")
+    command.add_argument("--gaps", required=True, help="gaps per placement of scripts/budget_calibration.py")
     command.add_argument("--out", required=True)
 
     args = parser.parse_args()

@@ -427,11 +427,11 @@ def test_budget_check_leaves_ports_joined_to_top_ports_to_func_mode():
 WINDOW = CASES / "budget_window"
 
 
-def budget_window(tmp_path, spread, calibration="calibration.tsv"):
+def budget_window(tmp_path, spread, calibration="calibration.tsv", gaps="gaps.tsv"):
     return run("budget_window.py", "judge", "--sdc", CASES / "budget_check" / "budget.sdc",
                "--corrections", WINDOW / calibration, "--adjust", WINDOW / "adjust.tsv",
                "--guard", "slow=4", "--guard", "fast=2", "--repair-margin", "slow=10", "--repair-margin", "fast=10",
-               "--spread", WINDOW / spread, "--out", tmp_path / "window.tsv")
+               "--spread", WINDOW / spread, "--gaps", WINDOW / gaps, "--out", tmp_path / "window.tsv")
 
 
 def test_budget_spread_takes_the_best_placement_of_each_bit(tmp_path):
@@ -452,12 +452,15 @@ def test_budget_spread_fails_without_flat_timing(tmp_path):
     assert "FAIL" in result.stdout
 
 
-def test_budget_window_takes_the_hold_margin_back_where_there_is_no_room(tmp_path):
+def test_budget_window_takes_the_hold_margin_back_where_the_view_covers_the_flow(tmp_path):
     result = budget_window(tmp_path, "spread.tsv")
     assert result.returncode == 0, result.stdout
     assert ("ok    media_credit: budget 400.0 ps, views and margins take 26.0, the top spends 379.0 "
-            "(media_credit at u_slice7), -5.0 ps left, +5.0 with the hold margin of 10 ps taken back") in result.stdout
-    assert "ok    rst_n: budget 200.0 ps, views and margins take 16.0, the top spends 179.0 (rst_n at u_slice7), +5.0 ps left" in result.stdout
+            "(media_credit at u_slice7), +5.0 ps left; the fast view overstates the flow's hold error by +1.0 ps "
+            "at the least, so the hold margin of 10 ps is taken back") in result.stdout
+    assert ("ok    sreq_credit: budget 200.0 ps, views and margins take 26.0, the top spends 160.0 (sreq_credit at "
+            "u_slice7), +14.0 ps left; the fast view overstates the flow's hold error by -1.0 ps at the least, "
+            "so the hold margin stays") in result.stdout
     back = {line.split("\t")[0]: line.split("\t")[5] for line in (tmp_path / "window.tsv").read_text().splitlines()[2:]}
     assert back == {"media_cmd": "10.0", "media_credit": "10.0", "pt_out": "10.0", "rst_n": "0.0", "sreq_credit": "0.0"}
 
@@ -466,12 +469,18 @@ def test_budget_window_fails_without_room_or_on_bad_tables(tmp_path):
     result = budget_window(tmp_path, "spread_too_wide.tsv")
     assert result.returncode == 1
     assert "FAIL  media_credit: budget 400.0 ps, views and margins take 26.0, the top spends 395.0" in result.stdout
+    result = budget_window(tmp_path, "spread_rst_n_wide.tsv")
+    assert result.returncode == 1
+    assert "FAIL  rst_n: budget 200.0 ps, views and margins take 16.0, the top spends 190.0 (rst_n at u_slice7), -6.0 ps left" in result.stdout
     result = budget_window(tmp_path, "spread_missing.tsv")
     assert result.returncode == 1
     assert "no spread for sreq_credit" in result.stdout
     result = budget_window(tmp_path, "spread_bad.tsv")
     assert result.returncode == 1
     assert "line 3 is not PORT SPREAD BIT CONTEXT" in result.stdout
+    result = budget_window(tmp_path, "spread.tsv", gaps="gaps_bad.tsv")
+    assert result.returncode == 1
+    assert "line 3 is not PORT CORNER and a gap per placement" in result.stdout
 
 
 def test_budget_view_refuses_a_bad_window_table(tmp_path):
