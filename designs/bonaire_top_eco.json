@@ -14,6 +14,7 @@
     "build/eco/tree/rtl/slice_pass_through.sv",
     "build/eco/tree/rtl/bonaire_slice.sv",
     "build/eco/tree/rtl/sync_reset.sv",
+    "build/eco/tree/rtl/sync_level.sv",
     "build/eco/tree/rtl/spine_skid_buffer.sv",
     "build/eco/tree/rtl/spine_distributor.sv",
     "build/eco/tree/rtl/spine_commit_sequencer.sv",

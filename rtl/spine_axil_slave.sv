@@ -43,8 +43,6 @@ module spine_axil_slave (
   } state_t;
 
   state_t      state_q;
-  logic        core_seen_q;
-  logic        core_up_q;
   logic        aw_held_q;
   logic        w_held_q;
   logic        ar_held_q;
@@ -61,6 +59,7 @@ module spine_axil_slave (
   logic        rvalid_q;
   logic [31:0] rdata_q;
 
+  logic        core_up;
   logic        open;
   logic        aw_take;
   logic        w_take;
@@ -76,17 +75,18 @@ module spine_axil_slave (
   // --------------------------------------------------------------------------
   // Channel acceptance
   // --------------------------------------------------------------------------
-  // The core reset reaches csr_clk only through this two-flop synchronizer,
-  // since its assertion is asynchronous. Every other register here changes
-  // on csr_clk edges alone, so no two of them can take the core reset's
-  // assertion on different sides of one edge.
-  always_ff @(posedge csr_clk) begin
-    core_seen_q <= core_rst_n;
-    core_up_q   <= core_seen_q;
-  end
+  // The core reset reaches csr_clk only through this synchronizer, since its
+  // assertion is asynchronous. Every other register here changes on csr_clk
+  // edges alone, so no two of them can take the core reset's assertion on
+  // different sides of one edge.
+  sync_level u_core_sync (
+    .clk (csr_clk),
+    .d   (core_rst_n),
+    .q   (core_up)
+  );
 
   // The CSR reset resets every register that its assertion reaches here.
-  assign open           = csr_rst_n & core_up_q;
+  assign open           = csr_rst_n & core_up;
 
   assign s_axil_awready = ~aw_held_q & open;
   assign s_axil_wready  = ~w_held_q & open;
@@ -139,7 +139,7 @@ module spine_axil_slave (
   // An acknowledge counts only while the synchronizer shows the core out of
   // reset. A core reset clears the register file, so a request that it finds
   // up stays up and is served again after the reset.
-  assign complete = (state_q == REQUEST) & csr_ack & core_up_q;
+  assign complete = (state_q == REQUEST) & csr_ack & core_up;
 
   always_ff @(posedge csr_clk) begin
     if (!csr_rst_n) begin

@@ -492,7 +492,7 @@ module axil_race_copy
     end
   end
 
-  always @(negedge dut.core_up_q) begin
+  always @(negedge dut.core_up) begin
     if (reset_edge < 0) begin
       reset_edge = edge_index;
     end

@@ -12,6 +12,7 @@ rtl/slice_media_queue.sv
 rtl/slice_pass_through.sv
 rtl/bonaire_slice.sv
 rtl/sync_reset.sv
+rtl/sync_level.sv
 rtl/spine_skid_buffer.sv
 rtl/spine_distributor.sv
 rtl/spine_commit_sequencer.sv
