@@ -107,18 +107,23 @@ own-checks-signoff: own-checks flat-timing
 fourstate: fourstate-slice fourstate-top
 
 # No register may take a reset's asynchronous assertion unless that reset
-# resets it. The slices' reset inputs come from registers of the top, which
+# resets it on the reset's own clock, and outside the synchronizer wrappers
+# no register may take another clock's reset or an unrelated clock's
+# register. The slices' reset inputs come from registers of the top, which
 # the top's run shows, and the slice has no asynchronous reset of its own.
-RESET_REACH = python3 scripts/check_reset_reach.py --model tb/models/fakeram_256x128.v
+# csr_clk is generated from clk, so the two are timed together.
+SYNCHRONIZERS   := sync_reset sync_level
+RESET_REACH      = python3 scripts/check_reset_reach.py --model tb/models/fakeram_256x128.v
+RESET_REACH_TOP := --top bonaire_top --blackbox bonaire_slice --expect-sources 2 --clocks clk,csr_clk \
+                   $(addprefix --synchronizer ,$(SYNCHRONIZERS))
 reset-reach:
-	$(RESET_REACH) --files rtl/bonaire_slice.f --top bonaire_slice --expect-sources 0 --work build/checks/reset_reach/slice
-	$(RESET_REACH) --files rtl/bonaire_top.f --top bonaire_top --blackbox bonaire_slice --expect-sources 2 \
-	  --work build/checks/reset_reach/top
+	$(RESET_REACH) --files rtl/bonaire_slice.f --top bonaire_slice --expect-sources 0 --clocks clk \
+	  --work build/checks/reset_reach/slice
+	$(RESET_REACH) --files rtl/bonaire_top.f $(RESET_REACH_TOP) --work build/checks/reset_reach/top
 
 reset-reach-eco:
 	cd $(ECO_TREE) && python3 $(CURDIR)/scripts/check_reset_reach.py --model $(CURDIR)/tb/models/fakeram_256x128.v \
-	  --files rtl/bonaire_top.f --top bonaire_top --blackbox bonaire_slice --expect-sources 2 \
-	  --work $(CURDIR)/build/checks/reset_reach/eco
+	  --files rtl/bonaire_top.f $(RESET_REACH_TOP) --work $(CURDIR)/build/checks/reset_reach/eco
 
 # The top's outside delay at every slice port, from the flat timing of both
 # modes, against budget version 2. In shift mode the top's I/O ports take the

@@ -28,6 +28,9 @@ ASYNC_PREFIXES = ("$_DFF_PN", "$_DFF_PP", "$_DFF_NN", "$_DFF_NP", "$_DFFSR_", "$
                   "$_DLATCH_NN", "$_DLATCH_NP", "$_DLATCHSR_", "$_ALDFF_", "$_ALDFFE_")
 # Simulation-only cells that drive nothing
 IGNORED = {"$check", "$print", "$assert", "$assume", "$cover", "$scopeinfo"}
+# Clock pin of each register kind, by prefix
+CLOCK_PINS = (("$_DLATCH", "E"), ("$_DFF", "C"), ("$_ALDFF", "C"))
+MARK = "reset_reach_synchronizer"
 X = None
 
 
@@ -36,6 +39,8 @@ X = None
 # ----------------------------------------------------------------------------
 def read_list(path):
     """Source files of a file list, relative to the working folder."""
+    if not os.path.isfile(path):
+        raise SystemExit(f"check_reset_reach: file list {path} is missing")
     files = []
     with open(path) as handle:
         for line in handle:
@@ -44,10 +49,13 @@ def read_list(path):
                 files.append(line)
     if not files:
         raise SystemExit(f"check_reset_reach: {path} lists no file")
+    for name in files:
+        if not os.path.isfile(name):
+            raise SystemExit(f"check_reset_reach: {name} of {path} is missing")
     return files
 
 
-def elaborate(files, top, blackboxes, defines, folder):
+def elaborate(files, top, blackboxes, defines, synchronizers, folder):
     """The design flattened to single-bit gates and registers, as JSON."""
     if shutil.which("yosys") is None:
         raise SystemExit("check_reset_reach: yosys is not on PATH")
@@ -56,9 +64,15 @@ def elaborate(files, top, blackboxes, defines, folder):
     boxes += "".join(f" -D {name}" for name in defines)
     script = os.path.join(folder, "elaborate.ys")
     with open(script, "w") as handle:
-        handle.write(f"read_slang --top {top} {boxes} {' '.join(files)}\n")
+        # The hierarchy is kept until every cell of a synchronizer wrapper is
+        # marked with the wrapper's number, which flattening then carries. The
+        # front end names each instance's module NAME$PATH.
+        handle.write(f"read_slang --best-effort-hierarchy --top {top} {boxes} {' '.join(files)}\n")
         handle.write(f"hierarchy -top {top}\n")
-        handle.write("proc\nflatten\nopt_clean\ndffunmap\ntechmap\nopt_expr\nopt_clean\n")
+        handle.write("proc\n")
+        for number, name in enumerate(synchronizers, 1):
+            handle.write(f"setattr -set {MARK} {number} {name}/c:* {name}$*/c:*\n")
+        handle.write("flatten\nopt_clean\ndffunmap\ntechmap\nopt_expr\nopt_clean\n")
         handle.write(f"write_json {netlist}\n")
     log = os.path.join(folder, "elaborate.log")
     with open(log, "w") as out:
@@ -78,7 +92,7 @@ def elaborate(files, top, blackboxes, defines, folder):
 # Netlist
 # ----------------------------------------------------------------------------
 class Netlist:
-    def __init__(self, module):
+    def __init__(self, module, synchronizers):
         # A bit goes by its deepest visible name, the register's own
         self.names = {}
         for name, net in module.get("netnames", {}).items():
@@ -88,13 +102,13 @@ class Netlist:
                     label = name if len(net["bits"]) == 1 else f"{name}[{index}]"
                     if bit not in self.names or rank > self.names[bit][1]:
                         self.names[bit] = (label, rank)
-        self.inputs = set()
+        self.inputs = {}
         self.outputs = {}
         for name, port in module.get("ports", {}).items():
             for index, bit in enumerate(port["bits"]):
                 label = name if len(port["bits"]) == 1 else f"{name}[{index}]"
                 if port["direction"] == "input" and isinstance(bit, int):
-                    self.inputs.add(bit)
+                    self.inputs[bit] = label
                 elif port["direction"] == "output" and isinstance(bit, int):
                     self.outputs.setdefault(bit, []).append(label)
         self.driver = {}
@@ -103,10 +117,19 @@ class Netlist:
         self.registers = {}
         self.asynchronous = {}
         self.boxes = {}
+        self.clock = {}
+        self.wrapper = {}
         unknown = set()
         for name, cell in module.get("cells", {}).items():
             kind = cell["type"]
             pins = cell["connections"]
+            for prefix, pin in CLOCK_PINS:
+                if kind.startswith(prefix):
+                    self.clock[name] = pins[pin][0]
+                    break
+            mark = cell.get("attributes", {}).get(MARK)
+            if mark is not None:
+                self.wrapper[name] = synchronizers[int(mark, 2) - 1]
             if kind in GATES:
                 self.gates[name] = (kind, pins)
                 self.driver[pins["Y"][0]] = name
@@ -143,6 +166,10 @@ class Netlist:
     def name(self, bit):
         return self.names.get(bit, (f"net {bit}",))[0]
 
+    def q(self, cell):
+        pins = (self.registers.get(cell) or self.asynchronous[cell])[1]
+        return pins["Q"][0]
+
 
 # ----------------------------------------------------------------------------
 # Reach
@@ -176,6 +203,8 @@ def forward(net, sources):
                     stack.append(out)
             elif cell in net.registers:
                 pins.append(("register", cell, pin))
+            elif cell in net.asynchronous and pin == "D":
+                pins.append(("asynchronous", cell, pin))
             elif cell in net.boxes:
                 pins.append(("box", cell, pin))
     return pins
@@ -266,6 +295,141 @@ def register_name(net, cell):
 
 
 # ----------------------------------------------------------------------------
+# Clock domains
+# ----------------------------------------------------------------------------
+def clock_roots(net, bit, memo):
+    """Input ports and block pins that drive a clock net through gates."""
+    if bit in memo:
+        return memo[bit]
+    memo[bit] = frozenset()
+    roots = set()
+    if bit in net.inputs:
+        roots.add(net.inputs[bit])
+    elif net.driver.get(bit) in net.gates:
+        kind, pins = net.gates[net.driver[bit]]
+        for pin in GATES[kind]:
+            roots |= clock_roots(net, pins[pin][0], memo)
+    elif net.driver.get(bit) in net.boxes:
+        cell = net.driver[bit]
+        roots.add(f"{cell} (block {net.boxes[cell][0]})")
+    memo[bit] = frozenset(roots)
+    return memo[bit]
+
+
+def domains(net):
+    """Clock domain of every register, as the set of its clock's roots.
+
+    A register on a clock's path is a gate's enable and adds no root. A clock
+    with no root at all, such as one divided by a register, is a domain of its
+    own under its net's name.
+    """
+    memo = {}
+    found = {}
+    for cell, bit in net.clock.items():
+        found[cell] = clock_roots(net, bit, memo) or frozenset({net.name(bit)})
+    return found
+
+
+def label(roots):
+    return "+".join(sorted(roots)) if roots else "no clock"
+
+
+class Clocks:
+    """Clock groups from the command line; clocks of one group are timed together."""
+
+    def __init__(self, groups):
+        self.group = {}
+        for number, text in enumerate(groups):
+            for name in filter(None, (part.strip() for part in text.split(","))):
+                if name in self.group:
+                    raise SystemExit(f"check_reset_reach: clock {name} is listed twice")
+                self.group[name] = number
+
+    def related(self, first, second):
+        groups = {self.group.get(root) for root in first | second}
+        return len(groups) == 1 and None not in groups
+
+
+def crossings(net, domain, clocks):
+    """Register inputs outside the wrappers that registers of an unrelated clock reach."""
+    sources = defaultdict(list)
+    for cell, roots in domain.items():
+        sources[roots].append(net.q(cell))
+    found = []
+    for roots, bits in sorted(sources.items(), key=lambda item: label(item[0])):
+        for kind, cell, pin in forward(net, bits):
+            if kind in ("register", "asynchronous") and cell not in net.wrapper \
+                    and not clocks.related(domain[cell], roots):
+                found.append(f"{net.name(net.q(cell))} ({pin}) on {label(domain[cell])} samples {label(roots)}")
+    return words(found)
+
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+def reset_reach(net, groups, domain):
+    """Prints what each asserting reset net reaches; returns the failures and the pins checked.
+
+    A register outside the wrappers must be reset by an assertion that it
+    takes, and take it on the clock of the flops that assert it. The reset net
+    itself belongs to no clock.
+    """
+    failures = 0
+    checked = 0
+    for source, bits in sorted(groups.items(), key=lambda item: net.name(item[0])):
+        clock_of = {}
+        for bit in bits:
+            cell = net.driver.get(bit)
+            clock_of[bit] = domain[cell] if cell in net.asynchronous else None
+        takes = defaultdict(set)
+        for bit in bits:
+            for kind, cell, pin in forward(net, {bit}):
+                if kind == "register":
+                    takes[(cell, pin)].add(clock_of[bit])
+
+        reached = forward(net, bits)
+        held = []
+        open_pins = []
+        wrapped = []
+        crossing = []
+        outputs = sorted({name for kind, bit, _ in reached if kind == "output" for name in net.outputs[bit]})
+        for kind, cell, pin in reached:
+            if kind == "register":
+                target = f"{register_name(net, cell)} ({pin})"
+                others = [clock for clock in takes[(cell, pin)] if clock != domain[cell]]
+                if cell in net.wrapper:
+                    wrapped.append(f"{target} in {net.wrapper[cell]}")
+                elif others:
+                    sources = sorted(f"on {label(clock)}" if clock else "by the reset net itself" for clock in others)
+                    crossing.append(f"{target} on {label(domain[cell])}, asserted {', '.join(sources)}")
+                else:
+                    value = evaluate(net, net.registers[cell][1][pin][0], bits, {})
+                    (held if value is not X else open_pins).append(target)
+            elif kind == "box":
+                open_pins.append(f"{cell}/{pin} (black box {net.boxes[cell][0]})")
+        held = words(held)
+        open_pins = words(open_pins)
+        wrapped = words(wrapped)
+        crossing = words(crossing)
+        print(f"{net.name(source)}: asserts {len(bits) - 1} register outputs; reaches {len(held)} register "
+              f"words that it resets, {len(open_pins)} that it does not, {len(wrapped)} in synchronizers, "
+              f"{len(crossing)} on another clock, {len(outputs)} outputs")
+        for target in held:
+            print(f"  reset      {target}")
+        for target in wrapped:
+            print(f"  wrapper    {target}")
+        for name in outputs:
+            print(f"  output     {name}")
+        for target in open_pins:
+            print(f"  NOT RESET  {target}")
+        for target in crossing:
+            print(f"  CROSSING   {target}")
+        failures += len(open_pins) + len(crossing)
+        checked += len(reached)
+    return failures, checked
+
+
+# ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 def main():
@@ -277,58 +441,78 @@ def main():
     parser.add_argument("--define", action="append", default=[], help="preprocessor name to define")
     parser.add_argument("--expect-sources", type=int, required=True,
                         help="number of nets whose assertion is asynchronous, as the design has them")
+    parser.add_argument("--clocks", action="append", required=True,
+                        help="clock ports timed together, comma-separated; once for each unrelated group")
+    parser.add_argument("--synchronizer", action="append", default=[],
+                        help="synchronizer wrapper module, whose registers may sample another clock")
     parser.add_argument("--work", help="folder for the elaboration (default: a temporary one)")
     args = parser.parse_args()
 
+    clocks = Clocks(args.clocks)
     folder = args.work or tempfile.mkdtemp(prefix="reset_reach_")
     os.makedirs(folder, exist_ok=True)
     files = [name for listed in args.files for name in read_list(listed)] + args.model
-    net = Netlist(elaborate(files, args.top, args.blackbox, args.define, folder))
+    for name in args.model:
+        if not os.path.isfile(name):
+            raise SystemExit(f"check_reset_reach: model {name} is missing")
+    module = elaborate(files, args.top, args.blackbox, args.define, args.synchronizer, folder)
+    net = Netlist(module, args.synchronizer)
     groups = reset_groups(net)
+    domain = domains(net)
     print(f"{args.top}: {len(net.registers)} register bits, {len(net.asynchronous)} asynchronously reset, "
           f"{len(net.boxes)} black boxes, {len(groups)} asserting reset nets")
+
+    # Clocks and wrappers
+    problems = []
+    count = defaultdict(int)
+    for roots in domain.values():
+        count[roots] += 1
+    print("clock domains: " + ", ".join(f"{label(roots)} {number}" for roots, number in
+                                        sorted(count.items(), key=lambda item: label(item[0]))))
+    used = set().union(*count) if count else set()
+    for root in sorted(used - set(clocks.group)):
+        problems.append(f"clock {root} is not given by --clocks")
+    for name in sorted(set(clocks.group) - used):
+        problems.append(f"clock {name} of --clocks clocks no register")
+    inside = defaultdict(int)
+    for name in net.wrapper.values():
+        inside[name] += 1
+    for name in args.synchronizer:
+        print(f"synchronizer {name}: {inside[name]} register bits")
+        if not inside[name]:
+            problems.append(f"synchronizer {name} has no register in the design")
     if len(groups) != args.expect_sources:
-        print(f"FAIL {args.top}: {len(groups)} asserting reset nets, expected {args.expect_sources}")
+        problems.append(f"{len(groups)} asserting reset nets, expected {args.expect_sources}")
+
+    # Asynchronous assertions
+    failures = 0
+    if groups:
+        failures, checked = reset_reach(net, groups, domain)
+        if not checked:
+            problems.append("the asserting reset nets reach no register, block or output")
+
+    # Registers of unrelated clocks
+    crossing = crossings(net, domain, clocks)
+    print(f"registers of unrelated clocks: {len(crossing)} register words outside the synchronizers sample them")
+    for target in crossing:
+        print(f"  CROSSING   {target}")
+
+    if failures:
+        problems.append(f"{failures} register words or block pins take an asynchronous reset assertion that "
+                        "does not reset them or comes from another clock")
+    if crossing:
+        problems.append(f"{len(crossing)} register words outside a synchronizer sample an unrelated clock")
+    if problems:
+        for problem in problems:
+            print(f"FAIL {args.top}: {problem}")
         return 1
     if not groups:
-        print(f"PASS {args.top}: no register is reset asynchronously, so no reset asserts between edges")
+        print(f"PASS {args.top}: no register is reset asynchronously, so no reset asserts between edges, "
+              "and no register outside a synchronizer samples an unrelated clock")
         return 0
-
-    failures = 0
-    checked = 0
-    for source, bits in sorted(groups.items(), key=lambda item: net.name(item[0])):
-        reached = forward(net, bits)
-        held = []
-        open_pins = []
-        outputs = sorted({label for kind, bit, _ in reached if kind == "output" for label in net.outputs[bit]})
-        for kind, cell, pin in reached:
-            if kind == "register":
-                value = evaluate(net, net.registers[cell][1][pin][0], bits, {})
-                target = f"{register_name(net, cell)} ({pin})"
-                (held if value is not X else open_pins).append(target)
-            elif kind == "box":
-                open_pins.append(f"{cell}/{pin} (black box {net.boxes[cell][0]})")
-        held = words(held)
-        open_pins = words(open_pins)
-        print(f"{net.name(source)}: asserts {len(bits) - 1} register outputs; reaches {len(held)} register "
-              f"words that it resets, {len(open_pins)} that it does not, {len(outputs)} outputs")
-        for target in held:
-            print(f"  reset      {target}")
-        for label in outputs:
-            print(f"  output     {label}")
-        for target in open_pins:
-            print(f"  NOT RESET  {target}")
-        failures += len(open_pins)
-        checked += len(reached)
-
-    if not checked:
-        print(f"FAIL {args.top}: the asserting reset nets reach no register, block or output")
-        return 1
-    if failures:
-        print(f"FAIL {args.top}: {failures} register words or block pins take an asynchronous reset "
-              "assertion that does not reset them")
-        return 1
-    print(f"PASS {args.top}: every register input that an asynchronous reset assertion reaches is reset by it")
+    print(f"PASS {args.top}: every register input that an asynchronous reset assertion reaches is reset by it "
+          "on the reset's own clock or lies in a synchronizer, and no register outside a synchronizer samples "
+          "an unrelated clock")
     return 0
 
 
