@@ -761,10 +761,10 @@ counters return to their reset values. After the reset each slice clears its
 SRAMs and returns its credits, and the request ports accept again when every
 slice has done so.
 
-The AXI4-Lite slave sees the core reset through a two-flop synchronizer on
-``csr_clk``, at the second ``csr_clk`` rising edge after ``rst_n`` asserts, or
-at the third where the assertion falls within the first edge's setup window.
-Until that edge it serves accesses as before. An access is answered before
+The AXI4-Lite slave sees the core reset through a two-flop synchronizer
+(``sync_level``) on ``csr_clk``, at the second ``csr_clk`` rising edge after
+``rst_n`` asserts, or at the third where the assertion falls within the first
+edge's setup window. Until that edge it serves accesses as before. An access is answered before
 the core reset when its ``s_axil_bvalid`` (``s_axil_rvalid``) has become 1 at
 or before that edge. Such an access was made before the reset, so a
 configuration write answered before it is lost with the register it wrote,

@@ -115,24 +115,40 @@ edges after it rises at the port. Each unit of the slice registers it once
 more. The request readies, ``commit_done`` and the slices' credits are gated
 by the core reset, which asserts at once, and the AXI4-Lite readies by the
 CSR reset. A register may take a signal that a reset's asynchronous assertion
-changes only if that reset also resets it, or through a two-flop synchronizer
-on its own clock, because registers that take such a change at one edge can
-resolve it differently. The AXI4-Lite slave therefore sees the core reset
-through a synchronizer on ``csr_clk``, two or three ``csr_clk`` cycles after
-``rst_n`` asserts, and an access that it takes in those cycles waits in the
-slave, which is not in reset, until the register file has left its reset. The
-free slots of the request skid buffers and of the slave's channel registers
-load their port's word whenever they are free, so that a ready dropped by a
-reset reaches only registers that the reset resets. ``make reset-reach``
-checks the rule on the RTL of both levels. No port accepts a transfer while
-the logic behind it is in reset. At the slice, ``sreq_credit`` is a register ANDed with
-``rst_n``, the one path through a single gate from an input pin to an output
-pin of the slice. The configuration registers and counters are core-domain
-registers reset by ``rst_n`` alone. A core reset also resets the far ends of
-the request, commit and media channels, which share ``rst_n`` in the chip. A
-core reset alone drops the traffic and a running commit, and a CSR reset alone
-stops only the AXI4-Lite slave, with the outcomes that Bonaire-SRE interface,
-section 10 specifies.
+changes only if it runs on the clock of the reset's synchronizer and that
+reset also resets it, because registers that take such a change at one edge
+can resolve it differently. A register on another clock takes the reset only
+through a synchronizer on its own clock. The AXI4-Lite slave therefore sees
+the core reset through a ``sync_level`` on ``csr_clk``, two or three
+``csr_clk`` cycles after ``rst_n`` asserts, and an access that it takes in
+those cycles waits in the slave, which is not in reset, until the register
+file has left its reset. The free slots of the request skid buffers and of
+the slave's channel registers load their port's word whenever they are free,
+so that a ready dropped by a reset reaches only registers that the reset
+resets. No port accepts a transfer while the logic behind it is in reset. At
+the slice, ``sreq_credit`` is a register ANDed with ``rst_n``, the one path
+through a single gate from an input pin to an output pin of the slice. The
+configuration registers and counters are core-domain registers reset by
+``rst_n`` alone. A core reset also resets the far ends of the request, commit
+and media channels, which share ``rst_n`` in the chip. A core reset alone
+drops the traffic and a running commit, and a CSR reset alone stops only the
+AXI4-Lite slave, with the outcomes that Bonaire-SRE interface, section 10
+specifies.
+
+Every synchronizer is an instance of one of the wrappers in this table. No
+register outside them samples a register of a clock that is not timed with
+its own. ``make reset-reach`` checks these rules on the RTL of both levels.
+
+===============  ==================  ===========================  ========================
+Wrapper          Ports               Behaviour                    Instances
+===============  ==================  ===========================  ========================
+``sync_reset``   ``clk``,            Two flops with asynchronous  ``u_core_reset``,
+                 ``rst_async_n``,    clear, released at the       ``u_port_reset``,
+                 ``rst_sync_n``      second edge                  ``u_csr_reset``
+``sync_level``   ``clk``, ``d``,     Two flops without reset. A   ``u_axil.u_core_sync``
+                 ``q``               change of ``d`` reaches
+                                     ``q`` at the second edge
+===============  ==================  ===========================  ========================
 
 There are two modes. ``func`` is the functional mode. ``shift`` is scan shift
 at 100 MHz with ``scan_en`` held at 1 by case analysis. Each slice has 16 scan

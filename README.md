@@ -69,11 +69,13 @@ views and is an estimate.
 
 ## Status
 
-RTL freeze is declared at commit `8dd158f`. The frozen RTL was changed twice
-since: for release 1.3, with the power report of release 1.2's slice as the
-reason (clock gating), and after it in the top alone, where a reset's
+RTL freeze is declared at commit `8dd158f`. The frozen RTL was changed three
+times since: for release 1.3, with the power report of release 1.2's slice as
+the reason (clock gating), after it in the top alone, where a reset's
 asynchronous assertion reached registers that it does not reset (the
-AXI4-Lite slave and the request skid buffers). The partition outline stays frozen (`SLICE_OUTLINE` in
+AXI4-Lite slave and the request skid buffers), and in the slave alone, whose
+synchronizer the requirements put behind a wrapper (`sync_level`, same
+behaviour). The partition outline stays frozen (`SLICE_OUTLINE` in
 `flow/slice/config.mk`), and the slice's sign-off checks its ports, pins, pin
 order and outline against release 1.2's floorplan (`[frozen]`, start built by
 `make -f flow/slice.mk frozen-start-slice`).
@@ -101,8 +103,10 @@ Closed after release 1.3, not yet released:
 * The budget calibration is made by `make budget-calibration-top`, and the
   per-miss amounts are removed (`runs/budget_calibration_1.4.rst`).
 * The AXI4-Lite slave sees the core reset through a two-flop synchronizer on
-  `csr_clk`, and no register of either level takes a reset's asynchronous
-  assertion unless that reset resets it (`make reset-reach`, in CI). The
+  `csr_clk` (the `sync_level` wrapper), and no register of either level takes
+  a reset's asynchronous assertion unless that reset resets it on its own
+  clock. Outside the synchronizer wrappers no register takes another clock's
+  reset or a register of an unrelated clock (`make reset-reach`, in CI). The
   race bench `make race-check` sweeps the assertion over 34 `csr_clk`
   edges and catches the old slave's hang and lost writes
   (`make race-check-mutant`); the interface, sections 7.1 and 10, gives the
