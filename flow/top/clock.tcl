@@ -140,10 +140,14 @@ proc clock::slice_registers {scene} {
 # a prefix. More go in, beside the load, until the mean arrival at the pins
 # is within half a pad of the target; then single pads change threshold
 # voltage, which moves no cell and no wire, until it is within a few ps.
-proc clock::pad {load pins target scene prefix} {
+# With a second target at FF the pads are SLVT, whose FF delay is the
+# largest share of their SS delay, and the threshold voltages are chosen for
+# the worse of the two corners.
+proc clock::pad {load pins target scene prefix {fast_target {}}} {
   variable pad_cell
   variable pad_ps
   variable routed
+  set cell [expr {$fast_target eq {} ? $pad_cell : "BUFx4_ASAP7_75t_SL"}]
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   lassign [split [lindex $load 0] /] inst_name pin_name
@@ -162,7 +166,7 @@ proc clock::pad {load pins target scene prefix} {
       break
     }
     unset_dont_touch [get_cells $inst_name]
-    set buffer [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $load] -location $location \
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $load] -location $location \
                   -buffer_name ${prefix}_pad -net_name ${prefix}_pad_net]
     set_dont_touch $buffer
     if {$touched} {
@@ -171,9 +175,15 @@ proc clock::pad {load pins target scene prefix} {
     set last_mean $mean
     incr added
   }
-  set mean [tune $prefix $pins $target $scene]
-  puts [format "Clock: %s takes %d more pads, %d in all, mean %.1f ps against %.1f" $load $added \
-          [llength [pads $prefix]] $mean $target]
+  if {$fast_target eq {}} {
+    set mean [tune $prefix $pins $target $scene]
+    puts [format "Clock: %s takes %d more pads, %d in all, mean %.1f ps against %.1f" $load $added \
+            [llength [pads $prefix]] $mean $target]
+  } else {
+    lassign [tune_both $prefix $pins $target $fast_target] mean fast_mean
+    puts [format "Clock: %s takes %d more pads, %d in all, mean %.1f ps against %.1f, at FF %.1f against %.1f" \
+            $load $added [llength [pads $prefix]] $mean $target $fast_mean $fast_target]
+  }
 }
 
 proc clock::pads {prefix} {
@@ -226,6 +236,45 @@ proc clock::tune {prefix pins target scene} {
     }
   }
   return $mean
+}
+
+# The same at both corners: a swap stands if it lowers the larger of the two
+# gaps.
+proc clock::tune_both {prefix pins slow_target fast_target} {
+  set flavours {SL L R}
+  set db [ord::get_db]
+  set slow [measure $pins slow]
+  set fast [lindex [mean $pins fast] 0]
+  set worst [expr {max(abs($slow_target - $slow), abs($fast_target - $fast))}]
+  for {set pass 0} {$pass < 3} {incr pass} {
+    foreach inst [pads $prefix] {
+      if {$worst < 2.0} {
+        return [list $slow $fast]
+      }
+      set name [[$inst getMaster] getName]
+      regexp {^(.*_)([A-Z]+)$} $name -> stem flavour
+      foreach step {1 -1} {
+        set index [expr {[lsearch $flavours $flavour] + $step}]
+        if {$index < 0 || $index >= [llength $flavours]} {
+          continue
+        }
+        $inst setDoNotTouch 0
+        $inst swapMaster [$db findMaster $stem[lindex $flavours $index]]
+        set trial_slow [measure $pins slow]
+        set trial_fast [lindex [mean $pins fast] 0]
+        set trial [expr {max(abs($slow_target - $trial_slow), abs($fast_target - $trial_fast))}]
+        $inst setDoNotTouch 1
+        if {$trial < $worst} {
+          lassign [list $trial_slow $trial_fast $trial] slow fast worst
+          break
+        }
+        $inst setDoNotTouch 0
+        $inst swapMaster [$db findMaster $name]
+        $inst setDoNotTouch 1
+      }
+    }
+  }
+  list $slow $fast
 }
 
 # Input pins of the tree below a register root net, past its pads, and the
@@ -288,11 +337,15 @@ proc clock::level {net_name depth scene} {
 
 # The slices' clock pins at their planned arrival less the trunk's lag at
 # sign-off, then both register trees at the mean arrival of the slices' own
-# registers plus the lead. Every
-# fourth register stands for its tree while pads are set.
+# registers plus the lead, at SS and at FF. The top's inputs and outputs to
+# the media ports count from a top register and the slices' budgets from
+# their own, so a tree balanced at SS alone moved the top 15 ps ahead of the
+# slices at FF and took the room of those ports. Every fourth register
+# stands for its tree while pads are set.
 proc clock::balance {} {
   pad clk_trunk_0_buffer/A [get_pins u_slice*/clk] [expr {$::env(TOP_SLICE_ARRIVAL) - $::env(TOP_TRUNK_LAG)}] slow clk_trunk
   set target [expr {[slice_registers slow] + $::env(TOP_REGISTER_LEAD)}]
+  set fast_target [expr {[slice_registers fast] + $::env(TOP_REGISTER_LEAD)}]
   foreach root {clk_registers csr_clk_registers} {
     lassign [tree_input $root] inputs feed
     if {[llength $inputs] == 1} {
@@ -302,7 +355,7 @@ proc clock::balance {} {
       level $feed 3 slow
     }
     set sample [lmap {pin skip1 skip2 skip3} [register_pins $root] {set pin}]
-    pad $inputs $sample $target slow $root
+    pad $inputs $sample $target slow $root $fast_target
   }
 }
 
