@@ -53,9 +53,10 @@ TOP_CLOCK_SLEW_slow      = 46
 TOP_CLOCK_SLEW_fast      = 33
 
 # The hold repair's margin stays only at ports where the fast view's
-# calibration and guard band were seen below the flow's hold error at some
-# placement (flow/top/budget_gaps.tsv, from make budget-calibration-top).
-# Elsewhere the margin only spends the room between setup and hold. The room
+# calibration was seen below the flow's hold error at some placement
+# (flow/top/budget_gaps.tsv, from make budget-calibration-top). Elsewhere the
+# margin only spends the room between setup and hold, and the guard band
+# covers what a rebuild moves. The room
 # is the budget less what the views and margins take and the spread that the
 # top needs from the maximum at SS to the minimum at FF (make
 # budget-spread-top, from a signed-off top's flat timing); a port without

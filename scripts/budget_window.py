@@ -110,8 +110,9 @@ def judge(args):
     """The room that the views and the repair's margins leave each port
     between its setup and hold, against the spread that the top needs. The
     fast view takes the hold repair's margin back at a port where its
-    calibration and guard band alone lay above the flow's hold error at
-    every placement, since the margin there only spends the room."""
+    calibration alone lay above the flow's hold error at every placement,
+    since the margin there only spends the room, and the guard band then
+    covers what a rebuild moves."""
     tally = Tally()
     try:
         budget = read_budget(args.sdc)
@@ -149,13 +150,13 @@ def judge(args):
             continue
         taken = sum(corrections[base][corner] + guard[corner] + margin[corner] for corner in CORNERS)
         room = width - taken - needed
-        above = min(corrections[base]["fast"] + guard["fast"] - gap for gap in gaps[base])
-        back = margin["fast"] if above >= 0 else 0.0
+        cover = min(corrections[base]["fast"] - gap for gap in gaps[base])
+        back = margin["fast"] if cover >= 0 else 0.0
         rows.append((base, width, taken, needed, room, back))
         tally.item(room + back >= 0,
                    f"{base}: budget {width:.1f} ps, views and margins take {taken:.1f}, the top spends {needed:.1f} "
-                   f"({bit} at {context}), {room + back:+.1f} ps left; the fast view overstates the flow's hold error "
-                   f"by {above:+.1f} ps at the least, "
+                   f"({bit} at {context}), {room + back:+.1f} ps left; the calibration lay {cover:+.1f} ps or more "
+                   f"above the flow's hold error, "
                    + (f"so the hold margin of {back:.0f} ps is taken back" if back else "so the hold margin stays"))
 
     with open(args.out, "w") as out:

@@ -452,14 +452,14 @@ def test_budget_spread_fails_without_flat_timing(tmp_path):
     assert "FAIL" in result.stdout
 
 
-def test_budget_window_takes_the_hold_margin_back_where_the_view_covers_the_flow(tmp_path):
+def test_budget_window_takes_the_hold_margin_back_where_the_calibration_covers_the_flow(tmp_path):
     result = budget_window(tmp_path, "spread.tsv")
     assert result.returncode == 0, result.stdout
     assert ("ok    media_credit: budget 400.0 ps, views and margins take 26.0, the top spends 379.0 "
-            "(media_credit at u_slice7), +5.0 ps left; the fast view overstates the flow's hold error by +1.0 ps "
-            "at the least, so the hold margin of 10 ps is taken back") in result.stdout
+            "(media_credit at u_slice7), +5.0 ps left; the calibration lay +1.0 ps or more above the flow's "
+            "hold error, so the hold margin of 10 ps is taken back") in result.stdout
     assert ("ok    sreq_credit: budget 200.0 ps, views and margins take 26.0, the top spends 160.0 (sreq_credit at "
-            "u_slice7), +14.0 ps left; the fast view overstates the flow's hold error by -1.0 ps at the least, "
+            "u_slice7), +14.0 ps left; the calibration lay -3.0 ps or more above the flow's hold error, "
             "so the hold margin stays") in result.stdout
     back = {line.split("\t")[0]: line.split("\t")[5] for line in (tmp_path / "window.tsv").read_text().splitlines()[2:]}
     assert back == {"media_cmd": "10.0", "media_credit": "10.0", "pt_out": "10.0", "rst_n": "0.0", "sreq_credit": "0.0"}
