@@ -11,7 +11,7 @@ ECO_PATCHES := $(ECO_ROOT)/eco/rtl.patch $(wildcard $(ECO_ROOT)/eco/model.patch)
                $(wildcard $(ECO_ROOT)/eco/murphi.patch) $(wildcard $(ECO_ROOT)/eco/bench.patch)
 ECO_COPIED  := rtl tb model murphi
 
-.PHONY: eco-tree
+.PHONY: eco-tree eco-close
 
 include $(ECO_ROOT)/eco/model.mk
 include $(ECO_ROOT)/eco/checks.mk
@@ -108,7 +108,33 @@ eco-final:
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/bonaire_top.gds
 	python3 $(ECO_ROOT)/flow/top/check_chains.py $(ECO_FINAL)/bonaire_top.v
 
+# Closing round: the ECO's repair judges on the flow's extraction, which read
+# 8.5 ps more setup than sign-off at a request input of the rebuilt top and
+# left 41 cells of the routed top at another threshold voltage. The round
+# times the ECO top on sign-off's own parasitics and the slice's own views,
+# takes back each threshold voltage that the paths do not need, and swaps
+# cells of the worst path faster until setup and hold reach the floor (ps).
+# Swaps keep footprints and pins, so no wire changes.
+ECO_CLOSE        := $(ECO_BUILD)/close
+ECO_CLOSE_FLOOR  ?= 2
+ECO_CLOSE_JOBS   ?= $(TOOL_THREADS)
+eco_close_flow    = $(call pnr_flow,$(TOP_CONFIG),$(ECO_BUILD),TOP_SLICE_LEF="$(TOP_SLICE_LEF)" \
+                      TOP_SLICE_SLOW_LIB="$(TOP_VIEWS)/bonaire_slice_slow.lib" \
+                      TOP_SLICE_FAST_LIB="$(TOP_VIEWS)/bonaire_slice_fast.lib" TOP_BUDGET_PORTS="" \
+                      TOP_SLICE_GDS="$(TOP_SLICE_GDS)" \
+                      -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc $(1))
+
+eco-close:
+	$(PINNED) signoff run $(ECO_ROOT)/signoff/bonaire_top_eco.toml --only parasitics -j $(ECO_CLOSE_JOBS) \
+	  --out $(ECO_CLOSE)/signoff > $(ECO_CLOSE).log 2>&1 || { tail -n 20 $(ECO_CLOSE).log; exit 1; }
+	$(call eco_close_flow,run RUN_SCRIPT=$(ECO_ROOT)/flow/eco/close.tcl RUN_LOG_NAME_STEM=eco_close \
+	  ECO_CLOSE_PARASITICS=$(ECO_CLOSE)/signoff/parasitics ECO_CLOSE_FLOOR=$(ECO_CLOSE_FLOOR) \
+	  ECO_CLOSE_RESIZED=$(ECO_REPORTS)/eco_resized.tsv)
+	grep -h "ECO close" $(ECO_BUILD)/logs/asap7/bonaire_top/base/eco_close.log
+
 eco: eco-layout
+	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory eco-close
 	$(MAKE) --no-print-directory eco-final
 
 # ----------------------------------------------------------------------------

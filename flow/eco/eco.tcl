@@ -489,8 +489,12 @@ foreach object $held {
 }
 check_kept "repair"
 
+# The cells that the repair resized, with their masters before it, for the
+# closing round on sign-off's parasitics
 set repaired {}
 set resized 0
+set handle [open $reports/eco_resized.tsv w]
+puts $handle "cell\tbefore\tafter\tin_routed_top"
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -498,8 +502,10 @@ foreach inst [$block getInsts] {
   } elseif {[dict get $before $name] ne [[$inst getMaster] getName]} {
     lappend repaired $inst
     incr resized
+    puts $handle "$name\t[dict get $before $name]\t[[$inst getMaster] getName]\t[dict exists $::start $name]"
   }
 }
+close $handle
 puts "ECO: repair added [expr {[llength $repaired] - $resized}] cells and resized $resized"
 
 set rerouted [dict create]
