@@ -31,16 +31,16 @@ bonaire_top,timed_endpoints,32454
 bonaire_top,wire_length_um,394470
 bonaire_top_eco,bench_read_rate_pct,100
 bonaire_top_eco,bench_store_rate_pct,50
-bonaire_top_eco,cell_area_um2,4289.03
+bonaire_top_eco,cell_area_um2,4322.23
 bonaire_top_eco,core_area_um2,300782
 bonaire_top_eco,die_area_um2,303314
 bonaire_top_eco,excepted_endpoints,172
 bonaire_top_eco,exceptions,8
-bonaire_top_eco,hold_slack_ns,0.012724
+bonaire_top_eco,hold_slack_ns,0.00743
 bonaire_top_eco,max_delays_ns,0.714
 bonaire_top_eco,period_ns,0.714
-bonaire_top_eco,power_mw,335.74
-bonaire_top_eco,setup_slack_ns,0.001086
+bonaire_top_eco,power_mw,335.658
+bonaire_top_eco,setup_slack_ns,0.002843
 bonaire_top_eco,synth_cells,13816
 bonaire_top_eco,timed_endpoints,32470
-bonaire_top_eco,wire_length_um,393997
+bonaire_top_eco,wire_length_um,395234

@@ -14,31 +14,32 @@ gds   = "build/eco/final/bonaire_top.gds"
 # ----------------------------------------------------------------------------
 # Frozen against the routed top before the change
 # ----------------------------------------------------------------------------
-# Placement and the clock tree are kept. The ECO removes the 18 cells whose
+# Placement and the clock tree are kept. The ECO removes the 20 cells whose
 # logic it replaces or whose OR chains it rebuilds as trees, and its three
 # new scan flops are sinks of register tree leaves.
 # The fill around new and repaired cells is taken out and laid again.
 [frozen]
 start  = "build/top/final/bonaire_top.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["_24751_", "_18975_", "_19624_", "_19665_", "_19667_", "_19687_", "_22865_", "_24748_", "_25118_",
-          "_19625_", "_19626_", "_19627_", "_19628_", "_19629_", "_19630_", "_19631_", "_19633_", "_19764_",
+except = ["_18975_", "_19618_", "_19624_", "_19665_", "_19667_", "_19687_", "_22865_", "_24748_", "_24751_",
+          "_25118_", "remap17201", "_19625_", "_19626_", "_19627_", "_19628_", "_19629_", "_19630_", "_19631_",
+          "_19633_", "_19764_",
           "u_north.u_csr_file.select_commit_q$_DFF_P_", "u_north.u_sequencer.soft_commit_q$_SDFF_PP0_",
           "u_north.u_sequencer.soft_held_q$_SDFF_PP0_"]
-reason = "engineering change 1 changes the register file, the commit sequencer and the status read path of the routed top; it removes the 18 cells of the routed top whose logic it replaces or whose OR chains it rebuilds as trees, since the change feeds a later term into their heads, and its three new registers are scan flops on leaves of the register tree"
+reason = "engineering change 1 changes the register file, the commit sequencer and the status read path of the routed top; it removes the 20 cells of the routed top whose logic it replaces or whose OR chains it rebuilds as trees, since the change feeds a later term into their heads, and its three new registers are scan flops on leaves of the register tree"
 
 # Targets of the ECO, from its change list by scripts/eco_targets.py, which
-# make eco runs against these goals: 112 cells added and 18 removed, 30 repair
-# buffers and 24 resized cells allowed, no cell moved, and 416 nets (270 of
+# make eco runs against these goals: 116 cells added and 20 removed, 30 repair
+# buffers and 24 resized cells allowed, no cell moved, and 429 nets (282 of
 # the change, its new scan flops and removed cells, and 108 of the repair,
 # with 10% for wires that the router moves aside).
 [[goal]]
 figure = "cells_added"
-max    = 142
+max    = 146
 
 [[goal]]
 figure = "cells_removed"
-max    = 18
+max    = 20
 
 [[goal]]
 figure = "cells_resized"
@@ -50,7 +51,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 416
+max    = 429
 
 # ----------------------------------------------------------------------------
 # Macros
