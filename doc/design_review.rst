@@ -290,14 +290,16 @@ The cases are listed in this table.
    gives at eight slice port limits, met in flat timing only by slack that the
    slice left, so the hardened slice cannot be reused against its budget
    alone.","serious","The top's flow repairs against budget views of the
-   slice, which carry each port's slack on the budget, its register tree
-   hangs on the clock trunk, and the scan chains' last links are bounded by
-   the shift-mode budget.","``scripts/budget_check.py`` (``make
+   slice, which carry each port's slack on the budget and leave each port
+   room between its setup and hold, its register tree hangs on the clock
+   trunk and is balanced to the slices' registers at SS and at FF, and the
+   scan chains' last links are bounded by the shift-mode budget.","``scripts/budget_check.py`` (``make
    budget-check``) on flat timing in both modes, after ``make
    flat-timing``.","Run. It fails on the layouts of release 1.0 at 8 of 34
-   limits, and passes on the top of commit ``2c131c0`` (run b8) at all 72
-   limits of both modes, with at least 6.8 ps left (Budget version 2 at the
-   top: check, causes and budget views, section 5)."
+   limits and on the ECO top of run r1 at 1 of 72, and passes on the ECO top
+   of run w5 at all 72 limits of both modes, with at least 4.6 ps left
+   (Synchronizer wrapper and room between setup and hold: run record,
+   section 5)."
    "E1","A ``COMMIT`` write reaches the register file and starts or holds a
    request, and the core reset asserts before the slave has answered. The
    slave keeps the access up and the register file makes it again after the

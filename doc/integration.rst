@@ -180,39 +180,40 @@ of the slice, which carry each port's slack on the budget, and
 ``make budget-check`` judges the top's outside delay in flat timing of both
 levels against the maximum at SS and the minimum at FF. The least margin
 left at each port, over every bit and placement, is given in this table
-(flat timing of the top of run b8, commit ``2c131c0``, ``runs/budget_v2.rst``).
+(flat timing of the ECO top of run w5, ``runs/budget_window_1.4.rst``).
 
 ====================  ===============  ===============
 Ports                 Max margin (ps)  Min margin (ps)
 ====================  ===============  ===============
-``rst_n``             46.8             36.2
-``sreq_valid``        101.8            41.4
-``sreq_data``         95.7             35.9
-``cfg_enable``        80.6             62.4
-``cfg_threshold``     114.7            36.9
-``cfg_shadow_base``   91.1             41.0
-``sreq_credit``       23.9             57.8
-``cmt_done``          32.7             49.2
-``cmt_early``         43.8             53.4
-``stat_alloc``        79.0             52.9
-``stat_full``         35.0             59.2
-``stat_shadow_read``  65.1             54.7
-``media_credit``      17.4             7.0
-``media_valid``       11.4             8.2
-``media_cmd``         19.2             7.8
-``pt_in``             149.0            19.2
-``pt_out``            27.5             6.8
-``scan_in``, shift    39.0             33.2
-``scan_out``, shift   319.1            26.8
+``rst_n``             22.2             13.3
+``sreq_valid``        79.4             27.3
+``sreq_data``         101.8            21.5
+``cfg_enable``        100.9            45.6
+``cfg_threshold``     103.9            40.9
+``cfg_shadow_base``   94.2             31.0
+``sreq_credit``       74.2             60.5
+``cmt_done``          115.5            55.8
+``cmt_early``         124.3            49.6
+``stat_alloc``        108.8            59.2
+``stat_full``         104.0            50.8
+``stat_shadow_read``  138.8            65.7
+``media_credit``      19.5             4.6
+``media_valid``       22.7             6.6
+``media_cmd``         18.6             12.5
+``pt_in``             125.9            31.6
+``pt_out``            31.1             14.3
+``scan_in``, shift    109.4            12.6
+``scan_out``, shift   202.3            19.2
 ====================  ===============  ===============
 
 The scan ports carry no functional path at the top and are judged in shift
 mode. In shift mode the maximums of the media ports and of the south
 pass-through outputs are the chip's, since their top ports carry the shift
-budget of 3,300 ps. The smallest margins are at the minimums of the media and
-south pass-through outputs, whose window between maximum and minimum is
-hardly wider than their paths' spread. A new placement of the top is closed
-against these budgets, which the budget check then confirms. A media controller keeps
+budget of 3,300 ps. The smallest margins are at the minimums of the media
+ports, whose window between maximum and minimum is hardly wider than their
+paths' spread. A new placement of the top is closed against these budgets,
+with views that leave each port room between its setup and hold, and the
+budget check then confirms it. A media controller keeps
 its channel at one command per cycle only if it returns each credit within
 the loop given in section 8.9 of the specification.
 
@@ -266,10 +267,18 @@ outline, budget version 2, the register map and the clocks are unchanged. For
 chip integration the GDS and the power views of both levels change.
 
 * Each slice holds 8 clusters of 52 spare cells and 64 tie cells, 480 cells
-  and 49.6 um2, and the top 15 clusters, 900 cells and 92.9 um2 (run r1). The
+  and 49.6 um2, and the top 26 clusters, 1,560 cells and 161.0 um2 (run w5). The
   spares are fixed cells with tied inputs and open outputs. A later change
   that uses them changes the metal layers only.
 * The spare flops are sinks of the ``clk`` trees of both levels, and their
-  clock pins draw about 0.09 mW in each slice and 0.18 mW in the top.
+  clock pins draw about 0.09 mW in each slice and, counted from run r1's
+  0.18 mW for 15 clusters, about 0.3 mW in the top.
 * The top is rebuilt with its spares, and engineering change 1 is applied to
   it again, with targets from its new change list.
+* The AXI4-Lite slave takes the core reset through the synchronizer wrapper
+  ``sync_level`` (instance ``u_axil.u_core_sync``, flops ``stage_q`` and
+  ``q``), which a crossing check of the chip can find by its module name.
+* The top's register trees are balanced to the slices' registers at SS and
+  at FF. On the ECO top of run w5 the registers of both levels arrive 520.4
+  to 579.6 ps after ``clk`` at SS, with 59.3 ps of skew at SS and 47.0 ps at
+  FF.

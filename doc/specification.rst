@@ -565,7 +565,11 @@ chip's clock skew against the block is known.
 The top tree is built from the north end down the spine on M6 and M7. It
 branches symmetrically on M4 to M6 to the eight slice clock pins, at mid
 height on the spine-facing edge. The top-level registers and the ``csr_clk``
-tree are balanced to the slices' registers. The top's trunk nets are routed
+tree are balanced to the slices' registers at SS and at FF, by SLVT delay
+pads at the tree roots whose threshold voltages are chosen for the worse of
+the two corners. The media ports count from a top register and the slices'
+budgets from their own registers, so any gap between the two levels at FF
+comes off the hold of those ports. The top's trunk nets are routed
 at double spacing on M5 to M7. The slice's clock nets run on M5 and M6 at
 0.12 um and 0.16 um width with double spacing. The insertion and skew of each
 level are derived in section 8.4.
@@ -773,13 +777,14 @@ sign-off report and fails an SRAM that stays under 3 mW with the 0.1 mW
 added.
 
 The figures of the release run of release 1.3 (commit ``b8966d3``), of run
-s3, the layouts with spare cells, and of run r1, the top rebuilt with the
-reset fix of section 2, are given in this table. The top is the ECO top, and
+s3, the layouts with spare cells, and of runs r1 and w5, the tops rebuilt
+with the reset fix of section 2 and with the budget room of section 8.7, are
+given in this table, where runs r1 and w5 read alike. The top is the ECO top, and
 a drop is that of the worse rail. The figures rest on the SRAM's typical-only
 view and are estimates.
 
 =======================  ===============  ===============  ===============  ========
-Figure                   Release 1.3 run  Run s3           Run r1           Limit
+Figure                   Release 1.3 run  Run s3           Runs r1 and w5   Limit
 =======================  ===============  ===============  ===============  ========
 SRAM, each, by script    2.91 to 3.31 mW  2.24 to 2.55 mW  2.24 to 2.55 mW
 SRAM power check         passed           failed           failed           3 mW
@@ -789,7 +794,7 @@ Static drop, slice       0.29%            not recorded     0.28%            1%
 Static drop, top         1.40%            not recorded     1.15%            2%
 =======================  ===============  ===============  ===============  ========
 
-In runs s3 and r1 every SRAM stays under 3 mW with the 0.1 mW added, so their
+In runs s3, r1 and w5 every SRAM stays under 3 mW with the 0.1 mW added, so their
 sign-off judged the drop on less SRAM power than is assumed, and their drop
 is not shown to meet the limits. The release run of release 1.3 drops 1.70%
 across both levels, within the 3%.
@@ -974,6 +979,18 @@ port in all eight placements, at SS and FF and in both modes, with at least
 +9.2 ps of setup at SS and +20.5 ps of hold at FF. The top used more outside
 delay than version 2 gives at five ports, where flat timing still meets
 (Bonaire-SRE closure on budget version 2, section 7).
+
+The top's layout flow repairs against budget views of the slice, which carry
+each port's slack on the budget less a calibration of the flow's error and a
+guard band. The views and the repair's margins must leave every port room
+between its setup and hold: the budget's width, less what they take, must
+exceed the spread that the top spends from the maximum at SS to the minimum
+at FF. ``media_credit`` has the least, because its top path starts at a die
+port whose own window is 360 ps wide. The hold repair's margin is therefore
+dropped at every port whose calibration covered the flow's hold error at all
+eight placements, and the views fail a port left without room. The top of
+run w5 holds all 72 limits of version 2, with at least 4.6 ps left
+(Bonaire-SRE integration, section 7).
 
 8.8 Request queue
 -----------------
@@ -1579,19 +1596,17 @@ than 5.2 um from its cluster's mean in run s3.
 
 In the slice, the eight clusters stand in the standard-cell area: two in the
 east strip, two in the channel between the SRAM rows and four in the way-unit
-columns. In the top, the clusters stand in the spine beside the four row
+columns. In the top, 26 clusters stand in the spine beside the four row
 stations and the north end, and in the north strip beside the two
-pass-through stations: 17 in run s3 and 15 in run r1, whose top carries the
-reset fix of section 2. The farthest register from its nearest cluster and
-from its second nearest are given in this table.
+pass-through stations. The farthest register from its nearest cluster and
+from its second nearest are given in this table for the delivered layouts
+(run w5, ``runs/budget_window_1.4.rst``).
 
 ==================  ===========  =============  ================
 Level               Clusters     Nearest (um)   Second (um)
 ==================  ===========  =============  ================
 ``bonaire_slice``   8            39.6           77.0
-``bonaire_top``     17           39.9           77.7
-``bonaire_top``,    15           35.8           81.2
-run r1
+``bonaire_top``     26           31.7           52.7
 ==================  ===========  =============  ================
 
 Routed wire runs along x and y, so 40 um in a straight line is at most 57 um
@@ -1599,9 +1614,10 @@ of wire, and a spare used at a register's far side adds up to 113 um there
 and back. By the wire figures of section 8.6 that costs about 50 ps behind a
 spare ``BUFx4`` and about 150 ps behind an ``x1`` gate, against the 390 ps
 that a 714 ps path spends on the 190 um pass-through hop. The second cluster,
-which a change of the size of engineering change 1 needs, is at most 78 um
-away, up to 110 um of wire one way. Its gates therefore serve the change's
-logic that has slack, and the nearest cluster serves its critical part.
+which a change of the size of engineering change 1 needs, is at most 77 um
+away in the slice and 53 um in the top, up to 109 um and 75 um of wire one
+way. Its gates therefore serve the change's logic that has slack, and the
+nearest cluster serves its critical part.
 
 Only registers are queried. The port buffers in the top's 8 um edge strips
 and the hold buffers in the channels between the slice rows are 150 um or

@@ -495,6 +495,54 @@ which is positive. The runs are listed in this table.
      - n/a
      - 0
      - 7,361.5 / 4,289.0
+   * - Top on views that give the hold margin back where a port lacks room (w1)
+     - Synchronizer wrapper and room between setup and hold: run record
+     - routed, flow report: ``media_cmd`` outputs of ``u_slice3`` padded
+     - -18.3 (flow)
+     - -3,446.1 (flow)
+     - not kept
+     - n/a
+     - not kept
+     - not kept
+   * - Top with the synchronizer wrapper, margin back where the calibration and
+       guard band covered the flow (w2)
+     - Synchronizer wrapper and room between setup and hold: run record
+     - routed, flow report: top registers 15.3 ps ahead of the slices at FF
+     - +8.6 (flow)
+     - 0
+     - -1.2 (flow)
+     - n/a
+     - 0
+     - not kept
+   * - Top with the register trees balanced at SS and FF (w3)
+     - Synchronizer wrapper and room between setup and hold: run record
+     - sign-off slack of the top, flat timing: budget 33 of 34 in func mode
+     - +4.1
+     - 0
+     - +12.1
+     - n/a
+     - 0
+     - not kept
+   * - Top with the hold margin kept at ``media_valid`` (w4), its ECO top and
+       closing round
+     - Synchronizer wrapper and room between setup and hold: run record
+     - sign-off slack and frozen check of the ECO top: 41 resized before the
+       closing round, 1 after it
+     - -0.9 (top) / +2.8 (ECO top)
+     - 0
+     - +7.4 (ECO top)
+     - n/a
+     - 0
+     - not kept
+   * - Top and ECO top rebuilt from the committed files, whole sign-off recorded (w5)
+     - Synchronizer wrapper and room between setup and hold: run record
+     - sign-off, PASS at both levels; budget check 72 of 72, SRAM power check failed
+     - +12.0 / +2.8
+     - 0
+     - +13.8 / +7.4
+     - n/a
+     - 0
+     - 7,361.5 / 4,322.2
 
 2 Continuous integration
 ========================

@@ -13,8 +13,9 @@ columns around a spine (`bonaire_top`), with 64 SRAMs of 256 x 128 bits.
 The releases are listed in the table below, each with its run record. Work
 after release 1.3 adds spare cells to the base layers of both levels
 (Bonaire-SRE specification, section 14), and makes the AXI4-Lite slave take
-the core reset through a synchronizer of its own (`runs/axil_reset_1.4.rst`).
-It is not yet released.
+the core reset through a synchronizer of its own (`runs/axil_reset_1.4.rst`),
+which now stands in a wrapper, and holds budget version 2 at every slice port
+again (`runs/budget_window_1.4.rst`). It is not yet released.
 
 | Release | Commit | What changed | Run record |
 |---|---|---|---|
@@ -25,7 +26,7 @@ It is not yet released.
 
 ## Targets and results
 
-Where the last column names run s3 (the layouts with spare cells after release 1.3) or run r1 (the top rebuilt with the reset fix, `runs/axil_reset_1.4.rst`), the figure is from that run. The other figures come from the release run of release 1.3 (`runs/release_1.3.rst`):
+Where the last column names run s3 (the layouts with spare cells after release 1.3), run r1 (the top rebuilt with the reset fix, `runs/axil_reset_1.4.rst`) or run w5 (the top rebuilt with the synchronizer wrapper and the budget room, `runs/budget_window_1.4.rst`), the figure is from that run. The other figures come from the release run of release 1.3 (`runs/release_1.3.rst`):
 the whole sign-off of the clock-gated slice and of the ECO top with the
 release bars, and the project's own scripts on those layouts, unless the
 last column names another run. The release run's figures equal those of the
@@ -35,11 +36,11 @@ views and is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slice | 714 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +12.0 ps, hold +13.8 ps, gating checks included, SIGNOFF PASS (+7.8 and +9.2 in release 1.3) | whole sign-off of runs s3 and r1, recorded |
-| Core clock, top | same | setup +1.1 ps, hold +12.7 ps, SIGNOFF PASS (ECO top; +5.4 and +6.9 on run s3, +17.5 and +6.3 in release 1.3) | whole sign-off of run r1, recorded |
-| Flat timing, eight contexts | clean | 16 of 16 items in each mode, SS and FF | `make flat-timing-eco`, run r1 |
-| Budget version 2 at every slice port | held | 71 of 72 limits: `media_credit` maximum 12.8 ps over at `u_slice6` (72 of 72 in release 1.3, with per-miss amounts) | `make budget-check-eco`, run r1 |
-| ECO size | targets derived from the change list | 123 cells added, 18 removed, 0 resized, 0 moved, 278 nets rerouted, within 142, 18, 24, 0, 416 | `frozen` check of the ECO's sign-off, run r1 |
+| Core clock, slice | 714 ps at SS 0.63 V 100 C, 5% OCV; hold at FF | setup +12.0 ps, hold +13.8 ps, gating checks included, SIGNOFF PASS (+7.8 and +9.2 in release 1.3) | whole sign-off of runs s3, r1 and w5, recorded |
+| Core clock, top | same | setup +2.8 ps, hold +7.4 ps, SIGNOFF PASS (ECO top; +1.1 and +12.7 on run r1, +17.5 and +6.3 in release 1.3) | whole sign-off of run w5, recorded |
+| Flat timing, eight contexts | clean | 16 of 16 items in each mode, SS and FF | `make flat-timing-eco`, run w5 |
+| Budget version 2 at every slice port | held | 72 of 72 limits, at least 4.6 ps left (`media_credit` minimum at `u_slice1`); 71 of 72 on run r1 | `make budget-check-eco`, run w5 |
+| ECO size | targets derived from the change list | 142 cells added, 20 removed, 2 resized, 0 moved, 381 nets rerouted, within 146, 20, 24, 0, 429 | `frozen` check of the ECO's sign-off, run w5 |
 | Cells, whole design | about 315,000 | 272,972 logic cells, all levels (8 x 32,516 + 12,844); 319,367 before clock gating | release 1.3 run |
 | Ways per slice | 4 to 12, planned 8 | 8, nearest to 315,000 cells | first synthesis, `runs/trial_synthesis.rst` |
 | SRAMs | 64 | 64 (8 per slice) | release 1.3 run |
@@ -50,20 +51,20 @@ views and is an estimate.
 | Partition outline | about 1.2:1, fixed at RTL freeze; die area at most 28,250 um2 | 156.816 x 180.090 um (1.15:1), 28,241 um2, frozen | `[frozen]` check of the slice, release 1.3 run |
 | Channels between partitions | 12 um at most | 11.86 to 11.91 um | `scripts/check_utilization.py`, release 1.3 run |
 | Die | | 383.7 x 790.6 um (303,314 um2) | release 1.3 run |
-| Insertion delay, both levels | 650 ps at most | registers 524.6 to 587.3 ps after `clk` at SS (569.0 to 614.6 in release 1.3) | `scripts/clock_report.py` (48 items) on the ECO top, run r1 |
-| Skew, both levels | 120 ps at most | 62.7 ps at SS, 54.5 ps at FF | same |
-| Slice clock pins | within 15 ps of each other | 342.4 to 352.9 ps at SS, 10.5 ps apart | same |
+| Insertion delay, both levels | 650 ps at most | registers 520.4 to 579.6 ps after `clk` at SS (569.0 to 614.6 in release 1.3) | `scripts/clock_report.py` (48 items) on the ECO top, run w5 |
+| Skew, both levels | 120 ps at most | 59.3 ps at SS, 47.0 ps at FF | same |
+| Slice clock pins | within 15 ps of each other | 338.2 to 345.2 ps at SS, 7.0 ps apart | same |
 | Slice port registers | within 15 ps of the mean | 9.6 ps (SS) | slice layout flow's clock report, release 1.3 run |
-| Static IR drop | 1% slice, 2% top | slice 0.28%, top 1.15% (worst rail) | whole sign-off of run r1 |
+| Static IR drop | 1% slice, 2% top | slice 0.28%, top 1.15% (worst rail) | whole sign-off of run w5 |
 | Power at TT, workload activity | slice at most 60.3 mW | slice 49.35 mW in sign-off (66.98 in release 1.2), 48.06 mW by the power script; top 407.8 mW (548.8) | release 1.3 run |
 | Power at TT, idle activity | slice at most half of release 1.2's | slice 11.21 mW against 66.93 mW over the bench's idle stretch of 1,200 cycles (run s3, `make power-check`); in release 1.3 21.14 mW from the cycles the bench counted as idle; the top is not measured idle, estimated at 169 to 182 mW (535 to 549 in release 1.2) from its parts (`runs/clock_gating.rst`, section 6) | `make power-check`, release 1.3 run |
 | SRAM power | 3 mW assumed | 2.91 to 3.31 mW each behind the gates, 0.1 mW added for the drop | `scripts/sram_power.py`, release 1.3 run |
-| SLVT share | 35% per level | slice 10.5% (placed), top 10.9% (routed ECO top) | `scripts/check_slvt_share.py`, release 1.3 run |
+| SLVT share | 35% per level | slice 10.5% (placed, release 1.3 run), top 9.2% (routed ECO top, run w5) | `scripts/check_slvt_share.py` |
 | Pass-through registers | exactly one per partition | one on each of 1,728 bits | `scripts/check_pass_through.py`, release 1.3 run |
 | Scan chains | 16 per partition, 4 at the top, shift at 100 MHz | 16 slice chains (10,236 flops) and top chains 16 to 19 (4,399 flops) shift a pattern end to end | `scripts/scan_shift.py`, release 1.3 run |
-| Spare cells | clusters within reach of the logic, for a metal-only change | 8 clusters in the slice and 15 in the top (17 on run s3), every register within 40 um, 480 cells a slice and 900 in the top, apart from the logic's cells | `scripts/check_spares.py`, run r1 |
-| Mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 20 of 20; ECO top 28 of 30 (one more was equivalent) and 19 of 20, survivors in `runs/mutants_1.3.rst` | release 1.3 run |
-| Coverage | 90% of lines and branches | slice 99.7% and 99.1%, ECO top 99.8% and 99.4% | release 1.3 run |
+| Spare cells | clusters within reach of the logic, for a metal-only change | 8 clusters in the slice and 26 in the top, every register within 40 um of one and 77 um of a second, 480 cells a slice and 1,560 in the top, apart from the logic's cells | `scripts/check_spares.py`, run w5 |
+| Mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 20 of 20; ECO top 29 of 30 (one more was equivalent) and 20 of 20, survivor in `runs/mutants_1.4.rst` | whole sign-off of run w5 |
+| Coverage | 90% of lines and branches | slice 99.7% and 99.1%, ECO top 99.8% and 99.4% | whole sign-off of run w5 |
 | Router and deck violations | none | 0 and 0 at both levels | release 1.3 run |
 | CI wall time | 30 minutes aimed at | 1,082 s, `.ci/run` on a fresh clone of `882dba0` with an empty home folder, with a power run on three cores | `runs/README.rst`, section 2 |
 
@@ -83,16 +84,16 @@ order and outline against release 1.2's floorplan (`[frozen]`, start built by
 Closed after release 1.3, not yet released:
 
 * Spare cells in the base layers of both levels, placed by query to a reach
-  of 40 um from every register (8 clusters in the slice, 15 in the top on run r1, 52
-  cells each), held by the spare check (`scripts/check_spares.py`) in CI and
+  of 40 um from every register (8 clusters in the slice, 26 in the top on run
+  w5, 52 cells each), held by the spare check (`scripts/check_spares.py`) in CI and
   in `make signoff`; the plan and its review are in the specification,
   section 14, and the design review, S1 to S13 (`runs/spares_1.4.rst`).
-* The slice and the ECO top with spares signed off on runs s3 and r1
+* The slice and the ECO top with spares signed off on runs s3, r1 and w5
   (SIGNOFF PASS at both levels, recorded in `runs/signoff.csv`); the own
-  scripts of run r1 pass but for the budget and SRAM power items below.
+  scripts of run w5 pass but for the SRAM power item below.
 * The whole ECO top's idle power measured at TT by one netlist simulation
-  of the top (`make power-top`): 101.47 mW on run s3 and 101.81 mW on run
-  r1, against release 1.3's estimate of 169 to 182 mW
+  of the top (`make power-top`): 101.47 mW on run s3, 101.81 mW on run r1
+  and 101.77 mW on run w5, against release 1.3's estimate of 169 to 182 mW
   (`runs/clock_gating.rst`, section 7).
 * Mutants 3 and 105 of the ECO top are caught by the benches' SRAM clock
   check (29 of 30 and 20 of 20, `runs/mutants_1.4.rst`).
@@ -116,6 +117,17 @@ Closed after release 1.3, not yet released:
 * The router check (`scripts/check_route.py`) holds each open item of
   `signoff/own_pending` to its listed figure and endpoint, with a key for
   each top.
+* The AXI4-Lite slave's synchronizer stands in a wrapper of its own
+  (`sync_level`), and `make reset-reach` fails on a register outside the
+  synchronizer wrappers that takes another clock's reset or a register of an
+  unrelated clock.
+* The budget check holds all 72 limits of budget version 2 on the ECO top of
+  run w5, with at least 4.6 ps left (`runs/budget_window_1.4.rst`). The
+  layout flow's budget views leave every port room between its setup and
+  hold (`scripts/budget_window.py`, which fails a port without room), the
+  top's register trees are balanced to the slices' registers at SS and at
+  FF, and `make eco` ends with a closing round on sign-off's own parasitics
+  (`flow/eco/close.tcl`).
 * The interface states a least `rst_n` width of 8 cycles, the commands that
   may follow a core reset's assertion, the `SHADOW_BASE` rule, the
   `commit_req` ignored right after a reset, and the register rules it left
@@ -123,23 +135,18 @@ Closed after release 1.3, not yet released:
 
 Open:
 
-* The budget check holds 71 of 72 limits on the ECO top of run r1: the
-  `media_credit` maximum at `u_slice6` is 12.8 ps over budget in func mode
-  (on run s3 it held 68 of 72, with the `media_valid` minimum at `u_slice2`
-  5.1 ps short). A second calibration did not converge (run c2), because a
-  port's gap is taken from its worst flat path, which for `sreq_credit` is
-  not the modelled arc.
+* The budget calibration (`flow/top/budget_calibration.tsv`) is still that
+  of commit `8dd0a92`. A second calibration did not converge (run c2),
+  because a port's gap is taken from its worst flat path, which for
+  `sreq_credit` is not the modelled arc. The room check takes its spread and
+  hold gaps from run r1's layouts.
 * The SRAM power check (`scripts/sram_power.py`) fails on the slice of runs
-  s3 and r1: each SRAM reads 2.24 to 2.55 mW with the 0.1 mW added, under the
+  s3, r1 and w5: each SRAM reads 2.24 to 2.55 mW with the 0.1 mW added, under the
   3 mW that the static drop must assume. The likely cause is that the
   sign-off power window, the whole workload run, now holds the benches' idle
   stretch. The amount added for the drop must be raised and the slice's drop
   judged again.
 * Release 1.4 is not made: no release run, hand-off or release record.
-* The layout flow's budget views leave the `media_credit` inputs of the
-  slices in rows 0 to 2 no window between setup and hold. On run r1 the flow
-  reads -14.1 ps of setup at `u_slice6/media_credit` on the top and on the
-  ECO top, listed in `signoff/own_pending` at that figure and endpoint.
 * No trial metal-only change has been made, so the routing reach of the spare
   outputs is not shown (design review S10); the top's port strips, the
   `csr_clk` domain and a list of used spares for the spare check are not
@@ -164,7 +171,8 @@ equivalence checks, the four-state reset check, the reset-reach check of
 both levels' RTL (`make reset-reach`) and the core reset race check of the
 AXI4-Lite slave (`make race-check`, with the slave of `093d7a5` as the mutant
 it must catch), and for the ECO its stage
-through routing with the router and slack check, the spare-cell check, its
+through routing and its closing round on the parasitics of the sign-off
+command's `parasitics` check, with the router and slack check, the spare-cell check, its
 bench, trace check, equivalence, four-state and reset-reach checks. The spare-cell check
 (`scripts/check_spares.py`) holds each level's routed spares to the mix of
 `flow/spares.tsv`, tied, open and off the scan chains, and in the places that
