@@ -575,6 +575,7 @@ Landing (last commit)  Wall time (s)    Aim (s)         Result
 ``1b12dcf``            1,369, stopped   1,800           failed
 ``3208e6c``            1,999            1,800           passed
 ``882dba0``            1,082            1,800           passed
+``acfa6da``            1,280            1,800           passed
 =====================  ===============  ==============  =======
 
 The run of ``1b12dcf`` is ``.ci/run`` on a fresh clone with an empty home
@@ -594,6 +595,11 @@ The run of ``882dba0`` is ``.ci/run`` on a fresh clone with an empty home
 folder, made while the ECO top's power run of run r1 took three cores. It is
 the first with the reset-reach and race checks, and its router checks met
 the open items of ``signoff/own_pending`` at their figures and endpoints.
+
+The run of ``acfa6da`` is ``.ci/run`` on a fresh clone with an empty home
+folder, with the machine otherwise idle. It is the first with the ECO's
+closing round, which calls the sign-off command's ``parasitics`` check, and
+its slice and ECO top DEFs equal those of run w5 byte for byte.
 
 The run of ``9c2f58d`` is ``.ci/run`` on a fresh clone with an empty home
 folder and ``TOOL_CPUS=8-14``, since the release run of release 1.2 and a

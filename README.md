@@ -66,7 +66,7 @@ views and is an estimate.
 | Mutants | 26 of 30 and 14 of 20 | slice 30 of 30 and 20 of 20; ECO top 29 of 30 (one more was equivalent) and 20 of 20, survivor in `runs/mutants_1.4.rst` | whole sign-off of run w5 |
 | Coverage | 90% of lines and branches | slice 99.7% and 99.1%, ECO top 99.8% and 99.4% | whole sign-off of run w5 |
 | Router and deck violations | none | 0 and 0 at both levels | release 1.3 run |
-| CI wall time | 30 minutes aimed at | 1,082 s, `.ci/run` on a fresh clone of `882dba0` with an empty home folder, with a power run on three cores | `runs/README.rst`, section 2 |
+| CI wall time | 30 minutes aimed at | 1,280 s, `.ci/run` on a fresh clone of `acfa6da` with an empty home folder | `runs/README.rst`, section 2 |
 
 ## Status
 
