@@ -36,10 +36,11 @@ model = ["tb/models/fakeram_256x128.v"]
 # Power
 # ----------------------------------------------------------------------------
 # The drop is judged at 3 mW per SRAM at least, as the requirements assume.
-# Behind their clock gates the SRAMs draw 2.91 to 2.95 mW at workload, so
-# 0.1 mW is added to each; without gates they drew 3.9 mW and nothing was.
+# Behind their clock gates the SRAMs draw 2.24 to 2.55 mW in this command's
+# power run (run w5), so 0.8 mW is added to each, and each counts at 3.04 mW
+# or more; scripts/sram_power.py fails an SRAM under 3 mW with it.
 [power]
-macro_mw.fakeram_256x128 = 0.1
+macro_mw.fakeram_256x128 = 0.8
 
 # ----------------------------------------------------------------------------
 # Modes
