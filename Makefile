@@ -77,13 +77,17 @@ equiv: equiv-slice equiv-top
 # gating of release 1.3 took the hold multiplexers out of it.
 UTILIZATION_REASON := outline frozen at RTL freeze (62.8% then); release 1.3's clock gating removed the hold multiplexers
 
+# In each recipe of own checks, every check runs even after one before it
+# failed, and the recipe fails at its end if any did.
 own-checks:
-	python3 scripts/check_utilization.py --below-target-reason "$(UTILIZATION_REASON)"
-	python3 scripts/check_slvt_share.py $(SLICE_PLACED) build/top/placed/bonaire_top.def
+	status=0; \
+	python3 scripts/check_utilization.py --below-target-reason "$(UTILIZATION_REASON)" || status=1; \
+	python3 scripts/check_slvt_share.py $(SLICE_PLACED) build/top/placed/bonaire_top.def || status=1; \
 	python3 scripts/check_pass_through.py $(SLICE_PLACED) build/top/placed/bonaire_top.def \
-	  --lib $(SLICE_VIEWS)/bonaire_slice_slow.lib
-	$(call spare_check,flow/slice/config.mk,bonaire_slice,$(SLICE_FINAL)/bonaire_slice.def,$(SLICE_PLACED))
-	$(call spare_check,flow/top/config.mk,bonaire_top,$(TOP_FINAL)/bonaire_top.def,$(TOP_PLACED))
+	  --lib $(SLICE_VIEWS)/bonaire_slice_slow.lib || status=1; \
+	$(call spare_check,flow/slice/config.mk,bonaire_slice,$(SLICE_FINAL)/bonaire_slice.def,$(SLICE_PLACED)) || status=1; \
+	$(call spare_check,flow/top/config.mk,bonaire_top,$(TOP_FINAL)/bonaire_top.def,$(TOP_PLACED)) || status=1; \
+	exit $$status
 
 # Spare cells of a final DEF against their mix and a reference DEF:
 # $(call spare_check,CONFIG,LEVEL,DEF,REFERENCE). The spares are added just
@@ -93,16 +97,20 @@ spare_check   = python3 scripts/check_spares.py --mix flow/spares.tsv --level $(
                   --clusters $(call spare_setting,$(1),SPARE_CLUSTERS) --clock $(call spare_setting,$(1),SPARE_CLOCK) \
                   --reach $(call spare_setting,$(1),SPARE_REACH)
 
-own-checks-signoff: own-checks flat-timing
-	$(MAKE) --no-print-directory budget-check
+own-checks-signoff:
+	status=0; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	$(MAKE) --no-print-directory budget-check || status=1; \
 	python3 scripts/clock_report.py --slice-def $(SLICE_FINAL)/bonaire_slice.def \
 	  --top-def build/top/final/bonaire_top.def \
 	  --slice-parasitics build/signoff/bonaire_slice/parasitics \
-	  --top-parasitics build/signoff/bonaire_top/parasitics
-	python3 scripts/sram_power.py --added $(SRAM_ADDED_MW)
-	python3 scripts/scan_shift.py
+	  --top-parasitics build/signoff/bonaire_top/parasitics || status=1; \
+	python3 scripts/sram_power.py --added $(SRAM_ADDED_MW) || status=1; \
+	python3 scripts/scan_shift.py || status=1; \
 	python3 scripts/scan_shift.py --netlist build/top/final/bonaire_top.v --top bonaire_top \
-	  --chains 16-19 --black-box $(SLICE_FINAL)/bonaire_slice.v
+	  --chains 16-19 --black-box $(SLICE_FINAL)/bonaire_slice.v || status=1; \
+	exit $$status
 
 fourstate: fourstate-slice fourstate-top
 
@@ -198,9 +206,11 @@ signoff: model eco-model flow-top
 # slice's sign-off configuration adds for the drop counts too.
 SRAM_ADDED_MW := $(shell sed -n 's/^macro_mw\.fakeram_256x128 *= *//p' signoff/bonaire_slice.toml)
 own-checks-slice-signoff:
-	python3 scripts/sram_power.py --added $(SRAM_ADDED_MW)
-	python3 scripts/scan_shift.py
-	$(MAKE) --no-print-directory power-check POWER_CPUS=$(TOOL_CPUS)
+	status=0; \
+	python3 scripts/sram_power.py --added $(SRAM_ADDED_MW) || status=1; \
+	python3 scripts/scan_shift.py || status=1; \
+	$(MAKE) --no-print-directory power-check POWER_CPUS=$(TOOL_CPUS) || status=1; \
+	exit $$status
 
 # Maps of the routed slice and ECO top with their spare clusters in red
 spare-pictures:

@@ -36,11 +36,13 @@ ECO_BUDGET_MARGINS = $(ECO_BUDGET_CHECK) \
 # release 1.1 checks its placed one. It holds the clock tree and the repair
 # buffers, which raise the SLVT share over that of the placed top.
 own-checks-eco:
-	python3 scripts/check_utilization.py --top $(ECO_TOP_DEF) --below-target-reason "$(UTILIZATION_REASON)"
-	python3 scripts/check_slvt_share.py $(ECO_TOP_DEF)
-	python3 scripts/check_pass_through.py $(ECO_TOP_DEF) --lib $(SLICE_VIEWS)/bonaire_slice_slow.lib
-	python3 scripts/check_top_floorplan.py $(ECO_TOP_DEF)
-	$(MAKE) --no-print-directory spare-check-eco
+	status=0; \
+	python3 scripts/check_utilization.py --top $(ECO_TOP_DEF) --below-target-reason "$(UTILIZATION_REASON)" || status=1; \
+	python3 scripts/check_slvt_share.py $(ECO_TOP_DEF) || status=1; \
+	python3 scripts/check_pass_through.py $(ECO_TOP_DEF) --lib $(SLICE_VIEWS)/bonaire_slice_slow.lib || status=1; \
+	python3 scripts/check_top_floorplan.py $(ECO_TOP_DEF) || status=1; \
+	$(MAKE) --no-print-directory spare-check-eco || status=1; \
+	exit $$status
 
 # The change must leave every spare of the routed top as it was.
 spare-check-eco:
@@ -51,18 +53,24 @@ spare-check-eco:
 # ----------------------------------------------------------------------------
 # The SRAMs of the changed top are those of the slice, which the change keeps,
 # so their power is read from the slice's sign-off run.
-own-checks-signoff-eco: own-checks-eco flat-timing-eco
-	$(ECO_BUDGET_CHECK)
+# Every check runs even after one before it failed, and the recipe fails at
+# its end if any did.
+own-checks-signoff-eco:
+	status=0; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
+	$(MAKE) --no-print-directory flat-timing-eco || status=1; \
+	$(ECO_BUDGET_CHECK) || status=1; \
 	taskset -c $(CHECK_CPUS) python3 scripts/clock_report.py --slice-def $(SLICE_FINAL)/bonaire_slice.def \
 	  --top-def $(ECO_TOP_DEF) \
 	  --slice-parasitics build/signoff/bonaire_slice/parasitics \
-	  --top-parasitics $(ECO_SIGNOFF)/parasitics --out $(ECO_CHECKS)/eco_clock
-	python3 scripts/sram_power.py --added $(SRAM_ADDED_MW)
-	python3 flow/top/check_chains.py $(ECO_TOP_NETLIST)
+	  --top-parasitics $(ECO_SIGNOFF)/parasitics --out $(ECO_CHECKS)/eco_clock || status=1; \
+	python3 scripts/sram_power.py --added $(SRAM_ADDED_MW) || status=1; \
+	python3 flow/top/check_chains.py $(ECO_TOP_NETLIST) || status=1; \
 	python3 scripts/scan_shift.py --netlist $(ECO_TOP_NETLIST) --top bonaire_top \
 	  --chains 16-19 --all-on-chains --black-box $(SLICE_FINAL)/bonaire_slice.v \
-	  --build $(ECO_CHECKS)/eco_scan --cpus $(CHECK_CPUS)
-	$(MAKE) --no-print-directory power-top POWER_CPUS=$(CHECK_CPUS)
+	  --build $(ECO_CHECKS)/eco_scan --cpus $(CHECK_CPUS) || status=1; \
+	$(MAKE) --no-print-directory power-top POWER_CPUS=$(CHECK_CPUS) || status=1; \
+	exit $$status
 
 # Both modes, from the change's sign-off run with its extracted parasitics
 flat-timing-eco:
