@@ -9,7 +9,7 @@ bonaire_slice,excepted_endpoints,0
 bonaire_slice,exceptions,1
 bonaire_slice,hold_slack_ns,0.013756
 bonaire_slice,period_ns,0.714
-bonaire_slice,power_mw,40.3399
+bonaire_slice,power_mw,45.9399
 bonaire_slice,setup_slack_ns,0.012037
 bonaire_slice,synth_cells,32533
 bonaire_slice,timed_endpoints,56002
@@ -39,7 +39,7 @@ bonaire_top_eco,exceptions,8
 bonaire_top_eco,hold_slack_ns,0.00743
 bonaire_top_eco,max_delays_ns,0.714
 bonaire_top_eco,period_ns,0.714
-bonaire_top_eco,power_mw,335.658
+bonaire_top_eco,power_mw,380.458
 bonaire_top_eco,setup_slack_ns,0.002843
 bonaire_top_eco,synth_cells,13816
 bonaire_top_eco,timed_endpoints,32470
