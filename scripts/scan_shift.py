@@ -22,7 +22,10 @@ SRAM_MODEL = ROOT / "tb" / "models" / "fakeram_256x128.v"
 VT_SUFFIXES = ("L", "SL")
 PERIOD_NS = 10
 EXTRA_CYCLES = 128
-TIME_LIMIT_S = 180
+# Compile and run of the slice's 16 chains take about 130 s on a core of
+# their own; the limit guards against a hung simulation, with room for a
+# machine whose other cores are busy.
+TIME_LIMIT_S = 600
 
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);",
                       re.M | re.S)
