@@ -543,6 +543,17 @@ which is positive. The runs are listed in this table.
      - n/a
      - 0
      - 7,361.5 / 4,322.2
+   * - Slice and ECO top rebuilt from the committed files, judged with 0.8 mW
+       added to each SRAM, whole sign-off recorded (m1)
+     - SRAM power for the static drop: run record
+     - sign-off, PASS at both levels; SRAM power check 8 of 8, static drop
+       0.28% (slice) and 1.31% (top)
+     - +12.0 / +2.8
+     - 0
+     - +13.8 / +7.4
+     - n/a
+     - 0
+     - 7,361.5 / 4,322.2
 
 2 Continuous integration
 ========================
@@ -576,6 +587,8 @@ Landing (last commit)  Wall time (s)    Aim (s)         Result
 ``3208e6c``            1,999            1,800           passed
 ``882dba0``            1,082            1,800           passed
 ``acfa6da``            1,280            1,800           passed
+``a7168a0``            1,419            1,800           passed
+``01c4dcd``            2,937            1,800           passed
 =====================  ===============  ==============  =======
 
 The run of ``1b12dcf`` is ``.ci/run`` on a fresh clone with an empty home
@@ -600,6 +613,12 @@ The run of ``acfa6da`` is ``.ci/run`` on a fresh clone with an empty home
 folder, with the machine otherwise idle. It is the first with the ECO's
 closing round, which calls the sign-off command's ``parasitics`` check, and
 its slice and ECO top DEFs equal those of run w5 byte for byte.
+
+The run of ``a7168a0`` is the CI run of that landing. The run of
+``01c4dcd`` is ``.ci/run`` on a fresh clone with an empty home folder and
+``TOOL_CPUS=8-14``, made beside the sign-off of run m1, which held the other
+cores and most of the time all of them; it passed, over the aim. It is the
+first with the own-check recipes that run every check after a failure.
 
 The run of ``9c2f58d`` is ``.ci/run`` on a fresh clone with an empty home
 folder and ``TOOL_CPUS=8-14``, since the release run of release 1.2 and a

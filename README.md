@@ -55,10 +55,10 @@ views and is an estimate.
 | Skew, both levels | 120 ps at most | 59.3 ps at SS, 47.0 ps at FF | same |
 | Slice clock pins | within 15 ps of each other | 338.2 to 345.2 ps at SS, 7.0 ps apart | same |
 | Slice port registers | within 15 ps of the mean | 9.6 ps (SS) | slice layout flow's clock report, release 1.3 run |
-| Static IR drop | 1% slice, 2% top | slice 0.28%, top 1.15% (worst rail) | whole sign-off of run w5 |
-| Power at TT, workload activity | slice at most 60.3 mW | slice 49.35 mW in sign-off (66.98 in release 1.2), 48.06 mW by the power script; top 407.8 mW (548.8) | release 1.3 run |
+| Static IR drop | 1% slice, 2% top | slice 0.28%, top 1.31% (worst rails), judged with each SRAM at 3.04 mW or more | whole sign-off of run m1 |
+| Power at TT, workload activity | slice at most 60.3 mW | slice 45.94 mW in sign-off, 6.4 mW of it added to the SRAMs for the drop (49.35 in release 1.3, 66.98 in release 1.2), 47.90 mW by the power script; ECO top 380.46 mW in sign-off (407.8 in release 1.3), 160.19 mW by the power script | whole sign-off and own checks of run m1 |
 | Power at TT, idle activity | slice at most half of release 1.2's | slice 11.21 mW against 66.93 mW over the bench's idle stretch of 1,200 cycles (run s3, `make power-check`); in release 1.3 21.14 mW from the cycles the bench counted as idle; the top is not measured idle, estimated at 169 to 182 mW (535 to 549 in release 1.2) from its parts (`runs/clock_gating.rst`, section 6) | `make power-check`, release 1.3 run |
-| SRAM power | 3 mW assumed | 2.91 to 3.31 mW each behind the gates, 0.1 mW added for the drop | `scripts/sram_power.py`, release 1.3 run |
+| SRAM power | 3 mW assumed | 2.24 to 2.55 mW each behind the gates, 0.8 mW added for the drop, so 3.04 to 3.35 mW counted | `scripts/sram_power.py`, run m1 |
 | SLVT share | 35% per level | slice 10.5% (placed, release 1.3 run), top 9.2% (routed ECO top, run w5) | `scripts/check_slvt_share.py` |
 | Pass-through registers | exactly one per partition | one on each of 1,728 bits | `scripts/check_pass_through.py`, release 1.3 run |
 | Scan chains | 16 per partition, 4 at the top, shift at 100 MHz | 16 slice chains (10,236 flops) and top chains 16 to 19 (4,399 flops) shift a pattern end to end | `scripts/scan_shift.py`, release 1.3 run |
@@ -88,9 +88,11 @@ Closed after release 1.3, not yet released:
   w5, 52 cells each), held by the spare check (`scripts/check_spares.py`) in CI and
   in `make signoff`; the plan and its review are in the specification,
   section 14, and the design review, S1 to S13 (`runs/spares_1.4.rst`).
-* The slice and the ECO top with spares signed off on runs s3, r1 and w5
-  (SIGNOFF PASS at both levels, recorded in `runs/signoff.csv`); the own
-  scripts of run w5 pass but for the SRAM power item below.
+* The slice and the ECO top with spares signed off on runs s3, r1, w5 and m1
+  (SIGNOFF PASS at both levels, recorded in `runs/signoff.csv`). The own
+  scripts of run m1 pass but for the slice's scan shift, which timed out
+  there while another build shared its cores and passed 16 of 16 when made
+  again (`runs/sram_power_1.4.rst`, section 3).
 * The whole ECO top's idle power measured at TT by one netlist simulation
   of the top (`make power-top`): 101.47 mW on run s3, 101.81 mW on run r1
   and 101.77 mW on run w5, against release 1.3's estimate of 169 to 182 mW
@@ -132,6 +134,10 @@ Closed after release 1.3, not yet released:
   may follow a core reset's assertion, the `SHADOW_BASE` rule, the
   `commit_req` ignored right after a reset, and the register rules it left
   unsaid; the specification states the SRAM power basis once (section 8.5).
+* Sign-off adds 0.8 mW to each SRAM for the static drop (0.1 mW before), so
+  that each SRAM, at 2.24 to 2.55 mW behind its clock gate, counts at 3.04 mW
+  or more. On run m1 the SRAM power check passes 8 of 8, and the drop of both
+  levels, judged on that power, is within its limits (`runs/sram_power_1.4.rst`).
 
 Open:
 
@@ -140,12 +146,6 @@ Open:
   because a port's gap is taken from its worst flat path, which for
   `sreq_credit` is not the modelled arc. The room check takes its spread and
   hold gaps from run r1's layouts.
-* The SRAM power check (`scripts/sram_power.py`) fails on the slice of runs
-  s3, r1 and w5: each SRAM reads 2.24 to 2.55 mW with the 0.1 mW added, under the
-  3 mW that the static drop must assume. The likely cause is that the
-  sign-off power window, the whole workload run, now holds the benches' idle
-  stretch. The amount added for the drop must be raised and the slice's drop
-  judged again.
 * Release 1.4 is not made: no release run, hand-off or release record.
 * No trial metal-only change has been made, so the routing reach of the spare
   outputs is not shown (design review S10); the top's port strips, the
@@ -181,7 +181,9 @@ clean checkout to GDS, the ECO included, runs the equivalence and four-state
 checks, the whole sign-off command on the slice and then the top after the
 ECO, and the own checks (`SIGNOFF_FLAGS=--release` adds the release bars; a
 new level's row of `runs/signoff.csv` must first be written by a run with
-`--record`, which cannot be combined with `--release`). `make handoff`
+`--record`, which cannot be combined with `--release`). Within each recipe
+of own checks every check runs even after one before it failed, and
+`make signoff` exits with an error if any level or check failed. `make handoff`
 collects the hand-off views of a built tree with their manifest. `make model` runs the Murphi models of the protocol
 and of the slice pipeline (outside CI, about four minutes).
 
