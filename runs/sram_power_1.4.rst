@@ -98,11 +98,25 @@ is now 600 s (commit ``dc131ff``); a time-out still fails the check.
 4 Plain sign-off from a clean clone
 ===================================
 
-A plain ``make signoff``, with no flags, on a fresh clone of ``e9200c2``
-(the commit that records run m1's figures, before the scan shift's new
-limit) with an empty build folder and ``TOOL_CPUS=8-14``, was started while
-run m1 made its own checks. Its result is not recorded in this version of
-the record.
+A plain ``make signoff``, with no flags, was made on a fresh clone of
+``e9200c2`` (the commit that records run m1's figures, before the scan
+shift's new limit) with an empty build folder and ``TOOL_CPUS=8-14``,
+started while run m1 made its own checks. What it had given 2 h 35 min
+after its start, when this record was written:
+
+* Layout flows of both levels and the ECO, the equivalence and four-state
+  checks: no error.
+* Sign-off: SIGNOFF PASS for the slice and for the ECO top, each with its
+  ``record`` check passed (17 of 17 for the ECO top), so the figures lie
+  within 2% of ``runs/signoff.csv``; the ``lock`` check had nothing to
+  compare in that clone. The ECO top read setup +2.8 ps, hold +7.4 ps and
+  380.46 mW, as in run m1.
+* Own checks: the layout checks of ``make own-checks``, the SRAM power
+  check (8 of 8) and the slice's scan shift (16 of 16, compile and run
+  158 s, under the old limit of 180 s) passed.
+* Not yet finished at that time: the slice's power script and the ECO top's
+  own checks (flat timing, budget check, clock report, chain trace, scan
+  shift, power run). The run's exit status is therefore not recorded here.
 
 5 Not done
 ==========
