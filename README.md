@@ -147,6 +147,10 @@ Open:
   `sreq_credit` is not the modelled arc. The room check takes its spread and
   hold gaps from run r1's layouts.
 * Release 1.4 is not made: no release run, hand-off or release record.
+* A plain `make signoff` on a fresh clone of `e9200c2` gave SIGNOFF PASS at
+  both levels and passed the slice's own checks up to its scan shift; its
+  ECO top's own checks had not finished when it was recorded, so its exit
+  status is not shown (`runs/sram_power_1.4.rst`, section 4).
 * No trial metal-only change has been made, so the routing reach of the spare
   outputs is not shown (design review S10); the top's port strips, the
   `csr_clk` domain and a list of used spares for the spare check are not
