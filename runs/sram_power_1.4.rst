@@ -114,8 +114,9 @@ after its start, when this record was written:
 * Own checks: the layout checks of ``make own-checks``, the SRAM power
   check (8 of 8) and the slice's scan shift (16 of 16, compile and run
   158 s, under the old limit of 180 s) passed.
-* Not yet finished at that time: the slice's power script and the ECO top's
-  own checks (flat timing, budget check, clock report, chain trace, scan
+* The slice's power script passed (47.904 mW at workload against 60.3 mW,
+  11.208 mW idle against 33.464 mW), 2 h 42 min after the start.
+* Not yet finished at that time: the ECO top's own checks (flat timing, budget check, clock report, chain trace, scan
   shift, power run). The run's exit status is therefore not recorded here.
 
 5 Not done

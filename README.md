@@ -148,7 +148,7 @@ Open:
   hold gaps from run r1's layouts.
 * Release 1.4 is not made: no release run, hand-off or release record.
 * A plain `make signoff` on a fresh clone of `e9200c2` gave SIGNOFF PASS at
-  both levels and passed the slice's own checks up to its scan shift; its
+  both levels and passed every own check of the slice; its
   ECO top's own checks had not finished when it was recorded, so its exit
   status is not shown (`runs/sram_power_1.4.rst`, section 4).
 * No trial metal-only change has been made, so the routing reach of the spare
