@@ -120,9 +120,9 @@ would place them. The static drop is held to 3% of the supply on each rail
 from those points down, 1% in the slice and 2% in the top, and the chip's drop
 above the bumps is outside this share. The slice's supply pins are its M6
 straps (102 shapes for each net), which the top's grid joins from above.
-The SRAM power on which sign-off judges the drop (0.8 mW added to each SRAM,
-so that each counts at 3 mW or more), the power and drop of the latest runs,
-and the SRAM power check are given in Bonaire-SRE specification, section 8.5.
+The SRAM power on which sign-off judges the drop, the SRAM power check, and
+the power and drop of the delivered layouts are given in Bonaire-SRE
+specification, section 8.5.
 
 6 Scan
 ======

@@ -767,41 +767,32 @@ The drop must be judged with at least 3 mW for each SRAM. The SRAM's Liberty
 gives 1.345 pJ on each clock edge and 0.13 mW of leakage, which is 1.345 x 2 x
 1.4 + 0.13 = 3.9 mW at 1.4 GHz for an SRAM clocked in every cycle. Behind its
 clock gate (section 13.2) an SRAM is clocked only around its accesses and
-draws less: 2.24 to 2.55 mW at TT on the activity of the workload run in
-runs s3 to m1. Sign-off therefore adds 0.8 mW to the power of each SRAM
-(``power.macro_mw`` in ``signoff/bonaire_slice.toml``), 6.4 mW a slice, so
-that each SRAM counts at 3.04 mW or more, and judges the drop of both levels
-on that power, since the top counts each slice at the slice's sign-off power. The project's SRAM power
+draws less: 2.24 to 2.55 mW at TT on the activity of the workload. Sign-off
+therefore adds 0.8 mW to the power of each SRAM (``power.macro_mw`` in
+``signoff/bonaire_slice.toml``), 6.4 mW a slice, so that each SRAM counts at
+3.04 mW or more, and judges the drop of both levels on that power, since the
+top counts each slice at the slice's sign-off power. The project's SRAM power
 check (``scripts/sram_power.py``, in ``make signoff``) reads each SRAM's power
 from the slice's sign-off report and fails an SRAM that stays under 3 mW with
 the amount added.
 
-The figures of the release run of release 1.3 (commit ``b8966d3``), of run
-w5, the tops rebuilt with the budget room of section 8.7, and of run m1, the
-same layouts judged with 0.8 mW added to each SRAM, are given in this table.
-Run r1, the tops with the reset fix of section 2, reads as run w5. Run s3,
-the layouts with spare cells, gave the same SRAM and slice figures and
-335.3 mW for the top, and its drops were not recorded. The top
-is the ECO top, and a drop is that of the worse rail. The figures rest on the
-SRAM's typical-only view and are estimates.
+The figures of the delivered layouts are given in this table against their
+limits. The top is the ECO top, and a drop is that of the worse rail. The
+figures rest on the SRAM's typical-only view and are estimates.
 
-=========================  ===============  ===============  ===============  ========
-Figure                     Release 1.3 run  Run w5           Run m1           Limit
-=========================  ===============  ===============  ===============  ========
-Added to each SRAM         0.1 mW           0.1 mW           0.8 mW
-SRAM, each, by script      2.91 to 3.31 mW  2.24 to 2.55 mW  2.24 to 2.55 mW
-SRAM, each, plus added     3.01 to 3.41 mW  2.34 to 2.65 mW  3.04 to 3.35 mW  3 mW
-SRAM power check           passed           failed           passed
-Slice power                49.35 mW         40.34 mW         45.94 mW
-Top power                  407.8 mW         335.7 mW         380.5 mW
-Static drop, slice         0.29%            0.28%            0.28%            1%
-Static drop, top           1.40%            1.15%            1.31%            2%
-=========================  ===============  ===============  ===============  ========
-
-On run w5, as on runs s3 and r1, every SRAM stayed under 3 mW with the 0.1 mW
-added, so their sign-off judged the drop on less SRAM power than is assumed.
-Run m1 judges it on at least 3.04 mW for each SRAM and drops 1.57% on VDD
-across both levels, within the 3%.
+=================================  =========================  ============
+Figure                             Delivered layouts, run m1  Limit
+=================================  =========================  ============
+SRAM, each, at TT on the workload  2.24 to 2.55 mW
+Added to each SRAM by sign-off     0.8 mW
+SRAM, each, with the amount added  3.04 to 3.35 mW            3 mW or more
+SRAM power check                   passed, 8 of 8 SRAMs
+Slice power                        45.94 mW
+Top power                          380.5 mW
+Static drop, slice                 0.28%                      1%
+Static drop, top                   1.31%                      2%
+Static drop across both levels     1.57%                      3%
+=================================  =========================  ============
 
 8.6 Pass-through wire
 ---------------------
